@@ -478,8 +478,10 @@ receive packet is then discarded through its ``rx_tlast``.
      - a bitwise operator on a floating-point type (rejected at start), or a
        leaf type other than ``MODE[5:4]`` in a reduce
 
-A ``DEPTH``, ``KIND`` or leaf ``TYPE`` error counts where the faulty
-descriptor would first give an element. A rejected start is an operation that
+A ``DEPTH`` or ``KIND`` error counts where the walk reaches the faulty
+descriptor, even if it would give no element. A leaf ``TYPE`` error counts at
+the first element of that leaf. An element that is both misaligned and outside
+the buffer gives ``ALIGN``. A rejected start is an operation that
 sends one null beat with ``res_tlast`` and, in a reduce, discards one receive
 packet. A 64-bit element at an address that is 4 but not 8 modulo 8 is
 allowed in a ``COPY`` and is moved as two 32-bit pieces.

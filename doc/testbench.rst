@@ -1,0 +1,213 @@
+Taniwha-DTE testbenches
+=======================
+
+The block has two benches. The top-level bench (``taniwha_dte_tb``) drives the
+ports of ``taniwha_dte`` from the case files in ``tests/cases`` and checks
+every result beat, status and port rule of the interface document. The gather
+bench (``dte_gather_tb``) checks the stage buffer and the crossbar alone and
+measures the gather latency. Both are written from the interface and
+specification documents, not from the RTL, and both end with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Top-level bench
+---------------
+
+Each run reads one case set, given by ``+set=NAME``, from
+``tests/cases/NAME/`` relative to the project root. The set has four files:
+``ops.hex`` holds the records, and ``fill.hex``, ``rx.hex`` and ``res.hex``
+hold the fill, receive and expected result beats that the records consume in
+order. The bench runs the records one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - what the bench does
+   * - ``REG_WRITE`` (addr, data)
+     - queues the write on the register port
+   * - ``REG_READ`` (addr, expected, mask)
+     - reads and compares under the mask
+   * - ``FILL`` (nbeats)
+     - sends the next beats of ``fill.hex`` as one packet and waits until all
+       are taken
+   * - ``OPERATION`` (n_rx, n_res, error, elements)
+     - writes ``CONTROL.START``, sends the receive packet, expects the result
+       packet, polls ``STATUS`` until ``BUSY`` is 0, then checks ``ERROR``,
+       ``DONE``, ``ELEMENTS`` and ``reg_irq``
+   * - ``END``
+     - ends the run
+
+Records of an unknown kind are skipped by their length. Before the clocks
+start, the bench walks the whole file and fails if a record runs past the end,
+if a packet lacks entries, or if ``tlast`` is set anywhere but on a packet's
+last beat. A missing ``ops.hex`` fails the run.
+
+We drive every input at the falling edge of its clock and sample every output
+1 ps later, so a transfer is known half a cycle before the rising edge that
+makes it. This keeps the bench free of races with the clock gates and works
+the same in a two-state and a four-state simulator. ``core_clk`` takes its
+period from ``+period_ns`` (855 ps, split 428/427 ps), and ``mgmt_clk`` runs at
+10 ns with a phase that never lands on a core edge.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - covers
+   * - ``+set=ops``
+     - every operator, type and descriptor kind of the model's set, with the
+       streams at full rate
+   * - ``+set=ops +gaps +seed=3``
+     - the same with random gaps on the receive and fill streams, random
+       ``res_tready`` and random idle cycles between register accesses
+   * - ``+set=errors +late_rx=100 +gaps +seed=4``
+     - every error code, with the receive packet starting 100 cycles after
+       the ``START`` write completes
+   * - ``+set=fill``
+     - fill keep rules, ``FILL_BASE`` changes and dropped words
+   * - ``+set=fill +fill_traffic +gaps +seed=5``
+     - the same, with fill packets into an unrelated region during every
+       gather
+   * - ``+set=workload``
+     - the long fp64 ``SUM``, for the throughput figure
+   * - ``+set=rates``
+     - one elements-per-cycle figure for each operation
+   * - ``+set=resets +reset=core``
+     - a core reset in each group of records
+   * - ``+set=resets +reset=mgmt``
+     - a management reset in each group
+   * - ``+set=resets +reset=both`` from a random start state (seed 9)
+     - both resets together in each group
+   * - ``+set=resets +reset=sweep``
+     - each reset asserted in every cycle of one register access
+
+Every run prints its options, a line for each operation and a closing summary
+of resets and accesses. The eleven runs took 6 s together on the RTL.
+
+The fill traffic of ``+fill_traffic`` goes to the 1 KiB block of the staging
+buffer that the fill records of the set touch least. Words of that block that
+the set never fills get random data, and words it does fill are written with
+the value they already hold, or skipped while that value is unknown. So the
+gather can see old or new words without a change in its results.
+
+Checks
+~~~~~~
+
+Every check prints ``BENCH FAIL`` with the time and the record's word index.
+The run stops after ten failures.
+
+- Result beats equal the expected entries in data, keep and last, in order,
+  and no beat comes without an expected entry.
+- ``res_tkeep`` is contiguous from byte 0, bytes outside it are zero and every
+  beat without ``res_tlast`` is full. Each operation has exactly one
+  ``res_tlast``.
+- When ``BUSY`` falls, the receive packet has been taken through its last beat
+  and every result beat has been accepted.
+- On all three streams, a beat offered without ``tready`` stays offered and
+  unchanged until it is taken (module ``dte_tb_axis_check``). The check is
+  off while the core reset is applied.
+- ``reg_ack`` is high for one cycle only and only while a request is
+  pending. Every access ends within 400 management cycles.
+- ``reg_irq`` equals ``IRQ_ENABLE.DONE`` four cycles after an operation is
+  seen done.
+- No X on the handshake outputs after the power-on reset, nor on data while
+  its valid or acknowledge is high. This check only acts in a four-state
+  simulator.
+- Port closing follows the two-flop synchronizer and the close flop of the
+  specification. ``rx_tready``, ``fill_tready`` and ``res_tvalid`` are low
+  from the third rising edge at which ``core_rst_n`` is low, through the
+  second edge after its release. ``reg_ack`` and ``reg_irq`` follow the same
+  rule on ``mgmt_clk``.
+- A beat offered in the first cycle after a core reset must be taken by the
+  fifth rising edge after the release.
+- A watchdog fails a record that takes more than 200,000 core cycles.
+
+Resets
+~~~~~~
+
+A group is the records after one ``OPERATION`` up to and including the next.
+In the reset runs, each group gets one reset at a point not used yet (mid fill
+first, because few groups fill), then the points rotate: mid receive packet,
+mid result packet, mid fill packet and mid register access (third cycle of the
+access). A reset is held for exactly eight cycles of its own clock. For the
+packet points the bench holds ``res_tready`` low and the receive packet back
+until the ``START`` write completes, then asserts the reset when half of the
+packet has been taken. Resets never hit the ``START`` write itself, because a
+repeated ``START`` after a core reset would run on reset registers.
+
+At a core reset the receive, fill and result models drop their packets, as
+the integration rule asks. In the first cycle after the release the bench
+offers one fill beat at ``FILL_BASE`` 0, which rewrites known words with
+their own value, and, for a reduce, the first beat of the group's receive
+packet. It also leaves a read of ``ID`` pending across every reset. The group
+is then run again from its first record, after the registers of
+``IRQ_ENABLE`` to ``FILL_BASE`` are rewritten with the set's values at the
+group's start. The replay skips reads of ``STATUS`` and ``ELEMENTS`` before
+the operation, and from then on reads of ``STATUS`` ignore ``REJECTED`` and
+``FILL_DROPPED``, which the reset clears.
+
+A management reset alone does not touch the operation, so the bench does not
+replay. It drops the access in progress and repeats it in the first cycle
+after the release, and checks that the operation ends as if nothing happened.
+An acknowledge seen in the first two edges of a management reset is accepted,
+because the port cannot close before its synchronizer.
+
+The sweep first measures one ``ROOT`` read (six management cycles on the RTL),
+then asserts each reset kind in every cycle from 0 to one past the
+acknowledge, once during a read and once during a write of ``ROOT``. The
+outcome must be one of those the interface allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - swept read
+     - swept write
+   * - core
+     - acknowledged with the old value or 0, ``ROOT`` is 0 afterwards
+     - acknowledged, ``ROOT`` is the new value or 0
+   * - management
+     - ``ROOT`` keeps the old value
+     - ``ROOT`` is the old or the new value
+   * - both
+     - ``ROOT`` is 0
+     - ``ROOT`` is the new value or 0
+
+Figures
+~~~~~~~
+
+``FIGURE throughput_gbps`` is taken from the operation with the most result
+beats in the workload set, with ``res_tready`` high and the receive stream
+without gaps. It is (beats - 1) x 64 bytes divided by the time from the first
+to the last accepted result beat. One beat a cycle gives 74.85 GB/s and the
+goal is 74.8.
+
+In the rates set, ``FIGURE rate_opN_elements_per_cycle`` gives the elements of
+operation N divided by the core cycles from its first to its last result beat,
+both counted. Eight lanes at full rate give 8.
+
+Every run ends with ``FIGURE cycles``, the core cycles of the run.
+
+Gather bench
+------------
+
+``dte_gather_tb`` joins ``dte_stage_buffer`` and ``dte_crossbar`` with eight
+lanes and drives the issue bus as the walker's edge-0 register would. It
+first writes a word that encodes its own address into all 8192 words through
+the eight fill write lanes, then checks three things:
+
+- For every bank and every lane, one element alone, with random size and half.
+  The bench prints the latency of each lane for each bank.
+- 2000 issue cycles back to back with random lane counts, banks, sizes and
+  halves that keep to the bus rules, some lanes sharing a word and some end
+  markers. The fill lanes keep rewriting the same values meanwhile, so
+  fill writes and reads meet in the banks without changing the data.
+- Every issue gives ``opa_valid`` for exactly its lanes, with ``opa_wide`` and
+  ``opa_data`` as expected (a 4-byte element in bits 31:0, bits 63:32 zero).
+
+It prints ``FIGURE gather_latency_cycles`` (the largest latency seen) and fails
+above 5 cycles, on any data mismatch, or if no fill word is written while the
+lanes read. On the RTL every bank and lane shows 5.

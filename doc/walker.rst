@@ -1,0 +1,224 @@
+Walker
+======
+
+The walker turns the operation's type into element addresses on the issue bus.
+It owns the two descriptor memories and the two displacement memories, walks the
+type with a stack of levels, writes one block (address, element count, element
+size) at a time into a short block queue, and expands the blocks into up to
+``LANES`` element addresses a cycle. Its ports and the issue bus are those of
+the Taniwha-DTE specification (Unit signals). This note gives the structure and
+the rates that the rest of the block can rely on.
+
+Structure
+---------
+
+We split the walker into four parts.
+
+- ``dte_walker`` holds the operation registers, the window access, the four
+  memories, the working level and the stack, and the walk step.
+- ``dte_walker_store`` keeps decoded descriptors for the running operation.
+- ``dte_walker_prefetch`` reads the displacements of an indexed working level
+  ahead of the walk step.
+- ``dte_walker_issue`` checks each block, queues it and drives the issue bus
+  with its credits.
+
+Working level and stack
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The innermost level is the working level. It holds the level's descriptor
+fields, its block and instance counters, the 64-bit signed base of the current
+instance, the current block address, the next block address and the next
+instance address. The next addresses are computed one cycle ahead, so moving to
+the next block or the next instance of a vector is a select. Seven saved levels
+sit behind it, which gives eight in all. A push saves the working level already
+advanced past the block it pushes for, so a pop is a plain reload from the
+stack. Every level has its own clock gate, enabled when the level loads and
+during reset.
+
+A derived child is pushed with a repeat count equal to the parent's block
+length and runs its instances itself, each one ``extent`` bytes after the last.
+A leaf child gives one block per parent block. A vector whose leaf child is
+dense (stride equal to block length times element size) is loaded as a single
+block of ``count * blocklen`` elements. The product is formed when the
+descriptor is decoded, as four 12x12 partial products in one cycle and their
+sum in the next, and is 48 bits wide, so the merge never overflows.
+
+The walk step acts on the working level only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level state
+     - action
+     - cycles
+   * - vector block, leaf child
+     - write the block, advance
+     - 1
+   * - last block of the last instance
+     - write the block and reload the parent from the stack
+     - 1
+   * - derived child
+     - push the child
+     - 1
+   * - indexed block, leaf child
+     - write the block, advance with the next prefetched displacement
+     - 1
+   * - indexed level loaded or returned to
+     - wait for the first displacement and form the block address
+     - 2 before the block
+   * - struct field
+     - look up the field entry and form the block address
+     - 1 before the block
+   * - level ended after a pop
+     - reload the next parent
+     - 1 each
+
+Displacement prefetch
+~~~~~~~~~~~~~~~~~~~~~
+
+Displacement entry ``i`` lies in memory ``i[0]``, so two consecutive entries
+always lie in different memories. While the working level is indexed, the
+prefetcher reads the level's next entries, two a cycle where they fall in both
+memories, into a queue of four displacements. It follows the level's block
+index and wraps from the last block to the first entry, so the next instance
+is read ahead too. Reads stop when the queue and the reads in flight fill its
+four places. When the queue is empty, the displacement read in the cycle
+before is taken straight from the memory.
+
+Every push, pop or root load empties the queue and restarts the reads at the
+new working level's entry (its ``offset`` plus its block index). A level whose
+child is derived therefore waits 2 cycles for its displacement each time it
+becomes the working level again. The next block address of a leaf level is the
+base of the instance plus the head of the queue, formed in the same cycle as
+the current block is written.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+The store has 16 entries, indexed by descriptor bits 3:0 with bits 7:4 as tag,
+and is cleared at ``start``. An entry is filled on first use. A miss costs 6
+cycles (request, memory read, decode, partial products, sum, write). The
+entries are written from the sum register, because every bit of it fans out to
+all 16 entries. Struct field entries go through the same store. A type tree of
+up to 16 entries with distinct low index bits costs one miss per entry for the
+whole operation. When two entries in use share bits 3:0, each change between
+them costs a new miss.
+
+Block checks
+~~~~~~~~~~~~
+
+Every block passes three pipeline stages before the queue. The first checks
+the block against the buffer. Because all elements of a block share the
+alignment of its first address, the block is cut at the first failing element:
+
+- A misaligned start (not a multiple of 4, or a 64-bit element in a reduce not
+  a multiple of 8) gives ``ALIGN`` at the first element.
+- A start outside the buffer gives ``RANGE`` at the first element.
+- A block running past byte 65535 is cut after the last element that fits,
+  with ``RANGE``.
+
+We check alignment before range, so an element that fails both reports
+``ALIGN``. A block with an error is the last one queued, and the walk stops. In
+a ``COPY`` a 64-bit block at 4 modulo 8 becomes a block of 32-bit pieces. The
+second stage forms the addresses of the block's first ``LANES`` units and its
+end. The third compares the block's head with the tail of the block before it
+and stores, for each possible tail length, how many head units may share a
+cycle with that tail.
+
+Errors found by the walk (``DEPTH``, ``KIND``, leaf ``TYPE``) are written as a
+last, empty block, so every element before them in type order is issued and
+none after. ``DEPTH`` is raised when a ninth level would be pushed, ``KIND``
+when a bad entry is pushed or its field slot is reached, and ``TYPE`` when a
+leaf block with at least one element is reached. A rejected start and a start
+with ``COUNT`` 0 write that last block at once.
+
+Expand stage
+~~~~~~~~~~~~
+
+The expand stage keeps the head block's next address and remaining units in
+registers. A block with ``LANES`` or more units left fills every lane. A tail
+with fewer units is packed with the head of the next block when both have the
+same element size, using the limit stored with the next block, so two blocks
+at most share a cycle. The limit stops before the first head unit that reads
+the same bank as a tail unit at another row. Lanes fill from lane 0. The
+pieces of a split 64-bit element always go in one cycle, in adjacent lanes.
+
+Credits and the end marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker issues only while it holds at least one result credit. It takes a
+credit when an issue completes a 64-byte beat of the packet, and for the end
+marker when the packet's byte count is 0 or not a multiple of 64. Because one
+issue carries at most 64 bytes, it completes at most one beat, so checking for
+one credit is enough. We do not let a short issue through at zero credit. In a
+reduce, an issue is cut to the elements that have their bytes of receive
+credit. Once the receive packet's last report has come and the next element
+lacks bytes, the end marker carries ``RX_SHORT``. At the end of the walk of a
+reduce the end marker waits for the last report and carries ``RX_LONG`` if
+bytes are left over. ``fill_starved`` holds issue for the cycle, and nothing
+is issued before ``fill_idle`` has been seen after ``start``.
+
+Timing
+------
+
+We synthesize the walker alone at the slow corner with LVT cells, an 855 ps
+clock, 26 ps of setup uncertainty, a late derate of 1.05 and 100 ps of delay
+at every input and output. Before layout repair the worst path misses by
+30 ps. It runs from ``rx_report_valid`` through the receive-credit adder, so it
+rests mostly on the assumed input delay. Inside the walker the partial
+products miss by 16 ps and the block address from the displacement memories
+by 11 ps, and the expand loop (queue read pointer, plan, receive-credit limit,
+element counter) by 10 ps. With buffers placed on the wide fan-outs, synthesis
+estimates the layout to miss by 2 ps on the expand loop. The walker has about
+28,500 cells, 9,560 of them registers.
+
+Rates
+-----
+
+These are the rules that the walker meets. The figures come from the unit
+testbench with the default parameters and are in cycles of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rate
+     - measured
+   * - vector level with a leaf child, including a change of instance or root
+       repeat
+     - one block a cycle
+     - 64 blocks in 65 cycles
+   * - blocks of 8 or more units, one element size, no collision
+     - ``LANES`` units a cycle
+     - blocks of 9 and 12: 8.00 a cycle
+   * - blocks shorter than ``LANES`` at a collision-free gap
+     - ``LANES`` units a cycle while the walker keeps up
+     - blocks of 4, gap 24 or 32 words: 8.00
+   * - 64-bit blocks of 4 with a gap of 25 to 31 words modulo 32
+     - 4 to 6 units a cycle
+     - 25 and 26: 5.95, 27: 4.92, 28 to 31: 4.00
+   * - indexed level with a leaf child, including a change of instance or root
+       repeat
+     - one block a cycle
+     - 96 blocks in 97 cycles, 32 blocks of 5 in 33
+   * - struct with leaf fields
+     - one field every 2 cycles
+     - 30 fields in 72 cycles, fills included
+   * - push of a derived child
+     - 1 cycle
+     -
+   * - pop
+     - free for the innermost level, then 1 cycle per ended level
+     -
+   * - descriptor store miss
+     - 6 cycles
+     -
+
+The gap is counted in words from the end of one block to the start of the
+next. At a gap of 25 to 31 words modulo 32 the head of the next block reaches
+banks that the tail of the block before still holds at the previous row, so
+the head waits for the next cycle.
+
+The first issue comes 13 cycles after ``start`` when the root misses the
+store. Of these, the block checks, the queue and the head load take 5 cycles
+from a block to its first issue.

@@ -1,0 +1,640 @@
+// Walks the datatype of an operation and issues its element addresses to the gather lanes.
+module dte_walker #(
+    parameter LANES        = 8,
+    parameter RESULT_DEPTH = 24
+) (
+    input  wire                 clk,
+    input  wire                 rst,
+    input  wire                 test_enable,
+    input  wire                 start,
+    input  wire [2:0]           op,
+    input  wire [1:0]           etype,
+    input  wire [7:0]           root,
+    input  wire [23:0]          count,
+    input  wire [31:0]          base,
+    input  wire                 win_req,
+    input  wire                 win_we,
+    input  wire                 win_disp,
+    input  wire [9:0]           win_index,
+    input  wire [31:0]          win_wdata,
+    input  wire                 fill_idle,
+    input  wire                 fill_starved,
+    input  wire                 rx_report_valid,
+    input  wire [6:0]           rx_report_bytes,
+    input  wire                 rx_report_last,
+    input  wire                 res_credit_return,
+    input  wire                 res_packet_done,
+    input  wire                 rx_packet_done,
+    output reg                  busy,
+    output reg                  done,
+    output reg  [3:0]           status,
+    output reg  [31:0]          elements,
+    output reg                  win_ack,
+    output reg  [31:0]          win_rdata,
+    output reg                  rx_start,
+    output wire                 iss_valid,
+    output wire [LANES-1:0]     iss_lane_valid,
+    output wire [13*LANES-1:0]  iss_word,
+    output wire [LANES-1:0]     iss_half,
+    output wire [LANES-1:0]     iss_wide,
+    output wire                 iss_end,
+    output wire [3:0]           iss_status,
+    output reg  [2:0]           cfg_op,
+    output reg  [1:0]           cfg_etype,
+    output reg                  cfg_reduce
+);
+
+    localparam DEPTH_ERROR = 4'd1;
+    localparam KIND_ERROR  = 4'd4;
+    localparam TYPE_ERROR  = 4'd7;
+
+    localparam VECTOR  = 2'd0;
+    localparam INDEXED = 2'd1;
+    localparam STRUCT  = 2'd2;
+
+    localparam READY = 2'd0;
+    localparam BLOCK = 2'd1;
+    localparam ENDED = 2'd3;
+
+    localparam IDLE = 2'd0;
+    localparam ROOT = 2'd1;
+    localparam WALK = 2'd2;
+    localparam STOP = 2'd3;
+
+    localparam LEVEL_BITS = 455;
+    localparam INDEX_LOW  = 130;
+    localparam OFFSET_LOW = 397;
+
+    // OPERATION
+    reg  [7:0]  op_root;
+    reg  [23:0] op_count;
+    reg  [23:0] op_reps;
+    reg  [31:0] op_base;
+    reg  [1:0]  walk_state;
+    reg         end_seen;
+    reg         res_done_seen;
+    reg         rx_done_seen;
+    reg  [3:0]  end_status;
+
+    wire        start_reduce = (op != 3'd0) && (op != 3'd7);
+    wire        start_reject = (op == 3'd4 || op == 3'd5 || op == 3'd6) && etype[1];
+
+    wire        end_sent;
+    wire [31:0] issued;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            busy          <= 1'b0;
+            done          <= 1'b0;
+            status        <= 4'd0;
+            elements      <= 32'd0;
+            rx_start      <= 1'b0;
+            cfg_op        <= 3'd0;
+            cfg_etype     <= 2'd0;
+            cfg_reduce    <= 1'b0;
+            end_seen      <= 1'b0;
+            res_done_seen <= 1'b0;
+            rx_done_seen  <= 1'b0;
+            end_status    <= 4'd0;
+        end else begin
+            done     <= 1'b0;
+            rx_start <= start && start_reduce;
+            if (start) begin
+                busy          <= 1'b1;
+                cfg_op        <= (op == 3'd7) ? 3'd0 : op;
+                cfg_etype     <= etype;
+                cfg_reduce    <= start_reduce;
+                end_seen      <= 1'b0;
+                res_done_seen <= 1'b0;
+                rx_done_seen  <= 1'b0;
+            end else begin
+                if (end_sent) begin
+                    end_seen   <= 1'b1;
+                    end_status <= iss_status;
+                end
+                if (res_packet_done)
+                    res_done_seen <= 1'b1;
+                if (rx_packet_done)
+                    rx_done_seen <= 1'b1;
+                if (busy && end_seen && res_done_seen && (rx_done_seen || !cfg_reduce)) begin
+                    busy     <= 1'b0;
+                    done     <= 1'b1;
+                    status   <= end_status;
+                    elements <= issued;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            op_root  <= root;
+            op_count <= count;
+            op_base  <= base;
+        end
+        op_reps <= op_count - 24'd1;
+    end
+
+    // WINDOW ACCESS
+    reg  [1:0]  win_step;
+    reg         win_write;
+    reg         win_is_disp;
+    reg         win_memory;
+    reg  [7:0]  win_row;
+    reg         win_high;
+    reg  [31:0] win_data;
+
+    wire [63:0] desc_rdata [0:1];
+    wire [63:0] disp_rdata [0:1];
+
+    wire [63:0] win_old = win_is_disp ? disp_rdata[win_memory] : desc_rdata[win_memory];
+    wire [63:0] win_new = win_high ? {win_data, win_old[31:0]} : {win_old[63:32], win_data};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            win_step <= 2'd0;
+            win_ack  <= 1'b0;
+        end else begin
+            win_ack <= 1'b0;
+            case (win_step)
+                2'd0: if (win_req && !busy) win_step <= 2'd1;
+                2'd1: win_step <= 2'd2;
+                default: begin
+                    win_step <= 2'd0;
+                    win_ack  <= 1'b1;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (win_step == 2'd0 && win_req) begin
+            win_write   <= win_we;
+            win_is_disp <= win_disp;
+            win_memory  <= win_disp ? win_index[0] : win_index[1];
+            win_row     <= win_index[9:2];
+            win_high    <= win_disp ? win_index[1] : win_index[0];
+            win_data    <= win_wdata;
+        end
+        if (win_step == 2'd2 && !win_write)
+            win_rdata <= win_high ? win_old[63:32] : win_old[31:0];
+    end
+
+    wire win_read_cycle  = (win_step == 2'd1);
+    wire win_write_cycle = (win_step == 2'd2) && win_write;
+
+    // DESCRIPTOR FETCH
+    reg  [2:0]  fetch_step;
+    reg  [7:0]  fetch_index;
+    wire        fetching = (fetch_step != 3'd0);
+
+    wire        look_hit;
+    wire [2:0]  look_kind;
+    wire        look_leaf;
+    wire [1:0]  look_ltype;
+    wire [7:0]  look_child;
+    wire [23:0] look_count;
+    wire [47:0] look_blocklen;
+    wire [31:0] look_offset;
+    wire [31:0] look_extent;
+    wire        look_merged;
+    reg  [7:0]  look_index;
+
+    // MEMORIES
+    wire [1:0]  pf_read;
+    wire [7:0]  pf_row [0:1];
+
+    genvar m;
+    generate
+        for (m = 0; m < 2; m = m + 1) begin : g_memory
+            wire desc_win = !win_is_disp && (win_memory == m);
+            wire disp_win = win_is_disp && (win_memory == m);
+
+            dte_sram_256x64 u_descriptor (
+                .clk   (clk),
+                .ce    (((win_read_cycle || win_write_cycle) && desc_win) || fetch_step == 3'd1),
+                .we    (win_write_cycle && desc_win),
+                .addr  (busy ? fetch_index : win_row),
+                .wdata (win_new),
+                .rdata (desc_rdata[m])
+            );
+
+            dte_sram_256x64 u_displacement (
+                .clk   (clk),
+                .ce    (((win_read_cycle || win_write_cycle) && disp_win) || pf_read[m]),
+                .we    (win_write_cycle && disp_win),
+                .addr  (busy ? pf_row[m] : win_row),
+                .wdata (win_new),
+                .rdata (disp_rdata[m])
+            );
+        end
+    endgenerate
+
+    dte_walker_store u_store (
+        .clk           (clk),
+        .rst           (rst),
+        .test_enable   (test_enable),
+        .clear         (start),
+        .fill_valid    (fetch_step == 3'd2),
+        .fill_index    (fetch_index),
+        .fill_raw      ({desc_rdata[1], desc_rdata[0][63:8], desc_rdata[0][5:0]}),
+        .look_index    (look_index),
+        .look_hit      (look_hit),
+        .look_kind     (look_kind),
+        .look_leaf     (look_leaf),
+        .look_ltype    (look_ltype),
+        .look_child    (look_child),
+        .look_count    (look_count),
+        .look_blocklen (look_blocklen),
+        .look_offset   (look_offset),
+        .look_extent   (look_extent),
+        .look_merged   (look_merged)
+    );
+
+    // WORKING LEVEL
+    reg  [1:0]  w_kind;
+    reg  [23:0] w_last;
+    reg  [31:0] w_offset;
+    reg  [31:0] w_extent;
+    reg  [47:0] w_blocklen;
+    reg         w_leaf;
+    reg  [1:0]  w_ltype;
+    reg  [7:0]  w_child;
+    reg  [23:0] w_reps;
+    reg  [63:0] w_base;
+    reg  [63:0] w_instance;
+    reg  [23:0] w_index;
+    reg  [63:0] w_block;
+    reg  [63:0] w_next;
+    reg  [1:0]  w_phase;
+    reg  [3:0]  depth;
+
+    wire [63:0] w_offset_wide = {{32{w_offset[31]}}, w_offset};
+    wire [63:0] w_extent_wide = {32'd0, w_extent};
+
+    // ADVANCE TO THE NEXT BLOCK OR INSTANCE
+    wire        block_last   = (w_index == w_last);
+    wire [63:0] next_stride  = (block_last ? w_instance : w_next) + w_offset_wide;
+    wire [63:0] next_extent  = w_instance + w_extent_wide;
+    wire        indexed_leaf = (w_kind == INDEXED) && w_leaf;
+    wire        disp_need    = indexed_leaf && !(block_last && w_reps == 24'd0);
+    wire        disp_ready;
+    wire [31:0] disp_head;
+    wire [63:0] disp_wide    = {{32{disp_head[31]}}, disp_head};
+    wire [63:0] indexed_next = (block_last ? w_instance : w_base) + disp_wide;
+
+    reg  [23:0] a_reps;
+    reg  [63:0] a_base;
+    reg  [63:0] a_instance;
+    reg  [23:0] a_index;
+    reg  [63:0] a_block;
+    reg  [63:0] a_next;
+    reg  [1:0]  a_phase;
+
+    always @* begin
+        a_reps     = w_reps;
+        a_base     = w_base;
+        a_instance = w_instance;
+        a_index    = w_index + 24'd1;
+        a_block    = w_next;
+        a_next     = next_stride;
+        a_phase    = (w_kind == VECTOR || indexed_leaf) ? READY : BLOCK;
+        if (block_last) begin
+            a_index = 24'd0;
+            if (w_reps != 24'd0) begin
+                a_reps     = w_reps - 24'd1;
+                a_base     = w_instance;
+                a_instance = next_extent;
+                a_block    = w_instance;
+            end else begin
+                a_phase = ENDED;
+            end
+        end
+        if (w_kind == INDEXED)
+            a_block = indexed_next;
+    end
+
+    wire [LEVEL_BITS-1:0] advanced = {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
+                                      a_reps, a_base, a_instance, a_index, a_block, a_next, a_phase};
+
+    // LOAD A NEW LEVEL
+    wire        load_root   = (walk_state == ROOT);
+    wire [63:0] load_base   = load_root ? {{32{op_base[31]}}, op_base} : w_block;
+    wire [23:0] load_reps   = load_root ? op_reps : w_blocklen[23:0] - 24'd1;
+    wire [1:0]  load_kind   = (look_kind == 3'd2) ? INDEXED : ((look_kind == 3'd3) ? STRUCT : VECTOR);
+    wire        load_empty  = (look_count == 24'd0);
+    wire [23:0] load_last   = look_merged ? 24'd0 : look_count - 24'd1;
+    wire [63:0] load_next   = load_base + {{32{look_offset[31]}}, look_offset};
+    wire [63:0] load_inst   = load_base + {32'd0, look_extent};
+    wire [1:0]  load_phase  = load_empty ? ENDED : ((load_kind == VECTOR) ? READY : BLOCK);
+    wire        kind_bad    = (look_kind == 3'd0) || (look_kind > 3'd3);
+
+    wire [LEVEL_BITS-1:0] loaded = {load_kind, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype,
+                                    look_child, load_reps, load_base, load_inst, 24'd0, load_base, load_next, load_phase};
+
+    // BLOCK ADDRESS OF AN INDEXED BLOCK OR A STRUCT FIELD
+    wire [31:0] block_disp = (w_kind == INDEXED) ? disp_head : look_offset;
+    wire [63:0] block_addr = w_base + {{32{block_disp[31]}}, block_disp};
+
+    // STACK
+    wire [LEVEL_BITS-1:0] stack_top;
+    wire [LEVEL_BITS-1:0] stack_level [0:6];
+
+    wire [2:0] stack_index = depth[2:0] - 3'd2;
+
+    assign stack_top = stack_level[stack_index];
+
+    // WALK STEP
+    reg                   w_load;
+    reg  [LEVEL_BITS-1:0] w_value;
+    reg                   push;
+    reg                   pop;
+    reg                   emit;
+    reg  [63:0]           emit_addr;
+    reg  [47:0]           emit_count;
+    reg                   emit_wide;
+    reg                   emit_last;
+    reg  [3:0]            emit_status;
+    reg                   fetch_start;
+    reg                   walk_stop;
+    reg                   walk_run;
+    reg                   disp_take;
+
+    wire blk_space;
+    wire blk_kill;
+    wire step      = !fetching && blk_space;
+    wire disp_wait = !disp_ready && ((w_phase == BLOCK) ? (w_kind == INDEXED) : ((w_phase != ENDED) && disp_need));
+
+    always @* begin
+        w_load      = 1'b0;
+        w_value     = advanced;
+        push        = 1'b0;
+        pop         = 1'b0;
+        emit        = 1'b0;
+        emit_addr   = w_block;
+        emit_count  = w_blocklen;
+        emit_wide   = w_ltype[0];
+        emit_last   = 1'b0;
+        emit_status = 4'd0;
+        fetch_start = 1'b0;
+        walk_stop   = 1'b0;
+        walk_run    = 1'b0;
+        disp_take   = 1'b0;
+        look_index  = w_child;
+
+        if (walk_state == ROOT) begin
+            look_index = op_root;
+            if (step) begin
+                if (!look_hit) begin
+                    fetch_start = 1'b1;
+                end else if (kind_bad) begin
+                    emit        = 1'b1;
+                    emit_last   = 1'b1;
+                    emit_status = KIND_ERROR;
+                    walk_stop   = 1'b1;
+                end else begin
+                    w_load   = 1'b1;
+                    w_value  = loaded;
+                    walk_run = 1'b1;
+                end
+            end
+        end else if (walk_state == WALK && step && !disp_wait) begin
+            case (w_phase)
+                ENDED: begin
+                    if (depth == 4'd1) begin
+                        emit      = 1'b1;
+                        emit_last = 1'b1;
+                        walk_stop = 1'b1;
+                    end else begin
+                        pop = 1'b1;
+                    end
+                end
+                BLOCK: begin
+                    if (w_kind == INDEXED) begin
+                        disp_take = 1'b1;
+                        w_load    = 1'b1;
+                        w_value   = {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
+                                     w_reps, w_base, w_instance, w_index, block_addr, w_next, READY};
+                    end else begin
+                        look_index = w_offset[7:0] + w_index[7:0];
+                        if (!look_hit) begin
+                            fetch_start = 1'b1;
+                        end else if (look_kind != 3'd4) begin
+                            emit        = 1'b1;
+                            emit_last   = 1'b1;
+                            emit_status = KIND_ERROR;
+                            walk_stop   = 1'b1;
+                        end else begin
+                            w_load  = 1'b1;
+                            w_value = {w_kind, w_last, w_offset, w_extent, look_blocklen, look_leaf, look_ltype, look_child,
+                                       w_reps, w_base, w_instance, w_index, block_addr, w_next, READY};
+                        end
+                    end
+                end
+                default: begin
+                    if (w_blocklen == 48'd0) begin
+                        disp_take = disp_need;
+                        w_load    = 1'b1;
+                        pop       = (a_phase == ENDED) && (depth != 4'd1);
+                    end else if (w_leaf) begin
+                        if (cfg_reduce && w_ltype != cfg_etype) begin
+                            emit        = 1'b1;
+                            emit_last   = 1'b1;
+                            emit_status = TYPE_ERROR;
+                            walk_stop   = 1'b1;
+                        end else begin
+                            emit      = 1'b1;
+                            disp_take = disp_need;
+                            w_load    = 1'b1;
+                            pop       = (a_phase == ENDED) && (depth != 4'd1);
+                        end
+                    end else if (depth == 4'd8) begin
+                        emit        = 1'b1;
+                        emit_last   = 1'b1;
+                        emit_status = DEPTH_ERROR;
+                        walk_stop   = 1'b1;
+                    end else if (!look_hit) begin
+                        fetch_start = 1'b1;
+                    end else if (kind_bad || look_kind == 3'd4) begin
+                        emit        = 1'b1;
+                        emit_last   = 1'b1;
+                        emit_status = KIND_ERROR;
+                        walk_stop   = 1'b1;
+                    end else begin
+                        push    = 1'b1;
+                        w_load  = 1'b1;
+                        w_value = loaded;
+                    end
+                end
+            endcase
+        end
+
+        if (pop) begin
+            w_load  = 1'b1;
+            w_value = stack_top;
+        end
+    end
+
+    // An empty root or a rejected start ends at once through the block queue, so the end marker keeps its order.
+    wire start_end = start && (start_reject || count == 24'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walk_state <= IDLE;
+            depth      <= 4'd1;
+            fetch_step <= 3'd0;
+        end else begin
+            if (fetch_start)
+                fetch_step <= 3'd1;
+            else if (fetch_step == 3'd5)
+                fetch_step <= 3'd0;
+            else if (fetching)
+                fetch_step <= fetch_step + 3'd1;
+
+            if (start) begin
+                walk_state <= start_end ? STOP : ROOT;
+                depth      <= 4'd1;
+            end else if (blk_kill || walk_stop) begin
+                walk_state <= STOP;
+            end else begin
+                if (walk_run)
+                    walk_state <= WALK;
+                if (push)
+                    depth <= depth + 4'd1;
+                else if (pop)
+                    depth <= depth - 4'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch_start)
+            fetch_index <= look_index;
+    end
+
+    // DISPLACEMENT PREFETCH
+    // An indexed working level reads its displacements ahead, up to two a cycle, one from each memory, and restarts
+    // whenever another level is loaded.
+    wire        level_change  = push || pop || walk_run;
+    wire [9:0]  restart_entry = pop ? stack_top[OFFSET_LOW +: 10] + stack_top[INDEX_LOW +: 10] : look_offset[9:0];
+    wire [23:0] restart_index = pop ? stack_top[INDEX_LOW +: 24] : 24'd0;
+
+    dte_walker_prefetch u_prefetch (
+        .clk           (clk),
+        .rst           (rst),
+        .flush         (start || level_change),
+        .enable        (walk_state == WALK && w_kind == INDEXED),
+        .restart_entry (restart_entry),
+        .restart_index (restart_index),
+        .first         (w_offset[9:0]),
+        .last          (w_last),
+        .read          (pf_read),
+        .row_even      (pf_row[0]),
+        .row_odd       (pf_row[1]),
+        .rdata_even    (disp_rdata[0]),
+        .rdata_odd     (disp_rdata[1]),
+        .take          (disp_take),
+        .ready         (disp_ready),
+        .head          (disp_head)
+    );
+
+    // LEVEL REGISTERS
+    wire w_clk;
+
+    dte_clock_gate u_working_gate (
+        .clk         (clk),
+        .enable      (w_load | rst),
+        .test_enable (test_enable),
+        .gated_clk   (w_clk)
+    );
+
+    always @(posedge w_clk)
+        {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
+         w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
+
+    genvar level;
+    generate
+        for (level = 0; level < 7; level = level + 1) begin : g_level
+            wire                  save = push && (depth == level + 1);
+            wire                  gated_clk;
+            reg  [LEVEL_BITS-1:0] saved;
+
+            dte_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (save | rst),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk)
+                saved <= advanced;
+
+            assign stack_level[level] = saved;
+        end
+    endgenerate
+
+    // BLOCK OUTPUT
+    reg         b_valid;
+    reg  [63:0] b_addr;
+    reg  [47:0] b_count;
+    reg         b_wide;
+    reg         b_last;
+    reg  [3:0]  b_status;
+
+    always @(posedge clk) begin
+        if (rst)
+            b_valid <= 1'b0;
+        else
+            b_valid <= start_end || (emit && !start && !blk_kill);
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            b_count  <= 48'd0;
+            b_last   <= 1'b1;
+            b_status <= start_reject ? TYPE_ERROR : 4'd0;
+        end else begin
+            b_addr   <= emit_addr;
+            b_count  <= emit_last ? 48'd0 : emit_count;
+            b_wide   <= emit_wide;
+            b_last   <= emit_last;
+            b_status <= emit_status;
+        end
+    end
+
+    dte_walker_issue #(
+        .LANES        (LANES),
+        .RESULT_DEPTH (RESULT_DEPTH)
+    ) u_issue (
+        .clk               (clk),
+        .rst               (rst),
+        .test_enable       (test_enable),
+        .start             (start),
+        .reduce            (cfg_reduce),
+        .blk_valid         (b_valid),
+        .blk_addr          (b_addr),
+        .blk_count         (b_count),
+        .blk_wide          (b_wide),
+        .blk_last          (b_last),
+        .blk_status        (b_status),
+        .blk_space         (blk_space),
+        .blk_kill          (blk_kill),
+        .fill_idle         (fill_idle),
+        .fill_starved      (fill_starved),
+        .rx_start          (rx_start),
+        .rx_report_valid   (rx_report_valid),
+        .rx_report_bytes   (rx_report_bytes),
+        .rx_report_last    (rx_report_last),
+        .res_credit_return (res_credit_return),
+        .end_sent          (end_sent),
+        .elements          (issued),
+        .iss_valid         (iss_valid),
+        .iss_lane_valid    (iss_lane_valid),
+        .iss_word          (iss_word),
+        .iss_half          (iss_half),
+        .iss_wide          (iss_wide),
+        .iss_end           (iss_end),
+        .iss_status        (iss_status)
+    );
+
+endmodule

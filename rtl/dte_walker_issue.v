@@ -1,0 +1,463 @@
+// Block check, block queue and expand stage that drive the issue bus.
+module dte_walker_issue #(
+    parameter LANES        = 8,
+    parameter RESULT_DEPTH = 24,
+    parameter QUEUE_DEPTH  = 8
+) (
+    input  wire                 clk,
+    input  wire                 rst,
+    input  wire                 test_enable,
+    input  wire                 start,
+    input  wire                 reduce,
+    input  wire                 blk_valid,
+    input  wire [63:0]          blk_addr,
+    input  wire [47:0]          blk_count,
+    input  wire                 blk_wide,
+    input  wire                 blk_last,
+    input  wire [3:0]           blk_status,
+    output wire                 blk_space,
+    output wire                 blk_kill,
+    input  wire                 fill_idle,
+    input  wire                 fill_starved,
+    input  wire                 rx_start,
+    input  wire                 rx_report_valid,
+    input  wire [6:0]           rx_report_bytes,
+    input  wire                 rx_report_last,
+    input  wire                 res_credit_return,
+    output reg                  end_sent,
+    output reg  [31:0]          elements,
+    output reg                  iss_valid,
+    output reg  [LANES-1:0]     iss_lane_valid,
+    output reg  [13*LANES-1:0]  iss_word,
+    output reg  [LANES-1:0]     iss_half,
+    output reg  [LANES-1:0]     iss_wide,
+    output reg                  iss_end,
+    output reg  [3:0]           iss_status
+);
+
+    localparam RANGE       = 4'd2;
+    localparam ALIGN       = 4'd3;
+    localparam RX_SHORT    = 4'd5;
+    localparam RX_LONG     = 4'd6;
+    localparam LANES_EVEN  = LANES - (LANES % 2);
+    localparam POINTER     = 3;
+    localparam CREDIT_BITS = 8;
+
+    // CHECK: RANGE, ALIGNMENT, PIECES
+    reg         closed;
+    wire [14:0] room        = 15'h4000 - {1'b0, blk_addr[15:2]};
+    wire [14:0] fit         = blk_wide ? {1'b0, room[14:1]} : room;
+    wire        high_zero   = (blk_addr[63:16] == 48'd0);
+    wire        misaligned  = (blk_addr[1:0] != 2'd0) || (reduce && blk_wide && blk_addr[2]);
+    wire        split       = !reduce && blk_wide && blk_addr[2];
+    wire        over        = (blk_count[47:15] != 33'd0) || (blk_count[14:0] > fit);
+    wire        has_count   = (blk_count != 48'd0);
+
+    reg  [3:0]  check_status;
+    reg  [14:0] check_count;
+    reg         check_error;
+
+    always @* begin
+        check_error  = 1'b0;
+        check_status = blk_status;
+        check_count  = blk_count[14:0];
+        if (has_count) begin
+            if (misaligned) begin
+                check_error  = 1'b1;
+                check_status = ALIGN;
+                check_count  = 15'd0;
+            end else if (!high_zero || fit == 15'd0) begin
+                check_error  = 1'b1;
+                check_status = RANGE;
+                check_count  = 15'd0;
+            end else if (over) begin
+                check_error  = 1'b1;
+                check_status = RANGE;
+                check_count  = fit;
+            end
+        end
+    end
+
+    wire [15:0] check_units = split ? {check_count, 1'b0} : {1'b0, check_count};
+    wire        check_last  = blk_last || check_error;
+    wire        check_pass  = blk_valid && !closed && (check_last || check_units != 16'd0);
+
+    assign blk_kill = blk_valid && !closed && check_error;
+
+    reg         c1_valid;
+    reg  [15:0] c1_addr;
+    reg  [15:0] c1_units;
+    reg         c1_wide;
+    reg         c1_split;
+    reg         c1_last;
+    reg  [3:0]  c1_status;
+
+    always @(posedge clk) begin
+        if (rst || start) begin
+            closed   <= 1'b0;
+            c1_valid <= 1'b0;
+        end else begin
+            c1_valid <= check_pass;
+            if (check_pass && check_last)
+                closed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        c1_addr   <= blk_addr[15:0];
+        c1_units  <= check_units;
+        c1_wide   <= blk_wide && !split;
+        c1_split  <= split;
+        c1_last   <= check_last;
+        c1_status <= check_status;
+    end
+
+    // UNIT ADDRESSES
+    reg         c2_valid;
+    reg  [15:0] c2_units;
+    reg         c2_wide;
+    reg         c2_split;
+    reg         c2_last;
+    reg  [3:0]  c2_status;
+    reg  [15:0] c2_first [0:LANES-1];
+    reg  [15:0] c2_end;
+
+    wire [15:0] c1_span = c1_wide ? {c1_units[12:0], 3'd0} : {c1_units[13:0], 2'd0};
+
+    always @(posedge clk) begin
+        if (rst || start)
+            c2_valid <= 1'b0;
+        else
+            c2_valid <= c1_valid;
+    end
+
+    integer q;
+    integer e;
+    integer first;
+
+    always @(posedge clk) begin
+        c2_units  <= c1_units;
+        c2_wide   <= c1_wide;
+        c2_split  <= c1_split;
+        c2_last   <= c1_last;
+        c2_status <= c1_status;
+        c2_end    <= c1_addr + c1_span;
+        for (first = 0; first < LANES; first = first + 1)
+            c2_first[first] <= c1_addr + (c1_wide ? 16'd8 : 16'd4) * first[15:0];
+    end
+
+    // PAIR CHECK AGAINST THE PREVIOUS BLOCK
+    reg         prev_valid;
+    reg         prev_wide;
+    reg         prev_split;
+    reg         prev_last;
+    reg  [15:0] prev_tail [1:LANES-1];
+    integer     tail_index;
+
+    reg  [LANES-2:0] clash [1:LANES-1];
+    reg  [LANES-2:0] clash_upto;
+    reg  [3:0]       pack_limit [1:LANES-1];
+    reg  [3:0]       limit_cap;
+
+    wire pack_ok = prev_valid && !prev_last && (prev_wide == c2_wide) && (prev_split == c2_split);
+
+    always @* begin
+        for (e = 1; e < LANES; e = e + 1)
+            for (q = 0; q < LANES - 1; q = q + 1)
+                clash[e][q] = (prev_tail[e][7:3] == c2_first[q][7:3]) && (prev_tail[e][15:8] != c2_first[q][15:8]);
+
+        clash_upto = {(LANES-1){1'b0}};
+        for (e = 1; e < LANES; e = e + 1) begin
+            clash_upto = clash_upto | clash[e];
+            limit_cap  = LANES[3:0] - e[3:0];
+            if (c2_split)
+                limit_cap = {limit_cap[3:1], 1'b0};
+            pack_limit[e] = limit_cap;
+            for (q = LANES - 2; q >= 0; q = q - 1)
+                if (clash_upto[q] && q[3:0] < limit_cap)
+                    pack_limit[e] = q[3:0];
+            if (c2_split)
+                pack_limit[e] = {pack_limit[e][3:1], 1'b0};
+            if (c2_units < {12'd0, pack_limit[e]})
+                pack_limit[e] = c2_units[3:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || start)
+            prev_valid <= 1'b0;
+        else if (c2_valid)
+            prev_valid <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (c2_valid) begin
+            prev_wide  <= c2_wide;
+            prev_split <= c2_split;
+            prev_last  <= c2_last;
+            for (tail_index = 1; tail_index < LANES; tail_index = tail_index + 1)
+                prev_tail[tail_index] <= c2_end - (c2_wide ? 16'd8 : 16'd4) * tail_index[15:0];
+        end
+    end
+
+    // BLOCK QUEUE
+    reg  [POINTER-1:0] write_pointer;
+    reg  [POINTER-1:0] read_pointer;
+    reg  [POINTER:0]   queue_count;
+
+    localparam ENTRY_BITS = 40 + 14*LANES + 4*(LANES-1);
+
+    wire [ENTRY_BITS-1:0] queue_entry [0:QUEUE_DEPTH-1];
+    reg  [ENTRY_BITS-1:0] queue_in;
+
+    integer field;
+
+    always @* begin
+        queue_in[15:0]  = c2_first[0];
+        queue_in[31:16] = c2_units;
+        queue_in[32]    = c2_wide;
+        queue_in[33]    = c2_split;
+        queue_in[34]    = c2_last;
+        queue_in[38:35] = c2_status;
+        queue_in[39]    = pack_ok;
+        for (field = 0; field < LANES; field = field + 1)
+            queue_in[40 + 14*field +: 14] = c2_first[field][15:2];
+        for (field = 1; field < LANES; field = field + 1)
+            queue_in[40 + 14*LANES + 4*(field-1) +: 4] = pack_limit[field];
+    end
+
+    wire [POINTER:0] in_flight = queue_count + {3'd0, blk_valid} + {3'd0, c1_valid} + {3'd0, c2_valid};
+
+    assign blk_space = (in_flight < QUEUE_DEPTH);
+
+    genvar g;
+    generate
+        for (g = 0; g < QUEUE_DEPTH; g = g + 1) begin : g_queue
+            wire                  write = c2_valid && (write_pointer == g);
+            wire                  gated_clk;
+            reg  [ENTRY_BITS-1:0] data;
+
+            dte_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write | rst),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk)
+                data <= queue_in;
+
+            assign queue_entry[g] = data;
+        end
+    endgenerate
+
+    // EXPAND
+    reg         head_valid;
+    reg  [15:0] head_addr;
+    reg  [15:0] head_units;
+    reg         running;
+    reg         ended;
+
+    wire [POINTER-1:0] next_pointer   = read_pointer + 3'd1;
+    wire [POINTER-1:0] second_pointer = read_pointer + 3'd2;
+    wire               next_valid     = (queue_count >= 2);
+    wire               second_valid   = (queue_count >= 3);
+
+    wire [ENTRY_BITS-1:0] next_entry   = queue_entry[next_pointer];
+
+    wire        head_wide   = queue_entry[read_pointer][32];
+    wire        head_split  = queue_entry[read_pointer][33];
+    wire        head_last   = queue_entry[read_pointer][34];
+    wire [3:0]  head_status = queue_entry[read_pointer][38:35];
+    wire [2:0]  plan_index  = plan[2:0] - 3'd1;
+    wire        next_pack   = next_entry[39];
+    wire        next_last   = next_entry[34];
+    wire [15:0] next_total  = next_entry[31:16];
+
+    reg  [11:0] rx_credit;
+    reg         rx_last_seen;
+    reg  [CREDIT_BITS-1:0] res_credit;
+    reg  [5:0]  beat_bytes;
+    reg         any_bytes;
+
+    reg  [3:0]  lane_cap;
+    reg  [3:0]  take_head;
+    reg  [3:0]  take_next;
+    reg  [3:0]  take;
+    reg  [3:0]  rx_avail;
+    reg  [3:0]  plan;
+    reg         tail;
+    reg         pack;
+    reg  [6:0]  take_bytes;
+    reg         do_issue;
+    reg         do_end;
+    reg  [3:0]  end_status;
+    reg         stall;
+
+    always @* begin
+        lane_cap = head_split ? LANES_EVEN[3:0] : LANES[3:0];
+        tail     = (head_units <= {12'd0, lane_cap});
+        plan     = tail ? head_units[3:0] : lane_cap;
+        pack     = tail && !head_last && next_valid && next_pack && (plan < LANES[3:0]) && (plan != 4'd0);
+
+        take_next = 4'd0;
+        if (pack)
+            take_next = next_entry[40 + 14*LANES + 4*plan_index +: 4];
+
+        rx_avail = head_wide ? {1'b0, rx_credit[5:3]} : rx_credit[5:2];
+        if (rx_credit >= 12'd64 || rx_avail > LANES[3:0])
+            rx_avail = LANES[3:0];
+
+        take_head = plan;
+        if (reduce && rx_avail < plan + take_next) begin
+            if (rx_avail < plan) begin
+                take_head = rx_avail;
+                take_next = 4'd0;
+            end else begin
+                take_next = rx_avail - plan;
+            end
+        end
+        take       = take_head + take_next;
+        take_bytes = head_wide ? {take, 3'd0} : {1'b0, take, 2'd0};
+
+        stall      = !running || ended || !head_valid || fill_starved || (res_credit == {CREDIT_BITS{1'b0}});
+        do_issue   = 1'b0;
+        do_end     = 1'b0;
+        end_status = head_status;
+        if (!stall) begin
+            if (head_units != 16'd0) begin
+                if (take != 4'd0) begin
+                    do_issue = 1'b1;
+                end else if (reduce && rx_last_seen) begin
+                    do_end     = 1'b1;
+                    end_status = RX_SHORT;
+                end
+            end else if (!reduce || head_status != 4'd0) begin
+                do_end = 1'b1;
+            end else if (rx_last_seen) begin
+                do_end     = 1'b1;
+                end_status = (rx_credit != 12'd0) ? RX_LONG : 4'd0;
+            end
+        end
+    end
+
+    wire        head_done   = do_issue && ({12'd0, take_head} == head_units) && !head_last;
+    wire [15:0] next_units  = next_total - {12'd0, take_next};
+    wire        next_done   = head_done && next_valid && (next_units == 16'd0) && !next_last;
+    wire [15:0] head_step   = head_wide ? {9'd0, take_head, 3'd0} : {10'd0, take_head, 2'd0};
+    wire        issue_beat  = ({1'b0, beat_bytes} + take_bytes) >= 7'd64;
+    wire        end_beat    = (beat_bytes != 6'd0) || !any_bytes;
+    wire        credit_take = (do_issue && issue_beat) || (do_end && end_beat);
+    wire [1:0]  pops        = next_done ? 2'd2 : (head_done ? 2'd1 : 2'd0);
+
+    always @(posedge clk) begin
+        if (rst || start) begin
+            write_pointer <= {POINTER{1'b0}};
+            read_pointer  <= {POINTER{1'b0}};
+            queue_count   <= {(POINTER+1){1'b0}};
+            head_valid    <= 1'b0;
+            running       <= 1'b0;
+            ended         <= 1'b0;
+            beat_bytes    <= 6'd0;
+            any_bytes     <= 1'b0;
+            elements      <= 32'd0;
+        end else begin
+            if (c2_valid)
+                write_pointer <= write_pointer + 3'd1;
+            read_pointer <= read_pointer + {1'b0, pops};
+            queue_count  <= queue_count + {3'd0, c2_valid} - {2'd0, pops};
+
+            if (fill_idle)
+                running <= 1'b1;
+            if (do_end)
+                ended <= 1'b1;
+
+            if (!head_valid) begin
+                if (queue_count != 0) begin
+                    head_valid <= 1'b1;
+                    head_addr  <= queue_entry[read_pointer][15:0];
+                    head_units <= queue_entry[read_pointer][31:16];
+                end
+            end else if (next_done) begin
+                head_valid <= second_valid;
+                head_addr  <= queue_entry[second_pointer][15:0];
+                head_units <= queue_entry[second_pointer][31:16];
+            end else if (head_done) begin
+                head_valid <= next_valid;
+                head_addr  <= {next_entry[40 + 14*take_next +: 14], 2'b00};
+                head_units <= next_units;
+            end else if (do_issue) begin
+                head_addr  <= head_addr + head_step;
+                head_units <= head_units - {12'd0, take_head};
+            end
+
+            if (do_issue) begin
+                beat_bytes <= beat_bytes + take_bytes[5:0];
+                any_bytes  <= 1'b1;
+                elements   <= elements + (head_split ? {29'd0, take[3:1]} : {28'd0, take});
+            end
+        end
+    end
+
+    // CREDITS
+    always @(posedge clk) begin
+        if (rst) begin
+            res_credit <= RESULT_DEPTH[CREDIT_BITS-1:0];
+        end else begin
+            res_credit <= res_credit + {{(CREDIT_BITS-1){1'b0}}, res_credit_return} - {{(CREDIT_BITS-1){1'b0}}, credit_take};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || rx_start) begin
+            rx_credit    <= 12'd0;
+            rx_last_seen <= 1'b0;
+        end else begin
+            rx_credit <= rx_credit + (rx_report_valid ? {5'd0, rx_report_bytes} : 12'd0) - ((do_issue && reduce) ? {5'd0, take_bytes} : 12'd0);
+            if (rx_report_valid && rx_report_last)
+                rx_last_seen <= 1'b1;
+        end
+    end
+
+    // ISSUE REGISTER
+    integer lane;
+    integer valid_lane;
+    reg [13:0]          lane_unit;
+    reg [13*LANES-1:0]  lane_word;
+    reg [LANES-1:0]     lane_half;
+
+    always @* begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (lane[3:0] < take_head)
+                lane_unit = head_addr[15:2] + (head_wide ? 14'd2 : 14'd1) * lane[13:0];
+            else
+                lane_unit = next_entry[40 + 14*(lane - {28'd0, take_head}) +: 14];
+            lane_word[13*lane +: 13] = lane_unit[13:1];
+            lane_half[lane]          = lane_unit[0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            iss_valid      <= 1'b0;
+            iss_lane_valid <= {LANES{1'b0}};
+            iss_end        <= 1'b0;
+            iss_status     <= 4'd0;
+            end_sent       <= 1'b0;
+        end else begin
+            iss_valid  <= do_issue || do_end;
+            iss_end    <= do_end;
+            iss_status <= do_end ? end_status : 4'd0;
+            end_sent   <= do_end;
+            for (valid_lane = 0; valid_lane < LANES; valid_lane = valid_lane + 1)
+                iss_lane_valid[valid_lane] <= do_issue && (valid_lane[3:0] < take);
+        end
+    end
+
+    always @(posedge clk) begin
+        iss_word <= lane_word;
+        iss_half <= lane_half;
+        iss_wide <= {LANES{head_wide}};
+    end
+
+endmodule

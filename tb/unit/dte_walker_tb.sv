@@ -1,0 +1,656 @@
+`timescale 1ps/1ps
+
+module dte_walker_tb;
+
+    localparam LANES        = 8;
+    localparam RESULT_DEPTH = 24;
+    localparam PERIOD       = 855;
+
+    // CLOCK AND DUT
+    logic clk = 1'b0;
+    always #(PERIOD/2) clk = ~clk;
+
+    logic                rst = 1'b1;
+    logic                start = 1'b0;
+    logic [2:0]          op = 3'd0;
+    logic [1:0]          etype = 2'd0;
+    logic [7:0]          root = 8'd0;
+    logic [23:0]         count = 24'd0;
+    logic [31:0]         base = 32'd0;
+    logic                win_req = 1'b0;
+    logic                win_we = 1'b0;
+    logic                win_disp = 1'b0;
+    logic [9:0]          win_index = 10'd0;
+    logic [31:0]         win_wdata = 32'd0;
+    logic                fill_idle = 1'b1;
+    logic                fill_starved = 1'b0;
+    logic                rx_report_valid = 1'b0;
+    logic [6:0]          rx_report_bytes = 7'd0;
+    logic                rx_report_last = 1'b0;
+    logic                res_credit_return = 1'b0;
+    logic                res_packet_done = 1'b0;
+    logic                rx_packet_done = 1'b0;
+
+    wire                 busy;
+    wire                 done;
+    wire [3:0]           status;
+    wire [31:0]          elements;
+    wire                 win_ack;
+    wire [31:0]          win_rdata;
+    wire                 rx_start;
+    wire                 iss_valid;
+    wire [LANES-1:0]     iss_lane_valid;
+    wire [13*LANES-1:0]  iss_word;
+    wire [LANES-1:0]     iss_half;
+    wire [LANES-1:0]     iss_wide;
+    wire                 iss_end;
+    wire [3:0]           iss_status;
+    wire [2:0]           cfg_op;
+    wire [1:0]           cfg_etype;
+    wire                 cfg_reduce;
+
+    dte_walker #(.LANES(LANES), .RESULT_DEPTH(RESULT_DEPTH)) dut (
+        .clk               (clk),
+        .rst               (rst),
+        .test_enable       (1'b0),
+        .start             (start),
+        .op                (op),
+        .etype             (etype),
+        .root              (root),
+        .count             (count),
+        .base              (base),
+        .win_req           (win_req),
+        .win_we            (win_we),
+        .win_disp          (win_disp),
+        .win_index         (win_index),
+        .win_wdata         (win_wdata),
+        .fill_idle         (fill_idle),
+        .fill_starved      (fill_starved),
+        .rx_report_valid   (rx_report_valid),
+        .rx_report_bytes   (rx_report_bytes),
+        .rx_report_last    (rx_report_last),
+        .res_credit_return (res_credit_return),
+        .res_packet_done   (res_packet_done),
+        .rx_packet_done    (rx_packet_done),
+        .busy              (busy),
+        .done              (done),
+        .status            (status),
+        .elements          (elements),
+        .win_ack           (win_ack),
+        .win_rdata         (win_rdata),
+        .rx_start          (rx_start),
+        .iss_valid         (iss_valid),
+        .iss_lane_valid    (iss_lane_valid),
+        .iss_word          (iss_word),
+        .iss_half          (iss_half),
+        .iss_wide          (iss_wide),
+        .iss_end           (iss_end),
+        .iss_status        (iss_status),
+        .cfg_op            (cfg_op),
+        .cfg_etype         (cfg_etype),
+        .cfg_reduce        (cfg_reduce)
+    );
+
+    // DESCRIPTOR MIRROR
+    int unsigned d_kind [256];
+    int unsigned d_leaf [256];
+    int unsigned d_ltype [256];
+    int unsigned d_child [256];
+    int unsigned d_count [256];
+    int unsigned d_blocklen [256];
+    int          d_offset [256];
+    int unsigned d_extent [256];
+    int          d_disp [1024];
+
+    int failures = 0;
+    int cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    task automatic fail(string text);
+        failures++;
+        $display("BENCH FAIL at cycle %0d: %s", cycle, text);
+    endtask
+
+    // WINDOW ACCESS
+    task automatic win_access(bit write, bit disp, int index, logic [31:0] data, output logic [31:0] rdata);
+        int wait_cycles = 0;
+        @(negedge clk);
+        win_req   = 1'b1;
+        win_we    = write;
+        win_disp  = disp;
+        win_index = index[9:0];
+        win_wdata = data;
+        @(negedge clk);
+        win_req = 1'b0;
+        while (!win_ack) begin
+            @(negedge clk);
+            wait_cycles++;
+            if (wait_cycles > 20) begin
+                fail("window access without acknowledge");
+                break;
+            end
+        end
+        rdata = win_rdata;
+        @(negedge clk);
+        if (win_ack)
+            fail("acknowledge longer than one cycle");
+    endtask
+
+    task automatic win_write(bit disp, int index, logic [31:0] data);
+        logic [31:0] unused;
+        win_access(1'b1, disp, index, data, unused);
+    endtask
+
+    task automatic set_desc(int e, int kind, int leaf, int ltype, int child, int cnt, int blocklen, int offset, int extent);
+        logic [63:0] word0;
+        logic [63:0] word1;
+        word0 = {blocklen[23:0], cnt[23:0], child[7:0], 2'b00, ltype[1:0], leaf[0], kind[2:0]};
+        word1 = {extent[31:0], offset[31:0]};
+        win_write(1'b0, 4*e + 0, word0[31:0]);
+        win_write(1'b0, 4*e + 1, word0[63:32]);
+        win_write(1'b0, 4*e + 2, word1[31:0]);
+        win_write(1'b0, 4*e + 3, word1[63:32]);
+        d_kind[e]     = kind;
+        d_leaf[e]     = leaf;
+        d_ltype[e]    = ltype;
+        d_child[e]    = child;
+        d_count[e]    = cnt;
+        d_blocklen[e] = blocklen;
+        d_offset[e]   = offset;
+        d_extent[e]   = extent;
+    endtask
+
+    task automatic vector(int e, int cnt, int blocklen, int stride, int extent, int leaf, int ltype_or_child);
+        set_desc(e, 1, leaf, leaf ? ltype_or_child : 0, leaf ? 0 : ltype_or_child, cnt, blocklen, stride, extent);
+    endtask
+
+    task automatic set_disp(int i, int value);
+        win_write(1'b1, i, value);
+        d_disp[i] = value;
+    endtask
+
+    // REFERENCE WALK
+    longint exp_addr [$];
+    int     exp_size [$];
+    int     ref_error;
+    bit     ref_reduce;
+    int     ref_etype;
+
+    function automatic int leaf_size(int ltype);
+        return (ltype % 2 == 1) ? 8 : 4;
+    endfunction
+
+    function automatic void ref_element(longint addr, int ltype);
+        int size = leaf_size(ltype);
+        if (ref_error != 0)
+            return;
+        if (ref_reduce && ltype != ref_etype)
+            ref_error = 7;
+        else if ((addr & 3) != 0 || (ref_reduce && size == 8 && (addr & 7) != 0))
+            ref_error = 3;
+        else if (addr < 0 || addr + size > 65536)
+            ref_error = 2;
+        else begin
+            exp_addr.push_back(addr);
+            exp_size.push_back(size);
+        end
+    endfunction
+
+    function automatic void ref_children(int leaf, int ltype, int child, int blocklen, longint addr, int level);
+        for (int k = 0; k < blocklen; k++) begin
+            if (ref_error != 0)
+                return;
+            if (leaf != 0)
+                ref_element(addr + longint'(k) * leaf_size(ltype), ltype);
+            else
+                ref_type(child, addr + longint'(k) * longint'(d_extent[child]), level + 1);
+        end
+    endfunction
+
+    function automatic void ref_type(int t, longint addr, int level);
+        int kind;
+        if (ref_error != 0)
+            return;
+        if (level > 8) begin
+            ref_error = 1;
+            return;
+        end
+        kind = d_kind[t];
+        if (kind < 1 || kind > 3) begin
+            ref_error = 4;
+            return;
+        end
+        for (int j = 0; j < d_count[t]; j++) begin
+            if (ref_error != 0)
+                return;
+            if (kind == 1)
+                ref_children(d_leaf[t], d_ltype[t], d_child[t], d_blocklen[t], addr + longint'(j) * longint'(d_offset[t]), level);
+            else if (kind == 2)
+                ref_children(d_leaf[t], d_ltype[t], d_child[t], d_blocklen[t], addr + longint'(d_disp[(d_offset[t] + j) % 1024]), level);
+            else begin
+                int field = (d_offset[t] + j) % 256;
+                if (d_kind[field] != 4) begin
+                    ref_error = 4;
+                    return;
+                end
+                ref_children(d_leaf[field], d_ltype[field], d_child[field], d_blocklen[field], addr + longint'(d_offset[field]), level);
+            end
+        end
+    endfunction
+
+    // ISSUE MONITOR
+    longint got_addr [$];
+    int     got_size [$];
+    int     issue_cycles;
+    int     issued_bytes;
+    int     outstanding;
+    int     returns [$];
+    int     return_delay;
+    int     end_count;
+    int     end_status;
+    int     end_cycle;
+    longint reported_bytes;
+    longint claimed_bytes;
+    bit     idle_seen;
+    bit     expect_reduce_size8;
+
+    function automatic void take_credit();
+        outstanding++;
+        returns.push_back(cycle + return_delay);
+    endfunction
+
+    always @(negedge clk) begin
+        if (!rst) begin
+            if (iss_valid && !idle_seen)
+                fail("issue before fill_idle");
+            if (iss_valid != ((|iss_lane_valid) || iss_end))
+                fail("iss_valid does not match the lanes and the end marker");
+            if (iss_end && (|iss_lane_valid))
+                fail("end marker shares a cycle with elements");
+            if (iss_end) begin
+                end_count++;
+                end_status = iss_status;
+                end_cycle  = cycle;
+                if (issued_bytes % 64 != 0 || issued_bytes == 0)
+                    take_credit();
+            end
+            if (iss_valid && !iss_end) begin
+                int lanes;
+                int bytes;
+                longint addr;
+                lanes = 0;
+                bytes = 0;
+                issue_cycles++;
+                for (int i = 0; i < LANES; i++) begin
+                    if (iss_lane_valid[i]) begin
+                        addr = longint'(iss_word[13*i +: 13]) * 8 + (iss_wide[i] ? 0 : 4 * iss_half[i]);
+                        if (i != lanes)
+                            fail("lanes are not filled from lane 0");
+                        lanes++;
+                        bytes += iss_wide[i] ? 8 : 4;
+                        if (cfg_reduce && iss_wide[i] != expect_reduce_size8)
+                            fail("reduce lane of the wrong size");
+                        for (int k = 0; k < i; k++)
+                            if (iss_lane_valid[k] && iss_word[13*k + 0 +: 5] == iss_word[13*i + 0 +: 5] && iss_word[13*k + 5 +: 8] != iss_word[13*i + 5 +: 8])
+                                fail($sformatf("lanes %0d and %0d read two rows of bank %0d", k, i, iss_word[13*i +: 5]));
+                        got_addr.push_back(addr);
+                        got_size.push_back(iss_wide[i] ? 8 : 4);
+                    end
+                end
+                if ((issued_bytes % 64) + bytes >= 64)
+                    take_credit();
+                issued_bytes += bytes;
+                if (cfg_reduce) begin
+                    claimed_bytes += bytes;
+                    if (claimed_bytes > reported_bytes)
+                        fail("reduce issue without receive credit");
+                end
+            end
+            if (outstanding > RESULT_DEPTH)
+                fail("result credit overdrawn");
+            res_credit_return = 1'b0;
+            if (returns.size() > 0 && returns[0] <= cycle) begin
+                void'(returns.pop_front());
+                outstanding--;
+                res_credit_return = 1'b1;
+            end
+        end
+    end
+
+    // OPERATION DRIVER
+    int max_walk_cycles;
+    int starve_percent;
+    int idle_delay;
+    int rx_gap;
+
+    task automatic run_op(string name, int op_code, int etype_code, int root_index, int root_count, int root_base,
+                          int rx_bytes, int expect_units_per_cycle);
+        int       exp_status;
+        int       exp_elements;
+        longint   exp_units_addr [$];
+        int       exp_units_size [$];
+        int       total_bytes;
+        int       watchdog;
+        int       next_report;
+        int       rx_left;
+        int       first_issue;
+        int       start_cycle;
+        bit       reduce;
+        bit       saw_done;
+        bit       res_pulsed;
+
+        reduce     = (op_code != 0 && op_code != 7);
+        ref_reduce = reduce;
+        ref_etype  = etype_code;
+        ref_error  = 0;
+        exp_addr.delete();
+        exp_size.delete();
+        if (reduce && op_code >= 4 && op_code <= 6 && etype_code >= 2)
+            ref_error = 7;
+        else
+            for (int r = 0; r < root_count; r++)
+                ref_type(root_index, longint'(root_base) + longint'(r) * longint'(d_extent[root_index]), 1);
+
+        exp_status   = ref_error;
+        exp_elements = exp_addr.size();
+        if (reduce && exp_status != 7) begin
+            int need = 0;
+            for (int i = 0; i < exp_addr.size(); i++) begin
+                if (need + exp_size[i] > rx_bytes) begin
+                    exp_elements = i;
+                    exp_status   = 5;
+                    break;
+                end
+                need += exp_size[i];
+            end
+            if (exp_status == 0 && rx_bytes > need)
+                exp_status = 6;
+        end
+        for (int i = 0; i < exp_elements; i++) begin
+            if (!reduce && exp_size[i] == 8 && (exp_addr[i] & 7) == 4) begin
+                exp_units_addr.push_back(exp_addr[i]);
+                exp_units_size.push_back(4);
+                exp_units_addr.push_back(exp_addr[i] + 4);
+                exp_units_size.push_back(4);
+            end else begin
+                exp_units_addr.push_back(exp_addr[i]);
+                exp_units_size.push_back(exp_size[i]);
+            end
+        end
+
+        got_addr.delete();
+        got_size.delete();
+        issue_cycles        = 0;
+        issued_bytes        = 0;
+        end_count           = 0;
+        reported_bytes      = 0;
+        claimed_bytes       = 0;
+        expect_reduce_size8 = etype_code[0];
+        idle_seen           = (idle_delay == 0);
+        fill_idle           = (idle_delay == 0);
+
+        @(negedge clk);
+        start_cycle = cycle;
+        start = 1'b1;
+        op    = op_code[2:0];
+        etype = etype_code[1:0];
+        root  = root_index[7:0];
+        count = root_count[23:0];
+        base  = root_base;
+        @(negedge clk);
+        start = 1'b0;
+        if (!busy)
+            fail("busy low after start");
+
+        watchdog    = 0;
+        next_report = -1;
+        rx_left     = rx_bytes;
+        first_issue = -1;
+        saw_done    = 1'b0;
+        res_pulsed  = 1'b0;
+        while (!saw_done) begin
+            if (rx_start) begin
+                if (!reduce)
+                    fail("rx_start in a copy");
+                next_report = cycle + 3;
+            end
+            if (first_issue < 0 && iss_valid)
+                first_issue = cycle - 1;
+            rx_report_valid = 1'b0;
+            rx_report_last  = 1'b0;
+            if (next_report >= 0 && cycle >= next_report) begin
+                int bytes = (rx_left > 64) ? 64 : rx_left;
+                rx_report_valid = 1'b1;
+                rx_report_bytes = bytes[6:0];
+                rx_report_last  = (rx_left <= 64);
+                reported_bytes += bytes;
+                rx_left        -= bytes;
+                next_report     = rx_report_last ? -1 : cycle + rx_gap;
+            end
+            res_packet_done = (end_count == 1 && cycle >= end_cycle + 12 && returns.size() == 0 && !res_pulsed);
+            if (res_packet_done)
+                res_pulsed = 1'b1;
+            rx_packet_done  = reduce && (end_count == 1 && cycle == end_cycle + 8);
+            if (idle_delay != 0 && cycle > first_issue && watchdog == idle_delay) begin
+                fill_idle = 1'b1;
+            end
+            fill_starved = ($urandom_range(99) < starve_percent);
+            @(negedge clk);
+            if (fill_starved && iss_valid)
+                fail("issue in the cycle after fill_starved");
+            if (fill_idle)
+                idle_seen = 1'b1;
+            if (done) begin
+                saw_done = 1'b1;
+                if (busy)
+                    fail("busy high with done");
+            end
+            watchdog++;
+            if (watchdog > 20000) begin
+                fail({name, ": watchdog"});
+                break;
+            end
+        end
+        fill_starved    = 1'b0;
+        rx_report_valid = 1'b0;
+        res_packet_done = 1'b0;
+        rx_packet_done  = 1'b0;
+        fill_idle       = 1'b1;
+
+        if (end_count != 1)
+            fail($sformatf("%s: %0d end markers", name, end_count));
+        if (end_status != exp_status || status != exp_status)
+            fail($sformatf("%s: status %0d (marker %0d), expected %0d", name, status, end_status, exp_status));
+        if (elements != exp_elements)
+            fail($sformatf("%s: elements %0d, expected %0d", name, elements, exp_elements));
+        if (got_addr.size() != exp_units_addr.size())
+            fail($sformatf("%s: %0d lanes issued, expected %0d", name, got_addr.size(), exp_units_addr.size()));
+        for (int i = 0; i < got_addr.size() && i < exp_units_addr.size(); i++) begin
+            if (got_addr[i] != exp_units_addr[i] || got_size[i] != exp_units_size[i]) begin
+                fail($sformatf("%s: lane item %0d at %0d size %0d, expected %0d size %0d", name, i,
+                               got_addr[i], got_size[i], exp_units_addr[i], exp_units_size[i]));
+                break;
+            end
+        end
+        if (expect_units_per_cycle > 0 && issue_cycles > 0 &&
+            got_addr.size() < expect_units_per_cycle * issue_cycles)
+            fail($sformatf("%s: %0d lanes in %0d issue cycles, below %0d a cycle", name, got_addr.size(),
+                           issue_cycles, expect_units_per_cycle));
+        if (max_walk_cycles > 0 && end_cycle - first_issue > max_walk_cycles)
+            fail($sformatf("%s: %0d cycles from the first issue to the end marker, above %0d", name,
+                           end_cycle - first_issue, max_walk_cycles));
+        max_walk_cycles = 0;
+        $display("RESULT %-28s status %0d elements %5d lanes %5d issue_cycles %4d walk_cycles %4d first_issue %0d lanes_per_cycle %0.2f",
+                 name, status, elements, got_addr.size(), issue_cycles, end_cycle - first_issue, first_issue - start_cycle,
+                 issue_cycles == 0 ? 0.0 : real'(got_addr.size()) / real'(issue_cycles));
+        repeat (3) @(negedge clk);
+    endtask
+
+    // TESTS
+    initial begin : main
+        logic [31:0] value;
+
+        max_walk_cycles = 0;
+        starve_percent  = 0;
+        idle_delay      = 0;
+        rx_gap         = 1;
+        return_delay   = 14;
+        for (int i = 0; i < 256; i++)
+            d_kind[i] = 0;
+        repeat (10) @(negedge clk);
+        rst = 1'b0;
+        repeat (3) @(negedge clk);
+
+        // window read-modify-write keeps the other half
+        win_write(1'b1, 10'h005, 32'h11112222);
+        win_write(1'b1, 10'h007, 32'h33334444);
+        win_access(1'b0, 1'b1, 10'h005, 0, value);
+        if (value != 32'h11112222)
+            fail($sformatf("displacement 5 reads %h", value));
+        win_access(1'b0, 1'b1, 10'h007, 0, value);
+        if (value != 32'h33334444)
+            fail($sformatf("displacement 7 reads %h", value));
+        win_write(1'b0, 10'h3fd, 32'hcafef00d);
+        win_write(1'b0, 10'h3fc, 32'h01234567);
+        win_access(1'b0, 1'b0, 10'h3fd, 0, value);
+        if (value != 32'hcafef00d)
+            fail($sformatf("descriptor word reads %h", value));
+
+        // contiguous vectors
+        vector(1, 64, 1, 4, 256, 1, 0);
+        run_op("contiguous int32", 0, 0, 1, 1, 0, 0, 8);
+        vector(2, 8, 8, 64, 512, 1, 1);
+        run_op("contiguous int64 merged", 0, 0, 2, 1, 1024, 0, 8);
+        run_op("contiguous root repeat", 0, 0, 1, 6, 4096, 0, 8);
+
+        // blocks of 9 and 12 at collision-free gaps
+        vector(3, 32, 9, 96, 32 * 96, 1, 1);
+        run_op("blocks of 9 int64", 0, 0, 3, 1, 0, 0, 7);
+        vector(4, 32, 12, 64, 32 * 64, 1, 0);
+        run_op("blocks of 12 int32", 0, 0, 4, 1, 256, 0, 7);
+
+        // colliding gaps between short blocks
+        for (int gap = 24; gap <= 32; gap++) begin
+            vector(5, 64, 4, 8 * (gap + 4), 64 * 8 * (gap + 4), 1, 1);
+            run_op($sformatf("blocks of 4 int64 gap %0d", gap), 0, 0, 5, 1, 0, 0, 0);
+        end
+
+        // indexed
+        for (int i = 0; i < 16; i++)
+            set_disp(100 + i, 2048 - 128 * i);
+        set_desc(6, 2, 1, 0, 0, 16, 5, 100, 4096);
+        max_walk_cycles = 33;
+        run_op("indexed int32", 0, 0, 6, 2, 8192, 0, 0);
+
+        // indexed at one block a cycle, entries wrapping past 1023, odd and even counts
+        for (int i = 0; i < 48; i++)
+            set_disp((1001 + i) % 1024, ((i * 37) % 48) * 40 - 800);
+        set_desc(10, 2, 1, 1, 0, 48, 1, 1001, 2048);
+        max_walk_cycles = 97;
+        run_op("indexed one a cycle", 0, 0, 10, 2, 4096, 0, 0);
+        set_desc(11, 2, 1, 1, 0, 1, 1, 1010, 16);
+        max_walk_cycles = 41;
+        run_op("indexed count 1", 0, 0, 11, 40, 4096, 0, 0);
+        set_desc(12, 2, 1, 0, 0, 3, 2, 1022, 64);
+        max_walk_cycles = 61;
+        run_op("indexed count 3", 0, 0, 12, 20, 4096, 0, 0);
+        set_desc(13, 2, 1, 0, 0, 5, 0, 1001, 64);
+        run_op("indexed empty blocks", 0, 0, 13, 3, 4096, 0, 0);
+
+        // indexed levels around derived children
+        vector(14, 2, 3, 16, 40, 1, 0);
+        set_desc(15, 2, 0, 0, 14, 6, 2, 1003, 512);
+        run_op("indexed of vectors", 0, 0, 15, 3, 4096, 0, 0);
+        vector(16, 3, 2, 1200, 4000, 0, 12);
+        run_op("vector of indexed", 0, 0, 16, 2, 4096, 0, 0);
+        set_desc(17, 2, 0, 0, 12, 4, 2, 1020, 600);
+        run_op("indexed of indexed", 0, 0, 17, 2, 4096, 0, 0);
+        run_op("indexed range error", 0, 0, 10, 2, 65536 - 2400, 0, 0);
+        run_op("indexed sum short", 1, 1, 10, 2, 4096, 300, 0);
+
+        // struct of fp64 and int32 fields, copy
+        set_desc(20, 4, 1, 3, 0, 0, 2, 0, 0);
+        set_desc(21, 4, 1, 0, 0, 0, 3, 16, 0);
+        set_desc(22, 4, 1, 1, 0, 0, 1, 32, 0);
+        set_desc(7, 3, 0, 0, 0, 3, 0, 20, 48);
+        run_op("mixed struct copy", 0, 0, 7, 10, 512, 0, 0);
+        run_op("mixed struct 4 mod 8", 0, 0, 7, 10, 516, 0, 0);
+
+        // 64-bit elements at 4 mod 8 in a copy
+        vector(8, 20, 1, 8, 160, 1, 3);
+        run_op("int64 copy at 4 mod 8", 0, 0, 8, 3, 1004, 0, 0);
+
+        // struct with derived fields
+        vector(30, 3, 4, 40, 120, 1, 0);
+        set_desc(23, 4, 0, 0, 30, 0, 2, 8, 0);
+        set_desc(24, 4, 1, 1, 0, 0, 2, 300, 0);
+        set_desc(9, 3, 0, 0, 0, 2, 0, 23, 400);
+        run_op("struct of vectors", 0, 0, 9, 4, 0, 0, 0);
+
+        // nested to eight levels
+        vector(40, 2, 3, 8, 64, 1, 0);
+        for (int level = 41; level < 48; level++)
+            vector(level, 2, 1, d_extent[level - 1] + 4, 2 * (d_extent[level - 1] + 4), 0, level - 1);
+        run_op("eight levels", 0, 0, 47, 1, 0, 0, 0);
+        vector(48, 1, 2, 0, d_extent[47], 0, 47);
+        run_op("nine levels", 0, 0, 48, 1, 0, 0, 0);
+
+        // kind errors
+        vector(50, 4, 2, 16, 64, 1, 0);
+        set_desc(51, 5, 0, 0, 0, 0, 0, 0, 0);
+        set_desc(52, 4, 1, 0, 0, 0, 3, 8, 0);
+        set_desc(53, 3, 0, 0, 0, 3, 0, 52, 200);
+        set_desc(54, 1, 0, 0, 50, 2, 1, 100, 200);
+        run_op("struct slot not a field", 0, 0, 53, 1, 0, 0, 0);
+        vector(55, 3, 1, 64, 192, 0, 51);
+        run_op("unknown kind", 0, 0, 55, 1, 0, 0, 0);
+        vector(56, 3, 1, 64, 192, 0, 52);
+        run_op("field used as type", 0, 0, 56, 1, 0, 0, 0);
+
+        // range and alignment
+        run_op("range at top", 0, 0, 1, 1, 65536 - 40, 0, 0);
+        run_op("negative base", 0, 0, 1, 1, -8, 0, 0);
+        run_op("misaligned base", 0, 0, 1, 2, 2, 0, 0);
+        run_op("reduce int64 at 4 mod 8", 1, 1, 2, 1, 4, 64, 0);
+        run_op("empty root count", 0, 0, 1, 0, 0, 0, 0);
+
+        // reduce operations and receive credit
+        run_op("sum int32 exact", 1, 0, 1, 2, 0, 512, 0);
+        run_op("max int64 exact", 3, 1, 2, 2, 0, 1024, 0);
+        run_op("sum int32 short", 1, 0, 1, 2, 0, 300, 0);
+        run_op("sum int64 short odd", 1, 1, 2, 1, 0, 100, 0);
+        run_op("sum int32 long", 1, 0, 1, 1, 0, 260, 0);
+        run_op("empty reduce", 2, 0, 1, 0, 0, 0, 0);
+        run_op("empty reduce with bytes", 2, 0, 1, 0, 0, 8, 0);
+        run_op("reduce leaf type", 1, 0, 7, 2, 0, 4096, 0);
+        run_op("xor on fp32 rejected", 6, 2, 1, 1, 0, 0, 0);
+        run_op("and on fp64 rejected copy", 4, 3, 1, 1, 0, 16, 0);
+        rx_gap = 5;
+        run_op("sum int32 slow receive", 1, 0, 1, 2, 0, 512, 0);
+        rx_gap = 1;
+
+        // result credit stall, fill gating
+        return_delay = 150;
+        run_op("credit stall", 0, 0, 1, 40, 0, 0, 0);
+        return_delay = 14;
+        starve_percent = 25;
+        run_op("fill starved", 0, 0, 3, 1, 0, 0, 0);
+        starve_percent = 0;
+        idle_delay = 30;
+        run_op("fill not idle", 0, 0, 1, 1, 0, 0, 0);
+        idle_delay = 0;
+
+        if (failures == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d)", failures);
+        $finish;
+    end
+
+    initial begin
+        #(PERIOD * 400000);
+        $display("BENCH FAIL watchdog");
+        $finish;
+    end
+
+endmodule

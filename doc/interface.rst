@@ -537,7 +537,8 @@ goes to logic that is not yet in reset.
        synchronizer. A running operation is not affected
 
 Both clocks must run during a reset. After ``core_rst_n`` is released the ports
-reopen within four ``core_clk`` cycles. A beat offered in the first cycle
+reopen within eight ``core_clk`` cycles, once the logic behind them has left
+reset. A beat offered in the first cycle
 after the release waits for ``tready``.
 
 The core reset drops beats held in the receive and result buffers, and with

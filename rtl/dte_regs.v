@@ -68,11 +68,14 @@ module dte_regs (
 
     // DECODE
     assign is_window = acc_addr[11] ^ acc_addr[10];
-    assign window_start = acc_req & is_window & ~busy;
-    assign window_reject = acc_req & is_window & busy;
+    // BUSY holds through the done pulse, so that DONE and ERROR are set when software sees it fall
+    wire   busy_seen = busy | done;
+
+    assign window_start = acc_req & is_window & ~busy_seen;
+    assign window_reject = acc_req & is_window & busy_seen;
     assign write = acc_req & acc_we;
     assign start_request = write & (acc_addr == ADDR_CONTROL) & acc_wdata[0];
-    assign start_accept = start_request & ~busy;
+    assign start_accept = start_request & ~busy_seen;
     assign status_clear = write & (acc_addr == ADDR_STATUS);
     assign config_write = write & (acc_addr >= ADDR_IRQ_ENABLE) & (acc_addr <= ADDR_FILL_BASE);
 
@@ -88,7 +91,7 @@ module dte_regs (
     always @* begin
         case (acc_addr)
             ADDR_ID:         read_value = ID_VALUE;
-            ADDR_STATUS:     read_value = {20'd0, status_error, 3'd0, ~fill_idle, status_fill_dropped, status_rejected, status_done, busy};
+            ADDR_STATUS:     read_value = {20'd0, status_error, 3'd0, ~fill_idle, status_fill_dropped, status_rejected, status_done, busy_seen};
             ADDR_IRQ_ENABLE: read_value = {31'd0, irq_enable};
             ADDR_ROOT:       read_value = {24'd0, root};
             ADDR_COUNT:      read_value = {8'd0, count};
@@ -150,7 +153,7 @@ module dte_regs (
             end
             if (start_accept)
                 status_done <= 1'b0;
-            if (window_reject | (start_request & busy))
+            if (window_reject | (start_request & busy_seen))
                 status_rejected <= 1'b1;
             if (fill_dropped)
                 status_fill_dropped <= 1'b1;

@@ -15,7 +15,7 @@ module dte_result_buffer #(
     output reg  [511:0] res_tdata,
     output reg  [63:0]  res_tkeep,
     output reg          res_tlast,
-    output reg          res_tvalid,
+    output wire         res_tvalid,
     input  wire         res_tready,
 
     output reg          credit_return,
@@ -57,7 +57,12 @@ module dte_result_buffer #(
 
     wire [BEAT_W-1:0] pk_beat = {pk_last, pk_keep, pk_data};
     wire              queue_empty = stored == {COUNT_W{1'b0}};
-    wire              port_free = ~res_tvalid | res_tready;
+    reg               port_valid;
+
+    // The port closes on the close flop itself, one edge ahead of the reset tree
+    assign res_tvalid = port_valid & ~port_close;
+
+    wire              port_free = ~port_valid | res_tready & ~port_close;
     wire              port_load = port_free & (pk_valid | ~queue_empty);
     wire              queue_pop = port_load & ~queue_empty;
     wire              queue_push = pk_valid & ~(port_load & queue_empty);
@@ -127,11 +132,11 @@ module dte_result_buffer #(
 
     always @(posedge clk) begin
         if (rst) begin
-            res_tvalid <= 1'b0;
+            port_valid <= 1'b0;
             credit_return <= 1'b0;
             packet_done <= 1'b0;
         end else begin
-            res_tvalid <= ~port_close & (port_load | (res_tvalid & ~res_tready));
+            port_valid <= port_load | (port_valid & ~(res_tready & ~port_close));
             credit_return <= accepted;
             packet_done <= accepted & res_tlast;
         end

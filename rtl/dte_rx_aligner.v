@@ -12,7 +12,7 @@ module dte_rx_aligner #(
     input  wire [63:0]         rx_tkeep,
     input  wire                rx_tlast,
     input  wire                rx_tvalid,
-    output reg                 rx_tready,
+    output wire                rx_tready,
 
     input  wire                rx_start,
     input  wire                iss_valid,
@@ -368,16 +368,21 @@ module dte_rx_aligner #(
     // RECEIVE READY
     // Ready is computed as if the beat it admits had already arrived, so a registered
     // ready never lets the buffer or the report queue overflow.
-    wire [COUNT_W-1:0] entries_held = closed + {{(COUNT_W-1){1'b0}}, tail_bytes != 6'd0} + {{(COUNT_W-1){1'b0}}, port_valid} + {{(COUNT_W-1){1'b0}}, rx_tready};
-    wire [COUNT_W-1:0] records_held = record_count + {{(COUNT_W-1){1'b0}}, port_valid} + {{(COUNT_W-1){1'b0}}, rx_tready};
+    reg                port_ready;
+
+    // The port closes on the close flop itself, one edge ahead of the reset tree
+    assign rx_tready = port_ready & ~port_close;
+
+    wire [COUNT_W-1:0] entries_held = closed + {{(COUNT_W-1){1'b0}}, tail_bytes != 6'd0} + {{(COUNT_W-1){1'b0}}, port_valid} + {{(COUNT_W-1){1'b0}}, port_ready};
+    wire [COUNT_W-1:0] records_held = record_count + {{(COUNT_W-1){1'b0}}, port_valid} + {{(COUNT_W-1){1'b0}}, port_ready};
     wire [COUNT_W-1:0] entry_limit = RX_DEPTH - 1 + {{(COUNT_W-1){1'b0}}, entry_pop};
     wire [COUNT_W-1:0] record_limit = RX_DEPTH - 1 + {{(COUNT_W-1){1'b0}}, report_take};
 
     always @(posedge clk) begin
         if (rst)
-            rx_tready <= 1'b0;
+            port_ready <= 1'b0;
         else
-            rx_tready <= ~port_close && entries_held <= entry_limit && records_held <= record_limit;
+            port_ready <= ~port_close && entries_held <= entry_limit && records_held <= record_limit;
     end
 
 endmodule

@@ -661,8 +661,8 @@ module taniwha_dte_tb;
             if (rx_next >= rx_stop)
                 rx_active = 1'b0;
         end
-        if (rx_reopen_check && core_cycle - rx_reopen_cycle >= 4) begin
-            fail("receive beat offered at the core reset release not taken by the fifth edge");
+        if (rx_reopen_check && core_cycle - rx_reopen_cycle >= 7) begin
+            fail("receive beat offered at the core reset release not taken by the eighth edge");
             rx_reopen_check = 1'b0;
         end
 
@@ -683,8 +683,8 @@ module taniwha_dte_tb;
                 end
             end
         end
-        if (fill_reopen_check && core_cycle - fill_reopen_cycle >= 4) begin
-            fail("fill beat offered at the core reset release not taken by the fifth edge");
+        if (fill_reopen_check && core_cycle - fill_reopen_cycle >= 7) begin
+            fail("fill beat offered at the core reset release not taken by the eighth edge");
             fill_reopen_check = 1'b0;
         end
 

@@ -1,0 +1,146 @@
+TOP := taniwha_dte
+THREADS ?= 4
+
+RTL_FILES ?= $(wildcard rtl/*.v)
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_HOME := /opt/signoff
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+LIBS_LVT := $(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,LVT,$(LIB_GROUPS)))
+LIBS_SLVT := $(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,SLVT,$(LIB_GROUPS)))
+LIB_SRAM := $(ASAP7_LIB)/fakeram_256x64.lib
+SYNTH_LIBS := $(LIBS_LVT) $(LIBS_SLVT) $(LIB_SRAM)
+LEF_FILES := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef
+
+# Plain flops only, so that every register has a scan twin of the same polarity.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+# BUILD FOLDERS
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+ORFS_WORK := build/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+FLOORPLAN_DB := $(ORFS_RESULTS)/2_floorplan.odb
+PLACED_DB := $(ORFS_RESULTS)/3_place.odb
+PLACED_DEF := $(ORFS_RESULTS)/3_place.def
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
+
+# TESTS
+SIM_MODELS := sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.v
+TB_FILES := $(wildcard tb/*.sv tb/unit/*.sv)
+TOP_RUNS := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+BENCH_TOP_top := taniwha_dte_tb
+BENCH_FILES_top := tb/dte_tb_axis_check.sv tb/taniwha_dte_tb.sv
+BENCH_TOP_gather := dte_gather_tb
+BENCH_FILES_gather := tb/dte_gather_tb.sv
+BENCH_TOP_lane := dte_lane_tb
+BENCH_FILES_lane := tb/unit/dte_lane_tb.sv
+BENCH_TOP_walker := dte_walker_tb
+BENCH_FILES_walker := tb/unit/dte_walker_tb.sv
+BENCH_TOP_streams := dte_streams_tb
+BENCH_FILES_streams := tb/unit/dte_streams_tb.sv
+BENCH_TOP_gather_unit := dte_gather_unit_tb
+BENCH_FILES_gather_unit := tb/unit/dte_gather_unit_tb.sv
+BENCH_TOP_control := dte_control_tb
+BENCH_FILES_control := tb/unit/dte_control_tb.sv
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails place-report clean-layout
+
+all: place
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SCRIPTS)
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# PLACEMENT
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOORPLAN_DB)
+	$(ORFS) do-place
+	PLACED_DB=$(PLACED_DB) PLACED_DEF=$(PLACED_DEF) $(PNR_BATCH) flow/write_def.tcl > $(ORFS_LOGS)/3_def.log 2>&1
+
+# CHECKS
+CHECK_ENV = CHECK_LIBS='$(LIBS_LVT) $(LIBS_SLVT) $(LIB_SRAM)' FLOW_DIR=$(CURDIR)/flow
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_ENV) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) $(PNR_BATCH) scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_SHIFT) $(PNR_BATCH) scripts/check_floorplan.tcl
+
+place-report: $(PLACED_DEF)
+	$(CHECK_ENV) PLATFORM_DIR=$(ASAP7) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) \
+		$(PNR_BATCH) flow/report_place.tcl > $(ORFS_WORK)/place_report.txt
+	grep -E "^(worst slack|tns|density|unit)" $(ORFS_WORK)/place_report.txt
+
+# The check must fail on a layout and constraints with planted faults.
+CHECK_SPOILED := build/check
+check-floorplan-fails: $(PLACED_DEF)
+	mkdir -p $(CHECK_SPOILED)
+	CHECK_DB=$(PLACED_DB) SPOILED_DB=$(CHECK_SPOILED)/spoiled.odb $(PNR_BATCH) scripts/spoil_floorplan.tcl > $(CHECK_SPOILED)/spoil.log
+	{ cat $(SDC_FUNC); echo 'set_false_path -hold -from [get_ports no_such_port]'; \
+		echo 'delete_clock [get_clocks mgmt_clk]'; } > $(CHECK_SPOILED)/spoiled.sdc
+	! $(CHECK_ENV) CHECK_DB=$(CHECK_SPOILED)/spoiled.odb CHECK_SDC=$(CHECK_SPOILED)/spoiled.sdc \
+		$(PNR_BATCH) scripts/check_floorplan.tcl > $(CHECK_SPOILED)/check.log 2>&1
+	grep -q "FAIL: .*is turned R0" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: supply pin .*VSS is unconnected" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: get_ports .*no_such_port.* matches nothing" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: .* endpoints or registers unconstrained" $(CHECK_SPOILED)/check.log
+	grep "FAIL" $(CHECK_SPOILED)/check.log
+
+# SIGN-OFF
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+clean-layout:
+	rm -rf $(ORFS_WORK)
+
+.PHONY: test test-model test-units test-top
+
+test: test-model test-units test-top
+
+test-model:
+	python3 model/test_model.py
+
+# A run passes when its last line is BENCH PASS.
+PASSED = grep -v "^- " $(1) | tail -1 | grep -q "BENCH PASS" || { tail -20 $(1); echo "FAILED: $(1)"; exit 1; }
+
+test-units: build/test/gather/bench build/test/lane/bench build/test/walker/bench build/test/streams/bench \
+		build/test/gather_unit/bench build/test/control/bench
+	build/test/gather/bench > build/test/gather/run.log 2>&1; $(call PASSED,build/test/gather/run.log)
+	grep FIGURE build/test/gather/run.log
+	gcc -O2 -msse2 -o build/test/lane/vectors tb/unit/dte_lane_vectors.c
+	build/test/lane/vectors build/test/lane/vectors.hex 1
+	build/test/lane/bench +vectors=build/test/lane/vectors.hex > build/test/lane/run.log 2>&1; $(call PASSED,build/test/lane/run.log)
+	build/test/walker/bench > build/test/walker/run.log 2>&1; $(call PASSED,build/test/walker/run.log)
+	build/test/streams/bench +seed=1 > build/test/streams/run.log 2>&1; $(call PASSED,build/test/streams/run.log)
+	build/test/gather_unit/bench +seed=1 > build/test/gather_unit/run.log 2>&1; $(call PASSED,build/test/gather_unit/run.log)
+	build/test/control/bench > build/test/control/run.log 2>&1; $(call PASSED,build/test/control/run.log)
+
+test-top: build/test/top/bench
+	@for run in $(TOP_RUNS); do \
+		args="$$(echo $$run | tr , ' ')"; \
+		log=build/test/top/$$(echo $$run | tr -c 'a-z0-9=\n' _).log; \
+		build/test/top/bench $$args +period_ns=0.855 > $$log 2>&1; \
+		if grep -v "^- " $$log | tail -1 | grep -q "BENCH PASS"; then echo "pass $$args"; else echo "FAIL $$args"; tail -5 $$log; exit 1; fi; \
+		grep FIGURE $$log || true; \
+	done

@@ -1,0 +1,50 @@
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = taniwha_dte
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/build/synth/taniwha_dte.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+# LVT first, so that flops, taps and fill come from it; SLVT where timing asks for it.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# OUTLINE
+# Core size from the first synthesis (Taniwha-DTE floorplan, Outline). Both sides sit on a
+# 0.432 um and 2.16 um grid, so that rows, sites and the M4 and M5 tracks line up with the SRAMs.
+CORE_WIDTH ?= 244.512
+CORE_HEIGHT ?= 367.20
+CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3}')
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN)" | awk '{printf "%.3f %.3f", $$1 + $$3, $$2 + $$3}')
+
+# FLOORPLAN
+export WEST_BAND_WIDTH = 65
+export CHANNEL_WIDTH = 12
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0.5 0.5
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# UNIT PLACEMENT
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export BRIDGE_HEIGHT = 24

@@ -1,0 +1,338 @@
+set ::scan_chains 16
+set ::scan_lockup DLLx1_ASAP7_75t_L
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc pin_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# SWAP
+proc scan_swap {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net scan_en]
+    set swapped 0
+    set refused {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            set twin [$db findMaster "SDFHx${size}_ASAP7_75t_$flavour"]
+            set nets [dict create]
+            foreach pin {D CLK QN} {
+                dict set nets $pin [pin_net $inst $pin]
+            }
+            odb::dbInst_destroy $inst
+            set scan [odb::dbInst_create $block $twin $name]
+            dict for {pin net} $nets {
+                if {$net ne "NULL"} {
+                    [$scan findITerm $pin] connect $net
+                }
+            }
+            [$scan findITerm SE] connect $enable
+            incr swapped
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match SDFH* $master] && ![string match ICG* $master]} {
+            lappend refused "$name ($master)"
+        }
+    }
+    if {[llength $refused]} {
+        error "scan: no scan twin for [llength $refused] flops, such as [lindex $refused 0]"
+    }
+    puts "scan: $swapped flops swapped for their scan twins"
+}
+
+# CLOCK DOMAINS
+# The port that clocks a pin, traced back through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach pin {CLK A} {
+            set candidate [$inst findITerm $pin]
+            if {$candidate ne "NULL"} {
+                set input $candidate
+                break
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# A first synchronizer stage takes its data from a port or from a flop of another clock
+proc first_stage {inst root} {
+    set net [pin_net $inst D]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set source [$other getInst]
+        if {[$source findITerm SI] ne "NULL" && [clock_root [$source findITerm CLK]] ne $root} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# STITCH
+# Flops in serpentine order through a box: bands of 10 um, alternating direction
+proc serpentine {flops} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set band [expr {int([um $y] / 10.0)}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Split by x into columns and each column by y into rows of equal count
+proc partition {flops columns rows} {
+    set by_x [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
+    set count [llength $by_x]
+    set parts {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * $count / $columns}]
+        set last [expr {($column + 1) * $count / $columns - 1}]
+        set strip [lmap entry [lrange $by_x $first $last] {lindex $entry 1}]
+        set by_y [lsort -integer -index 0 [lmap flop $strip {list [lindex [$flop getLocation] 1] $flop}]]
+        set strip_count [llength $by_y]
+        for {set row 0} {$row < $rows} {incr row} {
+            set first [expr {$row * $strip_count / $rows}]
+            set last [expr {($row + 1) * $strip_count / $rows - 1}]
+            lappend parts [lmap entry [lrange $by_y $first $last] {lindex $entry 1}]
+        }
+    }
+    return $parts
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Free a scan output of the constant that the netlist drives it with
+proc free_scan_out {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return $bterm
+    }
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    $bterm disconnect
+    foreach tie $ties {
+        odb::dbInst_destroy $tie
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+    return $bterm
+}
+
+proc scan_stitch {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set flops {}
+    set domain [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm SI] getNet] ne "NULL"} {
+            error "scan: [$inst getName] is already stitched"
+        }
+        set root [clock_root [$inst findITerm CLK]]
+        if {$root eq ""} {
+            error "scan: no clock port reaches [$inst getName]"
+        }
+        dict set domain $inst $root
+        lappend flops $inst
+    }
+    set total [llength $flops]
+    if {$total < $::scan_chains} {
+        error "scan: only $total scan flops"
+    }
+
+    set lockups 0
+    set chain 0
+    foreach part [partition $flops 4 [expr {$::scan_chains / 4}]] {
+        # Flops of the less common clock lead the chain, so that it crosses clocks once
+        set order [serpentine $part]
+        set counts [dict create]
+        foreach flop $order {
+            dict incr counts [dict get $domain $flop]
+        }
+        set roots [lsort -command [list apply {{counts a b} {expr {[dict get $counts $a] - [dict get $counts $b]}}} $counts] [dict keys $counts]]
+        set ordered {}
+        foreach root $roots {
+            foreach flop $order {
+                if {[dict get $domain $flop] eq $root} {
+                    lappend ordered $flop
+                }
+            }
+        }
+
+        # No chain ends on a synchronizer's first stage or on a flop that already drives a port
+        set tail_index [expr {[llength $ordered] - 1}]
+        while {$tail_index > 0} {
+            set tail [lindex $ordered $tail_index]
+            set net [pin_net $tail QN]
+            set root [dict get $domain $tail]
+            if {![first_stage $tail $root] && ($net eq "NULL" || ![llength [$net getBTerms]])} break
+            incr tail_index -1
+        }
+        if {$tail_index < [llength $ordered] - 1} {
+            set tail [lindex $ordered $tail_index]
+            set ordered [lreplace $ordered $tail_index $tail_index]
+            lappend ordered $tail
+        }
+
+        set source [port_net "scan_in\[$chain\]"]
+        set previous ""
+        foreach flop $ordered {
+            if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $flop]} {
+                # Lockup latch on the launching clock, open while that clock is low
+                set latch [odb::dbInst_create $block [$db findMaster $::scan_lockup] "scan_lockup_$lockups"]
+                lassign [$previous getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                [$latch findITerm D] connect $source
+                [$latch findITerm CLK] connect [pin_net $previous CLK]
+                set source [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+                [$latch findITerm Q] connect $source
+                incr lockups
+            }
+            connect_pin $flop SI $source
+            set source [pin_net $flop QN]
+            if {$source eq "NULL"} {
+                set source [odb::dbNet_create $block "scan_q_[$flop getId]"]
+                [$flop findITerm QN] connect $source
+            }
+            set previous $flop
+        }
+        set bterm [free_scan_out "scan_out\[$chain\]"]
+        $bterm connect $source
+        puts "scan: chain $chain holds [llength $ordered] flops"
+        incr chain
+    }
+    global_connect
+    puts "scan: $total flops in $chain chains, $lockups lockup latches"
+}
+
+# SCAN ENABLE TREE
+# The enable reaches every flop through its own tree: a root buffer, a buffer for each
+# region of the die, and a leaf buffer for each group of about 32 flops.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set port [port_net scan_en]
+    set loads [lmap iterm [$port getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+    set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
+    set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+    set insts [lmap iterm $loads {$iterm getInst}]
+    set leaf_count [expr {max(16, ([llength $loads] + 31) / 32)}]
+    set columns [expr {int(ceil(sqrt($leaf_count / 1.5)))}]
+    set rows [expr {int(ceil(double($leaf_count) / $columns))}]
+    set groups [partition $insts $columns $rows]
+
+    set root [odb::dbInst_create $block $root_master scan_en_root]
+    [$root findITerm A] connect $port
+    set trunk [odb::dbNet_create $block scan_en_trunk]
+    [$root findITerm Y] connect $trunk
+
+    set leaves {}
+    set index 0
+    foreach group $groups {
+        if {![llength $group]} continue
+        set leaf [odb::dbInst_create $block $leaf_master "scan_en_leaf_$index"]
+        set net [odb::dbNet_create $block "scan_en_leaf_${index}_y"]
+        [$leaf findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            connect_pin $inst SE $net
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        lappend leaves $leaf
+        incr index
+    }
+
+    set branch_index 0
+    foreach group [partition $leaves 4 4] {
+        if {![llength $group]} continue
+        set branch [odb::dbInst_create $block $branch_master "scan_en_branch_$branch_index"]
+        set net [odb::dbNet_create $block "scan_en_branch_${branch_index}_y"]
+        [$branch findITerm A] connect $trunk
+        [$branch findITerm Y] connect $net
+        lassign [[lindex $group 0] getLocation] x y
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        foreach leaf $group {
+            [$leaf findITerm A] connect $net
+        }
+        incr branch_index
+    }
+    lassign [[lindex $leaves 0] getLocation] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+
+    # The timing steps see a constant enable and would take the tree apart.
+    foreach inst [concat [list $root] $leaves] {
+        set_dont_touch [$inst getName]
+    }
+    for {set branch 0} {$branch < $branch_index} {incr branch} {
+        set_dont_touch "scan_en_branch_$branch"
+    }
+    global_connect
+    puts "scan: enable tree of 1 root, $branch_index branches and [llength $leaves] leaves for [llength $loads] flops"
+}

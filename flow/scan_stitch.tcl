@@ -1,0 +1,7 @@
+source $::env(FLOW_DIR)/geometry.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+# A first placement gives the flops the places that the chains follow.
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
+scan_stitch
+scan_enable_tree

@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/geometry.tcl
+source $::env(FLOW_DIR)/scan.tcl
+scan_swap

@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown on a concrete case.
+The table keeps the case, its severity, the fix taken into the specification
+and the bench run or layout run that covers it. Bench runs are named by their
+plusargs (see Taniwha-DTE testbench). A second reading of the plan gave the
+findings R2-1 to R2-6.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A SUM issues before its receive packet has arrived, so the lanes take no
+       operand B and the real packet later reads as too long.
+     - serious
+     - The walker issues a piece only against received bytes that no earlier
+       piece has claimed, and claims them.
+     - ``set=errors`` with late receive data, ``set=ops`` with receive gaps
+   * - DR-2
+     - Blocks of 9 or 12 fp64 elements run at one block a cycle, 42 or
+       56 GB/s.
+     - serious
+     - The expand stage packs the tail of one block with the head of the next,
+       dense levels merge at push, and an element that would meet another in
+       its bank at another row is held to the next cycle.
+     - ``set=rates`` (figures for 9 and 12 at a clean and a colliding stride)
+   * - DR-3
+     - A COPY of a struct of fp64 and int32 fields sends the int32 as 8 bytes.
+     - serious
+     - Each leaf carries its element size through the issue bus to the lanes
+       and the packer. A reduce whose leaves disagree with its type ends with
+       ``TYPE``.
+     - ``set=ops`` (mixed struct COPY, 132 bytes an instance)
+   * - DR-4
+     - A vector of structs with derived fields re-reads descriptors at every
+       field, four cycles an instance.
+     - serious
+     - Decoded descriptors are kept in the walker's store for the operation,
+       and field entries are prefetched.
+     - ``set=rates`` (200 structs of two fp64 fields)
+   * - DR-5
+     - A raw asynchronous reset closes ``rx_tready`` inside the neighbour's
+       input window.
+     - serious
+     - Both resets are synchronized for assertion and release. Ports close
+       from flops beside the pins, and the rest of the domain resets later.
+       A register access during a core reset waits.
+     - ``set=resets`` runs for each reset alone and both together
+   * - DR-6
+     - An error leaves the result packet open and the receive packet half
+       consumed.
+     - serious
+     - Every operation closes its result packet, and a reduce discards its
+       receive packet through ``rx_tlast`` after an error.
+     - ``set=errors`` (each error followed by a clean operation)
+   * - DR-7
+     - A displacement outside the buffer aliases into it, and a misaligned
+       element is read in part.
+     - serious
+     - Addresses are exact (64-bit signed), every element is range-checked,
+       and a misaligned element is an error.
+     - ``set=errors`` (range, alignment, four nested displacements)
+   * - DR-8
+     - The bank farm does not fit the outline.
+     - serious
+     - Macros flush with the core edges, corridor H - 252 um, channels 10 to
+       14 um, bridge at the south end of the west band.
+     - floorplan script and the floorplan check
+   * - DR-9
+     - The west band is far denser than the channels.
+     - serious
+     - The crossbar moves into the corridor and the band widens to 65 um.
+     - placed density per region in the placement run record
+   * - DR-10
+     - The stage budget left out OCV.
+     - serious
+     - About 690 ps of logic a local stage and 630 ps between tree taps.
+       FP64 add in five stages.
+     - placed timing at SS, worst path of each lane stage in the run record
+   * - DR-11
+     - Flop skew plus the SRAM lead exceeds 60 ps.
+     - serious
+     - Flop window 30 ps, SRAM lead at most 30 ps.
+     - clock insertion and skew script, after the clock tree is built
+   * - DR-12
+     - The result buffer has no margin over its credit loop.
+     - minor
+     - 24 entries.
+     - ``set=workload`` throughput figure
+   * - DR-13
+     - A 300 ps insertion target is out of reach.
+     - minor
+     - SLVT H-tree and a double-width trunk, 330 ps target.
+     - clock script
+   * - DR-14
+     - Register read data was missing from the crossings.
+     - minor
+     - A core-side holding register, sampled on the synchronized
+       acknowledge.
+     - crossings check, ``set=resets`` register transfer sweep
+   * - DR-15
+     - The platform SRAM model ORs writes.
+     - minor
+     - The project's own overwrite model is used in every simulation.
+     - ``set=fill`` (refill of a written region)
+   * - DR-16
+     - 32-bit writes into 64-bit rows lose the other half.
+     - minor
+     - Read-modify-write while the walker is idle.
+     - ``set=ops`` (single displacement writes read back)
+   * - DR-17
+     - Fill alignment, partial beats and overrun were undefined.
+     - minor
+     - 64-byte base, full keep words only, words past the end dropped and
+       flagged.
+     - ``set=fill``
+   * - DR-18
+     - A column gather starves the fill.
+     - minor
+     - A fill word that waited 16 cycles makes the walker skip one issue.
+     - ``set=fill`` (fill during a gather)
+   * - DR-19
+     - Clock gates hide the synchronous reset.
+     - minor
+     - Every gate is open while its domain is in reset.
+     - four-state check after reset
+   * - DR-20
+     - Waiting window writes hang the register port.
+     - minor
+     - Window accesses while busy are rejected with ``STATUS.REJECTED``.
+     - ``set=errors``
+   * - DR-21
+     - Zero-element operations and bitwise operators on floating point were
+       undefined.
+     - minor
+     - A null result beat, a consumed receive packet, ``TYPE`` at start.
+     - ``set=errors``
+   * - DR-22
+     - The throughput figure counts pipeline fill.
+     - minor
+     - Measured from the first to the last result beat.
+     - ``set=workload``
+   * - DR-23
+     - The windows fit ``reg_addr`` only as word addresses.
+     - minor
+     - Word addressing stated in the interface.
+     - ``set=ops`` (window read back)
+   * - R2-1
+     - A rejected reduce leaves its receive packet for the next reduce, which
+       is then one packet behind.
+     - serious
+     - A rejected start is an operation that ends in error. It sends one null
+       beat and consumes one receive packet.
+     - ``set=errors`` (rejected starts followed by a clean reduce)
+   * - R2-2
+     - Four nested displacements of 2^31 - 4 wrap a 33-bit address back into
+       the buffer.
+     - serious
+     - Level and element addresses are exact 64-bit signed values, and the
+       range check uses the whole width.
+     - ``set=errors`` (base 64, four displacements of 0x7FFFFFFC)
+   * - R2-3
+     - Blocks of nine fp64 elements at a gap of 31 words run at 4.5 elements
+       a cycle, because the whole rest of a cycle is held after a collision.
+     - serious
+     - Open. Deferring only the colliding element needs a sequence position on
+       each element through the aligner and the packer.
+     - ``set=rates`` colliding-stride figure
+   * - R2-4
+     - A core reset in mid-packet lets the next reduce join old and new
+       packets on both streams.
+     - serious
+     - Integration rule: the receive path, host DMA and transmit scheduler are
+       reset with the core, or flushed to a packet boundary. The bench's
+       stream models follow it.
+     - ``set=resets`` core reset runs
+   * - R2-5
+     - A window read during an indexed operation steals an SRAM cycle from
+       the displacement prefetch.
+     - serious
+     - Window reads are rejected while busy, like writes, without touching
+       the memories.
+     - ``set=errors`` (window read while busy)
+   * - R2-6
+     - A core reset clears the read data while the management side samples
+       it.
+     - serious
+     - The bridge's holding registers have no reset and load only on an
+       enable that is low during reset.
+     - ``set=resets`` register transfer sweep

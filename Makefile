@@ -30,7 +30,9 @@ ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 FLOORPLAN_DB := $(ORFS_RESULTS)/2_floorplan.odb
 PLACED_DB := $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF := $(ORFS_RESULTS)/3_place.def
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
+# Scripts of the stages after placement leave the floorplan and placement as they are.
+LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl flow/final_pre.tcl
+FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 # TESTS
 SIM_MODELS := sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.v
@@ -79,6 +81,43 @@ place: $(PLACED_DEF)
 $(PLACED_DEF): $(FLOORPLAN_DB)
 	$(ORFS) do-place
 	PLACED_DB=$(PLACED_DB) PLACED_DEF=$(PLACED_DEF) $(PNR_BATCH) flow/write_def.tcl > $(ORFS_LOGS)/3_def.log 2>&1
+
+# CLOCK TREE
+CTS_DB := $(ORFS_RESULTS)/4_cts.odb
+GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+ORFS_LATE = $(ORFS) AFTER_PLACEMENT=1
+
+.PHONY: cts grt route final gds check-clock check-clock-fails
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/cts_post.tcl
+	$(ORFS_LATE) do-cts
+
+# ROUTING
+grt: $(GRT_DB)
+
+$(GRT_DB): $(CTS_DB) flow/route_pre.tcl flow/route_post.tcl
+	$(ORFS_LATE) do-grt
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(GRT_DB)
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+final: $(FINAL_DEF)
+
+$(FINAL_DEF): $(ROUTED_DB) flow/final_pre.tcl
+	$(ORFS_LATE) do-finish
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS_LATE) do-gds
 
 # CHECKS
 CHECK_ENV = CHECK_LIBS='$(LIBS_LVT) $(LIBS_SLVT) $(LIB_SRAM)' FLOW_DIR=$(CURDIR)/flow
@@ -144,3 +183,8 @@ test-top: build/test/top/bench
 		if grep -v "^- " $$log | tail -1 | grep -q "BENCH PASS"; then echo "pass $$args"; else echo "FAIL $$args"; tail -5 $$log; exit 1; fi; \
 		grep FIGURE $$log || true; \
 	done
+
+# LAYOUT PICTURE
+runs/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 \
+		|| { tail -20 build/layout_image.log; exit 1; }

@@ -17,6 +17,7 @@
     "rtl/dte_stage_buffer.v",
     "rtl/dte_sync.v",
     "rtl/dte_walker.v",
+    "rtl/dte_walker_fields.v",
     "rtl/dte_walker_issue.v",
     "rtl/dte_walker_prefetch.v",
     "rtl/dte_walker_store.v",
@@ -81,8 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

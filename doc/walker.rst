@@ -12,12 +12,14 @@ the rates that the rest of the block can rely on.
 Structure
 ---------
 
-We split the walker into four parts.
+We split the walker into five parts.
 
 - ``dte_walker`` holds the operation registers, the window access, the four
   memories, the working level and the stack, and the walk step.
 - ``dte_walker_store`` keeps decoded descriptors for the running operation.
 - ``dte_walker_prefetch`` reads the displacements of an indexed working level
+  ahead of the walk step.
+- ``dte_walker_fields`` looks up the field entries of a struct working level
   ahead of the walk step.
 - ``dte_walker_issue`` checks each block, queues it and drives the issue bus
   with its credits.
@@ -39,9 +41,25 @@ A derived child is pushed with a repeat count equal to the parent's block
 length and runs its instances itself, each one ``extent`` bytes after the last.
 A leaf child gives one block per parent block. A vector whose leaf child is
 dense (stride equal to block length times element size) is loaded as a single
-block of ``count * blocklen`` elements. The product is formed when the
-descriptor is decoded, as four 12x12 partial products in one cycle and their
-sum in the next, and is 48 bits wide, so the merge never overflows.
+block of ``count * blocklen`` elements. The product is formed in the cycle
+after the descriptor is decoded and saturates at 2^15. The buffer holds at
+most 16384 units, so a saturated block always runs past byte 65535 and the
+block check cuts it where it leaves the buffer, as it would the exact count.
+With the saturation, either factor is below 256 or the product is large
+anyway, which leaves an 8x15 multiply.
+
+A saved level that has already ended (its last block pushed the child) would
+only be popped again. Each saved level therefore carries the stack position of
+the nearest level below it that has not ended, and a pop reloads that level
+directly and sets the depth to it. When no such level is left, the walk ends
+with the working level.
+
+A vector child whose own child is a leaf is entered past its first block: the
+push cycle writes that block and loads the child with its next block, or with
+its next instance when it has a single block. A child of one block and one
+instance is not pushed at all, and the parent advances as for a leaf block.
+Such a child in a reduce whose leaf type differs from ``MODE[5:4]`` is pushed
+as usual, so the ``TYPE`` error is raised by the child.
 
 The walk step acts on the working level only:
 
@@ -57,7 +75,10 @@ The walk step acts on the working level only:
    * - last block of the last instance
      - write the block and reload the parent from the stack
      - 1
-   * - derived child
+   * - vector child with a leaf child
+     - write the child's first block, push the child past it
+     - 1
+   * - other derived child
      - push the child
      - 1
    * - indexed block, leaf child
@@ -66,12 +87,15 @@ The walk step acts on the working level only:
    * - indexed level loaded or returned to
      - wait for the first displacement and form the block address
      - 2 before the block
-   * - struct field
-     - look up the field entry and form the block address
-     - 1 before the block
-   * - level ended after a pop
-     - reload the next parent
-     - 1 each
+   * - struct field, leaf child
+     - write the block, advance with the next prefetched field
+     - 1
+   * - struct level loaded
+     - wait for the first field and form the block address
+     - 2 before the block
+   * - last block, ended levels below
+     - write the block and reload the nearest level that has not ended
+     - 1
 
 Displacement prefetch
 ~~~~~~~~~~~~~~~~~~~~~
@@ -92,17 +116,37 @@ becomes the working level again. The next block address of a leaf level is the
 base of the instance plus the head of the queue, formed in the same cycle as
 the current block is written.
 
+Field prefetch
+~~~~~~~~~~~~~~
+
+While the working level is a struct, the field prefetcher looks up the
+level's next field entries through a second lookup port of the store and
+queues up to two of them, decoded (block length, leaf, leaf type, child,
+offset, and whether the slot holds a field entry). It follows the field index
+and wraps to the first field for the next instance. A lookup that misses
+starts a store fill when the walk step has none of its own to start, so the
+fields are filled during the first instance and hit from then on.
+
+A struct level advances by taking the head of the queue into the working
+level, so the working level always holds the field it is at. A push saves the
+struct already advanced to its next field. In a cycle in which the working
+level can end and be popped, the prefetcher looks up the field after the one
+held by the level on the stack and queues it together with the pop. A struct
+whose fields have derived types therefore goes on with its next field in the
+cycle after the pop, and costs only the push of each derived field. A slot
+that holds no field entry is queued as bad and gives ``KIND`` when the walk
+reaches it.
+
 Descriptor store
 ~~~~~~~~~~~~~~~~
 
 The store has 16 entries, indexed by descriptor bits 3:0 with bits 7:4 as tag,
-and is cleared at ``start``. An entry is filled on first use. A miss costs 6
-cycles (request, memory read, decode, partial products, sum, write). The
-entries are written from the sum register, because every bit of it fans out to
-all 16 entries. Struct field entries go through the same store. A type tree of
-up to 16 entries with distinct low index bits costs one miss per entry for the
-whole operation. When two entries in use share bits 3:0, each change between
-them costs a new miss.
+and is cleared at ``start``. An entry is filled on first use. A miss costs 5
+cycles (request, memory read, decode, merged count, write), during which the
+walk step waits. Struct field entries go through the same store. A type tree
+of up to 16 entries with distinct low index bits costs one miss per entry for
+the whole operation. When two entries in use share bits 3:0, each change
+between them costs a new miss.
 
 Block checks
 ~~~~~~~~~~~~
@@ -164,13 +208,13 @@ Timing
 We synthesize the walker alone at the slow corner with LVT cells, an 855 ps
 clock, 26 ps of setup uncertainty, a late derate of 1.05 and 100 ps of delay
 at every input and output. Before layout repair the worst path misses by
-30 ps. It runs from ``rx_report_valid`` through the receive-credit adder, so it
-rests mostly on the assumed input delay. Inside the walker the partial
-products miss by 16 ps and the block address from the displacement memories
-by 11 ps, and the expand loop (queue read pointer, plan, receive-credit limit,
-element counter) by 10 ps. With buffers placed on the wide fan-outs, synthesis
-estimates the layout to miss by 2 ps on the expand loop. The walker has about
-28,500 cells, 9,560 of them registers.
+13 ps. It is the merged count, from the decoded descriptor through the 8x15
+multiply. The expand loop (queue read pointer, head and next entries, plan,
+receive-credit limit, head address and queue count) misses by 11 ps, and the
+block address from the displacement memories by 10 ps. With buffers placed on
+the wide fan-outs, synthesis estimates the layout to miss by 2 ps, on the
+restart lookup of the field prefetcher (stack top, next field index, store
+lookup). The walker has about 28,800 cells, 9,490 of them registers.
 
 Rates
 -----
@@ -201,17 +245,24 @@ testbench with the default parameters and are in cycles of ``core_clk``.
        repeat
      - one block a cycle
      - 96 blocks in 97 cycles, 32 blocks of 5 in 33
-   * - struct with leaf fields
-     - one field every 2 cycles
-     - 30 fields in 72 cycles, fills included
-   * - push of a derived child
+   * - struct with leaf fields, after its first instance
+     - one block a cycle
+     - 60 blocks in 61 cycles
+   * - struct with a field whose child is a vector of leaves, after its first
+       instance
+     - one block a cycle
+     - 15 instances of 4 blocks in 61 cycles
+   * - vector of vectors of leaves
+     - one block a cycle
+     - 48 blocks in 49 cycles, 16 single-block children in 17
+   * - push of a child whose own child is derived
      - 1 cycle
-     -
-   * - pop
-     - free for the innermost level, then 1 cycle per ended level
+     - three levels: 48 blocks and 8 such pushes in 56 cycles
+   * - pop, also past levels that have ended
+     - free
      -
    * - descriptor store miss
-     - 6 cycles
+     - 5 cycles
      -
 
 The gap is counted in words from the end of one block to the start of the
@@ -219,6 +270,6 @@ next. At a gap of 25 to 31 words modulo 32 the head of the next block reaches
 banks that the tail of the block before still holds at the previous row, so
 the head waits for the next cycle.
 
-The first issue comes 13 cycles after ``start`` when the root misses the
+The first issue comes 12 cycles after ``start`` when the root misses the
 store. Of these, the block checks, the queue and the head load take 5 cycles
 from a block to its first issue.

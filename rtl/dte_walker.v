@@ -54,6 +54,7 @@ module dte_walker #(
 
     localparam READY = 2'd0;
     localparam BLOCK = 2'd1;
+    localparam BAD   = 2'd2;
     localparam ENDED = 2'd3;
 
     localparam IDLE = 2'd0;
@@ -64,6 +65,7 @@ module dte_walker #(
     localparam LEVEL_BITS = 455;
     localparam INDEX_LOW  = 130;
     localparam OFFSET_LOW = 397;
+    localparam LAST_LOW   = 429;
 
     // OPERATION
     reg  [7:0]  op_root;
@@ -200,6 +202,16 @@ module dte_walker #(
     wire        look_merged;
     reg  [7:0]  look_index;
 
+    wire [7:0]  field_index;
+    wire        field_fetch;
+    wire        field_hit;
+    wire        field_ok;
+    wire        field_look_leaf;
+    wire [1:0]  field_look_ltype;
+    wire [7:0]  field_look_child;
+    wire [23:0] field_look_blocklen;
+    wire [31:0] field_look_offset;
+
     // MEMORIES
     wire [1:0]  pf_read;
     wire [7:0]  pf_row [0:1];
@@ -231,24 +243,32 @@ module dte_walker #(
     endgenerate
 
     dte_walker_store u_store (
-        .clk           (clk),
-        .rst           (rst),
-        .test_enable   (test_enable),
-        .clear         (start),
-        .fill_valid    (fetch_step == 3'd2),
-        .fill_index    (fetch_index),
-        .fill_raw      ({desc_rdata[1], desc_rdata[0][63:8], desc_rdata[0][5:0]}),
-        .look_index    (look_index),
-        .look_hit      (look_hit),
-        .look_kind     (look_kind),
-        .look_leaf     (look_leaf),
-        .look_ltype    (look_ltype),
-        .look_child    (look_child),
-        .look_count    (look_count),
-        .look_blocklen (look_blocklen),
-        .look_offset   (look_offset),
-        .look_extent   (look_extent),
-        .look_merged   (look_merged)
+        .clk            (clk),
+        .rst            (rst),
+        .test_enable    (test_enable),
+        .clear          (start),
+        .fill_valid     (fetch_step == 3'd2),
+        .fill_index     (fetch_index),
+        .fill_raw       ({desc_rdata[1], desc_rdata[0][63:8], desc_rdata[0][5:0]}),
+        .look_index     (look_index),
+        .look_hit       (look_hit),
+        .look_kind      (look_kind),
+        .look_leaf      (look_leaf),
+        .look_ltype     (look_ltype),
+        .look_child     (look_child),
+        .look_count     (look_count),
+        .look_blocklen  (look_blocklen),
+        .look_offset    (look_offset),
+        .look_extent    (look_extent),
+        .look_merged    (look_merged),
+        .field_index    (field_index),
+        .field_hit      (field_hit),
+        .field_ok       (field_ok),
+        .field_leaf     (field_look_leaf),
+        .field_ltype    (field_look_ltype),
+        .field_child    (field_look_child),
+        .field_blocklen (field_look_blocklen),
+        .field_offset   (field_look_offset)
     );
 
     // WORKING LEVEL
@@ -277,12 +297,26 @@ module dte_walker #(
     wire [63:0] next_stride  = (block_last ? w_instance : w_next) + w_offset_wide;
     wire [63:0] next_extent  = w_instance + w_extent_wide;
     wire        indexed_leaf = (w_kind == INDEXED) && w_leaf;
-    wire        disp_need    = indexed_leaf && !(block_last && w_reps == 24'd0);
+    wire        level_done   = block_last && (w_reps == 24'd0);
+    wire        disp_need    = indexed_leaf && !level_done;
     wire        disp_ready;
     wire [31:0] disp_head;
-    wire [63:0] disp_wide    = {{32{disp_head[31]}}, disp_head};
-    wire [63:0] indexed_next = (block_last ? w_instance : w_base) + disp_wide;
+    wire        field_need   = (w_kind == STRUCT) && !level_done;
+    wire        field_ready;
+    wire        field_bad;
+    wire        field_leaf;
+    wire [1:0]  field_ltype;
+    wire [7:0]  field_child;
+    wire [23:0] field_blocklen;
+    wire [31:0] field_offset;
+    wire [1:0]  field_phase  = field_bad ? BAD : READY;
+    wire [31:0] jump         = (w_kind == INDEXED) ? disp_head : field_offset;
+    wire [63:0] jump_next    = (block_last ? w_instance : w_base) + {{32{jump[31]}}, jump};
 
+    reg  [47:0] a_blocklen;
+    reg         a_leaf;
+    reg  [1:0]  a_ltype;
+    reg  [7:0]  a_child;
     reg  [23:0] a_reps;
     reg  [63:0] a_base;
     reg  [63:0] a_instance;
@@ -292,6 +326,10 @@ module dte_walker #(
     reg  [1:0]  a_phase;
 
     always @* begin
+        a_blocklen = w_blocklen;
+        a_leaf     = w_leaf;
+        a_ltype    = w_ltype;
+        a_child    = w_child;
         a_reps     = w_reps;
         a_base     = w_base;
         a_instance = w_instance;
@@ -299,6 +337,13 @@ module dte_walker #(
         a_block    = w_next;
         a_next     = next_stride;
         a_phase    = (w_kind == VECTOR || indexed_leaf) ? READY : BLOCK;
+        if (w_kind == STRUCT) begin
+            a_blocklen = {24'd0, field_blocklen};
+            a_leaf     = field_leaf;
+            a_ltype    = field_ltype;
+            a_child    = field_child;
+            a_phase    = field_phase;
+        end
         if (block_last) begin
             a_index = 24'd0;
             if (w_reps != 24'd0) begin
@@ -310,11 +355,11 @@ module dte_walker #(
                 a_phase = ENDED;
             end
         end
-        if (w_kind == INDEXED)
-            a_block = indexed_next;
+        if (w_kind != VECTOR)
+            a_block = jump_next;
     end
 
-    wire [LEVEL_BITS-1:0] advanced = {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
+    wire [LEVEL_BITS-1:0] advanced = {w_kind, w_last, w_offset, w_extent, a_blocklen, a_leaf, a_ltype, a_child,
                                       a_reps, a_base, a_instance, a_index, a_block, a_next, a_phase};
 
     // LOAD A NEW LEVEL
@@ -332,17 +377,40 @@ module dte_walker #(
     wire [LEVEL_BITS-1:0] loaded = {load_kind, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype,
                                     look_child, load_reps, load_base, load_inst, 24'd0, load_base, load_next, load_phase};
 
+    // ENTER A VECTOR CHILD PAST ITS FIRST BLOCK
+    // A vector child with a leaf child gives its first block in the push cycle. A child of one block and one instance
+    // is then finished, so it is not pushed at all.
+    wire        fuse           = (look_kind == 3'd1) && look_leaf && !load_empty && (look_blocklen != 48'd0) &&
+                                 !(cfg_reduce && look_ltype != cfg_etype);
+    wire        child_last     = look_merged || (look_count == 24'd1);
+    wire        child_more     = !child_last || (w_blocklen[23:0] != 24'd1);
+    wire [63:0] load_next_two  = load_base + {{31{look_offset[31]}}, look_offset, 1'b0};
+    wire [63:0] load_inst_two  = load_base + {31'd0, look_extent, 1'b0};
+    wire [23:0] load_reps_less = w_blocklen[23:0] - 24'd2;
+
+    wire [LEVEL_BITS-1:0] entered = child_last ?
+        {VECTOR, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype, look_child,
+         load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
+        {VECTOR, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype, look_child,
+         load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
+
     // BLOCK ADDRESS OF AN INDEXED BLOCK OR A STRUCT FIELD
-    wire [31:0] block_disp = (w_kind == INDEXED) ? disp_head : look_offset;
-    wire [63:0] block_addr = w_base + {{32{block_disp[31]}}, block_disp};
+    wire [63:0] block_addr = w_base + {{32{jump[31]}}, jump};
 
     // STACK
-    wire [LEVEL_BITS-1:0] stack_top;
-    wire [LEVEL_BITS-1:0] stack_level [0:6];
+    // Each saved level keeps the stack position of the next level below it that has not ended, so a pop skips every
+    // ended level at once.
+    reg  [2:0]            top_index;
+    reg                   top_live;
+    wire [LEVEL_BITS-1:0] stack_level [0:7];
+    wire [2:0]            stack_target [0:7];
+    wire                  stack_live [0:7];
+    wire [LEVEL_BITS-1:0] stack_top = stack_level[top_index];
 
-    wire [2:0] stack_index = depth[2:0] - 3'd2;
-
-    assign stack_top = stack_level[stack_index];
+    // The stack top never reaches position 7, which repeats position 6 so that every index reads a defined level.
+    assign stack_level[7]  = stack_level[6];
+    assign stack_target[7] = stack_target[6];
+    assign stack_live[7]   = stack_live[6];
 
     // WALK STEP
     reg                   w_load;
@@ -359,11 +427,13 @@ module dte_walker #(
     reg                   walk_stop;
     reg                   walk_run;
     reg                   disp_take;
+    reg                   field_take;
 
     wire blk_space;
     wire blk_kill;
-    wire step      = !fetching && blk_space;
-    wire disp_wait = !disp_ready && ((w_phase == BLOCK) ? (w_kind == INDEXED) : ((w_phase != ENDED) && disp_need));
+    wire step       = !fetching && blk_space;
+    wire head_ready = (w_kind == INDEXED) ? disp_ready : field_ready;
+    wire head_wait  = !head_ready && ((w_phase == BLOCK) || (w_phase == READY && (disp_need || field_need)));
 
     always @* begin
         w_load      = 1'b0;
@@ -380,6 +450,7 @@ module dte_walker #(
         walk_stop   = 1'b0;
         walk_run    = 1'b0;
         disp_take   = 1'b0;
+        field_take  = 1'b0;
         look_index  = w_child;
 
         if (walk_state == ROOT) begin
@@ -398,10 +469,10 @@ module dte_walker #(
                     walk_run = 1'b1;
                 end
             end
-        end else if (walk_state == WALK && step && !disp_wait) begin
+        end else if (walk_state == WALK && step && !head_wait) begin
             case (w_phase)
                 ENDED: begin
-                    if (depth == 4'd1) begin
+                    if (!top_live) begin
                         emit      = 1'b1;
                         emit_last = 1'b1;
                         walk_stop = 1'b1;
@@ -410,32 +481,29 @@ module dte_walker #(
                     end
                 end
                 BLOCK: begin
+                    w_load = 1'b1;
                     if (w_kind == INDEXED) begin
                         disp_take = 1'b1;
-                        w_load    = 1'b1;
                         w_value   = {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
                                      w_reps, w_base, w_instance, w_index, block_addr, w_next, READY};
                     end else begin
-                        look_index = w_offset[7:0] + w_index[7:0];
-                        if (!look_hit) begin
-                            fetch_start = 1'b1;
-                        end else if (look_kind != 3'd4) begin
-                            emit        = 1'b1;
-                            emit_last   = 1'b1;
-                            emit_status = KIND_ERROR;
-                            walk_stop   = 1'b1;
-                        end else begin
-                            w_load  = 1'b1;
-                            w_value = {w_kind, w_last, w_offset, w_extent, look_blocklen, look_leaf, look_ltype, look_child,
-                                       w_reps, w_base, w_instance, w_index, block_addr, w_next, READY};
-                        end
+                        field_take = 1'b1;
+                        w_value    = {w_kind, w_last, w_offset, w_extent, 24'd0, field_blocklen, field_leaf, field_ltype,
+                                      field_child, w_reps, w_base, w_instance, w_index, block_addr, w_next, field_phase};
                     end
+                end
+                BAD: begin
+                    emit        = 1'b1;
+                    emit_last   = 1'b1;
+                    emit_status = KIND_ERROR;
+                    walk_stop   = 1'b1;
                 end
                 default: begin
                     if (w_blocklen == 48'd0) begin
-                        disp_take = disp_need;
-                        w_load    = 1'b1;
-                        pop       = (a_phase == ENDED) && (depth != 4'd1);
+                        disp_take  = disp_need;
+                        field_take = field_need;
+                        w_load     = 1'b1;
+                        pop        = (a_phase == ENDED) && top_live;
                     end else if (w_leaf) begin
                         if (cfg_reduce && w_ltype != cfg_etype) begin
                             emit        = 1'b1;
@@ -443,10 +511,11 @@ module dte_walker #(
                             emit_status = TYPE_ERROR;
                             walk_stop   = 1'b1;
                         end else begin
-                            emit      = 1'b1;
-                            disp_take = disp_need;
-                            w_load    = 1'b1;
-                            pop       = (a_phase == ENDED) && (depth != 4'd1);
+                            emit       = 1'b1;
+                            disp_take  = disp_need;
+                            field_take = field_need;
+                            w_load     = 1'b1;
+                            pop        = (a_phase == ENDED) && top_live;
                         end
                     end else if (depth == 4'd8) begin
                         emit        = 1'b1;
@@ -460,10 +529,23 @@ module dte_walker #(
                         emit_last   = 1'b1;
                         emit_status = KIND_ERROR;
                         walk_stop   = 1'b1;
+                    end else if (!fuse) begin
+                        push       = 1'b1;
+                        field_take = field_need;
+                        w_load     = 1'b1;
+                        w_value    = loaded;
                     end else begin
-                        push    = 1'b1;
-                        w_load  = 1'b1;
-                        w_value = loaded;
+                        emit       = 1'b1;
+                        emit_count = look_blocklen;
+                        emit_wide  = look_ltype[0];
+                        field_take = field_need;
+                        w_load     = 1'b1;
+                        if (child_more) begin
+                            push    = 1'b1;
+                            w_value = entered;
+                        end else begin
+                            pop = (a_phase == ENDED) && top_live;
+                        end
                     end
                 end
             endcase
@@ -482,11 +564,13 @@ module dte_walker #(
         if (rst) begin
             walk_state <= IDLE;
             depth      <= 4'd1;
+            top_index  <= 3'd0;
+            top_live   <= 1'b0;
             fetch_step <= 3'd0;
         end else begin
-            if (fetch_start)
+            if (fetch_start || field_fetch)
                 fetch_step <= 3'd1;
-            else if (fetch_step == 3'd5)
+            else if (fetch_step == 3'd4)
                 fetch_step <= 3'd0;
             else if (fetching)
                 fetch_step <= fetch_step + 3'd1;
@@ -494,15 +578,24 @@ module dte_walker #(
             if (start) begin
                 walk_state <= start_end ? STOP : ROOT;
                 depth      <= 4'd1;
+                top_index  <= 3'd0;
+                top_live   <= 1'b0;
             end else if (blk_kill || walk_stop) begin
                 walk_state <= STOP;
             end else begin
                 if (walk_run)
                     walk_state <= WALK;
-                if (push)
+                if (push) begin
                     depth <= depth + 4'd1;
-                else if (pop)
-                    depth <= depth - 4'd1;
+                    if (a_phase != ENDED) begin
+                        top_index <= depth[2:0] - 3'd1;
+                        top_live  <= 1'b1;
+                    end
+                end else if (pop) begin
+                    depth     <= {1'b0, top_index} + 4'd1;
+                    top_index <= stack_target[top_index];
+                    top_live  <= stack_live[top_index];
+                end
             end
         end
     end
@@ -510,12 +603,50 @@ module dte_walker #(
     always @(posedge clk) begin
         if (fetch_start)
             fetch_index <= look_index;
+        else if (field_fetch)
+            fetch_index <= field_index;
     end
+
+    // FIELD PREFETCH
+    // The lookup turns to the level on the stack while the working level can end in this cycle.
+    wire        level_change = push || pop || walk_run;
+    wire        pop_ahead = (walk_state == WALK) && top_live && ((w_phase == ENDED) || (w_phase == READY && level_done));
+
+    dte_walker_fields u_fields (
+        .clk           (clk),
+        .rst           (rst),
+        .flush         (start || level_change),
+        .enable        (walk_state == WALK && w_kind == STRUCT && w_phase != ENDED),
+        .restart       (pop_ahead),
+        .restart_load  (pop),
+        .first         (w_offset[7:0]),
+        .last          (w_last),
+        .top_first     (stack_top[OFFSET_LOW +: 8]),
+        .top_index     (stack_top[INDEX_LOW +: 24]),
+        .top_last      (stack_top[LAST_LOW +: 24]),
+        .look_index    (field_index),
+        .look_hit      (field_hit),
+        .look_ok       (field_ok),
+        .look_leaf     (field_look_leaf),
+        .look_ltype    (field_look_ltype),
+        .look_child    (field_look_child),
+        .look_blocklen (field_look_blocklen),
+        .look_offset   (field_look_offset),
+        .fetch_busy    (fetching || fetch_start),
+        .fetch         (field_fetch),
+        .take          (field_take),
+        .ready         (field_ready),
+        .head_bad      (field_bad),
+        .head_leaf     (field_leaf),
+        .head_ltype    (field_ltype),
+        .head_child    (field_child),
+        .head_blocklen (field_blocklen),
+        .head_offset   (field_offset)
+    );
 
     // DISPLACEMENT PREFETCH
     // An indexed working level reads its displacements ahead, up to two a cycle, one from each memory, and restarts
     // whenever another level is loaded.
-    wire        level_change  = push || pop || walk_run;
     wire [9:0]  restart_entry = pop ? stack_top[OFFSET_LOW +: 10] + stack_top[INDEX_LOW +: 10] : look_offset[9:0];
     wire [23:0] restart_index = pop ? stack_top[INDEX_LOW +: 24] : 24'd0;
 
@@ -558,6 +689,8 @@ module dte_walker #(
             wire                  save = push && (depth == level + 1);
             wire                  gated_clk;
             reg  [LEVEL_BITS-1:0] saved;
+            reg  [2:0]            saved_target;
+            reg                   saved_live;
 
             dte_clock_gate u_gate (
                 .clk         (clk),
@@ -566,10 +699,15 @@ module dte_walker #(
                 .gated_clk   (gated_clk)
             );
 
-            always @(posedge gated_clk)
-                saved <= advanced;
+            always @(posedge gated_clk) begin
+                saved        <= advanced;
+                saved_target <= top_index;
+                saved_live   <= top_live;
+            end
 
-            assign stack_level[level] = saved;
+            assign stack_level[level]  = saved;
+            assign stack_target[level] = saved_target;
+            assign stack_live[level]   = saved_live;
         end
     endgenerate
 

@@ -263,16 +263,15 @@ module dte_walker_issue #(
     wire               next_valid     = (queue_count >= 2);
     wire               second_valid   = (queue_count >= 3);
 
-    wire [ENTRY_BITS-1:0] next_entry   = queue_entry[next_pointer];
+    wire [ENTRY_BITS-41:0] next_lanes  = queue_entry[next_pointer][ENTRY_BITS-1:40];
 
     wire        head_wide   = queue_entry[read_pointer][32];
     wire        head_split  = queue_entry[read_pointer][33];
     wire        head_last   = queue_entry[read_pointer][34];
     wire [3:0]  head_status = queue_entry[read_pointer][38:35];
-    wire [2:0]  plan_index  = plan[2:0] - 3'd1;
-    wire        next_pack   = next_entry[39];
-    wire        next_last   = next_entry[34];
-    wire [15:0] next_total  = next_entry[31:16];
+    wire        next_pack   = queue_entry[next_pointer][39];
+    wire        next_last   = queue_entry[next_pointer][34];
+    wire [15:0] next_total  = queue_entry[next_pointer][31:16];
 
     reg  [11:0] rx_credit;
     reg         rx_last_seen;
@@ -280,29 +279,51 @@ module dte_walker_issue #(
     reg  [5:0]  beat_bytes;
     reg         any_bytes;
 
-    reg  [3:0]  lane_cap;
     reg  [3:0]  take_head;
     reg  [3:0]  take_next;
     reg  [3:0]  take;
     reg  [3:0]  rx_avail;
-    reg  [3:0]  plan;
-    reg         tail;
-    reg         pack;
     reg  [6:0]  take_bytes;
     reg         do_issue;
     reg         do_end;
     reg  [3:0]  end_status;
     reg         stall;
 
-    always @* begin
-        lane_cap = head_split ? LANES_EVEN[3:0] : LANES[3:0];
-        tail     = (head_units <= {12'd0, lane_cap});
-        plan     = tail ? head_units[3:0] : lane_cap;
-        pack     = tail && !head_last && next_valid && next_pack && (plan < LANES[3:0]) && (plan != 4'd0);
+    wire [3:0]  lane_cap   = head_split ? LANES_EVEN[3:0] : LANES[3:0];
+    wire        tail       = (head_units <= {12'd0, lane_cap});
+    wire [3:0]  plan       = tail ? head_units[3:0] : lane_cap;
+    wire        pack       = tail && !head_last && next_valid && next_pack && (plan < LANES[3:0]) && (plan != 4'd0);
+    wire [2:0]  plan_index = plan[2:0] - 3'd1;
+    wire [3:0]  next_limit [0:7];
 
+    // Tails of LANES units or more never pack, so the limits and units past the stored ones are never chosen.
+    genvar t;
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : g_limit
+            if (t < LANES - 1) begin : g_stored
+                assign next_limit[t] = next_lanes[14*LANES + 4*t +: 4];
+            end else begin : g_unused
+                assign next_limit[t] = 4'd0;
+            end
+        end
+    endgenerate
+
+    wire [13:0] next_unit [0:15];
+
+    generate
+        for (t = 0; t < 16; t = t + 1) begin : g_next_unit
+            if (t < LANES) begin : g_stored
+                assign next_unit[t] = next_lanes[14*t +: 14];
+            end else begin : g_unused
+                assign next_unit[t] = 14'd0;
+            end
+        end
+    endgenerate
+
+    always @* begin
         take_next = 4'd0;
         if (pack)
-            take_next = next_entry[40 + 14*LANES + 4*plan_index +: 4];
+            take_next = next_limit[plan_index];
 
         rx_avail = head_wide ? {1'b0, rx_credit[5:3]} : rx_credit[5:2];
         if (rx_credit >= 12'd64 || rx_avail > LANES[3:0])
@@ -384,7 +405,7 @@ module dte_walker_issue #(
                 head_units <= queue_entry[second_pointer][31:16];
             end else if (head_done) begin
                 head_valid <= next_valid;
-                head_addr  <= {next_entry[40 + 14*take_next +: 14], 2'b00};
+                head_addr  <= {next_unit[take_next], 2'b00};
                 head_units <= next_units;
             end else if (do_issue) begin
                 head_addr  <= head_addr + head_step;
@@ -431,7 +452,7 @@ module dte_walker_issue #(
             if (lane[3:0] < take_head)
                 lane_unit = head_addr[15:2] + (head_wide ? 14'd2 : 14'd1) * lane[13:0];
             else
-                lane_unit = next_entry[40 + 14*(lane - {28'd0, take_head}) +: 14];
+                lane_unit = next_unit[lane[3:0] - take_head];
             lane_word[13*lane +: 13] = lane_unit[13:1];
             lane_half[lane]          = lane_unit[0];
         end

@@ -17,7 +17,15 @@ module dte_walker_store (
     output wire [47:0]  look_blocklen,
     output wire [31:0]  look_offset,
     output wire [31:0]  look_extent,
-    output wire         look_merged
+    output wire         look_merged,
+    input  wire [7:0]   field_index,
+    output wire         field_hit,
+    output wire         field_ok,
+    output wire         field_leaf,
+    output wire [1:0]   field_ltype,
+    output wire [7:0]   field_child,
+    output wire [23:0]  field_blocklen,
+    output wire [31:0]  field_offset
 );
 
     // FILL PIPELINE
@@ -27,16 +35,10 @@ module dte_walker_store (
     reg         product_valid;
     reg [7:0]   product_index;
     reg [125:0] product_raw;
-    reg [23:0]  product_low;
-    reg [23:0]  product_cross;
-    reg [23:0]  product_other;
-    reg [23:0]  product_high;
+    reg [22:0]  product;
+    reg         product_zero;
+    reg         product_large;
     reg         product_merged;
-    reg         sum_valid;
-    reg [7:0]   sum_index;
-    reg [125:0] sum_raw;
-    reg [47:0]  sum_count;
-    reg         sum_merged;
 
     wire [23:0] raw_count    = decode_raw[37:14];
     wire [23:0] raw_blocklen = decode_raw[61:38];
@@ -48,47 +50,52 @@ module dte_walker_store (
         if (rst || clear) begin
             decode_valid  <= 1'b0;
             product_valid <= 1'b0;
-            sum_valid     <= 1'b0;
         end else begin
             decode_valid  <= fill_valid;
             product_valid <= decode_valid;
-            sum_valid     <= product_valid;
         end
     end
 
-    // The merged element count takes two cycles, four 12x12 partial products and then their sum, and the entries
-    // are written from registers because each bit fans out to all sixteen of them.
+    // MERGED COUNT
+    // The merged count saturates at 2^15, above the 16384 units that the buffer holds, so the block check cuts an
+    // oversized block exactly where it would. Either factor below 256 then leaves an 8x15 multiply, formed both
+    // ways so that the choice comes after it.
+    wire        count_small    = (raw_count[23:8] == 16'd0);
+    wire        blocklen_small = (raw_blocklen[23:8] == 16'd0);
+    wire [22:0] count_first    = raw_count[7:0] * raw_blocklen[14:0];
+    wire [22:0] blocklen_first = raw_blocklen[7:0] * raw_count[14:0];
+    wire        large_high     = count_small ? (raw_blocklen[23:15] != 9'd0) : (raw_count[23:15] != 9'd0);
+
     always @(posedge clk) begin
         decode_index   <= fill_index;
         decode_raw     <= fill_raw;
         product_index  <= decode_index;
         product_raw    <= decode_raw;
-        product_low    <= raw_count[11:0] * raw_blocklen[11:0];
-        product_cross  <= raw_count[11:0] * raw_blocklen[23:12];
-        product_other  <= raw_count[23:12] * raw_blocklen[11:0];
-        product_high   <= raw_count[23:12] * raw_blocklen[23:12];
+        product        <= count_small ? count_first : blocklen_first;
+        product_zero   <= (raw_count == 24'd0) || (raw_blocklen == 24'd0);
+        product_large  <= !(count_small || blocklen_small) || large_high;
         product_merged <= dense;
-        sum_index      <= product_index;
-        sum_raw        <= product_raw;
-        sum_count      <= {product_high, product_low} + {12'd0, product_cross, 12'd0} + {12'd0, product_other, 12'd0};
-        sum_merged     <= product_merged;
     end
+
+    wire        saturate     = product_large || (product[22:15] != 8'd0);
+    wire [15:0] merged_count = product_zero ? 16'd0 : (saturate ? 16'h8000 : {1'b0, product[14:0]});
 
     // ENTRIES
     reg  [15:0]  entry_valid;
     wire [178:0] entry [0:15];
+    wire [73:0]  field_entry [0:15];
 
     always @(posedge clk) begin
         if (rst || clear)
             entry_valid <= 16'd0;
-        else if (sum_valid)
-            entry_valid[sum_index[3:0]] <= 1'b1;
+        else if (product_valid)
+            entry_valid[product_index[3:0]] <= 1'b1;
     end
 
     genvar e;
     generate
         for (e = 0; e < 16; e = e + 1) begin : g_entry
-            wire         write = sum_valid && (sum_index[3:0] == e);
+            wire         write = product_valid && (product_index[3:0] == e);
             wire         gated_clk;
             reg  [178:0] data;
 
@@ -100,9 +107,10 @@ module dte_walker_store (
             );
 
             always @(posedge gated_clk)
-                data <= {sum_index[7:4], sum_merged, sum_count, sum_raw};
+                data <= {product_index[7:4], product_merged, 32'd0, merged_count, product_raw};
 
-            assign entry[e] = data;
+            assign entry[e]       = data;
+            assign field_entry[e] = {data[178:175], data[93:38], data[13:0]};
         end
     endgenerate
 
@@ -119,5 +127,16 @@ module dte_walker_store (
     assign look_offset   = found[93:62];
     assign look_extent   = found[125:94];
     assign look_merged   = found[174];
+
+    // FIELD LOOKUP
+    wire [73:0] field_found = field_entry[field_index[3:0]];
+
+    assign field_hit      = entry_valid[field_index[3:0]] && (field_found[73:70] == field_index[7:4]);
+    assign field_ok       = (field_found[2:0] == 3'd4);
+    assign field_leaf     = field_found[3];
+    assign field_ltype    = field_found[5:4];
+    assign field_child    = field_found[13:6];
+    assign field_blocklen = field_found[37:14];
+    assign field_offset   = field_found[69:38];
 
 endmodule

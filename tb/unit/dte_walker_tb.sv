@@ -253,6 +253,8 @@ module dte_walker_tb;
     longint claimed_bytes;
     bit     idle_seen;
     bit     expect_reduce_size8;
+    int     mark_lanes;
+    int     mark_cycle;
 
     function automatic void take_credit();
         outstanding++;
@@ -297,6 +299,8 @@ module dte_walker_tb;
                         got_size.push_back(iss_wide[i] ? 8 : 4);
                     end
                 end
+                if (mark_lanes > 0 && mark_cycle < 0 && got_addr.size() >= mark_lanes)
+                    mark_cycle = cycle;
                 if ((issued_bytes % 64) + bytes >= 64)
                     take_credit();
                 issued_bytes += bytes;
@@ -317,8 +321,58 @@ module dte_walker_tb;
         end
     end
 
+    // RANDOM TYPES
+    int next_entry;
+    int random_ltype;
+    int random_step;
+
+    function automatic int random_multiple(int low, int high, int step);
+        return low + step * $urandom_range((high - low) / step);
+    endfunction
+
+    task automatic random_children(int level, output int leaf, output int ltype_or_child);
+        leaf = (level >= 3 || next_entry > 236 || $urandom_range(99) < 40);
+        if (leaf)
+            ltype_or_child = (random_ltype >= 0) ? random_ltype : $urandom_range(3);
+        else
+            random_type(level + 1, ltype_or_child);
+    endtask
+
+    task automatic random_type(int level, output int entry);
+        int kind;
+        int cnt;
+        int leaf;
+        int child;
+        entry = next_entry++;
+        kind  = 1 + $urandom_range(2);
+        cnt   = 1 + $urandom_range(2);
+        if (kind == 3) begin
+            int first = next_entry;
+            next_entry += cnt;
+            for (int f = 0; f < cnt; f++) begin
+                random_children(level, leaf, child);
+                set_desc(first + f, 4, leaf, leaf ? child : 0, leaf ? 0 : child, 0, 1 + $urandom_range(2),
+                         random_multiple(0, 256, random_step), 0);
+            end
+            set_desc(entry, 3, 0, 0, 0, cnt, 0, first, random_multiple(64, 512, 8));
+        end else begin
+            random_children(level, leaf, child);
+            if (kind == 2) begin
+                int first = $urandom_range(1023);
+                for (int j = 0; j < cnt; j++)
+                    set_disp((first + j) % 1024, random_multiple(-64, 512, random_step));
+                set_desc(entry, 2, leaf, leaf ? child : 0, leaf ? 0 : child, cnt, 1 + $urandom_range(2), first,
+                         random_multiple(64, 512, 8));
+            end else begin
+                set_desc(entry, 1, leaf, leaf ? child : 0, leaf ? 0 : child, cnt, 1 + $urandom_range(2),
+                         random_multiple(-64, 256, random_step), random_multiple(64, 512, 8));
+            end
+        end
+    endtask
+
     // OPERATION DRIVER
     int max_walk_cycles;
+    int max_tail_cycles;
     int starve_percent;
     int idle_delay;
     int rx_gap;
@@ -380,6 +434,7 @@ module dte_walker_tb;
 
         got_addr.delete();
         got_size.delete();
+        mark_cycle          = -1;
         issue_cycles        = 0;
         issued_bytes        = 0;
         end_count           = 0;
@@ -480,6 +535,14 @@ module dte_walker_tb;
             fail($sformatf("%s: %0d cycles from the first issue to the end marker, above %0d", name,
                            end_cycle - first_issue, max_walk_cycles));
         max_walk_cycles = 0;
+        if (mark_lanes > 0) begin
+            $display("RATE %-30s %0d cycles from lane %0d to the end marker", name, end_cycle - mark_cycle, mark_lanes);
+            if (max_tail_cycles > 0 && (mark_cycle < 0 || end_cycle - mark_cycle > max_tail_cycles))
+                fail($sformatf("%s: %0d cycles from lane %0d to the end marker, above %0d", name,
+                               end_cycle - mark_cycle, mark_lanes, max_tail_cycles));
+        end
+        mark_lanes      = 0;
+        max_tail_cycles = 0;
         $display("RESULT %-28s status %0d elements %5d lanes %5d issue_cycles %4d walk_cycles %4d first_issue %0d lanes_per_cycle %0.2f",
                  name, status, elements, got_addr.size(), issue_cycles, end_cycle - first_issue, first_issue - start_cycle,
                  issue_cycles == 0 ? 0.0 : real'(got_addr.size()) / real'(issue_cycles));
@@ -491,6 +554,8 @@ module dte_walker_tb;
         logic [31:0] value;
 
         max_walk_cycles = 0;
+        max_tail_cycles = 0;
+        mark_lanes      = 0;
         starve_percent  = 0;
         idle_delay      = 0;
         rx_gap         = 1;
@@ -528,6 +593,22 @@ module dte_walker_tb;
         run_op("blocks of 9 int64", 0, 0, 3, 1, 0, 0, 7);
         vector(4, 32, 12, 64, 32 * 64, 1, 0);
         run_op("blocks of 12 int32", 0, 0, 4, 1, 256, 0, 7);
+
+        // merged counts around the size of the buffer
+        vector(104, 100, 150, 600, 60000, 1, 0);
+        run_op("merged 15000 fits", 0, 0, 104, 1, 0, 0, 8);
+        vector(105, 200, 200, 800, 160000, 1, 0);
+        run_op("merged 40000 cut", 0, 0, 105, 1, 0, 0, 8);
+        vector(106, 256, 256, 1024, 262144, 1, 0);
+        run_op("merged 256 by 256 cut", 0, 0, 106, 1, 4096, 0, 8);
+        vector(107, 3, 65536, 262144, 786432, 1, 0);
+        run_op("merged long blocks cut", 0, 0, 107, 1, 0, 0, 8);
+        vector(108, 1048576, 1, 4, 4194304, 1, 0);
+        run_op("merged 2^20 by 1 cut", 0, 0, 108, 1, 65532, 0, 0);
+        vector(109, 200, 100, 800, 160000, 1, 1);
+        run_op("merged int64 cut", 0, 0, 109, 1, 0, 0, 8);
+        vector(110, 5000, 0, 0, 64, 1, 0);
+        run_op("merged empty blocks", 0, 0, 110, 2, 0, 0, 0);
 
         // colliding gaps between short blocks
         for (int gap = 24; gap <= 32; gap++) begin
@@ -576,6 +657,56 @@ module dte_walker_tb;
         run_op("mixed struct copy", 0, 0, 7, 10, 512, 0, 0);
         run_op("mixed struct 4 mod 8", 0, 0, 7, 10, 516, 0, 0);
 
+        // struct of leaf fields at one block a cycle after the first instance
+        set_desc(60, 4, 1, 0, 0, 0, 1, 0, 0);
+        set_desc(61, 4, 1, 1, 0, 0, 1, 8, 0);
+        set_desc(62, 4, 1, 2, 0, 0, 2, 20, 0);
+        set_desc(63, 4, 1, 3, 0, 0, 1, 32, 0);
+        set_desc(64, 3, 0, 0, 0, 4, 0, 60, 48);
+        mark_lanes      = 5;
+        max_tail_cycles = 62;
+        run_op("struct one a cycle", 0, 0, 64, 16, 1024, 0, 0);
+
+        // struct with a derived field, one cycle for each push
+        vector(69, 2, 1, 8, 16, 1, 0);
+        set_desc(66, 4, 1, 0, 0, 0, 1, 0, 0);
+        set_desc(67, 4, 0, 0, 69, 0, 1, 8, 0);
+        set_desc(68, 4, 1, 1, 0, 0, 1, 32, 0);
+        set_desc(65, 3, 0, 0, 0, 3, 0, 66, 48);
+        mark_lanes      = 4;
+        max_tail_cycles = 62;
+        run_op("struct with derived field", 0, 0, 65, 16, 1024, 0, 0);
+        run_op("struct leaf type in reduce", 1, 0, 65, 2, 1024, 4096, 0);
+
+        // nested structs, a field that evicts its own child, bad slots after derived fields
+        set_desc(71, 4, 1, 0, 0, 0, 1, 0, 0);
+        set_desc(72, 4, 0, 0, 73, 0, 2, 8, 0);
+        set_desc(74, 4, 1, 1, 0, 0, 1, 40, 0);
+        set_desc(75, 4, 1, 0, 0, 0, 1, 0, 0);
+        set_desc(76, 4, 1, 0, 0, 0, 1, 8, 0);
+        set_desc(73, 3, 0, 0, 0, 2, 0, 75, 16);
+        set_desc(70, 3, 0, 0, 0, 3, 0, 71, 64);
+        run_op("struct slot holds a struct", 0, 0, 70, 3, 1024, 0, 0);
+        set_desc(100, 4, 1, 0, 0, 0, 1, 0, 0);
+        set_desc(101, 4, 0, 0, 73, 0, 2, 8, 0);
+        set_desc(102, 4, 1, 1, 0, 0, 1, 40, 0);
+        set_desc(103, 3, 0, 0, 0, 3, 0, 100, 64);
+        run_op("struct of structs", 0, 0, 103, 3, 1024, 0, 0);
+        vector(97, 2, 2, 16, 32, 1, 0);
+        set_desc(81, 4, 1, 0, 0, 0, 1, 4, 0);
+        set_desc(82, 4, 0, 0, 97, 0, 2, 8, 0);
+        set_desc(80, 3, 0, 0, 0, 2, 0, 81, 96);
+        run_op("struct field evicts child", 0, 0, 80, 4, 1024, 0, 0);
+        set_desc(84, 4, 0, 0, 69, 0, 1, 0, 0);
+        set_desc(85, 4, 1, 0, 0, 0, 1, 16, 0);
+        vector(86, 1, 1, 0, 4, 1, 0);
+        set_desc(83, 3, 0, 0, 0, 3, 0, 84, 32);
+        run_op("struct bad slot after child", 0, 0, 83, 2, 1024, 0, 0);
+        set_desc(91, 4, 1, 0, 0, 0, 1, 0, 0);
+        set_desc(92, 4, 0, 0, 52, 0, 1, 8, 0);
+        set_desc(90, 3, 0, 0, 0, 2, 0, 91, 16);
+        run_op("struct field child is a field", 0, 0, 90, 3, 1024, 0, 0);
+
         // 64-bit elements at 4 mod 8 in a copy
         vector(8, 20, 1, 8, 160, 1, 3);
         run_op("int64 copy at 4 mod 8", 0, 0, 8, 3, 1004, 0, 0);
@@ -586,6 +717,26 @@ module dte_walker_tb;
         set_desc(24, 4, 1, 1, 0, 0, 2, 300, 0);
         set_desc(9, 3, 0, 0, 0, 2, 0, 23, 400);
         run_op("struct of vectors", 0, 0, 9, 4, 0, 0, 0);
+
+        // vectors of vectors without a cycle for each push or ended level
+        vector(111, 3, 2, 16, 64, 1, 0);
+        vector(112, 8, 2, 256, 2048, 0, 111);
+        max_walk_cycles = 49;
+        run_op("vector of vectors", 0, 0, 112, 1, 1024, 0, 0);
+        run_op("vector of vectors type", 1, 1, 112, 1, 1024, 4096, 0);
+        vector(113, 2, 1, 16, 32, 1, 1);
+        vector(114, 3, 1, 64, 192, 0, 113);
+        vector(115, 4, 1, 256, 1024, 0, 114);
+        max_walk_cycles = 56;
+        run_op("three levels ending together", 0, 0, 115, 2, 1024, 0, 0);
+        vector(116, 1, 2, 0, 8, 1, 0);
+        vector(117, 16, 1, 32, 512, 0, 116);
+        max_walk_cycles = 17;
+        run_op("single block children", 0, 0, 117, 1, 1024, 0, 0);
+        vector(118, 8, 3, 64, 512, 0, 116);
+        max_walk_cycles = 25;
+        run_op("single block child instances", 0, 0, 118, 1, 1024, 0, 0);
+        run_op("vector of vectors range", 0, 0, 112, 1, 65536 - 1800, 0, 0);
 
         // nested to eight levels
         vector(40, 2, 3, 8, 64, 1, 0);
@@ -639,6 +790,23 @@ module dte_walker_tb;
         idle_delay = 30;
         run_op("fill not idle", 0, 0, 1, 1, 0, 0, 0);
         idle_delay = 0;
+
+        // random type trees against the reference walk
+        for (int trial = 0; trial < 200; trial++) begin
+            int root_entry;
+            int root_base;
+            next_entry   = 120;
+            random_ltype = (trial % 4 == 3) ? 1 : -1;
+            random_step  = (trial % 4 == 3) ? 8 : 4;
+            random_type(1, root_entry);
+            root_base = (trial % 8 == 5) ? random_multiple(65536 - 2048, 65536, random_step) :
+                                             random_multiple(1024, 16384, random_step);
+            if (trial % 4 == 3)
+                run_op($sformatf("random %0d sum", trial), 1, 1, root_entry, 1 + $urandom_range(2), root_base,
+                       8 * $urandom_range(400), 0);
+            else
+                run_op($sformatf("random %0d", trial), 0, 0, root_entry, 1 + $urandom_range(2), root_base, 0, 0);
+        end
 
         if (failures == 0)
             $display("BENCH PASS");

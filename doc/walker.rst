@@ -48,6 +48,14 @@ block check cuts it where it leaves the buffer, as it would the exact count.
 With the saturation, either factor is below 256 or the product is large
 anyway, which leaves an 8x15 multiply.
 
+A vector of block length 1 with a non-negative stride hands every block left
+in its instance to the derived child it pushes. The child is loaded with a
+repeat count of those blocks and with the vector's stride as its extent, and
+the vector is saved as if its last block had been taken. A vector of 200
+structs is then one push and one struct of 200 instances, rather than 200
+pushes, each followed by the 2-cycle wait of a newly loaded struct. A negative
+stride or a block length above 1 keeps the push for every block.
+
 A saved level that has already ended (its last block pushed the child) would
 only be popped again. Each saved level therefore carries the stack position of
 the nearest level below it that has not ended, and a pop reloads that level
@@ -57,7 +65,8 @@ with the working level.
 A vector child whose own child is a leaf is entered past its first block: the
 push cycle writes that block and loads the child with its next block, or with
 its next instance when it has a single block. A child of one block and one
-instance is not pushed at all, and the parent advances as for a leaf block.
+instance is not pushed at all, and the parent advances as for a leaf block,
+unless the parent hands it the rest of its instance as above.
 Such a child in a reduce whose leaf type differs from ``MODE[5:4]`` is pushed
 as usual, so the ``TYPE`` error is raised by the child.
 
@@ -80,6 +89,9 @@ The walk step acts on the working level only:
      - 1
    * - other derived child
      - push the child
+     - 1
+   * - derived child of a vector of block length 1
+     - push the child with the rest of the instance
      - 1
    * - indexed block, leaf child
      - write the block, advance with the next prefetched displacement
@@ -208,13 +220,13 @@ Timing
 We synthesize the walker alone at the slow corner with LVT cells, an 855 ps
 clock, 26 ps of setup uncertainty, a late derate of 1.05 and 100 ps of delay
 at every input and output. Before layout repair the worst path misses by
-13 ps. It is the merged count, from the decoded descriptor through the 8x15
-multiply. The expand loop (queue read pointer, head and next entries, plan,
-receive-credit limit, head address and queue count) misses by 11 ps, and the
-block address from the displacement memories by 10 ps. With buffers placed on
-the wide fan-outs, synthesis estimates the layout to miss by 2 ps, on the
-restart lookup of the field prefetcher (stack top, next field index, store
-lookup). The walker has about 28,800 cells, 9,490 of them registers.
+19 ps. It is the expand loop (head units, receive-credit limit and the
+receive credit). The block address from the displacement memories misses by
+17 ps and the merged count, from the decoded descriptor through the 8x15
+multiply, by 10 ps. With buffers placed on the wide fan-outs, synthesis
+estimates the layout to meet the clock with no margin, on the block address
+from the displacement memories. The walker has about 28,600 cells, 9,490 of
+them registers.
 
 Rates
 -----
@@ -255,9 +267,16 @@ testbench with the default parameters and are in cycles of ``core_clk``.
    * - vector of vectors of leaves
      - one block a cycle
      - 48 blocks in 49 cycles, 16 single-block children in 17
+   * - vector of block length 1 of structs whose fields are single-block
+       vectors of leaves, after its first instance
+     - one block a cycle
+     - 200 structs of two fp64 fields: 398 blocks in 400 cycles
    * - push of a child whose own child is derived
      - 1 cycle
-     - three levels: 48 blocks and 8 such pushes in 56 cycles
+     - three levels: 48 blocks and 2 such pushes in 50 cycles
+   * - change of root repeat into a struct
+     - 3 cycles (push and struct load)
+     - 3 root repeats of the 200 structs: 1198 blocks in 1206 cycles
    * - pop, also past levels that have ended
      - free
      -
@@ -269,6 +288,10 @@ The gap is counted in words from the end of one block to the start of the
 next. At a gap of 25 to 31 words modulo 32 the head of the next block reaches
 banks that the tail of the block before still holds at the previous row, so
 the head waits for the next cycle.
+
+In the top-level testbench the 200 structs of two fp64 fields give 1.018
+elements a cycle. The expand stage packs two of the one-element blocks into
+each issue, so the walk step sets the rate.
 
 The first issue comes 12 cycles after ``start`` when the root misses the
 store. Of these, the block checks, the queue and the head load take 5 cycles

@@ -293,8 +293,14 @@ module dte_walker #(
     wire [63:0] w_extent_wide = {32'd0, w_extent};
 
     // ADVANCE TO THE NEXT BLOCK OR INSTANCE
+    // A vector of block length 1 and non-negative stride hands every block left in its instance to the child it
+    // pushes, with the stride as the child's extent, and is saved at the end of the instance. A vector of structs
+    // then pushes once for each of its own instances rather than once a block.
     wire        block_last   = (w_index == w_last);
-    wire [63:0] next_stride  = (block_last ? w_instance : w_next) + w_offset_wide;
+    wire        fold         = (walk_state != ROOT) && (w_kind == VECTOR) && !w_leaf && (w_blocklen == 48'd1) &&
+                               !w_offset[31];
+    wire        block_end    = block_last || fold;
+    wire [63:0] next_stride  = (block_end ? w_instance : w_next) + w_offset_wide;
     wire [63:0] next_extent  = w_instance + w_extent_wide;
     wire        indexed_leaf = (w_kind == INDEXED) && w_leaf;
     wire        level_done   = block_last && (w_reps == 24'd0);
@@ -344,7 +350,7 @@ module dte_walker #(
             a_child    = field_child;
             a_phase    = field_phase;
         end
-        if (block_last) begin
+        if (block_end) begin
             a_index = 24'd0;
             if (w_reps != 24'd0) begin
                 a_reps     = w_reps - 24'd1;
@@ -364,17 +370,19 @@ module dte_walker #(
 
     // LOAD A NEW LEVEL
     wire        load_root   = (walk_state == ROOT);
+    wire [31:0] fold_extent = fold ? w_offset : look_extent;
+    wire [23:0] fold_left   = w_last - w_index;
     wire [63:0] load_base   = load_root ? {{32{op_base[31]}}, op_base} : w_block;
-    wire [23:0] load_reps   = load_root ? op_reps : w_blocklen[23:0] - 24'd1;
+    wire [23:0] load_reps   = load_root ? op_reps : (fold ? fold_left : w_blocklen[23:0] - 24'd1);
     wire [1:0]  load_kind   = (look_kind == 3'd2) ? INDEXED : ((look_kind == 3'd3) ? STRUCT : VECTOR);
     wire        load_empty  = (look_count == 24'd0);
     wire [23:0] load_last   = look_merged ? 24'd0 : look_count - 24'd1;
     wire [63:0] load_next   = load_base + {{32{look_offset[31]}}, look_offset};
-    wire [63:0] load_inst   = load_base + {32'd0, look_extent};
+    wire [63:0] load_inst   = load_base + {32'd0, fold_extent};
     wire [1:0]  load_phase  = load_empty ? ENDED : ((load_kind == VECTOR) ? READY : BLOCK);
     wire        kind_bad    = (look_kind == 3'd0) || (look_kind > 3'd3);
 
-    wire [LEVEL_BITS-1:0] loaded = {load_kind, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype,
+    wire [LEVEL_BITS-1:0] loaded = {load_kind, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype,
                                     look_child, load_reps, load_base, load_inst, 24'd0, load_base, load_next, load_phase};
 
     // ENTER A VECTOR CHILD PAST ITS FIRST BLOCK
@@ -383,15 +391,15 @@ module dte_walker #(
     wire        fuse           = (look_kind == 3'd1) && look_leaf && !load_empty && (look_blocklen != 48'd0) &&
                                  !(cfg_reduce && look_ltype != cfg_etype);
     wire        child_last     = look_merged || (look_count == 24'd1);
-    wire        child_more     = !child_last || (w_blocklen[23:0] != 24'd1);
+    wire        child_more     = !child_last || (fold ? !block_last : (w_blocklen[23:0] != 24'd1));
     wire [63:0] load_next_two  = load_base + {{31{look_offset[31]}}, look_offset, 1'b0};
-    wire [63:0] load_inst_two  = load_base + {31'd0, look_extent, 1'b0};
-    wire [23:0] load_reps_less = w_blocklen[23:0] - 24'd2;
+    wire [63:0] load_inst_two  = load_base + {31'd0, fold_extent, 1'b0};
+    wire [23:0] load_reps_less = fold ? fold_left - 24'd1 : w_blocklen[23:0] - 24'd2;
 
     wire [LEVEL_BITS-1:0] entered = child_last ?
-        {VECTOR, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype, look_child,
+        {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
          load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
-        {VECTOR, load_last, look_offset, look_extent, look_blocklen, look_leaf, look_ltype, look_child,
+        {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
          load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
 
     // BLOCK ADDRESS OF AN INDEXED BLOCK OR A STRUCT FIELD

@@ -718,6 +718,19 @@ module dte_walker_tb;
         set_desc(9, 3, 0, 0, 0, 2, 0, 23, 400);
         run_op("struct of vectors", 0, 0, 9, 4, 0, 0, 0);
 
+        // vector of structs whose fields are single-block vectors of fp64, one block a cycle after the first struct
+        vector(25, 1, 1, 0, 8, 1, 3);
+        set_desc(26, 4, 0, 0, 25, 0, 1, 0, 0);
+        set_desc(27, 4, 0, 0, 25, 0, 1, 8, 0);
+        set_desc(28, 3, 0, 0, 0, 2, 0, 26, 16);
+        vector(29, 200, 1, 16, 3200, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 402;
+        run_op("vector of derived-field structs", 0, 0, 29, 1, 256, 0, 0);
+        mark_lanes      = 2;
+        max_tail_cycles = 1206;
+        run_op("derived-field structs repeat", 0, 0, 29, 3, 256, 0, 0);
+
         // vectors of vectors without a cycle for each push or ended level
         vector(111, 3, 2, 16, 64, 1, 0);
         vector(112, 8, 2, 256, 2048, 0, 111);
@@ -727,7 +740,7 @@ module dte_walker_tb;
         vector(113, 2, 1, 16, 32, 1, 1);
         vector(114, 3, 1, 64, 192, 0, 113);
         vector(115, 4, 1, 256, 1024, 0, 114);
-        max_walk_cycles = 56;
+        max_walk_cycles = 50;
         run_op("three levels ending together", 0, 0, 115, 2, 1024, 0, 0);
         vector(116, 1, 2, 0, 8, 1, 0);
         vector(117, 16, 1, 32, 512, 0, 116);

@@ -182,8 +182,9 @@ Register port
 An access starts when ``reg_req`` is high at a rising edge of ``mgmt_clk``.
 The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable until the cycle in which ``reg_ack`` is high. That cycle completes the
-access, and ``reg_rdata`` is valid in it. If ``reg_req`` is still high in the
-next cycle, a new access starts. An access takes about eight ``mgmt_clk``
+access, and ``reg_rdata`` is valid in it. After a management reset,
+``reg_rdata`` is 0 until the first read completes. If ``reg_req`` is still high
+in the next cycle, a new access starts. An access takes about eight ``mgmt_clk``
 cycles, because the request and the acknowledge each cross between the clocks.
 ``reg_ack`` is never held back by an operation.
 

@@ -66,8 +66,9 @@ Runs
    * - ``+set=errors +late_rx=100 +gaps +seed=4``
      - every error code, with the receive packet starting 100 cycles after
        the ``START`` write completes
-   * - ``+set=fill``
-     - fill keep rules, ``FILL_BASE`` changes and dropped words
+   * - ``+set=fill +fill_rebase``
+     - fill keep rules, ``FILL_BASE`` changes and dropped words, with
+       ``FILL_BASE`` written inside each fill packet of three beats or more
    * - ``+set=fill +fill_traffic +gaps +seed=5``
      - the same, with fill packets into an unrelated region during every
        gather
@@ -76,16 +77,30 @@ Runs
    * - ``+set=rates``
      - one elements-per-cycle figure for each operation
    * - ``+set=resets +reset=core``
-     - a core reset in each group of records
+     - a core reset in each group of records, then core resets right after a
+       dropped fill word
    * - ``+set=resets +reset=mgmt``
      - a management reset in each group
    * - ``+set=resets +reset=both`` from a random start state (seed 9)
      - both resets together in each group
    * - ``+set=resets +reset=sweep``
      - each reset asserted in every cycle of one register access
+   * - ``+set=corners +late_rx=40 +busy_access``
+     - floating-point sums that normalize by every shift in every lane, blocks
+       packed into one issue that meet in a bank, a full block queue, and
+       register and window accesses during every operation
 
 Every run prints its options, a line for each operation and a closing summary
-of resets and accesses. The eleven runs took 6 s together on the RTL.
+of resets and accesses. The twelve runs took about 10 s together on the RTL.
+
+With ``+fill_rebase``, a fill packet of three beats or more that ends inside
+the buffer is sent as beat 0, then a write of ``FILL_BASE`` to the address of
+beat 2, then beats 2 onwards in the same packet. Beat 1 follows as a packet of
+its own after ``FILL_BASE`` is set to its address, and ``FILL_BASE`` is then
+written back. Every beat lands where the set put it only if a base write inside
+a packet moves the next beat, and the operations of the set read those
+regions. The bench waits for the acknowledge of each base write before it
+offers the next beat.
 
 The fill traffic of ``+fill_traffic`` goes to the 1 KiB block of the staging
 buffer that the fill records of the set touch least. Words of that block that
@@ -112,7 +127,15 @@ The run stops after ten failures.
 - ``reg_ack`` is high for one cycle only and only while a request is
   pending. Every access ends within 400 management cycles.
 - ``reg_irq`` equals ``IRQ_ENABLE.DONE`` four cycles after an operation is
-  seen done.
+  seen done. Between operations the bench also knows ``DONE`` and
+  ``IRQ_ENABLE.DONE``, and checks ``reg_irq`` against them in every management
+  cycle. It allows six cycles after a write that can change either, eight
+  after a core reset and eight after the management port reopens, and does not
+  check while an operation runs. The ``resets`` and ``corners`` sets enable the
+  interrupt, so ``reg_irq`` is high across the resets that land between
+  operations.
+- ``reg_rdata`` is 0 from the seventh management edge of a management reset
+  until a read completes.
 - No X on the handshake outputs after the power-on reset, nor on data while
   its valid or acknowledge is high. This check only acts in a four-state
   simulator.
@@ -124,6 +147,32 @@ The run stops after ten failures.
 - A beat offered in the first cycle after a core reset must be taken by the
   fifth rising edge after the release.
 - A watchdog fails a record that takes more than 200,000 core cycles.
+
+Accesses while busy
+~~~~~~~~~~~~~~~~~~~
+
+With ``+busy_access``, the bench holds ``res_tready`` low from before each
+``START`` until the accesses below are done, so every one of them lands while
+``BUSY`` is set. Before the ``START`` it reads one word of the root's
+descriptor entry and one displacement word. During the operation it clears
+``STATUS.REJECTED`` and then makes these accesses, each followed by a read of
+``STATUS`` (``BUSY`` and ``REJECTED`` set, ``DONE`` clear) and a clear of
+``REJECTED``:
+
+- a read of the descriptor word and of the displacement word, which must
+  return 0;
+- a write of the inverse of each word;
+- a ``START``.
+
+Each of these must be acknowledged within 16 management cycles. The bench then
+writes ``ROOT``, ``COUNT``, ``BASE`` and ``MODE`` with the values that the set
+writes before the next operation and reads them back. Those later writes are
+skipped, so the next operation runs on the values written while ``BUSY``. The
+running operation must still give its own results. Afterwards ``REJECTED``
+must be clear and both window words must hold the values read before the
+``START``. The parameter writes are left out after the last operation, and
+where a record reads one of the four registers or writes ``CONTROL`` before
+the next operation.
 
 Resets
 ~~~~~~
@@ -148,6 +197,11 @@ is then run again from its first record, after the registers of
 group's start. The replay skips reads of ``STATUS`` and ``ELEMENTS`` before
 the operation, and from then on reads of ``STATUS`` ignore ``REJECTED`` and
 ``FILL_DROPPED``, which the reset clears.
+
+At the end of the core reset run, the bench sends a fill beat whose only kept
+word has four keep bits, so it is dropped and writes nothing. It asserts the
+core reset one to eight cycles after the beat is taken, once for each delay,
+and ``STATUS`` must then read exactly 0.
 
 A management reset alone does not touch the operation, so the bench does not
 replay. It drops the access in progress and repeats it in the first cycle

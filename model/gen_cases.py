@@ -133,6 +133,49 @@ class FloatOperands:
         # near overflow
         return self.pack(sign, fmt.exp_max - 1, fmt.frac_mask - rng.randrange(4))
 
+    def cancellations(self, copies):
+        # Sums whose normalization shift takes every value, each pattern repeated copies times.
+        fmt = self.fmt
+        rng = self.rng
+        top = 1 << fmt.frac_bits
+        patterns = []
+
+        # no cancellation, then a difference of d_bits bits at a common exponent
+        patterns.append(lambda: (self.pack(0, rng.randrange(200, 250), top - 1 - rng.getrandbits(fmt.frac_bits - 2)),
+                                 self.pack(1, rng.randrange(190, 197), rng.getrandbits(fmt.frac_bits))))
+        for d_bits in range(fmt.precision - 1, 0, -1):
+            patterns.append(lambda d_bits=d_bits: self.difference(rng.randrange(100, 250), d_bits))
+
+        # one place apart, leaving only the guard bit
+        patterns.append(lambda: (self.pack(0, rng.randrange(100, 250), 0), 0))
+
+        # results below the normal range, where the shift stops at the exponent
+        for limit in range(fmt.precision - 1):
+            patterns.append(lambda limit=limit: self.difference(limit + 1, rng.randrange(1, fmt.precision - limit)))
+
+        pairs = []
+        for pattern in patterns:
+            for _ in range(copies):
+                a, b = pattern()
+                if b == 0:
+                    b = self.pack(1, ((a >> fmt.frac_bits) & fmt.exp_max) - 1, fmt.frac_mask)
+                if rng.getrandbits(1):
+                    a, b = b, a
+                if rng.getrandbits(1):
+                    a ^= fmt.sign_bit
+                    b ^= fmt.sign_bit
+                pairs.append((a, b))
+        return pairs
+
+    def difference(self, biased, d_bits):
+        # Two operands of opposite sign at one exponent whose significands differ by d_bits bits.
+        fmt = self.fmt
+        rng = self.rng
+        top = 1 << fmt.frac_bits
+        gap = (1 << (d_bits - 1)) | rng.getrandbits(d_bits - 1)
+        smaller = top + rng.randrange(top - gap)
+        return self.pack(0, biased, smaller + gap - top), self.pack(1, biased, smaller - top)
+
 
 def int_specials(etype):
     bits = dte.SIZE[etype] * 8
@@ -1006,7 +1049,7 @@ def build_fill():
     cases.fill(full_beats(random_bytes(rng, 128)))
 
     cases.comment('full and empty keep words only')
-    cases.fill_region(0x3000, random_bytes(rng, 128))
+    cases.fill_region(0x3000, random_bytes(rng, 256))
     cases.write(dte.REG_FILL_BASE, 0x3000)
     cases.fill([beat_with_words([0xFF, 0x00, 0xFF, 0x00, 0x00, 0xFF, 0xFF, 0x00])])
     dropped_flag(False)
@@ -1073,6 +1116,8 @@ def build_resets():
     rng = cases.rng
     operands = FloatOperands(dte.FP64, rng)
     operands32 = FloatOperands(dte.FP32, rng)
+    cases.comment('interrupt on DONE, so that reg_irq is high between operations')
+    cases.write(dte.REG_IRQ_ENABLE, 1)
     cases.comment('staging buffer: 2 KiB of fp64 operands')
     cases.fill_region(0, operand_bytes([operands.draw() for _ in range(256)], dte.FP64))
 
@@ -1099,7 +1144,135 @@ def build_resets():
     return cases
 
 
-BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets)
+# CORNERS SET
+
+def pair_choices(length, plan, end):
+    # Placements of the next block that meet tail lane plan with head lane head, one row bit away.
+    choices = []
+    if plan >= 8:
+        return choices
+    lane = end - 8 * plan
+    for head in range(8 - plan):
+        for bit in range(8):
+            step = 256 << bit
+            up = not lane & step
+            first = lane + (step if up else -step) - 8 * head
+            if 0 <= first and first + 8 * length <= 0x10000:
+                choices.append(((plan, head, bit, up), first, (length - head - 1) % 8 + 1))
+    return choices
+
+
+def lane_pairs():
+    # In a chain of fp64 blocks, the last issue of each block holds plan elements and the next block
+    # packs into it. Each next block is placed so that its element head meets tail lane plan in a
+    # bank, in a row that differs in one bit, so the packed issue must stop before that element. The
+    # chains cover every pair of lanes with every row bit flipped each way. An int32 field between
+    # the chains keeps one from packing into the next.
+    untested = {(plan, head, bit, up) for plan in range(1, 8) for head in range(8 - plan)
+                for bit in range(8) for up in (True, False)}
+    fields = []
+    for length in list(range(9, 16)) * 4:
+        if not untested:
+            break
+        blocks = [0x0100]
+        plan = (length - 1) % 8 + 1
+        idle = 0
+        while untested and len(blocks) < 400 and idle < 8:
+            choices = pair_choices(length, plan, blocks[-1] + 8 * length)
+            if not choices:
+                break
+
+            def score(choice):
+                key, first, after = choice
+                ahead = sum(k in untested for k, _, _ in pair_choices(length, after, first + 8 * length))
+                return (key in untested, ahead)
+
+            key, first, plan = max(choices, key=score)
+            idle = 0 if key in untested else idle + 1
+            untested.discard(key)
+            blocks.append(first)
+        fields.append(Field(1, 0x10, I32))
+        fields.append(Field(1, 0, Indexed(length, blocks, F64, 0x10000)))
+    assert not untested
+    return Struct(fields, 0x10000)
+
+
+CANCEL64_REGION = 0x8000
+CANCEL32_REGION = 0xA000
+
+
+def build_corners():
+    cases = CaseSet('corners', 7)
+    rng = cases.rng
+    lanes = 8
+
+    cases.comment('interrupt on DONE')
+    cases.write(dte.REG_IRQ_ENABLE, 1)
+
+    # STAGING BUFFER
+    stage = bytearray(random_bytes(rng, 0x10000))
+    sums = {}
+    for etype, region in ((dte.FP64, CANCEL64_REGION), (dte.FP32, CANCEL32_REGION)):
+        pairs = FloatOperands(etype, rng).cancellations(lanes)
+        gathered = operand_bytes([a for a, _ in pairs], etype)
+        stage[region:region + len(gathered)] = gathered
+        sums[etype] = (region, len(pairs), [b for _, b in pairs])
+    cases.comment('staging buffer: cancellation operands at 0x8000 and 0xA000, random words elsewhere')
+    cases.fill_region(0, bytes(stage))
+
+    # LEADING-ZERO COUNTS IN EVERY LANE
+    for etype in (dte.FP64, dte.FP32):
+        region, count, received = sums[etype]
+        leaf = F64 if etype == dte.FP64 else F32
+        cases.operation('SUM %s, cancellation to every normalization shift in every lane' % TYPE_NAMES[etype],
+                        dte.SUM, etype, Vector(1, count, 0, leaf, count * dte.SIZE[etype]), 1, region,
+                        rx=receive(received, etype))
+
+    # BLOCKS PACKED INTO ONE ISSUE THAT MEET IN A BANK
+    cases.operation('COPY fp64 block pairs that meet in a bank at every tail and head lane', dte.COPY, dte.FP64,
+                    lane_pairs(), 1, 0)
+
+    # Consecutive blocks 2**k bytes apart use the same banks in rows that differ in row bit k - 8 alone.
+    for direction in (1, -1):
+        fields = []
+        for k in range(8, 16):
+            offset = 0x20 * (k - 8) + (0 if direction > 0 else 1 << k)
+            fields.append(Field(1, offset, Vector(2, 5, direction << k, F32, 2 << k)))
+        label = 'fp32 blocks of 5, 2**k bytes %s, one row bit apart' % ('up' if direction > 0 else 'down')
+        cases.operation('COPY ' + label, dte.COPY, dte.FP32, Struct(fields, 0x10000), 1, 0)
+        cases.operation('SUM ' + label, dte.SUM, dte.FP32, Struct(fields, 0x10000), 1, 0,
+                        rx=fp_partners(FloatOperands(dte.FP32, rng), dte.FP32))
+
+    # FULL BLOCK QUEUE
+    # A long block holds the expand stage while the short ones behind it fill the queue. The entry
+    # that arrives on a full queue is the end marker, an int32 block or a RANGE error in turn.
+    for before, short in ((0, 7), (0, 8), (2, 7), (3, 8)):
+        fields = [Field(1, 8 * i, F64) for i in range(before)]
+        fields.append(Field(100, 64, F64))
+        fields += [Field(1 + i % 3, 1024 + 64 * i, F64) for i in range(short)]
+        node = Struct(fields, 2048)
+        name = 'long block after %d short ones, then %d short blocks' % (before, short)
+        cases.operation('COPY fp64 ' + name, dte.COPY, dte.FP64, node, 1, 0x4000)
+        cases.operation('SUM fp64 ' + name, dte.SUM, dte.FP64, node, 1, 0x4000,
+                        rx=fp_partners(FloatOperands(dte.FP64, rng), dte.FP64))
+    mixed = Struct([Field(60, 0, F64)] + [Field(1, 512 + 16 * i, I32 if i % 2 else F64) for i in range(8)], 1024)
+    cases.operation('COPY long fp64 block, then eight short fp64 and int32 blocks', dte.COPY, dte.FP64,
+                    mixed, 2, 0x5000)
+    for short in (6, 7):
+        ranged = Struct([Field(100, 0, F64)] + [Field(1, 1024 + 64 * i, F64) for i in range(short)] +
+                        [Field(1, 0x10000 - 0x6000, F64)], 2048)
+        cases.operation('SUM fp64 long block, %d short blocks, then RANGE' % short, dte.SUM, dte.FP64,
+                        ranged, 1, 0x6000, expect=dte.RANGE,
+                        rx=lambda gathered: receive([FloatOperands(dte.FP64, rng).partner(a) for a in gathered],
+                                                    dte.FP64))
+    many = Vector(40, 1, 24, F64, 960)
+    cases.operation('SUM fp64, 40 blocks of one element', dte.SUM, dte.FP64, many, 1, 0x7000,
+                    rx=fp_partners(FloatOperands(dte.FP64, rng), dte.FP64))
+    cases.read(dte.REG_STATUS, 0xF03)
+    return cases
+
+
+BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners)
 
 
 def main(argv):

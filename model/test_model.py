@@ -53,6 +53,7 @@ def host_pairs():
             a = operands.draw()
             b = operands.partner(a) if rng.randrange(3) else operands.draw()
             pairs.append((etype, a, b) if rng.randrange(2) else (etype, b, a))
+        pairs += [(etype, a, b) for a, b in operands.cancellations(8)]
     return pairs
 
 
@@ -446,7 +447,7 @@ def replay(folder, self_contained, problems):
         if keep != (1 << kept) - 1 or any(data[kept:]):
             problems.append('%s: result beat with a keep gap or nonzero bytes not kept' % name)
             break
-    if writes > 600:
+    if writes > 1100:
         problems.append('%s: %d register writes' % (name, writes))
     if position['fill'] > 1100:
         problems.append('%s: %d fill beats' % (name, position['fill']))

@@ -23,12 +23,16 @@ module taniwha_dte_tb;
     localparam ADDR_MODE       = 12'h007;
     localparam ADDR_FILL_BASE  = 12'h008;
     localparam ADDR_ELEMENTS   = 12'h009;
+    localparam ADDR_DESCRIPTOR = 12'h400;
+    localparam ADDR_DISPLACE   = 12'h800;
     localparam ID_VALUE        = 32'h44544501;
+    localparam STATUS_REJECTED = 32'h00000004;
 
     localparam RECORD_WATCHDOG = 200000;  // core cycles for one record
     localparam ACCESS_WATCHDOG = 400;     // management cycles for one register access
     localparam MGMT_PERIOD_NS  = 10.0;
     localparam REG_QUEUE       = 64;
+    localparam REJECT_LIMIT    = 16;      // management cycles for an access that an operation must not hold back
 
     // CLOCKS AND RESETS
     reg core_clk;
@@ -116,6 +120,8 @@ module taniwha_dte_tb;
     reg     inject_core;
     reg     inject_mgmt;
     reg     sweep;
+    reg     busy_access;
+    reg     fill_rebase;
 
     // CASE DATA
     reg [32:0]  ops_mem  [0:OPS_DEPTH-1];   // bit 32 marks a word past the end of the file
@@ -183,6 +189,8 @@ module taniwha_dte_tb;
     reg     fill_background;
     reg     fill_reopen_check;
     integer fill_reopen_cycle;
+    reg     fill_force_last;    // tlast on the last beat sent, for a packet split by FILL_BASE writes
+    reg     fill_drop_beat;     // the next beat keeps half of word 0 only, so it is dropped
 
     // RESULT MODEL
     reg     res_expecting;
@@ -226,6 +234,8 @@ module taniwha_dte_tb;
     integer     access_cycle;
     integer     access_length;
     reg         ack_before;
+    integer     queue_length  [0:REG_QUEUE-1];
+    reg         queue_irq     [0:REG_QUEUE-1];  // may change the interrupt level
     integer     access_gap;
     reg         reg_inject_armed;
     integer     reg_inject_cycle;
@@ -235,6 +245,23 @@ module taniwha_dte_tb;
     integer     reg_inject_count;
     integer     accesses_done;
     reg         irq_enable_live;
+
+    // DIRECTED ACCESSES
+    integer     busy_ops;
+    integer     rebased_fills;
+    integer     early_from;        // REG_WRITE records of ROOT to MODE after early_from and before early_to
+    integer     early_to;          // were written during the previous operation
+    reg         early_valid [0:3];
+    reg  [31:0] early_value [0:3];
+    integer     drop_reset_delay;  // core cycles from a dropped beat to the core reset, -1 when none is due
+
+    // INTERRUPT AND READ DATA MONITORS
+    reg         rdata_cleared;     // a management reset has cleared reg_rdata and no read has completed since
+    reg         irq_done_live;
+    reg         irq_known;
+    integer     irq_settle;
+    integer     irq_writes_pending;
+    reg         op_running;
 
     // CHECKERS
     wire    stream_check_on = checks_on && core_rst_n && !core_in_reset;
@@ -499,6 +526,15 @@ module taniwha_dte_tb;
         for (i = 0; i < 16; i = i + 1)
             live_reg[i] = 32'd0;
         irq_enable_live = 1'b0;
+        irq_done_live = 1'b0;
+        irq_known = 1'b1;
+        op_running = 1'b0;
+        irq_wait(8);
+    endtask
+
+    task automatic irq_wait(input integer cycles);
+        if (irq_settle < cycles)
+            irq_settle = cycles;
     endtask
 
     task automatic core_drive();
@@ -577,10 +613,14 @@ module taniwha_dte_tb;
 
         // fill
         if (!fill_tvalid && fill_active && fill_taken < fill_stop && (!gaps || random_word() % 4 != 0)) begin
-            if (fill_from_case) begin
+            if (fill_drop_beat) begin
+                fill_tdata = {16{random_word()}};
+                fill_tkeep = 64'h000000000000000F;
+                fill_tlast = 1'b1;
+            end else if (fill_from_case) begin
                 fill_tdata = fill_mem[fill_next][511:0];
                 fill_tkeep = fill_mem[fill_next][575:512];
-                fill_tlast = fill_mem[fill_next][576];
+                fill_tlast = fill_mem[fill_next][576] | (fill_force_last && fill_taken == fill_stop - 1);
             end else begin
                 make_generated_beat(fill_packet_base + 64 * fill_beat, keep, data);
                 fill_tdata = data;
@@ -668,6 +708,10 @@ module taniwha_dte_tb;
 
         // fill transfer at the coming edge
         fill_fire = fill_tvalid && fill_tready;
+        if (fill_fire && fill_drop_beat) begin
+            fill_drop_beat = 1'b0;
+            drop_reset_delay = drop_reset_delay + 1;
+        end
         if (fill_fire) begin
             image_fill_beat((live_reg[ADDR_FILL_BASE] & 32'hFFC0) + 64 * fill_beat, fill_tkeep, fill_tdata);
             fill_taken = fill_taken + 1;
@@ -686,6 +730,19 @@ module taniwha_dte_tb;
         if (fill_reopen_check && core_cycle - fill_reopen_cycle >= 7) begin
             fail("fill beat offered at the core reset release not taken by the eighth edge");
             fill_reopen_check = 1'b0;
+        end
+
+        // core reset a set number of cycles after a dropped beat
+        if (drop_reset_delay > 0 && !fill_drop_beat && core_rst_n) begin
+            drop_reset_delay = drop_reset_delay - 1;
+            if (drop_reset_delay == 0) begin
+                drop_reset_delay = -1;
+                assert_core_reset();
+                core_in_reset = 1'b1;
+                core_resets = core_resets + 1;
+                core_reset_hit = 1'b1;
+                drop_core_models();
+            end
         end
 
         // mid-traffic injection
@@ -735,6 +792,10 @@ module taniwha_dte_tb;
         queue_check[slot] = check;
         queue_expect[slot] = expect_value;
         queue_acked[slot] = 1'b0;
+        queue_irq[slot] = we && ((addr == ADDR_STATUS && wdata[1]) || addr == ADDR_IRQ_ENABLE ||
+                                 (addr == ADDR_CONTROL && wdata[0]));
+        if (queue_irq[slot])
+            irq_writes_pending = irq_writes_pending + 1;
         queue_tail = queue_tail + 1;
     endtask
 
@@ -743,12 +804,23 @@ module taniwha_dte_tb;
         slot = queue_head % REG_QUEUE;
         queue_acked[slot] = acked;
         queue_rdata[slot] = acked ? reg_rdata : 32'd0;
+        queue_length[slot] = access_cycle;
+        if (queue_irq[slot]) begin
+            irq_writes_pending = irq_writes_pending - 1;
+            irq_wait(6);
+            if (!acked)
+                irq_known = 1'b0;
+        end
         if (acked) begin
             accesses_done = accesses_done + 1;
-            if (queue_we[slot]) begin
+            if (queue_we[slot] && queue_addr[slot] < 12'h010) begin
                 live_reg[queue_addr[slot] & 12'hF] = queue_wdata[slot];
                 if (queue_addr[slot] == ADDR_IRQ_ENABLE)
                     irq_enable_live = queue_wdata[slot][0];
+                if (queue_addr[slot] == ADDR_STATUS && queue_wdata[slot][1])
+                    irq_done_live = 1'b0;
+                if (queue_addr[slot] == ADDR_FILL_BASE)
+                    fill_beat = 0;
             end
             if (queue_check[slot] && reg_rdata !== queue_expect[slot])
                 fail($sformatf("read of 0x%03h returned %h, expected %h", queue_addr[slot], reg_rdata, queue_expect[slot]));
@@ -770,6 +842,26 @@ module taniwha_dte_tb;
         end
         assert (!(mgmt_port_closed() && (reg_ack || reg_irq))) else
             fail("reg_ack or reg_irq high while the management reset holds the port");
+
+        // reg_rdata reads 0 from a management reset until a read completes
+        if (!mgmt_rst_n && mgmt_low_run >= 7)
+            rdata_cleared = 1'b1;
+        if (reg_ack && access_active && !queue_we[queue_head % REG_QUEUE])
+            rdata_cleared = 1'b0;
+        if (rdata_cleared && reg_rdata !== 32'd0) begin
+            fail($sformatf("reg_rdata %h after a management reset, before any read completed", reg_rdata));
+            rdata_cleared = 1'b0;
+        end
+
+        // interrupt level, while the bench knows DONE and IRQ_ENABLE.DONE
+        if (!mgmt_rst_n || mgmt_port_closed())
+            irq_wait(8);
+        else if (irq_settle > 0)
+            irq_settle = irq_settle - 1;
+        else if (checks_on && irq_known && irq_writes_pending == 0 && !op_running && reg_irq !== (irq_done_live & irq_enable_live)) begin
+            fail($sformatf("reg_irq %0d with DONE %0d and IRQ_ENABLE.DONE %0d", reg_irq, irq_done_live, irq_enable_live));
+            irq_known = 1'b0;
+        end
 
         // acknowledge
         if (reg_ack && checks_on) begin
@@ -886,6 +978,17 @@ module taniwha_dte_tb;
             @(posedge mgmt_clk);
         data = queue_rdata[ticket % REG_QUEUE];
         acked = queue_acked[ticket % REG_QUEUE];
+    endtask
+
+    task automatic reg_access(input reg we, input [11:0] addr, input [31:0] wdata,
+                              output [31:0] data, output integer length);
+        integer ticket;
+        ticket = queue_tail;
+        post_access(we, addr, wdata, 1'b0, 1'b0, 32'd0);
+        while (queue_head <= ticket)
+            @(posedge mgmt_clk);
+        data = queue_rdata[ticket % REG_QUEUE];
+        length = queue_length[ticket % REG_QUEUE];
     endtask
 
     task automatic reg_access_dropped(input reg we, input [11:0] addr, input [31:0] wdata,
@@ -1032,11 +1135,9 @@ module taniwha_dte_tb;
     endtask
 
     // RECORDS
-    task automatic do_fill(input integer first, input integer beats);
-        wait_queue_empty();
-        if (core_reset_hit)
-            return;
+    task automatic send_fill(input integer first, input integer beats, input reg force_last);
         fill_from_case = 1'b1;
+        fill_force_last = force_last;
         fill_next = first;
         fill_stop = beats;
         fill_taken = 0;
@@ -1045,6 +1146,32 @@ module taniwha_dte_tb;
         fill_active = 1'b1;
         while (fill_active && !core_reset_hit)
             @(posedge core_clk);
+        fill_force_last = 1'b0;
+    endtask
+
+    task automatic do_fill(input integer first, input integer beats);
+        integer base;
+        wait_queue_empty();
+        if (core_reset_hit)
+            return;
+        base = live_reg[ADDR_FILL_BASE] & 32'hFFC0;
+        if (!fill_rebase || beats < 3 || base + 64 * beats > 65536) begin
+            send_fill(first, beats, 1'b0);
+            return;
+        end
+
+        // Beat 0, then FILL_BASE moved inside the packet so that beats 2 onwards land where the
+        // case put them, then beat 1 alone. A base write that does not act leaves beats misplaced.
+        send_fill(first, 1, 1'b0);
+        reg_write(ADDR_FILL_BASE, base + 128);
+        wait_queue_empty();
+        send_fill(first + 2, beats - 2, 1'b0);
+        reg_write(ADDR_FILL_BASE, base + 64);
+        wait_queue_empty();
+        send_fill(first + 1, 1, 1'b1);
+        reg_write(ADDR_FILL_BASE, base);
+        wait_queue_empty();
+        rebased_fills = rebased_fills + 1;
     endtask
 
     task automatic start_background_fill();
@@ -1077,6 +1204,10 @@ module taniwha_dte_tb;
         reg acked;
         reg busy;
         reg rx_posted;
+        reg [11:0] descriptor_addr;
+        reg [11:0] displacement_addr;
+        reg [31:0] old_descriptor;
+        reg [31:0] old_displacement;
 
         n_rx = ops_mem[record + 1][31:0];
         n_res = ops_mem[record + 2][31:0];
@@ -1107,7 +1238,17 @@ module taniwha_dte_tb;
         if (fill_traffic)
             reg_write(ADDR_FILL_BASE, background_base);
 
+        // window words that the accesses during the operation aim at, read while idle
+        if (busy_access) begin
+            res_hold = 1'b1;
+            descriptor_addr = ADDR_DESCRIPTOR + 4 * case_reg[ADDR_ROOT][7:0] + busy_ops % 4;
+            displacement_addr = ADDR_DISPLACE + (busy_ops * 101) % 1024;
+            reg_read(descriptor_addr, old_descriptor, acked);
+            reg_read(displacement_addr, old_displacement, acked);
+        end
+
         // start
+        op_running = 1'b1;
         ticket = queue_tail;
         reg_write(ADDR_CONTROL, 32'd1);
         while (queue_head <= ticket && !core_reset_hit)
@@ -1115,7 +1256,7 @@ module taniwha_dte_tb;
         if (core_reset_hit)
             return;
         op_started = 1'b1;
-        res_hold = 1'b0;
+        res_hold = busy_access;
         if (!rx_posted) begin
             rx_next = rx_first;
             rx_stop = rx_first + n_rx;
@@ -1125,6 +1266,10 @@ module taniwha_dte_tb;
         end
         if (fill_traffic)
             start_background_fill();
+        if (busy_access) begin
+            busy_sequence(record, descriptor_addr, displacement_addr, old_descriptor, old_displacement);
+            res_hold = 1'b0;
+        end
 
         // wait for the end
         busy = 1'b1;
@@ -1136,6 +1281,10 @@ module taniwha_dte_tb;
             busy = status[0];
             polls = polls + 1;
         end
+        op_running = 1'b0;
+        irq_done_live = status[1];
+        irq_known = 1'b1;
+        irq_wait(4);
         if (fill_traffic) begin
             stop_background_fill();
             reg_write(ADDR_FILL_BASE, case_reg[ADDR_FILL_BASE]);
@@ -1157,6 +1306,21 @@ module taniwha_dte_tb;
             return;
         assert (value == elements) else
             fail($sformatf("record at word %0d: ELEMENTS %0d, expected %0d", record, value, elements));
+
+        // nothing rejected since the last clear, and the rejected window writes left no trace
+        if (busy_access) begin
+            assert (!status[2]) else
+                fail($sformatf("record at word %0d: STATUS.REJECTED set after the operation", record));
+            reg_read(descriptor_addr, value, acked);
+            assert (value == old_descriptor) else
+                fail($sformatf("record at word %0d: descriptor window word 0x%03h is %h after a write while BUSY, was %h",
+                               record, descriptor_addr, value, old_descriptor));
+            reg_read(displacement_addr, value, acked);
+            assert (value == old_displacement) else
+                fail($sformatf("record at word %0d: displacement window word 0x%03h is %h after a write while BUSY, was %h",
+                               record, displacement_addr, value, old_displacement));
+            busy_ops = busy_ops + 1;
+        end
 
         // interrupt follows DONE and IRQ_ENABLE.DONE
         repeat (4)
@@ -1192,6 +1356,140 @@ module taniwha_dte_tb;
         end
         op_index = count;
     endfunction
+
+    // ACCESSES WHILE BUSY
+    // The result stream is held low throughout, so every access lands while the operation runs.
+    task automatic busy_status(input integer record, input reg rejected, input string after);
+        reg [31:0] status;
+        reg acked;
+        reg_read(ADDR_STATUS, status, acked);
+        assert (status[2:0] == {rejected, 2'b01}) else
+            fail($sformatf("record at word %0d: STATUS %h after %0s, expected BUSY set, DONE clear and REJECTED %0d",
+                           record, status, after, rejected));
+    endtask
+
+    task automatic rejected_access(input integer record, input reg we, input [11:0] addr, input [31:0] wdata,
+                                   input string name);
+        reg [31:0] value;
+        integer length;
+        reg_access(we, addr, wdata, value, length);
+        assert (we || value == 32'd0) else
+            fail($sformatf("record at word %0d: %0s while BUSY returned %h, expected 0", record, name, value));
+        assert (length <= REJECT_LIMIT) else
+            fail($sformatf("record at word %0d: %0s while BUSY took %0d management cycles", record, name, length));
+        busy_status(record, 1'b1, name);
+        reg_write(ADDR_STATUS, STATUS_REJECTED);
+    endtask
+
+    // ROOT to MODE of the next operation, unless a record reads them or starts anything first
+    task automatic plan_early_config(input integer record);
+        integer scan;
+        integer index;
+        reg [11:0] addr;
+        reg found;
+        reg usable;
+
+        for (index = 0; index < 4; index = index + 1)
+            early_valid[index] = 1'b0;
+        early_from = record;
+        early_to = record;
+        scan = record + 1 + ops_mem[record][23:0];
+        found = 1'b0;
+        usable = 1'b1;
+        while (!found && usable) begin
+            addr = ops_mem[scan + 1][11:0];
+            case (ops_mem[scan][31:24])
+                KIND_OPERATION:
+                    found = 1'b1;
+                KIND_REG_WRITE:
+                    if (addr >= ADDR_ROOT && addr <= ADDR_MODE) begin
+                        early_valid[addr - ADDR_ROOT] = 1'b1;
+                        early_value[addr - ADDR_ROOT] = ops_mem[scan + 2][31:0];
+                    end else if (addr == ADDR_CONTROL) begin
+                        usable = 1'b0;
+                    end
+                KIND_REG_READ:
+                    usable = !(addr >= ADDR_ROOT && addr <= ADDR_MODE);
+                KIND_END:
+                    usable = 1'b0;
+                default: ;
+            endcase
+            if (!found)
+                scan = scan + 1 + ops_mem[scan][23:0];
+        end
+        if (usable)
+            early_to = scan;
+        else
+            for (index = 0; index < 4; index = index + 1)
+                early_valid[index] = 1'b0;
+    endtask
+
+    task automatic busy_sequence(input integer record, input [11:0] descriptor_addr, input [11:0] displacement_addr,
+                                 input [31:0] old_descriptor, input [31:0] old_displacement);
+        reg [31:0] value;
+        reg [31:0] mask;
+        reg acked;
+        integer index;
+
+        reg_write(ADDR_STATUS, STATUS_REJECTED);
+        busy_status(record, 1'b0, "REJECTED was cleared");
+        rejected_access(record, 1'b0, descriptor_addr, 32'd0, "descriptor window read");
+        rejected_access(record, 1'b1, displacement_addr, ~old_displacement, "displacement window write");
+        rejected_access(record, 1'b1, descriptor_addr, ~old_descriptor, "descriptor window write");
+        rejected_access(record, 1'b0, displacement_addr, 32'd0, "displacement window read");
+        rejected_access(record, 1'b1, ADDR_CONTROL, 32'd1, "START");
+
+        // parameters of the next operation, which the running one must not pick up
+        plan_early_config(record);
+        for (index = 0; index < 4; index = index + 1)
+            if (early_valid[index])
+                reg_write(ADDR_ROOT + index, early_value[index]);
+        for (index = 0; index < 4; index = index + 1)
+            if (early_valid[index]) begin
+                case (index)
+                    0: mask = 32'h000000FF;
+                    1: mask = 32'h00FFFFFF;
+                    2: mask = 32'hFFFFFFFF;
+                    default: mask = 32'h00000037;
+                endcase
+                reg_read(ADDR_ROOT + index, value, acked);
+                assert (value == (early_value[index] & mask)) else
+                    fail($sformatf("record at word %0d: register 0x%03h written while BUSY reads %h, expected %h",
+                                   record, ADDR_ROOT + index, value, early_value[index] & mask));
+            end
+        busy_status(record, 1'b0, "the parameter writes");
+    endtask
+
+    // CORE RESET RIGHT AFTER A DROPPED FILL WORD
+    task automatic run_drop_resets();
+        reg [31:0] value;
+        reg acked;
+        integer delay;
+
+        for (delay = 1; delay <= 8; delay = delay + 1) begin
+            reg_write(ADDR_STATUS, 32'h0000000E);
+            wait_queue_empty();
+            current_record = -1;
+            record_start_cycle = core_cycle;
+            drop_reset_delay = delay;
+            fill_drop_beat = 1'b1;
+            fill_from_case = 1'b0;
+            fill_taken = 0;
+            fill_stop = 1;
+            fill_active = 1'b1;
+            while (!core_reset_hit)
+                @(posedge core_clk);
+            wait_resets_over();
+            wait_queue_empty();
+            while (fill_active)
+                @(posedge core_clk);
+            core_reset_hit = 1'b0;
+            reg_read(ADDR_STATUS, value, acked);
+            assert (value == 32'd0) else
+                fail($sformatf("STATUS %h after a core reset %0d cycles after a dropped fill word, expected 0", value, delay));
+        end
+        $display("core reset after a dropped fill word: 8 delays checked");
+    endtask
 
     // RESET SWEEP ACROSS ONE REGISTER ACCESS
     task automatic sweep_access(input integer kind, input integer cycle, input reg write);
@@ -1348,7 +1646,9 @@ module taniwha_dte_tb;
 
             case (kind)
                 KIND_REG_WRITE: begin
-                    reg_write(ops_mem[record + 1][11:0], ops_mem[record + 2][31:0]);
+                    if (!(record > early_from && record < early_to && ops_mem[record + 1][11:0] >= ADDR_ROOT &&
+                          ops_mem[record + 1][11:0] <= ADDR_MODE && early_valid[ops_mem[record + 1][1:0]]))
+                        reg_write(ops_mem[record + 1][11:0], ops_mem[record + 2][31:0]);
                     if (ops_mem[record + 1][11:0] < 12'h010)
                         case_reg[ops_mem[record + 1][3:0]] = ops_mem[record + 2][31:0];
                 end
@@ -1521,6 +1821,23 @@ module taniwha_dte_tb;
         reg_inject_count = 0;
         accesses_done = 0;
         irq_enable_live = 1'b0;
+        busy_ops = 0;
+        rebased_fills = 0;
+        early_from = 0;
+        early_to = 0;
+        drop_reset_delay = -1;
+        fill_force_last = 1'b0;
+        fill_drop_beat = 1'b0;
+        rdata_cleared = 1'b0;
+        irq_done_live = 1'b0;
+        irq_known = 1'b1;
+        irq_settle = 8;
+        irq_writes_pending = 0;
+        op_running = 1'b0;
+        for (i = 0; i < 4; i = i + 1) begin
+            early_valid[i] = 1'b0;
+            early_value[i] = 32'd0;
+        end
         for (i = 0; i < 16; i = i + 1) begin
             live_reg[i] = 32'd0;
             snap_reg[i] = 32'd0;
@@ -1535,6 +1852,8 @@ module taniwha_dte_tb;
             queue_expect[i] = 32'd0;
             queue_rdata[i] = 32'd0;
             queue_acked[i] = 1'b0;
+            queue_length[i] = 0;
+            queue_irq[i] = 1'b0;
         end
         for (i = 0; i < 8192; i = i + 1) begin
             image_word[i] = 64'd0;
@@ -1562,6 +1881,8 @@ module taniwha_dte_tb;
             reset_mode = "none";
         gaps = $test$plusargs("gaps");
         fill_traffic = $test$plusargs("fill_traffic");
+        busy_access = $test$plusargs("busy_access");
+        fill_rebase = $test$plusargs("fill_rebase");
         inject_core = (reset_mode == "core" || reset_mode == "both");
         inject_mgmt = (reset_mode == "mgmt" || reset_mode == "both");
         sweep = (reset_mode == "sweep");
@@ -1574,6 +1895,7 @@ module taniwha_dte_tb;
         mgmt_phase_ns = 2.341 + (seed % 7) * 1.0;
         $display("run: set %0s, core period %0d ps, seed %0d, gaps %0d, late receive %0d cycles, fill traffic %0d, resets %0s",
                  set_name, period_ps, seed, gaps, late_rx, fill_traffic, reset_mode);
+        $display("run: accesses while busy %0d, FILL_BASE moved inside fill packets %0d", busy_access, fill_rebase);
 
         // case files
         case_path = $sformatf("tests/cases/%0s/ops.hex", set_name);
@@ -1617,10 +1939,13 @@ module taniwha_dte_tb;
         if (sweep)
             run_sweep();
         run_sequence();
+        if (reset_mode == "core")
+            run_drop_resets();
         wait_core_cycles(20);
         assert (!res_tvalid) else
             fail("result beat offered after the last operation");
-        $display("run: %0d operations checked", op_total);
+        $display("run: %0d operations checked, %0d with accesses while busy, %0d fill packets split by FILL_BASE writes",
+                 op_total, busy_ops, rebased_fills);
         finish_run();
     end
 

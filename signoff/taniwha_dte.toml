@@ -71,3 +71,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains in the layout"
+
+# RATE GOALS
+# Blocks of eight or more elements must give eight elements a cycle, at any stride
+[[goal]]
+figure = "bench_rate_op1_elements_per_cycle"
+min = 7.9
+
+[[goal]]
+figure = "bench_rate_op3_elements_per_cycle"
+min = 7.9
+
+[[goal]]
+figure = "bench_rate_op0_elements_per_cycle"
+min = 7.9
+
+[[goal]]
+figure = "bench_rate_op2_elements_per_cycle"
+min = 7.9
+
+# A vector of structs with derived fields gives one block a cycle after its first instance
+[[goal]]
+figure = "bench_rate_op4_elements_per_cycle"
+min = 1.0

@@ -20,12 +20,108 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
+# LAYOUT AFTER PLACEMENT
+# Options of the layout tool's own: the tree builder's bounds on skew and register
+# clock slew, and an extraction for timing that warns on layout faults instead of
+# stopping, so that the clock check still runs on a layout with router markers.
+LAYOUT_TOOL_SETTINGS := CTS_TOOL_ARGS='-max_skew 30 -max_slew 60'
+CHECK_EXTRACT_ARGS := -for_timing
+
 # SIMULATION
 POPPY := poppy
 POPPY_SIM := $(POPPY) sim
 
 # EQUIVALENCE
 EQCHECK := eqcheck
+
+# EQUIVALENCE CHECK
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
+# real build folder with every input one folder below.
+EQUIV_DIR := $(if $(realpath build),$(realpath build)/equiv,$(error equivalence: no build folder))
+EQUIV_LIBS := $(realpath $(SYNTH_LIBS))
+EQUIV_THREADS ?= 3
+EQUIV_BUDGET_S ?= 1800
+EQUIV_CLOCKS := core_clk mgmt_clk
+EQUIV_CONSTANTS := scan_en scan_mode
+EQUIV_REMOVED_PORTS := scan_out
+EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+EQUIV_EMPTY :=
+EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
+EQUIV_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(1)))
+EQUIV_COMMA := ,
+
+# Synthesis again with its inner stages as hints. The stages leave the netlist as it is, which the
+# comparison with the flow's netlist confirms.
+$(EQUIV_DIR)/synth/taniwha_dte.v: $(SYNTH_NETLIST) tools/equiv_synth.tcl
+	rm -rf $(EQUIV_DIR)/synth
+	mkdir -p $(EQUIV_DIR)/synth/reports
+	SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC='$(SDC_FUNC)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(LEF_FILES)' SYNTH_WIRE_RC='$(ASAP7)/setRC.tcl' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(EQUIV_DIR)/synth/reports SYNTH_NETLIST=$(EQUIV_DIR)/synth/$(TOP).v EQUIV_STAGES=$(EQUIV_DIR)/synth/stages \
+	$(GATESYN) tools/equiv_synth.tcl > $(EQUIV_DIR)/synth/synth.log 2>&1 \
+	|| { tail -30 $(EQUIV_DIR)/synth/synth.log; exit 1; }
+	cmp $(EQUIV_DIR)/synth/$(TOP).v $(SYNTH_NETLIST)
+
+# References, with and without the scan outputs
+$(EQUIV_DIR)/ref/full.v: $(RTL_FILES)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+		--findings $(@D)/full.findings -o $@ $(realpath $(RTL_FILES)) > $(@D)/full.log 2>&1 \
+		|| { tail -20 $(@D)/full.log; exit 1; }
+
+$(EQUIV_DIR)/ref/functional.v: $(RTL_FILES)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+		--findings $(@D)/functional.findings -o $@ $(realpath $(RTL_FILES)) > $(@D)/functional.log 2>&1 \
+		|| { tail -20 $(@D)/functional.log; exit 1; }
+
+# Placed netlist, without the scan outputs and the physical cells
+$(EQUIV_DIR)/place/taniwha_dte.v: $(PLACED_DEF) tools/equiv_netlist.tcl
+	mkdir -p $(@D)
+	EQUIV_DB=$(realpath $(PLACED_DB)) EQUIV_NETLIST=$@ EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' \
+	EQUIV_PHYSICAL_CELLS='$(EQUIV_PHYSICAL_CELLS)' $(PNR_BATCH) tools/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -20 $(@D)/netlist.log; exit 1; }
+
+# Planted fault: the output buffer of reg_ack becomes an inverter.
+$(EQUIV_DIR)/fault/taniwha_dte.v: $(EQUIV_DIR)/place/taniwha_dte.v
+	mkdir -p $(@D)
+	awk '{ if (NR > 1) { if (!done && $$0 ~ /\.Y\(reg_ack\)\);/ && previous ~ /^ BUFx[0-9]+f?_ASAP7_75t_[A-Z]+ /) \
+		{ sub(/BUFx[0-9]+f?_ASAP7_75t_/, "INVx2_ASAP7_75t_", previous); print previous > "/dev/stderr"; done = 1 } print previous } \
+		previous = $$0 } END { print previous; exit !done }' $< > $@
+
+# Job files
+$(EQUIV_DIR)/job_%.yaml: tools/equiv_job.yaml tools/tools.mk
+	mkdir -p $(@D)/$*
+	sed -e "s|@REFERENCE@|ref/$(if $(filter synth,$*),full,functional).v|g" -e "s|@NETLIST@|$*/$(TOP).v|" \
+		-e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call EQUIV_LIST,$(EQUIV_LIBS))|" \
+		-e "s|@CLOCKS@|$(call EQUIV_LIST,$(EQUIV_CLOCKS))|" \
+		-e "s|@CONSTANTS@|$(subst :,: ,$(call EQUIV_LIST,$(addsuffix :0,$(EQUIV_CONSTANTS))))|" \
+		-e "s|@HINTS@|synth/stages|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+		-e "s|@RUN@|$*|" $< > $@
+
+# Runs. Exit 0 alone passes; 2 (no answer) fails as well.
+EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job_$(1).yaml > $(1)/run.log 2>&1
+
+$(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/job_synth.yaml $(EQUIV_DIR)/ref/full.v $(EQUIV_DIR)/synth/taniwha_dte.v
+	$(call EQUIV_RUN,synth) || { grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/synth/run.log; exit 1; }
+	grep -h Verdict $(EQUIV_DIR)/synth/run.log
+	touch $@
+
+$(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/job_place.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/place/taniwha_dte.v \
+		$(EQUIV_DIR)/synth/taniwha_dte.v
+	$(call EQUIV_RUN,place) || { grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/place/run.log; exit 1; }
+	grep -h Verdict $(EQUIV_DIR)/place/run.log
+	touch $@
+
+# The planted fault has to end as not equivalent (exit 1).
+$(EQUIV_DIR)/fault.fail: $(EQUIV_DIR)/job_fault.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/fault/taniwha_dte.v \
+		$(EQUIV_DIR)/synth/taniwha_dte.v
+	$(call EQUIV_RUN,fault); echo $$? > $(EQUIV_DIR)/fault/exit
+	grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/fault/run.log
+	test "$$(cat $(EQUIV_DIR)/fault/exit)" = 1
+	touch $@
 
 # BENCH BUILDS
 # Every bench builds with the same cycle-based simulator that sign-off runs.

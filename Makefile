@@ -31,7 +31,7 @@ FLOORPLAN_DB := $(ORFS_RESULTS)/2_floorplan.odb
 PLACED_DB := $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF := $(ORFS_RESULTS)/3_place.def
 # Scripts of the stages after placement leave the floorplan and placement as they are.
-LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/route_pre.tcl flow/route_post.tcl flow/final_pre.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 # TESTS
@@ -88,7 +88,7 @@ GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
-ORFS_LATE = $(ORFS) AFTER_PLACEMENT=1
+ORFS_LATE = $(ORFS) AFTER_PLACEMENT=1 $(LAYOUT_TOOL_SETTINGS)
 
 .PHONY: cts grt route final gds check-clock check-clock-fails
 
@@ -97,10 +97,33 @@ cts: $(CTS_DB)
 $(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/cts_post.tcl
 	$(ORFS_LATE) do-cts
 
+# CLOCK CHECK
+# Insertion delay and skew at both corners, on the tree's database unless told otherwise.
+CLOCK_LIBS_SLOW := $(LIBS_LVT) $(LIBS_SLVT) $(LIB_SRAM)
+CLOCK_LIBS_FAST := $(subst _SS_,_FF_,$(CLOCK_LIBS_SLOW))
+CHECK_CLOCK_DB ?= $(CTS_DB)
+CHECK_EXTRACT ?= 0
+CLOCK_ENV = CHECK_SLOW_LIBS='$(CLOCK_LIBS_SLOW)' CHECK_FAST_LIBS='$(CLOCK_LIBS_FAST)' PLATFORM_DIR=$(ASAP7) \
+	CHECK_EXTRACT=$(CHECK_EXTRACT) CHECK_EXTRACT_ARGS='$(CHECK_EXTRACT_ARGS)'
+
+check-clock: $(CHECK_CLOCK_DB)
+	$(CLOCK_ENV) CHECK_DB=$(CHECK_CLOCK_DB) CHECK_SDC=$(SDC_FUNC) $(PNR_BATCH) scripts/check_clock.tcl
+
+# The check must fail on lowered limits and on a clock slew limit that the tree cannot meet.
+check-clock-fails: $(CHECK_CLOCK_DB)
+	mkdir -p build/route/check
+	{ cat $(SDC_FUNC); echo 'set_max_transition -clock_path 30 [all_clocks]'; } > build/route/check/clock_slew.sdc
+	! $(CLOCK_ENV) CHECK_MAX_INSERTION=300 CHECK_MAX_SKEW=20 CHECK_DB=$(CHECK_CLOCK_DB) \
+		CHECK_SDC=build/route/check/clock_slew.sdc $(PNR_BATCH) scripts/check_clock.tcl > build/route/check/clock.log 2>&1
+	grep -q "FAIL: slow core_clk.*over the 300 ps insertion limit" build/route/check/clock.log
+	grep -q "FAIL: fast core_clk.*over the 20 ps skew limit" build/route/check/clock.log
+	grep -q "FAIL: slow clock slew.*over the 30 ps limit" build/route/check/clock.log
+	grep "FAIL" build/route/check/clock.log
+
 # ROUTING
 grt: $(GRT_DB)
 
-$(GRT_DB): $(CTS_DB) flow/route_pre.tcl flow/route_post.tcl
+$(GRT_DB): $(CTS_DB) flow/route_post.tcl flow/shift_mode.tcl $(SDC_SHIFT)
 	$(ORFS_LATE) do-grt
 
 route: $(ROUTED_DB)
@@ -188,3 +211,12 @@ test-top: build/test/top/bench
 runs/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 \
 		|| { tail -20 build/layout_image.log; exit 1; }
+
+# EQUIVALENCE
+.PHONY: equiv equiv-synth equiv-fails
+
+equiv: $(EQUIV_DIR)/place.pass
+
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+equiv-fails: $(EQUIV_DIR)/fault.fail

@@ -48,3 +48,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # UNIT PLACEMENT
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export BRIDGE_HEIGHT = 24
+
+# CORNERS AFTER PLACEMENT
+# Placement times the slow corner alone. The clock tree, route and final targets set
+# AFTER_PLACEMENT, so that setup is repaired at the slow corner and hold at the fast one.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ifdef AFTER_PLACEMENT
+export CORNERS = slow fast
+endif
+export STAGE_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL $(CTS_TOOL_ARGS)
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

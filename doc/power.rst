@@ -1,0 +1,230 @@
+Taniwha-DTE power plan
+======================
+
+The block has one supply, VDD and VSS at 0.70 V at the typical corner, fed from
+the chip grid onto the block's M9 straps. The static drop on each net must stay
+within 3% of the supply, 21 mV, at full rate. This note sizes the straps and
+the pitch of the feed points for that limit and gives the feed points that the
+drop check uses.
+
+Current
+-------
+
+We take the power at the typical corner from the flow's estimate after global
+routing, which runs the registers at 855 ps with the timer's default activity.
+The logic drew 272 mW at the slow corner (0.63 V) and 422 mW at the fast
+corner (0.77 V). Scaled by the square of the supply, both give about 340 mW at
+0.70 V. Each SRAM is counted at 3 mW, its figure at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power (mW)
+     - current (mA)
+     - area (um2)
+     - density (uA/um2)
+   * - logic
+     - 340
+     - 486
+     - 64,504
+     - 7.5
+   * - 36 SRAMs
+     - 108
+     - 154
+     - 25,281
+     - 6.1
+   * - block
+     - 448
+     - 640
+     - 89,785
+     - 7.1
+
+The logic area is the core less the SRAMs. We size every layer for the logic's
+7.5 uA/um2 and the M8 and M9 mesh for the block's mean of 7.1 uA/um2.
+
+Resistances
+-----------
+
+The drop check uses the sheet resistances below. The kit gives none for M8 and
+M9, so they take M7's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ohm per square
+     - via below
+     - ohm per cut
+   * - M1
+     - 1.268
+     -
+     -
+   * - M2
+     - 0.832
+     - V1
+     - 17.2
+   * - M3
+     - 0.654
+     - V2
+     - 17.2
+   * - M4
+     - 0.487
+     - V3
+     - 17.2
+   * - M5
+     - 0.463
+     - V4
+     - 11.8
+   * - M6
+     - 0.380
+     - V5
+     - 11.8
+   * - M7
+     - 0.401
+     - V6
+     - 8.2
+   * - M8
+     - 0.401
+     - V7
+     - 8.2
+   * - M9
+     - 0.401
+     - V8
+     - 6.3
+
+Each stage of the grid collects the current of a band and carries it to the
+straps above, which feed it from both ends. A strap of resistance r per um
+that collects i per um over a span L between its feeds drops i r L^2 / 8 at
+its middle.
+
+Drop by stage
+-------------
+
+Straps of each net repeat at the pitch given, and VDD and VSS straps lie side
+by side. The band that a strap serves is the pitch of that net's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - width (um)
+     - band (um)
+     - span (um)
+     - drop (mV)
+   * - M1 and M2 rails, in parallel
+     - 0.018
+     - 0.54
+     - 5.4 (M5)
+     - 0.4
+   * - vias M2 to M5, one cut each
+     -
+     -
+     -
+     - 1.0
+   * - M5 straps
+     - 0.12
+     - 5.4
+     - 5.4 (M6)
+     - 0.6
+   * - vias M5 to M6, two cuts
+     -
+     -
+     -
+     - 1.3
+   * - M6 straps
+     - 0.288
+     - 5.4
+     - 21.6 (M7)
+     - 3.1
+   * - vias M6 to M7, 28 cuts
+     -
+     -
+     -
+     - 0.3
+   * - M7 straps
+     - 1.088
+     - 21.6
+     - 21.6 (M8)
+     - 3.5
+   * - vias M7 to M8, M8 to M9
+     -
+     -
+     -
+     - 0.3
+   * - M8 and M9 mesh to the feed points
+     - 1.6
+     - 21.6
+     - 43.2 (feed points)
+     - 5.3
+   * - total
+     -
+     -
+     -
+     - 15.8 (2.3%)
+
+The M7 straps carry the current of a whole 21.6 um cell down the length of
+that cell, so they set the largest share after the mesh. At 0.544 um they drop
+7.0 mV, the mesh above them 6.7 mV, and the total comes to 20.7 mV (2.96%),
+which leaves no room for an error in the power estimate. We therefore plan them at 1.088 um, twice the
+width of the grid as placed, which costs another 5% of the M7 tracks. M5 and
+M6 keep the widths of the placed grid, because together they drop under 5 mV.
+
+Feed points
+-----------
+
+Every M9 strap of a net gets feed points, so the M8 straps carry little
+current across the block and each M9 strap, with the M7 strap under it,
+carries its own column. Along a strap the feed points sit on crossings with
+M8 straps of the same net, so their pitch is a multiple of 21.6 um. One M8
+node of 3.3 mA lies between two feed points at a pitch of 43.2 um, and the
+current reaches it through 21.6 um of M9 and M7 in parallel (0.149 ohm/um),
+a drop of 5.3 mV. At 64.8 um the two nodes between the feed points drop
+10.7 mV and the total reaches 21.2 mV, over the limit. The feed-point pitch is
+therefore 43.2 um along each strap and 21.6 um across the straps.
+
+Feed points at every crossing (21.6 um both ways) would take the mesh term to
+nothing, but the drop check would then mostly measure the grid's lower layers
+and not the chip grid that the block will sit under.
+
+Feed points for the drop check
+------------------------------
+
+The feed points below lie on the M9 straps of the placed grid, on their
+crossings with the M8 straps of the same net, including the first and last
+crossings at the block's edges. Each net has 108 points, every x paired with
+every y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - x (um), on every M9 strap of the net
+     - y (um), on every second M8 strap of the net
+   * - VDD
+     - 7.76 + 21.6 i, for i = 0 to 11 (7.76 to 245.36)
+     - 7.76 + 43.2 j, for j = 0 to 8 (7.76 to 353.36)
+   * - VSS
+     - 5.16 + 21.6 i, for i = 0 to 11 (5.16 to 242.76)
+     - 5.16 + 43.2 j, for j = 0 to 8 (5.16 to 350.76)
+
+In the sign-off configuration they are listed under ``[power]`` as
+``sources.VDD`` and ``sources.VSS``, each point as ``["M9", x, y]``. The lists
+begin as follows.
+
+.. code-block:: toml
+
+   [power]
+   sources.VDD = [["M9", 7.76, 7.76], ["M9", 7.76, 50.96], ["M9", 7.76, 94.16]]
+   sources.VSS = [["M9", 5.16, 5.16], ["M9", 5.16, 48.36], ["M9", 5.16, 91.56]]
+
+Open points
+-----------
+
+- The logic's power is the timer's estimate with its default activity. The
+  drop check takes the power of the workload run instead. The margin of
+  5.2 mV covers a block power up to a third above the estimate.
+- The grid as placed has M7 straps of 0.544 um. Until they are widened, the
+  plan expects 2.96% with these feed points.
+- The estimate treats the rails as uniformly loaded. Dense clusters of clock
+  buffers and flops drop more locally, which only the drop check shows.

@@ -31,9 +31,11 @@ a run record says otherwise.
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
 | bench coverage, lines and branches | 90% | pass | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, control passed | `signoff run --only mutants` |
-| rate of 9-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5 | bench run `set=rates` |
-| rate of a vector of structs with derived fields | one block a cycle | 0.41 elements a cycle | bench run `set=rates` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
+| rate of 9- and 12-element fp64 blocks at a clean gap | 8 elements a cycle | 8.0, 8.0 | bench run `set=rates` |
+| rate of 9- and 12-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5, 6.0 (open) | bench run `set=rates` |
+| rate of a vector of structs with derived fields | one block a cycle | 1.02 elements a cycle (one-element blocks) | bench run `set=rates` |
+| placed netlist equal to the RTL | proved | proved, functional mode | runs/2026-12-23-equivalence.rst |
 | SLVT share | at most 32% | 6.8% of placed cells | placement run |
 | utilization | 62% starting | 59.8% placed | placement run |
 | planned size | about 82,000 cells | 134,469 synthesized cells at eight lanes | runs/first_synthesis.rst |
@@ -47,16 +49,18 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 - Clock tree, timing repair at SS and FF, routing, fill, GDS, the power plan's
   drop analysis and the whole sign-off run in both modes.
-- The mutant bar (24 of 30 caught against 26); better tests are in progress.
-- Walker rates below the requirement for indexed types, structs with derived
-  fields and nested vectors, and the collision rule that holds the rest of a
-  cycle (design review R2-3). See doc/walker.rst.
+- Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
+  elements a cycle, because the expand stage holds the rest of a cycle after a
+  bank collision (design review R2-3). Both stand as pending goals.
+- Two mutants survive: a reset of the fill-drop pulse that no reset of legal
+  length can show, and a walker state that looks unobservable.
+- Vectors of structs with a block length above one still pay a push and a
+  two-cycle struct load each block (doc/walker.rst).
 - Eight lanes give 134,469 synthesized cells, 1.6 times the planned 82,000.
   Four lanes would still leave about 115,000 cells and halve the throughput
   below the locked 74.8 GB/s goal, so the lane count stays at eight. Most of
   the excess is storage: the 24-beat result buffer and the 12-beat receive
   buffer hold 21,800 flops.
-- Equivalence of the flow's netlist with the RTL has not been run.
 
 Every open item that sign-off judges stands in signoff/pending.
 

@@ -37,7 +37,7 @@ EQCHECK := eqcheck
 # EQUIVALENCE CHECK
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real build folder with every input one folder below.
-EQUIV_DIR := $(if $(realpath build),$(realpath build)/equiv,$(error equivalence: no build folder))
+EQUIV_DIR := $(shell mkdir -p build && realpath build)/equiv
 EQUIV_LIBS := $(realpath $(SYNTH_LIBS))
 EQUIV_THREADS ?= 3
 EQUIV_BUDGET_S ?= 1800

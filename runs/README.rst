@@ -35,3 +35,21 @@ standard-cell area after the stage.
      - not run
      - about 26,300 with scan
      - 2026-12-23-placement.rst
+   * - clock tree and route, 2026-12-23
+     - detailed route, GDS
+     - -10.1 at global route
+     -
+     - repaired at FF, 5 ps margin
+     - 594 edges over adjusted capacity, none short of tracks
+     - 76 router markers on M4 at abutting SRAMs
+     - 65% of the core
+     - 2026-12-23-route.rst
+   * - equivalence, 2026-12-23
+     - placed netlist against the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-23-equivalence.rst

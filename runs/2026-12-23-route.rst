@@ -131,7 +131,7 @@ inputs, where a flop's output reaches the next flop's SI through a short wire
 against the SI hold time and 8 ps of uncertainty. A margin of 10 ps reached
 the repair's buffer cap with ends still failing.
 
-The first sign-off run failed hold in shift mode on the bridge's held words,
+The first sign-off run, on the earlier placement, failed hold in shift mode on the bridge's held words,
 46 ends by up to 152 ps at SS. In shift mode both clocks come in phase from
 the tester, and the ``mgmt_clk`` tree (about 100 ps) is 200 ps shorter than the
 ``core_clk`` tree, while the functional constraints exclude these crossings
@@ -193,10 +193,34 @@ warns on the shorts.
 Sign-off timing
 ---------------
 
-SIGNOFF_RESULTS
+We ran the sign-off's slack, electrical and clocks checks on the routed DEF of
+the current netlist, from a copy of the sign-off configuration whose file
+paths point at our build folder. Functional mode meets setup and hold at every
+corner: the worst setup slack is +5.7 ps at SS and the worst hold slack +0.7 ps
+at FF. Shift-mode hold now passes too. What fails lies outside the layout's
+reach or in the scan controls:
+
+.. code-block:: text
+
+   fail output_setup/shift/SS: -1.9675 ns (at least 0), core_rst_n to rx_tready; 5 of 630 endpoints miss
+   fail setup/shift/SS: -0.2137 ns (at least 0), core_rst_n to u_result_buffer.stored[4]$_DFF_P_/D; 67 of 92332 endpoints miss
+   fail slew/func/SS: 57 pins over; worst u_result_buffer.g_entry[18].u_gate.u_icg/SE 0.3712 ns (at most 0.32)
+
+- In shift mode the reset ports reach ``rx_tready`` through the synchronizer
+  bypass. Their bound of 855 ps less the output's 2 ns budget leaves a negative
+  time, so no layout meets it. The constraints must give these outputs a
+  budget under the bound, or exempt them.
+- The same bypass reaches the result buffer's registers (67 ends, up to
+  214 ps over). The repairs see the functional mode alone, where these paths
+  end at the synchronizers.
+- The test enables of 57 clock gates in the result buffer, on ``scan_mode``,
+  see a 371 ps slew. The net is held constant in both modes, which likely
+  keeps the repairs off it, so it needs a buffer tree of its own, as
+  ``scan_en`` has. We did not trace it further.
 
 Not checked
 -----------
 
 Static drop (see the power plan), the design-rule deck, and antennas beyond
-the router's own check, which found none (ASAP7 has no antenna rules).
+the router's own check, which found none (ASAP7 has no antenna rules). The
+sign-off's clocks check had not finished when this record was written.

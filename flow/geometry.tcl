@@ -3,6 +3,11 @@
 set ::sram_master fakeram_256x64
 set ::sram_width 16.72
 set ::sram_height 42.0
+
+# Stacked SRAMs stand one M4 pitch apart, and pair backs 0.04 um or more apart, because a
+# bottom pin of an SRAM otherwise lies inside the wide-metal spacing of the strap below it.
+set ::sram_stack_gap 0.048
+set ::sram_back_gap 0.04
 set ::site_width 0.054
 
 proc um {value} {
@@ -49,7 +54,7 @@ proc floorplan_geometry {} {
         set east [snap_site [expr {$x + $::sram_width + $::env(CHANNEL_WIDTH)}]]
         set fp(col,$pair,east) $east
         set fp(channel,$pair) [list [expr {$x + $::sram_width}] $east]
-        set x [snap_site [expr {$east + $::sram_width}]]
+        set x [snap_site [expr {$east + $::sram_width + $::sram_back_gap}]]
         set fp(pair_x1,$pair) [expr {$east + $::sram_width}]
     }
     set fp(farm_x0) $fp(col,0,west)
@@ -60,10 +65,11 @@ proc floorplan_geometry {} {
 
     # Three SRAMs flush with each of the south and north core edges
     for {set slot 0} {$slot < 3} {incr slot} {
-        set fp(row,south,$slot) [expr {$fp(y0) + $slot * $::sram_height}]
-        set fp(row,north,$slot) [expr {$fp(y1) - ($slot + 1) * $::sram_height}]
+        set fp(row,south,$slot) [expr {$fp(y0) + $slot * ($::sram_height + $::sram_stack_gap)}]
+        set fp(row,north,$slot) [expr {$fp(y1) - ($slot + 1) * $::sram_height - $slot * $::sram_stack_gap}]
     }
-    set fp(corridor) [list [expr {$fp(y0) + 3 * $::sram_height}] [expr {$fp(y1) - 3 * $::sram_height}]]
+    set stack [expr {3 * $::sram_height + 2 * $::sram_stack_gap}]
+    set fp(corridor) [list [expr {$fp(y0) + $stack}] [expr {$fp(y1) - $stack}]]
     set corridor_height [expr {[lindex $fp(corridor) 1] - [lindex $fp(corridor) 0]}]
     if {$corridor_height < 45.0} {
         error "floorplan: the corridor is $corridor_height um high, under the 45 um that the crossbar and walker need"

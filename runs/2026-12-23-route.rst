@@ -224,3 +224,38 @@ Not checked
 Static drop (see the power plan), the design-rule deck, and antennas beyond
 the router's own check, which found none (ASAP7 has no antenna rules). The
 sign-off's clocks check had not finished when this record was written.
+
+Gap between stacked SRAMs
+-------------------------
+
+We then opened one M4 pitch (0.048 um) between stacked SRAMs and 0.04 um
+between pair backs in the floorplan geometry, and ran the flow again from
+synthesis to GDS on eight threads. The detailed route ended with no marker,
+and the final stage, which had stopped on the four shorts, wrote its
+database, netlist, parasitics and GDS.
+
+.. code-block:: text
+
+   Number of violations = 13.
+   Number of violations = 4.
+   Windows of 10 pitches: 0 markers left
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stacked SRAMs abutting
+     - one M4 pitch apart
+   * - router markers
+     - 76
+     - 0
+   * - final stage
+     - stops in extraction
+     - completes, GDS written
+
+Sign-off's timing checks (slack, electrical, clocks) were run on the layout
+before this change only: functional setup +5.7 ps at SS and hold +0.7 ps at
+FF; shift mode fails on the reset bypass path into ``rx_tready`` and 67
+result-buffer registers, and 57 clock-gate test-enable pins on ``scan_mode``
+exceed the slew limit (371 ps against 320). The whole sign-off run has not
+been made on the routed layout yet.

@@ -41,7 +41,7 @@ standard-cell area after the stage.
      -
      - repaired at FF, 5 ps margin
      - 594 edges over adjusted capacity, none short of tracks
-     - 76 router markers on M4 at abutting SRAMs
+     - 76 router markers on M4 at abutting SRAMs, 0 after the SRAM gap
      - 65% of the core
      - 2026-12-23-route.rst
    * - equivalence, 2026-12-23

@@ -20,13 +20,15 @@ and the bridge's fence at the south-west corner.
 ## Status
 
 The block is **not signed off**. Its RTL, testbenches, constraints and the
-flow through placement are in place. Clock tree, routing, GDS and the whole
-sign-off run are open. Figures below come from commit `FIGURES_COMMIT` unless
+flow through clock tree, detailed routing and GDS are in place, and the
+detailed route ends with no router marker. The whole sign-off run on the
+routed layout has not been made yet. Figures below come from commit `f2c7740` unless
 a run record says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, 26 ps setup uncertainty | 855 ps | placed worst setup slack -31 ps (ideal clocks) | runs/2026-12-23-placement.rst |
+| core clock at SS with 5% OCV, 26 ps setup uncertainty | 855 ps | placed worst setup slack -31 ps (ideal clocks); routed, sign-off timing of func mode +5.7 ps setup at SS, +0.7 ps hold at FF | runs/2026-12-23-placement.rst, runs/2026-12-23-route.rst |
+| shift mode timing | met | fails: reset bypass into `rx_tready` and 67 result-buffer registers, `scan_mode` slew at 57 clock gates | runs/2026-12-23-route.rst |
 | sign-off of sources (lock, design, bench) | pass | pass | `signoff run --only lock,design,bench` |
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
@@ -39,16 +41,21 @@ a run record says otherwise.
 | SLVT share | at most 32% | 6.8% of placed cells | placement run |
 | utilization | 62% starting | 59.8% placed | placement run |
 | planned size | about 82,000 cells | 134,469 synthesized cells at eight lanes | runs/first_synthesis.rst |
-| clock insertion, skew | 380 ps, 60 ps | not built yet | |
+| clock insertion, skew at SS | 380 ps, 60 ps | 339 ps, 54.1 ps (routed, own clock check) | runs/2026-12-23-route.rst |
 | static IR drop | 3% a rail | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| router markers | none | 0 | runs/2026-12-23-route.rst |
+| DRC, LVS, antennas by sign-off | clean | not run yet | |
 
 The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 ## Open items
 
-- Clock tree, timing repair at SS and FF, routing, fill, GDS, the power plan's
-  drop analysis and the whole sign-off run in both modes.
+- The whole sign-off run in both modes on the routed layout, with the power
+  plan's drop analysis (doc/power.rst) and the deck checks.
+- Shift-mode timing: the reset bypass path and the `scan_mode` net need their
+  own buffering (see the route run record).
+- Hold repair adds about 58,600 buffers, mostly on scan-input links, and the
+  design fills 65% of the core.
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after a
   bank collision (design review R2-3). Both stand as pending goals.

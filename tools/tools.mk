@@ -77,10 +77,14 @@ $(EQUIV_DIR)/ref/functional.v: $(RTL_FILES)
 		--findings $(@D)/functional.findings -o $@ $(realpath $(RTL_FILES)) > $(@D)/functional.log 2>&1 \
 		|| { tail -20 $(@D)/functional.log; exit 1; }
 
-# Placed netlist, without the scan outputs and the physical cells
-$(EQUIV_DIR)/place/taniwha_dte.v: $(PLACED_DEF) tools/equiv_netlist.tcl
+# Placed and final netlists, without the scan outputs and the physical cells
+EQUIV_DB_place := $(PLACED_DB)
+EQUIV_DB_final := $(FINAL_DB)
+$(EQUIV_DIR)/place/taniwha_dte.v: $(PLACED_DEF)
+$(EQUIV_DIR)/final/taniwha_dte.v: $(FINAL_DEF)
+$(EQUIV_DIR)/place/taniwha_dte.v $(EQUIV_DIR)/final/taniwha_dte.v: tools/equiv_netlist.tcl
 	mkdir -p $(@D)
-	EQUIV_DB=$(realpath $(PLACED_DB)) EQUIV_NETLIST=$@ EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' \
+	EQUIV_DB=$(realpath $(EQUIV_DB_$(notdir $(@D)))) EQUIV_NETLIST=$@ EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' \
 	EQUIV_PHYSICAL_CELLS='$(EQUIV_PHYSICAL_CELLS)' $(PNR_BATCH) tools/equiv_netlist.tcl > $(@D)/netlist.log 2>&1 \
 		|| { tail -20 $(@D)/netlist.log; exit 1; }
 
@@ -115,6 +119,12 @@ $(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/job_place.yaml $(EQUIV_DIR)/ref/functional
 	grep -h Verdict $(EQUIV_DIR)/place/run.log
 	touch $@
 
+$(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/job_final.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/final/taniwha_dte.v \
+		$(EQUIV_DIR)/synth/taniwha_dte.v
+	$(call EQUIV_RUN,final) || { grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/final/run.log; exit 1; }
+	grep -h Verdict $(EQUIV_DIR)/final/run.log
+	touch $@
+
 # The planted fault has to end as not equivalent (exit 1).
 $(EQUIV_DIR)/fault.fail: $(EQUIV_DIR)/job_fault.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/fault/taniwha_dte.v \
 		$(EQUIV_DIR)/synth/taniwha_dte.v
@@ -139,3 +149,28 @@ four-state: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
 		--top taniwha_dte_tb --seed 1 +set=resets +reset=core +period_ns=0.855 > build/test/four_state/run.log 2>&1 \
 		|| { tail -20 build/test/four_state/run.log; exit 1; }
 	grep -v "^- " build/test/four_state/run.log | tail -1 | grep -q "BENCH PASS"
+
+# The fill port's ready register loses its reset in a copy of the RTL, so fill_tready is unknown
+# when the port opens. The receive port's ready register and the reg_ack pulse register would not
+# do, because they load a known value from the closed port while the reset itself is still unknown.
+four-state-fails: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
+	rm -rf build/test/four_state_fault
+	mkdir -p build/test/four_state_fault/rtl
+	cp $(RTL_FILES) build/test/four_state_fault/rtl/
+	sed -i "s/ready      <= 1'b0;/ready      <= ready;/" build/test/four_state_fault/rtl/dte_fill.v
+	! cmp -s rtl/dte_fill.v build/test/four_state_fault/rtl/dte_fill.v
+	$(POPPY_SIM) tb/dte_tb_axis_check.sv tb/taniwha_dte_tb.sv $(addprefix build/test/four_state_fault/,$(RTL_FILES)) \
+		$(SIM_MODELS) --top taniwha_dte_tb --seed 1 +set=resets +reset=core +period_ns=0.855 \
+		> build/test/four_state_fault/run.log 2>&1 || true
+	! grep -v "^- " build/test/four_state_fault/run.log | tail -1 | grep -q "BENCH PASS"
+	grep -m 3 "BENCH FAIL .*X on a core port handshake output" build/test/four_state_fault/run.log
+
+# SCAN SHIFT SIMULATION
+# The simulation runs in four states, so that a flop which never takes a known bit shows as X at its scan
+# output. Specify blocks are off, and cells switch in zero time but for the flop outputs of the model copy.
+# The arguments are the netlist and the folder of its chain table.
+SCAN_SIM_THREADS ?= 4
+SCAN_SIM_TIMEOUT_S ?= 1800
+SCAN_SIM_TOP := dte_scan_shift_tb
+SCAN_SIM = timeout $(SCAN_SIM_TIMEOUT_S) $(POPPY_SIM) -nospecify --timescale 1ns/1ps --threads $(SCAN_SIM_THREADS) \
+	--top $(SCAN_SIM_TOP) +incdir+$(2) $(SCAN_TB) $(1) $(SCAN_CELLS) $(SIM_MODELS) +seed=$(SCAN_SEED)

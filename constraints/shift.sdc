@@ -65,12 +65,10 @@ set_input_delay {*}$outside_mgmt -min 0 $register_inputs
 set_output_delay {*}$outside_mgmt -max 2000 $register_outputs
 set_output_delay {*}$outside_mgmt -min 0 $register_outputs
 
-# Resets, held to the maximum delay below
-set_input_delay {*}$outside_core 0 [get_ports core_rst_n]
-set_input_delay {*}$outside_mgmt 0 [get_ports mgmt_rst_n]
-
-# ASYNCHRONOUS INPUTS
-# The resets reach the reset tree and the clock gates through the test bypass, so one core period bounds the wire.
-set_max_delay 855 -ignore_clock_latency -from $reset_inputs
-# The tester holds both resets steady through a shift, so no hold check applies.
-set_false_path -hold -from $reset_inputs
+# Resets
+# In test mode the synchronizers are bypassed and the tester drives both resets in step with
+# the shift clocks, so they carry the budget of any other input.
+set_input_delay {*}$outside_core -max 2000 [get_ports core_rst_n]
+set_input_delay {*}$outside_core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$outside_mgmt -max 2000 [get_ports mgmt_rst_n]
+set_input_delay {*}$outside_mgmt -min 0 [get_ports mgmt_rst_n]

@@ -152,11 +152,11 @@ clock groups. Each exception carries its reason on the line above it.
      - reason
    * - ``set_max_delay 855 -ignore_clock_latency`` from ``core_rst_n`` and
        ``mgmt_rst_n``
-     - both
-     - each reset enters a two-flop synchronizer, or in test mode the
-       bypass, so one core period bounds the wire
+     - func
+     - each reset enters a two-flop synchronizer, so one core period bounds
+       the wire
    * - ``set_false_path -hold`` from both resets
-     - both
+     - func
      - the synchronizers take a reset at any time
    * - ``set_max_delay 855 -ignore_clock_latency`` from ``mgmt_clk`` to
        ``core_clk``
@@ -174,8 +174,12 @@ clock groups. Each exception carries its reason on the line above it.
      - func
      - the read data stays stable until the management side has sampled it
 
-The reset ports also carry an input delay of 0 on their own clock, so that the
-timer sees their endpoints as constrained, while the maximum delay sets the
-real bound. In shift mode the clocks are related, so the crossings are timed
+In functional mode the reset ports also carry an input delay of 0 on their own
+clock, so that the timer sees their endpoints as constrained, while the
+maximum delay sets the real bound. In shift mode the synchronizers are
+bypassed and the tester drives both resets in step with the shift clocks, so
+they carry the 2 ns budget of every other input and no exception. A bound of
+one core period there would leave the reset bypass into ``rx_tready`` a
+negative time against that output's 2 ns budget. In shift mode the clocks are related, so the crossings are timed
 as ordinary paths at 10 ns, and a lockup latch sits wherever a chain passes
 from one clock to the other.

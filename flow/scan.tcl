@@ -263,40 +263,47 @@ proc scan_stitch {} {
     puts "scan: $total flops in $chain chains, $lockups lockup latches"
 }
 
-# SCAN ENABLE TREE
-# The enable reaches every flop through its own tree: a root buffer, a buffer for each
-# region of the die, and a leaf buffer for each group of about 32 flops.
-proc scan_enable_tree {} {
+# SCAN CONTROL TREES
+# A scan control reaches its loads through its own tree: a root buffer, a buffer for each
+# region of the die, and a leaf buffer for each group of about 32 loads. Both controls are
+# held constant by case analysis in every mode, so the repairs leave their nets alone.
+proc scan_control_tree {name} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set port [port_net scan_en]
+    set port [port_net $name]
     set loads [lmap iterm [$port getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
     set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
     set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
 
-    set insts [lmap iterm $loads {$iterm getInst}]
-    set leaf_count [expr {max(16, ([llength $loads] + 31) / 32)}]
+    set pins [dict create]
+    foreach iterm $loads {
+        dict lappend pins [$iterm getInst] [[$iterm getMTerm] getName]
+    }
+    set insts [dict keys $pins]
+    set leaf_count [expr {max(16, ([llength $insts] + 31) / 32)}]
     set columns [expr {int(ceil(sqrt($leaf_count / 1.5)))}]
     set rows [expr {int(ceil(double($leaf_count) / $columns))}]
     set groups [partition $insts $columns $rows]
 
-    set root [odb::dbInst_create $block $root_master scan_en_root]
+    set root [odb::dbInst_create $block $root_master ${name}_root]
     [$root findITerm A] connect $port
-    set trunk [odb::dbNet_create $block scan_en_trunk]
+    set trunk [odb::dbNet_create $block ${name}_trunk]
     [$root findITerm Y] connect $trunk
 
     set leaves {}
     set index 0
     foreach group $groups {
         if {![llength $group]} continue
-        set leaf [odb::dbInst_create $block $leaf_master "scan_en_leaf_$index"]
-        set net [odb::dbNet_create $block "scan_en_leaf_${index}_y"]
+        set leaf [odb::dbInst_create $block $leaf_master "${name}_leaf_$index"]
+        set net [odb::dbNet_create $block "${name}_leaf_${index}_y"]
         [$leaf findITerm Y] connect $net
         set sum_x 0
         set sum_y 0
         foreach inst $group {
-            connect_pin $inst SE $net
+            foreach pin [dict get $pins $inst] {
+                connect_pin $inst $pin $net
+            }
             lassign [$inst getLocation] x y
             incr sum_x $x
             incr sum_y $y
@@ -310,8 +317,8 @@ proc scan_enable_tree {} {
     set branch_index 0
     foreach group [partition $leaves 4 4] {
         if {![llength $group]} continue
-        set branch [odb::dbInst_create $block $branch_master "scan_en_branch_$branch_index"]
-        set net [odb::dbNet_create $block "scan_en_branch_${branch_index}_y"]
+        set branch [odb::dbInst_create $block $branch_master "${name}_branch_$branch_index"]
+        set net [odb::dbNet_create $block "${name}_branch_${branch_index}_y"]
         [$branch findITerm A] connect $trunk
         [$branch findITerm Y] connect $net
         lassign [[lindex $group 0] getLocation] x y
@@ -331,8 +338,8 @@ proc scan_enable_tree {} {
         set_dont_touch [$inst getName]
     }
     for {set branch 0} {$branch < $branch_index} {incr branch} {
-        set_dont_touch "scan_en_branch_$branch"
+        set_dont_touch "${name}_branch_$branch"
     }
     global_connect
-    puts "scan: enable tree of 1 root, $branch_index branches and [llength $leaves] leaves for [llength $loads] flops"
+    puts "scan: $name tree of 1 root, $branch_index branches and [llength $leaves] leaves for [llength $loads] loads"
 }

@@ -4,4 +4,5 @@ source $::env(FLOW_DIR)/scan.tcl
 # A first placement gives the flops the places that the chains follow.
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
 scan_stitch
-scan_enable_tree
+scan_control_tree scan_en
+scan_control_tree scan_mode

@@ -166,8 +166,8 @@ by side. The band that a strap serves is the pitch of that net's straps.
 The M7 straps carry the current of a whole 21.6 um cell down the length of
 that cell, so they set the largest share after the mesh. At 0.544 um they drop
 7.0 mV, the mesh above them 6.7 mV, and the total comes to 20.7 mV (2.96%),
-which leaves no room for an error in the power estimate. We therefore plan them at 1.088 um, twice the
-width of the grid as placed, which costs another 5% of the M7 tracks. M5 and
+which leaves no room for an error in the power estimate. We therefore draw them at 1.088 um, twice
+the width of the first grid, which costs another 5% of the M7 tracks. M5 and
 M6 keep the widths of the placed grid, because together they drop under 5 mV.
 
 Feed points
@@ -208,7 +208,7 @@ every y.
      - 5.16 + 21.6 i, for i = 0 to 11 (5.16 to 242.76)
      - 5.16 + 43.2 j, for j = 0 to 8 (5.16 to 350.76)
 
-In the sign-off configuration they are listed under ``[power]`` as
+The sign-off configuration lists all of them under ``[power]`` as
 ``sources.VDD`` and ``sources.VSS``, each point as ``["M9", x, y]``. The lists
 begin as follows.
 
@@ -224,7 +224,5 @@ Open points
 - The logic's power is the timer's estimate with its default activity. The
   drop check takes the power of the workload run instead. The margin of
   5.2 mV covers a block power up to a third above the estimate.
-- The grid as placed has M7 straps of 0.544 um. Until they are widened, the
-  plan expects 2.96% with these feed points.
 - The estimate treats the rails as uniformly loaded. Dense clusters of clock
   buffers and flops drop more locally, which only the drop check shows.

@@ -4,9 +4,9 @@ set ::sram_master fakeram_256x64
 set ::sram_width 16.72
 set ::sram_height 42.0
 
-# Stacked SRAMs stand one M4 pitch apart, and pair backs 0.04 um or more apart, because a
-# bottom pin of an SRAM otherwise lies inside the wide-metal spacing of the strap below it.
-set ::sram_stack_gap 0.048
+# Stacked SRAMs stand two M4 pitches apart, and pair backs 0.04 um or more apart. Each SRAM
+# blocks the whole of M4, and a wide M4 shape needs 0.072 um to its neighbour.
+set ::sram_stack_gap 0.096
 set ::sram_back_gap 0.04
 set ::site_width 0.054
 

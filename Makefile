@@ -30,6 +30,12 @@ ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 FLOORPLAN_DB := $(ORFS_RESULTS)/2_floorplan.odb
 PLACED_DB := $(ORFS_RESULTS)/3_place.odb
 PLACED_DEF := $(ORFS_RESULTS)/3_place.def
+CTS_DB := $(ORFS_RESULTS)/4_cts.odb
+GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
+FINAL_DB := $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 # Scripts of the stages after placement leave the floorplan and placement as they are.
 LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
@@ -58,7 +64,7 @@ BENCH_FILES_control := tb/unit/dte_control_tb.sv
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails place-report clean-layout
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails check-final place-report clean-layout
 
 all: place
 
@@ -83,11 +89,6 @@ $(PLACED_DEF): $(FLOORPLAN_DB)
 	PLACED_DB=$(PLACED_DB) PLACED_DEF=$(PLACED_DEF) $(PNR_BATCH) flow/write_def.tcl > $(ORFS_LOGS)/3_def.log 2>&1
 
 # CLOCK TREE
-CTS_DB := $(ORFS_RESULTS)/4_cts.odb
-GRT_DB := $(ORFS_RESULTS)/5_1_grt.odb
-ROUTED_DB := $(ORFS_RESULTS)/5_route.odb
-FINAL_DEF := $(ORFS_RESULTS)/6_final.def
-FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 ORFS_LATE = $(ORFS) AFTER_PLACEMENT=1 $(LAYOUT_TOOL_SETTINGS)
 
 .PHONY: cts grt route final gds check-clock check-clock-fails
@@ -145,6 +146,11 @@ $(FINAL_GDS): $(FINAL_DEF)
 # CHECKS
 CHECK_ENV = CHECK_LIBS='$(LIBS_LVT) $(LIBS_SLVT) $(LIB_SRAM)' FLOW_DIR=$(CURDIR)/flow
 
+# The final layout keeps to the same targets, and utilization is only reported there.
+check-final: $(FINAL_DEF)
+	$(CHECK_ENV) CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SDC=$(SDC_FUNC) $(PNR_BATCH) scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_STAGE=final CHECK_DB=$(FINAL_DB) CHECK_SDC=$(SDC_SHIFT) $(PNR_BATCH) scripts/check_floorplan.tcl
+
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_ENV) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) $(PNR_BATCH) scripts/check_floorplan.tcl
 	$(CHECK_ENV) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_SHIFT) $(PNR_BATCH) scripts/check_floorplan.tcl
@@ -164,14 +170,84 @@ check-floorplan-fails: $(PLACED_DEF)
 	! $(CHECK_ENV) CHECK_DB=$(CHECK_SPOILED)/spoiled.odb CHECK_SDC=$(CHECK_SPOILED)/spoiled.sdc \
 		$(PNR_BATCH) scripts/check_floorplan.tcl > $(CHECK_SPOILED)/check.log 2>&1
 	grep -q "FAIL: .*is turned R0" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: SLVT cells are .* over 32%" $(CHECK_SPOILED)/check.log
 	grep -q "FAIL: supply pin .*VSS is unconnected" $(CHECK_SPOILED)/check.log
 	grep -q "FAIL: get_ports .*no_such_port.* matches nothing" $(CHECK_SPOILED)/check.log
 	grep -q "FAIL: .* endpoints or registers unconstrained" $(CHECK_SPOILED)/check.log
 	grep "FAIL" $(CHECK_SPOILED)/check.log
 
+# SCAN SHIFT
+SCAN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+SCAN_DIR ?= build/scan
+SCAN_TB := tb/scan/dte_scan_shift_tb.sv
+SCAN_CELLS := $(SCAN_DIR)/cells.v
+SCAN_KIT_MODELS := $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_PHYSICAL_CELLS := TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10
+SCAN_SEED ?= 1
+# Planted fault: the scan inputs of flops 100 and 2000 of chain 5 swap places.
+SCAN_FAULT := 5 100 2000
+
+.PHONY: scan-shift scan-shift-fails
+
+# The kit's models carry the RVT names. The copy takes the L and SL names instead, leaves out the clock
+# gate that sim/ models, and delays every flop and latch output by 100 ps, so that a new output can never
+# reach the next flop in the time step of its clock edge, whatever the depth of the zero-delay clock tree.
+$(SCAN_CELLS): $(SCAN_KIT_MODELS)
+	test -n "$(SCAN_KIT_MODELS)"
+	mkdir -p $(@D)
+	{ for flavour in L SL; do \
+		sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.1) (\2, /' \
+			$(SCAN_KIT_MODELS) || exit 1; \
+		for cell in $(SCAN_PHYSICAL_CELLS); do echo "module $${cell}_ASAP7_75t_$$flavour; endmodule"; done; \
+	done; } > $@.all
+	awk '/^module ICGx1_ASAP7_75t_L /{ skip = 1 } !skip { print } /^endmodule/{ skip = 0 }' $@.all > $@
+	rm $@.all
+
+# The tracer's table gives the testbench every chain's length and inversion parity.
+scan-shift: $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_TB) scripts/scan_chains.py
+	mkdir -p $(SCAN_DIR)/shift
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --include $(SCAN_DIR)/shift/scan_chains.svh \
+		--order $(SCAN_DIR)/shift/order.txt > $(SCAN_DIR)/shift/chains.log 2>&1 || { cat $(SCAN_DIR)/shift/chains.log; exit 1; }
+	cat $(SCAN_DIR)/shift/chains.log
+	$(call SCAN_SIM,$(SCAN_NETLIST),$(SCAN_DIR)/shift) > $(SCAN_DIR)/shift/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/shift/sim.log; exit 1; }
+	grep -E "^chain|^shift" $(SCAN_DIR)/shift/sim.log
+	tail -1 $(SCAN_DIR)/shift/sim.log | grep -qx "SCAN PASS" || { tail -5 $(SCAN_DIR)/shift/sim.log; exit 1; }
+	@echo "SCAN PASS"
+
+# Both steps must fail on a netlist whose chain 5 is cut into a shorter chain and a loop. The simulation
+# runs with the chain table of the intact netlist.
+scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_TB) scripts/scan_chains.py tb/scan/swap_scan_inputs.py
+	mkdir -p $(SCAN_DIR)/fault
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --include $(SCAN_DIR)/fault/scan_chains.svh \
+		--order $(SCAN_DIR)/fault/order.txt > $(SCAN_DIR)/fault/intact.log 2>&1 || { cat $(SCAN_DIR)/fault/intact.log; exit 1; }
+	python3 tb/scan/swap_scan_inputs.py $(SCAN_NETLIST) $(SCAN_DIR)/fault/order.txt $(SCAN_FAULT) $(SCAN_DIR)/fault/$(TOP).v
+	! python3 scripts/scan_chains.py $(SCAN_DIR)/fault/$(TOP).v > $(SCAN_DIR)/fault/chains.log 2>&1
+	grep "FAIL: .* scan flops on no chain" $(SCAN_DIR)/fault/chains.log
+	$(call SCAN_SIM,$(SCAN_DIR)/fault/$(TOP).v,$(SCAN_DIR)/fault) > $(SCAN_DIR)/fault/sim.log 2>&1 || { tail -20 $(SCAN_DIR)/fault/sim.log; exit 1; }
+	tail -1 $(SCAN_DIR)/fault/sim.log | grep -qx "SCAN FAIL"
+	grep "first mismatch" $(SCAN_DIR)/fault/sim.log
+	test "$$(grep -c "first mismatch" $(SCAN_DIR)/fault/sim.log)" = 1
+	grep -q "^chain $(firstword $(SCAN_FAULT)): first mismatch" $(SCAN_DIR)/fault/sim.log
+
 # SIGN-OFF
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# The whole sign-off run, after the project's own checks on the final layout. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan check-final check-clock-final scan-shift four-state
+.PHONY: signoff check-clock-final
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+check-clock-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-clock CHECK_CLOCK_DB=$(FINAL_DB) CHECK_EXTRACT=1
 
 clean-layout:
 	rm -rf $(ORFS_WORK)
@@ -213,9 +289,11 @@ runs/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
 		|| { tail -20 build/layout_image.log; exit 1; }
 
 # EQUIVALENCE
-.PHONY: equiv equiv-synth equiv-fails
+.PHONY: equiv equiv-final equiv-synth equiv-fails
 
 equiv: $(EQUIV_DIR)/place.pass
+
+equiv-final: $(EQUIV_DIR)/final.pass
 
 equiv-synth: $(EQUIV_DIR)/synth.pass
 

@@ -25,4 +25,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Two cells in five turned SLVT
+set db [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE" || ![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} continue
+    if {[incr index] % 5 >= 2} continue
+    set twin [$db findMaster [string range $name 0 end-1]SL]
+    if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+    }
+}
+
 write_db $::env(SPOILED_DB)

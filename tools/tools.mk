@@ -152,7 +152,7 @@ four-state: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
 
 # The fill port's ready register loses its reset in a copy of the RTL, so fill_tready is unknown
 # when the port opens. The receive port's ready register and the reg_ack pulse register would not
-# do, because they load a known value from the closed port while the reset itself is still unknown.
+# do, because both take a known value while the reset itself is still unknown.
 four-state-fails: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
 	rm -rf build/test/four_state_fault
 	mkdir -p build/test/four_state_fault/rtl

@@ -138,7 +138,12 @@ The run stops after ten failures.
   until a read completes.
 - No X on the handshake outputs after the power-on reset, nor on data while
   its valid or acknowledge is high. This check only acts in a four-state
-  simulator.
+  simulator. ``make four-state`` runs the core reset run there, and
+  ``make four-state-fails`` runs it on a copy of the RTL whose fill ready
+  register has no reset, which must fail with the X message. A missing reset
+  on the receive ready or ``reg_ack`` register would go unseen, because both
+  take a known value while the reset itself is still X (the receive ready
+  from the closed port, the acknowledge from its default of 0).
 - Port closing follows the two-flop synchronizer and the close flop of the
   specification. ``rx_tready``, ``fill_tready`` and ``res_tvalid`` are low
   from the third rising edge at which ``core_rst_n`` is low, through the

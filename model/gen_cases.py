@@ -728,6 +728,10 @@ def build_ops():
     cases.operation('MAX indexed fp64, displacement entries 1022, 1023, 0, 1', dte.MAX, dte.FP64,
                     Indexed(1, [0, 24, -16, 48], F64, 8, first=1022), 1, 0x3800,
                     rx=fp_partners(fp_operands[dte.FP64], dte.FP64))
+    # A one-block vector child of a block length 1 level is not pushed, so each block takes its displacement
+    # without a level change.
+    cases.operation('COPY indexed int64 of one-block vectors, blocks of one', dte.COPY, dte.INT64,
+                    Indexed(1, [96, 0, -48, 240, 24], Vector(1, 3, 0, I64, 24), 320), 2, 0x3400)
 
     # STRUCTS
     mixed = Struct([Field(3, 0, I32), Field(1, 16, F64), Field(2, 24, I64), Field(1, 40, F32)], 48)
@@ -877,6 +881,10 @@ def build_errors():
                     rx=int_partners(rng, dte.INT32))
     cases.operation('RANGE at the second instance, extent 0xFFFFFFF0', dte.COPY, dte.FP64,
                     Vector(1, 8, 0, F64, 0xFFFFFFF0), 3, 64, expect=dte.RANGE)
+    clean_after(reduce=False)
+    for bit in range(16, 32):
+        cases.operation('RANGE at the second instance, extent 2**%d' % bit, dte.COPY, dte.FP64,
+                        Vector(1, 8, 0, F64, 1 << bit), 2, 0x80, expect=dte.RANGE)
     clean_after(reduce=False)
     far = 0x7FFFFFFC
     nested = Indexed(1, [far], Indexed(1, [far], Indexed(1, [far], Indexed(1, [far], F64, 8), 8), 8), 8)

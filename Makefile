@@ -1,5 +1,6 @@
 TOP := taniwha_dte
-THREADS ?= 4
+# Runs repeat exactly only at the same thread count.
+THREADS ?= 6
 
 RTL_FILES ?= $(wildcard rtl/*.v)
 SDC_FUNC := constraints/func.sdc

@@ -102,26 +102,28 @@ holds the banks' request, read and write-data registers.
      - 95.904
      - 0, 1, 2
    * - middle
-     - 112.644
-     - 129.364 to 141.372 (12.01 um)
-     - 141.372
+     - 112.698
+     - 129.418 to 141.426 (12.01 um)
+     - 141.426
      - 3, 4
    * - east
-     - 158.112
-     - 174.832 to 186.840 (12.01 um)
-     - 186.840
+     - 158.220
+     - 174.940 to 186.948 (12.01 um)
+     - 186.948
      - 5, 6, 7
 
 Banks ``b``, ``b+8``, ``b+16`` and ``b+24`` share fill word ``b``, so they
 face the same channel, and the fill word's writes reach four SRAMs in one
 column pair. The four walker memories (descriptor and displacement) take the
 middle pair's four slots that touch the corridor, next to the walker. The
-SRAMs sit at y = 2.16, 44.16, 86.16 (south) and 243.36, 285.36, 327.36
+SRAMs sit at y = 2.16, 44.256, 86.352 (south) and 243.168, 285.264, 327.36
 (north), each on an M4 track.
 
-The backs of neighbouring pairs meet within one site (0.02 um), under a
-placement blockage 1 um wide over both SRAM rows, so no cell lands in the
-seam. Rows stop 0.5 um from every SRAM.
+Each SRAM blocks the whole of M4, and a wide M4 shape needs 0.072 um to its
+neighbour, so stacked SRAMs stand two M4 pitches (0.096 um) apart and the
+backs of neighbouring pairs 0.074 um apart, the next site edge past 0.04 um.
+One pitch left 24 spacing markers between stacked SRAMs. A placement blockage
+1 um wide covers each seam over both SRAM rows, so no cell lands there. Rows stop 0.5 um from every SRAM.
 
 Every SRAM and bank is found by query: SRAMs by their master, the walker's by
 the path ``u_walker``, and a bank's number from the first index in its path
@@ -213,9 +215,9 @@ Power grid
      - core and over the SRAMs
    * - M7
      - vertical
-     - 0.544
+     - 1.088
      - 21.6
-     - landing straps under M9
+     - the whole block
    * - M8
      - horizontal
      - 1.6
@@ -229,8 +231,9 @@ Power grid
 
 The M5 and M6 straps come every 20 rows, so no rail runs more than 5.4 um
 from a via. M8 and M9 come every fourth M6 strap. M6 and M8 both run
-horizontally, so short M7 straps under the M9 straps carry the vias between
-them. This takes 5% of the M7 tracks from signals. The SRAMs' supply pins
+horizontally, so the vertical M7 straps carry the vias between them, and
+each carries a whole 21.6 um column of current (power plan, drop by stage).
+At 1.088 um they take 10% of the M7 tracks from signals. The SRAMs' supply pins
 lie on M4 and join the M5 straps that cross them. The vias between M6 and M7
 and between M8 and M9 use wider cut pitches (0.078 um and 0.114 um), since the
 default arrays break the kit's via spacing. Signals stay on M2 to M7.
@@ -250,7 +253,7 @@ Every flop is swapped for its scan twin (DFFHQNx1 to x3 become SDFHx1 to x3,
 both with QN only) after the floorplan, and its SE pin joins ``scan_en``. After
 a first global placement, the flops are split into four columns and each into
 four rows of equal count, and each part is stitched in serpentine order across
-10 um bands into one of 16 chains, of 2,806 or 2,807 flops. Where a chain
+10 um bands into one of 16 chains, of 2,814 or 2,815 flops. Where a chain
 passes from one clock to the other, a DLLx1 lockup latch on the launching
 clock, open while that clock is low, sits between them. Flops of the less
 common clock lead their chain, so a chain crosses once. No chain ends on the
@@ -259,5 +262,32 @@ port.
 
 ``scan_en`` reaches the flops through its own tree: a BUFx12f root, 16 BUFx8
 branches and a BUFx4 leaf for about every 32 flops, each leaf placed at the
-centre of its flops. The tree is kept from the timing steps, which see a
-constant enable and would remove it.
+centre of its flops. ``scan_mode`` gets a tree of the same form for its 213
+loads (the clock gates' test enables and the reset bypasses), with 16 leaves.
+Both trees are kept from the timing steps, which see a constant and would
+remove them or leave the port to drive every load.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south pin on the die's centre line. The tree
+builder takes it to all 44,975 sinks, the 36 SRAM clock pins among them, with
+SLVT buffers from BUFx4 to BUFx16f, a skew bound of 30 ps and a clock slew
+bound of 60 ps. The clock wires are estimated as M5 while the tree is built,
+because the platform's clock value is close to that of M2 and overstates
+the delay. ``mgmt_clk`` gets its own tree of 23 buffers for 93 sinks.
+
+The planned trunk up the middle channel and the four hand-placed taps were
+not built. The tree builder keeps insertion within 360 ps at SS on its own,
+and the skew that limits us comes from a few gated leaves, not from the
+trunk. The SRAMs stay on the tree as ordinary sinks. Held back and hung on the
+nearest ungated leaf afterwards, they were clocked 400 ps late, because the
+bank registers beside them are all behind clock gates.
+
+After the first repair the walker's issue counters and block address still
+end paths of 35 gates or more, from the descriptor memories and the head
+registers. Such a register, if it starts no path within 45 ps and is clocked
+at least 30 ps before the latest register, takes its clock through one more
+BUFx4 on its leaf net, in two rounds, and repair then runs again. The bound
+keeps the latest arrival, and so the insertion and skew, where the tree put
+them.

@@ -284,7 +284,11 @@ test-top: build/test/top/bench
 		grep FIGURE $$log || true; \
 	done
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
+runs/routed.png: $(FINAL_DEF) scripts/layout_image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 \
+		|| { tail -20 build/layout_image.log; exit 1; }
+
 runs/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 \
 		|| { tail -20 build/layout_image.log; exit 1; }

@@ -9,7 +9,8 @@ def scan_input(text, name):
     match = re.search(r'(?<=\s)' + head, text)
     if not match:
         sys.exit('no instance %s' % name)
-    pin = re.compile(r'\.SI\(\s*(.*?)\s*\)').search(text, match.end(), text.index(';', match.end()))
+    # The span takes the space after the net name, which an escaped name needs.
+    pin = re.compile(r'\.SI\(\s*(\\\S+\s+|[^\s()]+\s*)\)').search(text, match.end(), text.index(';', match.end()))
     if not pin:
         sys.exit('no SI pin on %s' % name)
     return pin.span(1)

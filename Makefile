@@ -168,8 +168,15 @@ check-floorplan-fails: $(PLACED_DEF)
 	CHECK_DB=$(PLACED_DB) SPOILED_DB=$(CHECK_SPOILED)/spoiled.odb $(PNR_BATCH) scripts/spoil_floorplan.tcl > $(CHECK_SPOILED)/spoil.log
 	{ cat $(SDC_FUNC); echo 'set_false_path -hold -from [get_ports no_such_port]'; \
 		echo 'delete_clock [get_clocks mgmt_clk]'; } > $(CHECK_SPOILED)/spoiled.sdc
-	! $(CHECK_ENV) CHECK_DB=$(CHECK_SPOILED)/spoiled.odb CHECK_SDC=$(CHECK_SPOILED)/spoiled.sdc \
+	rm -rf $(CHECK_SPOILED)/flow
+	cp -r flow $(CHECK_SPOILED)/flow
+	sed -i 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M9/' $(CHECK_SPOILED)/flow/config.mk
+	! $(CHECK_ENV) FLOW_DIR=$(CURDIR)/$(CHECK_SPOILED)/flow CHECK_DB=$(CHECK_SPOILED)/spoiled.odb CHECK_SDC=$(CHECK_SPOILED)/spoiled.sdc \
 		$(PNR_BATCH) scripts/check_floorplan.tcl > $(CHECK_SPOILED)/check.log 2>&1
+	grep -q "FAIL: utilization .* lies outside 45% to 62%" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: signal layers are M2 to M9, not M2 to M7" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: port fill_tvalid is on the west edge" $(CHECK_SPOILED)/check.log
+	grep -q "FAIL: 3 placement blockages cover the seams between pairs, not 4" $(CHECK_SPOILED)/check.log
 	grep -q "FAIL: .*is turned R0" $(CHECK_SPOILED)/check.log
 	grep -q "FAIL: SLVT cells are .* over 32%" $(CHECK_SPOILED)/check.log
 	grep -q "FAIL: supply pin .*VSS is unconnected" $(CHECK_SPOILED)/check.log

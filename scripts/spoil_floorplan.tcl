@@ -25,6 +25,28 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The host fill's valid pin moved to the west edge
+set bterm [$block findBTerm fill_tvalid]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+set y [$box yMin]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer 0 $y $width [expr {$y + $height}]
+$bpin setPlacementStatus PLACED
+
+# One seam left open
+odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
+
+# About 2,000 um2 of unconnected buffers, past the planned utilization
+set buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+for {set index 0} {$index < 7000} {incr index} {
+    odb::dbInst_create $block $buffer spoil_buffer_$index
+}
+
 # Two cells in five turned SLVT
 set db [ord::get_db]
 set index 0

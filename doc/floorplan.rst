@@ -233,7 +233,9 @@ The M5 and M6 straps come every 20 rows, so no rail runs more than 5.4 um
 from a via. M8 and M9 come every fourth M6 strap. M6 and M8 both run
 horizontally, so the vertical M7 straps carry the vias between them, and
 each carries a whole 21.6 um column of current (power plan, drop by stage).
-At 1.088 um they take 10% of the M7 tracks from signals. The SRAMs' supply pins
+At 1.088 um they take 10% of the M7 tracks from signals, and break the kit's
+maximum M7 width of 0.64 um. They are to be drawn as two straps of 0.544 um
+for each net (open item). The SRAMs' supply pins
 lie on M4 and join the M5 straps that cross them. The vias between M6 and M7
 and between M8 and M9 use wider cut pitches (0.078 um and 0.114 um), since the
 default arrays break the kit's via spacing. Signals stay on M2 to M7.
@@ -258,7 +260,11 @@ passes from one clock to the other, a DLLx1 lockup latch on the launching
 clock, open while that clock is low, sits between them. Flops of the less
 common clock lead their chain, so a chain crosses once. No chain ends on the
 first stage of a synchronizer, or on a flop whose output already drives a
-port.
+port. The stitcher finds first stages by a port or a flop of the other clock
+on their D input, so it misses the reset synchronizers, whose input comes
+through an inverter. The ``mgmt_clk`` part of chain 4 therefore ends on
+``u_mgmt_reset.sync_first``, whose output then also drives the lockup latch,
+and sign-off's crossing check fails on it (listed as pending).
 
 ``scan_en`` reaches the flops through its own tree: a BUFx12f root, 16 BUFx8
 branches and a BUFx4 leaf for about every 32 flops, each leaf placed at the

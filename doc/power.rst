@@ -218,6 +218,37 @@ begin as follows.
    sources.VDD = [["M9", 7.76, 7.76], ["M9", 7.76, 50.96], ["M9", 7.76, 94.16]]
    sources.VSS = [["M9", 5.16, 5.16], ["M9", 5.16, 48.36], ["M9", 5.16, 91.56]]
 
+Results
+-------
+
+The sign-off run of 2026-12-24 took the power of the workload run on the
+final netlist at the typical corner and fed each net at the points above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop (mV)
+     - worst drop (% of 0.70 V)
+     - mean drop (mV)
+   * - VDD
+     - 13.4
+     - 1.91
+     - 2.4
+   * - VSS
+     - 13.9
+     - 1.98
+     - 2.2
+
+The block drew 266 mW there, against the 448 mW of the estimate above, so the
+drop lies well under the plan's 15.8 mV.
+
+The M7 straps of 1.088 um break the kit's maximum width for M7 (0.64 um,
+rule M7.W.2), which the design-rule deck of that run found. The same metal
+must be drawn as two straps of 0.544 um for each net in every 21.6 um column.
+The estimate above does not change, since the two straps carry the column's
+current side by side.
+
 Open points
 -----------
 

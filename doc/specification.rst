@@ -296,3 +296,31 @@ registers and each walker level.
 
 In mode ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 100 MHz. Full scan has 16 balanced chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ffc5b8d``, the last change to ``rtl/``. The
+sign-off run of 2026-12-24 found nothing in it to change: the bench, coverage,
+structure and crossing checks pass on it but for the one scan-chain crossing
+that the layout adds. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
+
+The outline is fixed with the RTL. It was derived in the floorplan notes
+(Outline) from the first synthesis at a starting utilization of 62%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 244.512
+     - 367.200
+     - 89,785
+   * - die
+     - 248.832
+     - 371.520
+     - 92,446

@@ -260,11 +260,12 @@ passes from one clock to the other, a DLLx1 lockup latch on the launching
 clock, open while that clock is low, sits between them. Flops of the less
 common clock lead their chain, so a chain crosses once. No chain ends on the
 first stage of a synchronizer, or on a flop whose output already drives a
-port. The stitcher finds first stages by a port or a flop of the other clock
-on their D input, so it misses the reset synchronizers, whose input comes
-through an inverter. The ``mgmt_clk`` part of chain 4 therefore ends on
-``u_mgmt_reset.sync_first``, whose output then also drives the lockup latch,
-and sign-off's crossing check fails on it (listed as pending).
+port. The same holds for the end of each clock's part of a chain, where the
+lockup latch follows. The stitcher finds a first stage by a port or a flop of
+the other clock on its D input, seen through buffers and inverters, since the
+reset synchronizers take their input through the inverter of the reset port.
+Where the serpentine order would end a part on such a flop, the last flop of
+that part that may end it moves to the end.
 
 ``scan_en`` reaches the flops through its own tree: a BUFx12f root, 16 BUFx8
 branches and a BUFx4 leaf for about every 32 flops, each leaf placed at the

@@ -88,23 +88,56 @@ proc clock_root {iterm} {
     return ""
 }
 
-# A first synchronizer stage takes its data from a port or from a flop of another clock
+# A first synchronizer stage takes its data from a port or from a flop of another clock,
+# seen through buffers and inverters (a reset synchronizer's first stage sits behind the
+# inverter of its port)
 proc first_stage {inst root} {
     set net [pin_net $inst D]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach other [$net getITerms] {
-        if {![$other isOutputSignal]} continue
-        set source [$other getInst]
-        if {[$source findITerm SI] ne "NULL" && [clock_root [$source findITerm CLK]] ne $root} {
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        if {[llength [$net getBTerms]]} {
             return 1
         }
+        set through "NULL"
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set source [$other getInst]
+            if {[$source findITerm SI] ne "NULL"} {
+                return [expr {[clock_root [$source findITerm CLK]] ne $root}]
+            }
+            if {[regexp {^(INV|BUF|HB)} [[$source getMaster] getName]]} {
+                set through [$source findITerm A]
+            }
+        }
+        if {$through eq "NULL"} {
+            return 0
+        }
+        set net [$through getNet]
     }
     return 0
+}
+
+# A flop may end a chain or a chain's run of one clock if it is no first synchronizer stage
+# and, at the chain's end, drives no port
+proc may_end {flop root tail} {
+    if {[first_stage $flop $root]} {
+        return 0
+    }
+    if {$tail} {
+        set net [pin_net $flop QN]
+        return [expr {$net eq "NULL" || ![llength [$net getBTerms]]}]
+    }
+    return 1
+}
+
+# Move the last flop that may end a run to the run's end
+proc settle_end {run root tail} {
+    for {set index [expr {[llength $run] - 1}]} {$index >= 0} {incr index -1} {
+        if {[may_end [lindex $run $index] $root $tail]} {
+            set flop [lindex $run $index]
+            return [concat [lreplace $run $index $index] [list $flop]]
+        }
+    }
+    error "scan: no flop of $root may end a run of [llength $run]"
 }
 
 # STITCH
@@ -207,28 +240,17 @@ proc scan_stitch {} {
             dict incr counts [dict get $domain $flop]
         }
         set roots [lsort -command [list apply {{counts a b} {expr {[dict get $counts $a] - [dict get $counts $b]}}} $counts] [dict keys $counts]]
+        # No run of one clock ends on a synchronizer's first stage, and the chain's last
+        # flop drives no port either
         set ordered {}
         foreach root $roots {
+            set run {}
             foreach flop $order {
                 if {[dict get $domain $flop] eq $root} {
-                    lappend ordered $flop
+                    lappend run $flop
                 }
             }
-        }
-
-        # No chain ends on a synchronizer's first stage or on a flop that already drives a port
-        set tail_index [expr {[llength $ordered] - 1}]
-        while {$tail_index > 0} {
-            set tail [lindex $ordered $tail_index]
-            set net [pin_net $tail QN]
-            set root [dict get $domain $tail]
-            if {![first_stage $tail $root] && ($net eq "NULL" || ![llength [$net getBTerms]])} break
-            incr tail_index -1
-        }
-        if {$tail_index < [llength $ordered] - 1} {
-            set tail [lindex $ordered $tail_index]
-            set ordered [lreplace $ordered $tail_index $tail_index]
-            lappend ordered $tail
+            set ordered [concat $ordered [settle_end $run $root [expr {$root eq [lindex $roots end]}]]]
         }
 
         set source [port_net "scan_in\[$chain\]"]

@@ -215,8 +215,8 @@ Power grid
      - core and over the SRAMs
    * - M7
      - vertical
-     - 1.088
-     - 21.6
+     - 0.544
+     - 10.8
      - the whole block
    * - M8
      - horizontal
@@ -232,10 +232,10 @@ Power grid
 The M5 and M6 straps come every 20 rows, so no rail runs more than 5.4 um
 from a via. M8 and M9 come every fourth M6 strap. M6 and M8 both run
 horizontally, so the vertical M7 straps carry the vias between them, and
-each carries a whole 21.6 um column of current (power plan, drop by stage).
-At 1.088 um they take 10% of the M7 tracks from signals, and break the kit's
-maximum M7 width of 0.64 um. They are to be drawn as two straps of 0.544 um
-for each net (open item). The SRAMs' supply pins
+two of them for each net carry a whole 21.6 um column of current (power
+plan, drop by stage). They take 10% of the M7 tracks from signals. The kit
+allows M7 no wider than 0.64 um, so the column's metal is two straps of
+0.544 um for each net, not one of 1.088 um. The SRAMs' supply pins
 lie on M4 and join the M5 straps that cross them. The vias between M6 and M7
 and between M8 and M9 use wider cut pitches (0.078 um and 0.114 um), since the
 default arrays break the kit's via spacing. Signals stay on M2 to M7.

@@ -135,16 +135,16 @@ by side. The band that a strap serves is the pitch of that net's straps.
    * - M6 straps
      - 0.288
      - 5.4
-     - 21.6 (M7)
-     - 3.1
-   * - vias M6 to M7, 28 cuts
+     - 10.8 (M7)
+     - 0.8
+   * - vias M6 to M7, 14 cuts at each of twice the crossings
      -
      -
      -
      - 0.3
-   * - M7 straps
-     - 1.088
-     - 21.6
+   * - M7 straps, two for each net in every 21.6 um column
+     - 0.544
+     - 10.8
      - 21.6 (M8)
      - 3.5
    * - vias M7 to M8, M8 to M9
@@ -161,14 +161,18 @@ by side. The band that a strap serves is the pitch of that net's straps.
      -
      -
      -
-     - 15.8 (2.3%)
+     - 13.5 (1.9%)
 
 The M7 straps carry the current of a whole 21.6 um cell down the length of
-that cell, so they set the largest share after the mesh. At 0.544 um they drop
-7.0 mV, the mesh above them 6.7 mV, and the total comes to 20.7 mV (2.96%),
-which leaves no room for an error in the power estimate. We therefore draw them at 1.088 um, twice
-the width of the first grid, which costs another 5% of the M7 tracks. M5 and
-M6 keep the widths of the placed grid, because together they drop under 5 mV.
+that cell, so they set the largest share after the mesh. One strap of 0.544 um
+in each column would drop 7.0 mV, the mesh above it 6.7 mV, and the total
+would come to 20.7 mV (2.96%), which leaves no room for an error in the power
+estimate. Each column therefore holds twice that metal: the kit allows M7 no
+wider than 0.64 um (rule M7.W.2), so it is drawn as two straps of 0.544 um for
+each net, one every 10.8 um, and not as one strap of 1.088 um. The second
+strap also halves the span of the M6 straps between M7 vias, which takes M6
+from 3.1 to 0.8 mV. The M7 metal costs 10% of the M7 tracks. M5 and M6 keep
+the widths of the placed grid.
 
 Feed points
 -----------
@@ -243,11 +247,11 @@ final netlist at the typical corner and fed each net at the points above.
 The block drew 266 mW there, against the 448 mW of the estimate above, so the
 drop lies well under the plan's 15.8 mV.
 
-The M7 straps of 1.088 um break the kit's maximum width for M7 (0.64 um,
-rule M7.W.2), which the design-rule deck of that run found. The same metal
-must be drawn as two straps of 0.544 um for each net in every 21.6 um column.
-The estimate above does not change, since the two straps carry the column's
-current side by side.
+A first layout drew the M7 metal as one 1.088 um strap for each net in every
+column, which broke the kit's maximum width for M7 (0.64 um, rule M7.W.2)
+in the design-rule check of that sign-off run. The grid now draws it as two
+0.544 um straps, as above; the figures of the table above are those of the
+first layout, and the run record of the kept layout gives its own.
 
 Open points
 -----------

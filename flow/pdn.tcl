@@ -13,9 +13,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 straps carry a whole 21.6 um column to M8, so they are twice the width that the drop
-# budget alone asks for (power plan, drop by stage).
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.224 -pitch 21.6 -offset 3.0
+# M7 straps carry a whole 21.6 um column to M8, so they take twice the metal that the drop
+# budget alone asks for (power plan, drop by stage): two straps of 0.544 um for each net in
+# every column, since the kit allows M7 no wider than 0.64 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 

@@ -24,7 +24,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Options of the layout tool's own: the tree builder's bounds on skew and register
 # clock slew, and an extraction for timing that warns on layout faults instead of
 # stopping, so that the clock check still runs on a layout with router markers.
-LAYOUT_TOOL_SETTINGS := CTS_TOOL_ARGS='-max_skew 30 -max_slew 60'
+# The routed-timing repair of the layout tool; empty, the flow's own SLVT swaps stand in.
+ROUTED_REPAIR_TCL ?= $(CURDIR)/tools/routed_repair.tcl
+LAYOUT_TOOL_SETTINGS := CTS_TOOL_ARGS='-max_skew 30 -max_slew 60' ROUTED_REPAIR_TCL='$(ROUTED_REPAIR_TCL)'
 CHECK_EXTRACT_ARGS := -for_timing
 
 # SIMULATION

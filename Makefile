@@ -38,7 +38,7 @@ FINAL_DB := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 # Scripts of the stages after placement leave the floorplan and placement as they are.
-LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl flow/eco.tcl flow/route_eco.tcl
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 # TESTS
@@ -130,7 +130,7 @@ $(GRT_DB): $(CTS_DB) flow/route_post.tcl flow/shift_mode.tcl $(SDC_SHIFT)
 
 route: $(ROUTED_DB)
 
-$(ROUTED_DB): $(GRT_DB)
+$(ROUTED_DB): $(GRT_DB) flow/route_eco.tcl flow/eco.tcl $(ROUTED_REPAIR_TCL)
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS

@@ -298,3 +298,20 @@ at least 30 ps before the latest register, takes its clock through one more
 BUFx4 on its leaf net, in two rounds, and repair then runs again. The bound
 keeps the latest arrival, and so the insertion and skew, where the tree put
 them.
+
+Repair on the routed layout
+---------------------------
+
+Repairs before routing judge estimated wires, so a layout can leave detailed
+routing a few picoseconds short of setup or hold that the extracted wires
+show. A stage on the routed layout, before fill, takes the functional and
+shift modes at both corners, extracts the wires and repairs what ends within
+10 ps of setup at SS or under 4 ps of hold. Where the layout tool has a
+routed-timing repair of its own (tools/), that repair sizes and buffers, routes
+the changed nets incrementally, extracts again and keeps a round only if it
+gains. Otherwise the flow's own step stands in: it swaps cells on the late
+paths for their SLVT twins, which have the same footprint and pins, so no wire
+changes, and undoes a swap that a hold path under 4 ps passes through; it
+mends no hold.
+
+The stage's first use is in the sign-off run record of 2026-12-24.

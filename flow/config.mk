@@ -71,5 +71,11 @@ export HOLD_SLACK_MARGIN = 5
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
+# ECO ON THE ROUTED LAYOUT
+# Paths that end within 10 ps of setup at SS are mended, and hold ends under 4 ps.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_FLOOR = 4
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -274,6 +274,16 @@ loads (the clock gates' test enables and the reset bypasses), with 16 leaves.
 Both trees are kept from the timing steps, which see a constant and would
 remove them or leave the port to drive every load.
 
+Timing-driven placement moves the flops after the trees are built, so a
+leaf's loads drift apart: after placement half the ``scan_en`` leaves spanned
+more than 20 um and the widest 238 um, and sign-off read up to 333 ps of slew
+at the far loads, over the 320 ps limit. After detailed placement the loads of
+each tree are therefore grouped again by their new places, in the builder's
+grid, every group over 30 um (half-perimeter) is split, a split-off group gets
+a new leaf fed from the nearest old leaf's input, and each leaf moves to the
+centre of its group before legalization. ``scan_en`` then has 1,514 leaves and
+``scan_mode`` 48.
+
 Clock tree
 ----------
 

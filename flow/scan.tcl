@@ -365,3 +365,113 @@ proc scan_control_tree {name} {
     global_connect
     puts "scan: $name tree of 1 root, $branch_index branches and [llength $leaves] leaves for [llength $loads] loads"
 }
+
+# REGROUP
+# Placement moves the flops after the trees are built, so a leaf's loads drift apart
+# (after timing-driven placement half the scan_en leaves spanned over 20 um and the widest
+# over 200 um, and sign-off read 333 ps of slew at the far loads). After detailed
+# placement the loads are grouped again by their places, in the builder's grid, each
+# group wider than the limit (half-perimeter in um) is split, and every leaf moves to the
+# centre of its group. A split-off group gets a new leaf beside the nearest old one's
+# input net.
+proc group_span {group} {
+    set xs [lmap inst $group {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $group {lindex [$inst getLocation] 1}]
+    set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [um $w] [um $h]]
+}
+
+proc split_wide {group limit} {
+    lassign [group_span $group] w h
+    if {$w + $h <= $limit || [llength $group] < 4} {
+        return [list $group]
+    }
+    set axis [expr {$w >= $h ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index 0 [lmap inst $group {list [lindex [$inst getLocation] $axis] $inst}]] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_wide [lrange $sorted $half end] $limit]]
+}
+
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc scan_control_regroup {name limit} {
+    set block [ord::get_db_block]
+    set leaves {}
+    for {set index 0} {[set leaf [$block findInst "${name}_leaf_$index"]] ne "NULL"} {incr index} {
+        lappend leaves $leaf
+    }
+    if {![llength $leaves]} {
+        error "scan: no $name tree to regroup"
+    }
+    set pins [dict create]
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            dict lappend pins $inst [[$iterm getMTerm] getName]
+        }
+    }
+    set insts [dict keys $pins]
+    set leaf_count [expr {max(16, ([llength $insts] + 31) / 32)}]
+    set columns [expr {int(ceil(sqrt($leaf_count / 1.5)))}]
+    set rows [expr {int(ceil(double($leaf_count) / $columns))}]
+    set groups [lmap group [partition $insts $columns $rows] {expr {[llength $group] ? $group : [continue]}}]
+    if {[llength $groups] != [llength $leaves]} {
+        error "scan: $name has [llength $leaves] leaves for [llength $groups] groups"
+    }
+
+    # Each leaf keeps its grid cell; split-off parts get new leaves
+    set assigned {}
+    set added 0
+    foreach group $groups leaf $leaves {
+        set parts [split_wide $group $limit]
+        lappend assigned [list $leaf [lindex $parts 0]]
+        foreach part [lrange $parts 1 end] {
+            lassign [group_centre $part] cx cy
+            set nearest ""
+            set best ""
+            foreach other $leaves {
+                lassign [$other getLocation] x y
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $other
+                }
+            }
+            set new [odb::dbInst_create $block [$leaf getMaster] "${name}_leaf_[expr {[llength $leaves] + $added}]"]
+            [$new findITerm A] connect [[$nearest findITerm A] getNet]
+            [$new findITerm Y] connect [odb::dbNet_create $block "[$new getName]_y"]
+            set_dont_touch [$new getName]
+            lappend assigned [list $new $part]
+            incr added
+        }
+    }
+
+    set widest 0
+    foreach entry $assigned {
+        lassign $entry leaf group
+        set net [[$leaf findITerm Y] getNet]
+        foreach inst $group {
+            foreach pin [dict get $pins $inst] {
+                connect_pin $inst $pin $net
+            }
+        }
+        lassign [group_centre $group] x y
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        lassign [group_span $group] w h
+        set widest [expr {max($widest, $w + $h)}]
+    }
+    global_connect
+    puts [format "scan: %s regrouped, %d leaves (%d added), widest group %.1f um" $name [llength $assigned] $added $widest]
+}

@@ -281,8 +281,19 @@ at the far loads, over the 320 ps limit. After detailed placement the loads of
 each tree are therefore grouped again by their new places, in the builder's
 grid, every group over 30 um (half-perimeter) is split, a split-off group gets
 a new leaf fed from the nearest old leaf's input, and each leaf moves to the
-centre of its group before legalization. ``scan_en`` then has 1,514 leaves and
-``scan_mode`` 48.
+centre of its group before legalization. Groups are split down to single
+loads where needed, since three clock-gate test enables 160 um apart on one
+``scan_mode`` leaf also broke the limit. ``scan_en`` then has 1,523 leaves and
+``scan_mode`` 60, and no group spans more than 30 um.
+
+Ports
+-----
+
+Every signal port meets a buffer or an inverter, as sign-off requires. The
+setup repair after detailed placement once folded ``res_tready``'s input
+buffer into the logic behind it, so after that repair an input port without
+its buffer gets a BUFx6f again, an output port without one stops the flow, and
+all port buffers are kept from the later repairs.
 
 Clock tree
 ----------

@@ -13,3 +13,46 @@ repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
+
+# PORT BUFFERS
+# Every signal port meets a buffer or an inverter, which sign-off requires. Setup repair may fold one
+# into the logic behind it (res_tready on one layout), so an input port left without its
+# buffer gets one again, an output port so left stops the flow, and all port buffers are
+# then kept from the later repairs.
+proc port_buffer {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc restore_port_buffers {} {
+    set block [ord::get_db_block]
+    set restored 0
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {core_clk mgmt_clk}} continue
+        if {![llength [$net getITerms]]} continue
+        if {[port_buffer $bterm] eq ""} {
+            if {[$bterm getIoType] ne "INPUT"} {
+                error "ports: output $name has lost its buffer"
+            }
+            set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+            insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_SL \
+                -buffer_name port_buffer_$safe -net_name port_buffer_${safe}_net
+            incr restored
+        }
+        set_dont_touch [[port_buffer $bterm] getName]
+        incr kept
+    }
+    puts "ports: $restored port buffers restored, $kept kept from repair"
+}
+restore_port_buffers
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1

@@ -384,7 +384,7 @@ proc group_span {group} {
 
 proc split_wide {group limit} {
     lassign [group_span $group] w h
-    if {$w + $h <= $limit || [llength $group] < 4} {
+    if {$w + $h <= $limit || [llength $group] < 2} {
         return [list $group]
     }
     set axis [expr {$w >= $h ? 0 : 1}]

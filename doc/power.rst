@@ -225,7 +225,8 @@ begin as follows.
 Results
 -------
 
-The sign-off run of 2026-12-24 took the power of the workload run on the
+The whole sign-off run of 2026-12-24 on the kept layout (layout J, two M7
+straps for each net and column) took the power of the workload run on the
 final netlist at the typical corner and fed each net at the points above.
 
 .. list-table::
@@ -236,22 +237,19 @@ final netlist at the typical corner and fed each net at the points above.
      - worst drop (% of 0.70 V)
      - mean drop (mV)
    * - VDD
-     - 13.4
-     - 1.91
-     - 2.4
+     - 14.2
+     - 2.03
+     - 2.6
    * - VSS
-     - 13.9
-     - 1.98
+     - 13.7
+     - 1.96
      - 2.2
 
-The block drew 266 mW there, against the 448 mW of the estimate above, so the
-drop lies well under the plan's 15.8 mV.
-
-A first layout drew the M7 metal as one 1.088 um strap for each net in every
-column, which broke the kit's maximum width for M7 (0.64 um, rule M7.W.2)
-in the design-rule check of that sign-off run. The grid now draws it as two
-0.544 um straps, as above; the figures of the table above are those of the
-first layout, and the run record of the kept layout gives its own.
+Both lie within the 21 mV limit. VDD's 14.2 mV is 0.7 mV over the plan's
+13.5 mV, which treats the rails as uniformly loaded, while the worst points
+sit among dense clusters of flops and clock buffers. An earlier layout with one 1.088 um M7 strap for
+each net and column, which broke the kit's maximum M7 width of 0.64 um (rule
+M7.W.2), read 13.4 mV and 13.9 mV in an earlier run that day.
 
 Open points
 -----------

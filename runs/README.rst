@@ -71,8 +71,8 @@ standard-cell area after the stage.
      - 0
      - not kept: insertion 392.7 ps, skew 75.3 ps
      - 2026-12-24-signoff.rst
-   * - layout C, 2026-12-24, commit d1a305b (kept)
-     - detailed route, GDS, whole sign-off run
+   * - layout C, 2026-12-24, commit d1a305b
+     - detailed route, GDS, sign-off run cut off by a machine stop
      - +12.8 (sign-off, SS)
      - 0
      - +2.3 ps at FF (sign-off)
@@ -97,4 +97,40 @@ standard-cell area after the stage.
      - 670 edges over adjusted capacity, none short of tracks
      - 0
      - not kept: setup missed
+     - 2026-12-24-signoff.rst
+   * - layout G, 2026-12-24 (mended stitcher, two-strap M7, routed-layout repair)
+     - detailed route, GDS, sign-off run stopped after the electrical check failed
+     - +6.9 (sign-off, SS)
+     - 0
+     - +5.1 ps at FF (sign-off)
+     - 822 edges over adjusted capacity, none short of tracks
+     - 0
+     - 33,548, 65.5% of the core; not kept: scan-enable slew 333 ps, limit 320 ps
+     - 2026-12-24-signoff.rst
+   * - layout H, 2026-12-24, commit 12cf4ed (scan control leaves regrouped after placement)
+     - detailed route, GDS, sign-off run stopped after the electrical check failed
+     - +12.0 (flow report)
+     - 0
+     - met at FF
+     - 710 edges over adjusted capacity, none short of tracks
+     - 0
+     - 34,577, 66.7% of the core; not kept: three test-enable slews, a lost port buffer
+     - 2026-12-24-signoff.rst
+   * - layout I, 2026-12-24 (every port buffer kept from all repairs)
+     - detailed route, GDS
+     - -40.3 (flow report, after the routed-layout repair)
+     - -1.98
+     - met at FF
+     - 659 edges over adjusted capacity, none short of tracks
+     - 0
+     - not kept: setup missed
+     - 2026-12-24-signoff.rst
+   * - layout J, 2026-12-24, commit e0ee3e3 (kept; port buffers restored after the first repair)
+     - detailed route, GDS, whole sign-off run
+     - +17.3 (sign-off, SS)
+     - 0
+     - +8.0 ps at FF (sign-off)
+     - 708 edges over adjusted capacity, none short of tracks
+     - 0
+     - 33,441, 65.4% of the core
      - 2026-12-24-signoff.rst

@@ -313,8 +313,19 @@ Static drop with the workload's power at TT: VDD 14.2 mV (2.03%), VSS
 13.7 mV (1.96%). The LVS check traced the GDS's metal and vias to the cells'
 pins, since the kit has no LVS deck, and took the SRAMs as their LEF pins.
 
-The checks ``routing``, ``clocks`` and ``goals`` and the constraint audits
-had not ended when this record was written; the README gives their outcome.
+The run ended in 2 hours 25 minutes with the verdict below. ``routing``
+(5 of 5), ``clocks`` (16 of 16) and the constraint audits ``sdc`` (23 of 23),
+``constrained`` (19 of 19) and ``exceptions`` (3 of 3) passed as well; the
+two open goals are the pending rates of the design review's R2-3. It wrote
+runs/signoff.csv (block power 265 mW at TT).
+
+.. code-block:: text
+
+   OPEN  goals        4 of 6 items passed
+         fail bench_rate_op1_elements_per_cycle: 4.5 (at least 7.9) [open]
+         fail bench_rate_op3_elements_per_cycle: 6 (at least 7.9) [open]
+   SIGNOFF OPEN taniwha_dte (not signed off): 27 passed; open: goals; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
 
 Own checks
 ----------

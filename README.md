@@ -19,7 +19,8 @@ and the bridge's fence at the south-west corner.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbenches, constraints and the
+The block is **not signed off**: the whole sign-off run ends SIGNOFF OPEN,
+with every check passing but the two pending throughput goals. The RTL, testbenches, constraints and the
 flow from synthesis to GDS are in place, and the whole sign-off run has been
 made on the routed layout in both modes. The RTL is frozen at commit
 `ffc5b8d` (doc/specification.rst, RTL freeze), and the outline with it. The
@@ -29,14 +30,14 @@ another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole sign-off, both modes, every corner | SIGNOFF PASS | not signed off: every check that ended passed; `routing`, `clocks`, `goals` and the constraint audits still running when this was written | sign-off run of 2026-12-24 |
+| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `goals` open on the two pending rates below | sign-off run of 2026-12-24 |
 | setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +17.3 ps (func), +4.87 ns (shift) | sign-off `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +8.0 ps at FF, +18.3 ps at SS (both modes) | sign-off `slack` |
 | clock insertion, every flop and SRAM clock pin | 380 ps | 379.1 ps at SS, 246.9 ps at FF | `make check-clock-final` |
 | clock skew | 60 ps | 49.6 ps at SS, 35.9 ps at FF | `make check-clock-final` |
 | static IR drop | 3% a rail | VDD 2.03% (14.2 mV), VSS 1.96% (13.7 mV), workload at TT | sign-off `ir`, `power` |
 | DRC by the kit's deck | no error beyond a stock block's | pass, 3 of 3 | sign-off `drc` |
-| LVS, routing, antennas | clean | LVS pass (metal traced to the cells' pins; the kit has no LVS deck), routing still running, antennas N/A (no kit rules) | sign-off `lvs`, `routing` |
+| LVS, routing, antennas | clean | LVS pass (metal traced to the cells' pins; the kit has no LVS deck), routing 5 of 5, antennas N/A (no kit rules) | sign-off `lvs`, `routing` |
 | crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings` |
 | gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 (12 runs, 3 random starts and all ones) | sign-off `gatesim` |
 | final netlist against the RTL and the synthesized netlist | proved | pass (`rtl`, `equiv`) | sign-off, and `make equiv-final` in CI |
@@ -87,6 +88,9 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
   buffer hold 21,800 flops.
 - CI takes about an hour, over its 30-minute aim, most of it in sign-off's
   routing and slack checks of the full layout.
+- CI from a clean checkout last ran on layout C's flow; the changes since
+  (routed-layout repair, scan control regrouping, port buffers) have been
+  run in this checkout, not yet from a clean one.
 - The hand-off views (LEF, Liberty) are not built yet.
 
 Every open item that sign-off judges stands in signoff/pending.

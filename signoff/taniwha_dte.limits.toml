@@ -67,3 +67,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 74.8
+
+# OUTLINE
+# Fixed at RTL freeze from 62% starting utilization, 1.5:1: die 248.832 x 371.520 um.
+[[goal]]
+figure = "die_area_um2"
+max = 92447

@@ -69,6 +69,7 @@ export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL $(
 export HOLD_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # ECO ON THE ROUTED LAYOUT

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/hold_repair.tcl
+
 source $::env(FLOW_DIR)/shift_mode.tcl
 
 # TIMING ON GLOBAL ROUTES
@@ -12,7 +14,7 @@ report_tns -min -digits 1
 add_shift_mode
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0
+repair_hold 0
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

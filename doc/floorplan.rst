@@ -267,6 +267,18 @@ reset synchronizers take their input through the inverter of the reset port.
 Where the serpentine order would end a part on such a flop, the last flop of
 that part that may end it moves to the end.
 
+The chains are stitched before the clock tree exists, so neighbours on a chain
+sat on different leaves, mostly behind different clock gates (33,574 of the
+45,030 links on layout J), and hold repair padded most of them. Once the tree
+is built, each run of one clock in a chain is reordered: its flops are grouped
+by the net on their clock pin, the groups follow each other nearest first, and
+the flops of a group follow each other nearest first. A run keeps its first
+and last flop, so the lockup latches, the ports and the synchronizer rule above
+are untouched. The trace from ``scan_in`` passes through the buffers and
+inverters that repair put on a link or on the flop's own fan-out, the new link
+joins the flop's QN net directly, and buffers and inverters left without a
+load are removed. After the reorder 3,007 links cross leaves.
+
 ``scan_en`` reaches the flops through its own tree: a BUFx12f root, 16 BUFx8
 branches and a BUFx4 leaf for about every 32 flops, each leaf placed at the
 centre of its flops. ``scan_mode`` gets a tree of the same form for its 213
@@ -312,13 +324,23 @@ trunk. The SRAMs stay on the tree as ordinary sinks. Held back and hung on the
 nearest ungated leaf afterwards, they were clocked 400 ps late, because the
 bank registers beside them are all behind clock gates.
 
-After the first repair the walker's issue counters and block address still
-end paths of 35 gates or more, from the descriptor memories and the head
-registers. Such a register, if it starts no path within 45 ps and is clocked
-at least 30 ps before the latest register, takes its clock through one more
-BUFx4 on its leaf net, in two rounds, and repair then runs again. The bound
-keeps the latest arrival, and so the insertion and skew, where the tree put
-them.
+Hold repair
+-----------
+
+Hold is repaired at FF after the tree, on global routes and on the routed
+layout, with a margin of 5 ps on the 8 ps hold uncertainty, in the functional
+mode and, from global route on, in shift mode too. The timer removes common
+clock path pessimism, as sign-off does. Every hold repair may use the kit's
+hold buffers HB1xp67 to HB4xp67 (LVT), which the platform's list of cells not
+to use bars with every other xp cell. They give 10 to 29 ps at FF for 0.058 to
+0.102 um2, against about 11 ps for a BUFx2 of 0.073 um2, so the repair frees
+them for its own call and bars them again after it.
+
+The ends that still need padding after the chain reorder are the SRAM inputs,
+whose library asks for 50 ps of hold, the input ports, whose capture flops in
+the west band take their clock up to 34 ps after the mean arrival to which
+the port budgets count, and the scan links that cross clock gates. The run
+record of the hold repair gives the classes before and after.
 
 Repair on the routed layout
 ---------------------------

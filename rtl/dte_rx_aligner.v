@@ -263,7 +263,18 @@ module dte_rx_aligner #(
     wire [511:0]  head_word = read_ptr[0] ? odd_word : even_word;
     wire [511:0]  next_word = read_ptr[0] ? even_word : odd_word;
     wire [1023:0] window = {next_word, head_word} >> {read_offset, 5'd0};
-    wire          head_last = entry_last[read_ptr];
+
+    // The pointers are decoded against each entry, so that a value past the last
+    // entry reads 0 instead of an unknown.
+    reg           head_last;
+    integer       last_entry;
+
+    always @* begin
+        head_last = 1'b0;
+        for (last_entry = 0; last_entry < RX_DEPTH; last_entry = last_entry + 1)
+            if (read_ptr == last_entry[PTR_W-1:0])
+                head_last = entry_last[last_entry];
+    end
 
     // OPERAND B
     wire opb_clk;
@@ -331,8 +342,16 @@ module dte_rx_aligner #(
     reg  [PTR_W-1:0]   record_write;
     reg  [PTR_W-1:0]   record_read;
     reg  [COUNT_W-1:0] record_count;
+    reg  [7:0]         record_head;
+    integer            record_slot;
 
-    wire [7:0] record_head = record_mem[record_read];
+    always @* begin
+        record_head = 8'd0;
+        for (record_slot = 0; record_slot < RX_DEPTH; record_slot = record_slot + 1)
+            if (record_read == record_slot[PTR_W-1:0])
+                record_head = record_mem[record_slot];
+    end
+
     wire       report_take = reporting && record_count != {COUNT_W{1'b0}};
 
     always @(posedge clk) begin

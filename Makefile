@@ -291,6 +291,43 @@ test-top: build/test/top/bench
 		grep FIGURE $$log || true; \
 	done
 
+# MUTANT PROOFS
+# The result buffer's port register takes only entries written since the last reset edge, in the
+# RTL and in copies whose entry gates stay closed during reset: every gate, or that of PROOF_ENTRY.
+.PHONY: prove-mutants prove-mutants-fails
+
+PROOF_DIR := build/formal/result_buffer
+PROOF_SBY := tb/formal/dte_result_buffer_proof.sby
+PROOF_FILES := $(PROOF_SBY) tb/formal/dte_result_buffer_proof.sv rtl/dte_result_buffer.v rtl/dte_clock_gate.v \
+	sim/ICGx1_ASAP7_75t_L.v
+PROOF_ENTRY ?= 0
+PROOF_GATE := (queue_push \&\& write_ptr == entry) || rst)
+PROOF_EDIT_every_entry := (queue_push \&\& write_ptr == entry))
+PROOF_EDIT_one_entry := (queue_push \&\& write_ptr == entry) || (rst \&\& entry != $(PROOF_ENTRY)))
+PROOF_EDIT_fault := (queue_push \&\& write_ptr == entry \&\& entry != 0) || rst)
+PROOF_COPY = sed 's/$(PROOF_GATE)/$(PROOF_EDIT_$(1))/' rtl/dte_result_buffer.v > $(PROOF_DIR)/$(1).v \
+	&& ! cmp -s rtl/dte_result_buffer.v $(PROOF_DIR)/$(1).v
+PROOF_RUN = sby -f -d $(PROOF_DIR)/$(1) $(PROOF_SBY) $(1) > $(PROOF_DIR)/$(1).log 2>&1
+
+prove-mutants: $(PROOF_FILES)
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	$(call PROOF_COPY,every_entry)
+	$(call PROOF_COPY,one_entry)
+	@for task in reach original every_entry one_entry; do \
+		if $(call PROOF_RUN,$$task) && grep -q "DONE (PASS" $(PROOF_DIR)/$$task.log; then echo "pass $$task"; \
+		else grep -E "summary|ERROR" $(PROOF_DIR)/$$task.log | tail -5; echo "FAIL $$task"; exit 1; fi; \
+	done
+
+# Planted fault: entry 0 never loads on a push, so the port register can take it unwritten.
+prove-mutants-fails: $(PROOF_FILES)
+	rm -rf $(PROOF_DIR)/fault
+	mkdir -p $(PROOF_DIR)
+	$(call PROOF_COPY,fault)
+	$(call PROOF_RUN,fault)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/fault.log
+	grep "failed assertion" $(PROOF_DIR)/fault.log
+
 # LAYOUT PICTURES
 runs/routed.png: $(FINAL_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 \

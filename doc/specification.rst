@@ -306,6 +306,16 @@ structure and crossing checks pass on it but for the one scan-chain crossing
 that the layout adds. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
+.. list-table::
+   :header-rows: 1
+
+   * - change after the freeze
+     - reason
+   * - receive aligner: the head entry's last flag and the head record read
+       through a decode of their pointers, with no change for pointers 0 to 11
+     - equivalence report, unknown RTL values taken as don't-care (run record
+       Equivalence without unknown values, 2026-12-24)
+
 The outline is fixed with the RTL. It was derived in the floorplan notes
 (Outline) from the first synthesis at a starting utilization of 62%.
 

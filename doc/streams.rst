@@ -38,6 +38,12 @@ record that carries ``rx_tlast``, so beats of the next packet wait in both
 queues until the next ``rx_start``. A record is written in the same cycle as
 the beat's bytes, so every reported byte can already be extracted.
 
+The last flag of the head entry and the head record are read through a
+compare of their pointer with each of the 12 entries. The 4-bit ring pointers
+never pass entry 11, but an indexed read would give an unknown value for 12
+to 15, which the equivalence check would have to take as a don't-care. The
+decode gives 0 there instead.
+
 The issue bus is delayed by four registers. A reduce issue of ``k`` elements
 of size ``s`` advances the read position by ``k*s`` bytes and frees the head
 entry when it has been read through, except for a packet's last entry, which

@@ -53,6 +53,15 @@ standard-cell area after the stage.
      -
      -
      - 2026-12-23-equivalence.rst
+   * - equivalence without unknown values, 2026-12-24, commit a8e9e73
+     - synthesized and placed netlists against the changed RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-equivalence.rst
    * - layout A, 2026-12-24 (shift fixes, two-pitch SRAM gap)
      - detailed route, GDS
      - -51.7 (flow report)

@@ -93,6 +93,10 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
   (routed-layout repair, scan control regrouping, port buffers) have been
   run in this checkout, not yet from a clean one.
 - The hand-off views (LEF, Liberty) are not built yet.
+- One RTL change after the freeze, the receive aligner's pointer decode
+  (specification, RTL freeze), is not yet in a routed layout. Its synthesized
+  and placed netlists are proved equal to it with no unknown RTL value taken
+  as a don't-care (run record Equivalence without unknown values, 2026-12-24).
 
 Every open item that sign-off judges stands in signoff/pending.
 

@@ -81,6 +81,12 @@ whatever state suits the netlist, and no check of glitches on clocks and
 resets, because two clocks are listed. The tool's own lines are in the tool
 layer's log excerpts.
 
+The planted fault (``make equiv-fails``), the ``reg_ack`` output buffer made
+an inverter in a copy of the new placed netlist, was found not equivalent
+after 12 min of checking, as the target requires, where it took 5 min 4 s on
+2026-12-23. The checker could not build a trace from power-up and named 91
+points that differ, ``reg_ack`` among them.
+
 ``make test`` and ``make four-state`` pass on the changed RTL.
 
 Not run
@@ -89,4 +95,3 @@ Not run
 - The final netlist. Layout J comes from the frozen RTL, and no routed
   layout of the changed RTL has been built. ``make equiv-final`` in CI runs
   on the layout that CI rebuilds.
-- The planted fault (``make equiv-fails``) was not repeated.

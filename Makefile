@@ -300,7 +300,7 @@ PROOF_DIR := build/formal/result_buffer
 PROOF_SBY := tb/formal/dte_result_buffer_proof.sby
 PROOF_FILES := $(PROOF_SBY) tb/formal/dte_result_buffer_proof.sv rtl/dte_result_buffer.v rtl/dte_clock_gate.v \
 	sim/ICGx1_ASAP7_75t_L.v
-PROOF_ENTRY ?= 0
+PROOF_ENTRY ?= 2
 PROOF_GATE := (queue_push \&\& write_ptr == entry) || rst)
 PROOF_EDIT_every_entry := (queue_push \&\& write_ptr == entry))
 PROOF_EDIT_one_entry := (queue_push \&\& write_ptr == entry) || (rst \&\& entry != $(PROOF_ENTRY)))

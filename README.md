@@ -44,7 +44,7 @@ another run.
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
 | bench coverage, lines and branches | 90% | pass | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run of 2026-12-24 on commit `a8e9e73` |
 | rate of 9- and 12-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5, 6.0 (open) | bench run `set=rates` |
 | rate of a vector of structs with derived fields | one block a cycle | 1.02 elements a cycle (one-element blocks) | bench run `set=rates` |
 | SLVT share | at most 32% of cells | 8.1% of 217,075 final cells | `make check-final` |
@@ -77,7 +77,7 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after a
   bank collision (design review R2-3). Both stand as pending goals.
-- Four mutants survive that change no port under legal inputs; each is
+- Three mutants survive that change no port under legal inputs; each is
   listed with its argument in doc/verification.rst, and the result buffer's
   with a formal proof (`make prove-mutants`).
 - Vectors of structs with a block length above one still pay a push and a

@@ -294,39 +294,50 @@ test-top: build/test/top/bench
 # MUTANT PROOFS
 # The result buffer's port register takes only entries written since the last reset edge, in the
 # RTL and in copies whose entry gates stay closed during reset: every gate, or that of PROOF_ENTRY.
+# The fill unit and the registers give the same ports with a fill-drop pulse that keeps no reset.
 .PHONY: prove-mutants prove-mutants-fails
 
-PROOF_DIR := build/formal/result_buffer
-PROOF_SBY := tb/formal/dte_result_buffer_proof.sby
-PROOF_FILES := $(PROOF_SBY) tb/formal/dte_result_buffer_proof.sv rtl/dte_result_buffer.v rtl/dte_clock_gate.v \
+PROOF_DIR := build/formal
+PROOF_FILES := $(wildcard tb/formal/*) rtl/dte_result_buffer.v rtl/dte_fill.v rtl/dte_regs.v rtl/dte_clock_gate.v \
 	sim/ICGx1_ASAP7_75t_L.v
 PROOF_ENTRY ?= 2
 PROOF_GATE := (queue_push \&\& write_ptr == entry) || rst)
 PROOF_EDIT_every_entry := (queue_push \&\& write_ptr == entry))
 PROOF_EDIT_one_entry := (queue_push \&\& write_ptr == entry) || (rst \&\& entry != $(PROOF_ENTRY)))
 PROOF_EDIT_fault := (queue_push \&\& write_ptr == entry \&\& entry != 0) || rst)
-PROOF_COPY = sed 's/$(PROOF_GATE)/$(PROOF_EDIT_$(1))/' rtl/dte_result_buffer.v > $(PROOF_DIR)/$(1).v \
-	&& ! cmp -s rtl/dte_result_buffer.v $(PROOF_DIR)/$(1).v
-PROOF_RUN = sby -f -d $(PROOF_DIR)/$(1) $(PROOF_SBY) $(1) > $(PROOF_DIR)/$(1).log 2>&1
+PROOF_COPY = sed 's/$(PROOF_GATE)/$(PROOF_EDIT_$(1))/' rtl/dte_result_buffer.v > $(PROOF_DIR)/result_buffer/$(1).v \
+	&& ! cmp -s rtl/dte_result_buffer.v $(PROOF_DIR)/result_buffer/$(1).v
+PROOF_FILL_COPY = sed -e 's/^module dte_fill (/module dte_fill_mutant (/' \
+	-e 's/fill_dropped <= 1.b0;/fill_dropped <= head_moves \& head_drop;/' rtl/dte_fill.v > $(PROOF_DIR)/fill_drop/mutant.v \
+	&& test "$$(diff rtl/dte_fill.v $(PROOF_DIR)/fill_drop/mutant.v | grep -c '^>')" = 2
+PROOF_RUN = sby -f -d $(PROOF_DIR)/$(1)/$(2) tb/formal/dte_$(1)_proof.sby $(2) > $(PROOF_DIR)/$(1)/$(2).log 2>&1
 
 prove-mutants: $(PROOF_FILES)
 	rm -rf $(PROOF_DIR)
-	mkdir -p $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/result_buffer $(PROOF_DIR)/fill_drop
 	$(call PROOF_COPY,every_entry)
 	$(call PROOF_COPY,one_entry)
-	@for task in reach original every_entry one_entry; do \
-		if $(call PROOF_RUN,$$task) && grep -q "DONE (PASS" $(PROOF_DIR)/$$task.log; then echo "pass $$task"; \
-		else grep -E "summary|ERROR" $(PROOF_DIR)/$$task.log | tail -5; echo "FAIL $$task"; exit 1; fi; \
+	$(PROOF_FILL_COPY)
+	@for run in result_buffer:reach result_buffer:original result_buffer:every_entry result_buffer:one_entry \
+			fill_drop:reach fill_drop:mutant; do \
+		unit=$${run%%:*}; task=$${run#*:}; \
+		if $(call PROOF_RUN,$${unit},$${task}) && grep -q "DONE (PASS" $(PROOF_DIR)/$$unit/$$task.log; then echo "pass $$run"; \
+		else grep -E "summary|ERROR" $(PROOF_DIR)/$$unit/$$task.log | tail -5; echo "FAIL $$run"; exit 1; fi; \
 	done
 
-# Planted fault: entry 0 never loads on a push, so the port register can take it unwritten.
+# Planted faults: entry 0 never loads on a push, so it is held unwritten, and a reset that reaches
+# the units for a single edge lets the mutant's pulse set the status bit.
 prove-mutants-fails: $(PROOF_FILES)
-	rm -rf $(PROOF_DIR)/fault
-	mkdir -p $(PROOF_DIR)
+	rm -rf $(PROOF_DIR)/result_buffer/fault $(PROOF_DIR)/fill_drop/short_reset
+	mkdir -p $(PROOF_DIR)/result_buffer $(PROOF_DIR)/fill_drop
 	$(call PROOF_COPY,fault)
-	$(call PROOF_RUN,fault)
-	grep -q "DONE (FAIL" $(PROOF_DIR)/fault.log
-	grep "failed assertion" $(PROOF_DIR)/fault.log
+	$(PROOF_FILL_COPY)
+	$(call PROOF_RUN,result_buffer,fault)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/result_buffer/fault.log
+	grep "failed assertion" $(PROOF_DIR)/result_buffer/fault.log
+	$(call PROOF_RUN,fill_drop,short_reset)
+	grep -q "DONE (FAIL" $(PROOF_DIR)/fill_drop/short_reset.log
+	grep "failed assertion" $(PROOF_DIR)/fill_drop/short_reset.log
 
 # LAYOUT PICTURES
 runs/routed.png: $(FINAL_DEF) scripts/layout_image.tcl

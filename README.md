@@ -78,8 +78,8 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
   elements a cycle, because the expand stage holds the rest of a cycle after a
   bank collision (design review R2-3). Both stand as pending goals.
 - Three mutants survive that change no port under legal inputs; each is
-  listed with its argument in doc/verification.rst, and the result buffer's
-  with a formal proof (`make prove-mutants`).
+  listed with its argument in doc/verification.rst, and two of them with a
+  formal proof (`make prove-mutants`).
 - Vectors of structs with a block length above one still pay a push and a
   two-cycle struct load each block (doc/walker.rst).
 - Eight lanes give 134,469 synthesized cells, 1.6 times the planned 82,000.
@@ -106,7 +106,7 @@ Every open item that sign-off judges stands in signoff/pending.
 |---|---|
 | rtl/ | the hand-written RTL, one module per file, top `taniwha_dte.v` |
 | sim/ | simulation models of the SRAM macro (a write replaces the word) and the clock gate cell |
-| tb/ | the top-level testbench, the gather latency bench, the unit benches and the formal harness of the result buffer |
+| tb/ | the top-level testbench, the gather latency bench, the unit benches and the formal harnesses of the mutant proofs |
 | model/ | the reference model, its host comparison and the case generator |
 | tests/cases/ | generated test cases (from model/gen_cases.py) |
 | constraints/ | SDC for the modes `func` and `shift` |
@@ -138,7 +138,7 @@ platform, SymbiYosys with Yosys (read_slang) and Yices, Python 3 and gcc.
 | `make check-final`, `make check-clock-final` | the floorplan, scan and SLVT checks and the clock check on the final layout |
 | `make scan-shift` | traces the 16 chains and shifts a stream through them in the routed netlist |
 | `make four-state` | four-state simulation: no control output unknown after reset |
-| `make prove-mutants` | formal proof that the result buffer never sends an entry left over from a reset, in the RTL and in its surviving mutant |
+| `make prove-mutants` | formal proofs that two surviving mutants (result-buffer entry gate, fill-drop pulse) change no port |
 | `make equiv-final` | proves the final netlist equal to the RTL |
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff run` |
 | `signoff run signoff/taniwha_dte.toml --only lock,design,bench` | sign-off of the sources |

@@ -95,3 +95,6 @@ Not run
 - The final netlist. Layout J comes from the frozen RTL, and no routed
   layout of the changed RTL has been built. ``make equiv-final`` in CI runs
   on the layout that CI rebuilds.
+- Sign-off's checks of the netlists (``gatesim``, ``rtl``, ``structure``) on
+  the changed RTL. Of sign-off, only the bench, coverage and mutant checks
+  ran on it, and passed (Taniwha-DTE verification, Mutants).

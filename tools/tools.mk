@@ -12,6 +12,16 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 
+$(WALKER_SYNTH_NETLIST): $(RTL_FILES) $(SDC_WALKER) tools/synth.tcl
+	mkdir -p $(WALKER_SYNTH_DIR)/reports
+	SYNTH_TOP=dte_walker SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC='$(SDC_WALKER)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(LEF_FILES)' SYNTH_WIRE_RC='$(ASAP7)/setRC.tcl' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(WALKER_SYNTH_DIR)/reports SYNTH_NETLIST=$(WALKER_SYNTH_NETLIST) \
+	$(GATESYN) --run-record $(WALKER_SYNTH_DIR)/run.json tools/synth.tcl > $(WALKER_SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -30 $(WALKER_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(WALKER_SYNTH_DIR)/synth.log || true
+
 # PLACE AND ROUTE
 # The stock flow runs its stages in the layout tool, from the netlist above.
 LAYPNR := /usr/local/bin/laypnr

@@ -25,6 +25,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* 
 # BUILD FOLDERS
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+# The walker alone, for its own timing at the slow corner
+SDC_WALKER := constraints/walker.sdc
+WALKER_SYNTH_DIR := build/synth_walker
+WALKER_SYNTH_NETLIST := $(WALKER_SYNTH_DIR)/dte_walker.v
 ORFS_WORK := build/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
@@ -65,12 +69,15 @@ BENCH_FILES_control := tb/unit/dte_control_tb.sv
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails check-final place-report clean-layout
+.PHONY: all synth synth-walker floorplan place early check-floorplan check-floorplan-fails check-final place-report clean-layout
 
 all: place
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
+
+synth-walker: $(WALKER_SYNTH_NETLIST)
+	grep -E "^(Design area|Chip area|Cells|cells)" $(WALKER_SYNTH_DIR)/reports/results.txt || true
 
 # FLOORPLAN
 floorplan: $(FLOORPLAN_DB)

@@ -25,9 +25,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* 
 # BUILD FOLDERS
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-# The walker alone, for its own timing at the slow corner
-SDC_WALKER := constraints/walker.sdc
-WALKER_SYNTH_DIR := build/synth_walker
+# The walker alone, for its own timing at the slow corner, optionally with a setup margin in ps
+WALKER_MARGIN ?= 0
+WALKER_SYNTH_DIR := build/synth_walker_$(WALKER_MARGIN)
+WALKER_SDC := $(WALKER_SYNTH_DIR)/walker.sdc
 WALKER_SYNTH_NETLIST := $(WALKER_SYNTH_DIR)/dte_walker.v
 ORFS_WORK := build/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
@@ -77,7 +78,12 @@ all: place
 synth: $(SYNTH_NETLIST)
 
 synth-walker: $(WALKER_SYNTH_NETLIST)
-	grep -E "^(Design area|Chip area|Cells|cells)" $(WALKER_SYNTH_DIR)/reports/results.txt || true
+	grep -E "^(cells|registers|area|worst slack)" $(WALKER_SYNTH_DIR)/reports/results.txt
+
+$(WALKER_SDC): constraints/walker.sdc Makefile
+	mkdir -p $(@D)
+	sed 's/^set setup_margin 0$$/set setup_margin $(WALKER_MARGIN)/' constraints/walker.sdc > $@
+	grep -q "^set setup_margin $(WALKER_MARGIN)$$" $@
 
 # FLOORPLAN
 floorplan: $(FLOORPLAN_DB)

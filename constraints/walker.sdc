@@ -2,8 +2,10 @@
 set_units -time ps -capacitance fF
 
 # CLOCK
+# A margin run raises the setup uncertainty by the margin, so that a slack of 0 there is the margin here.
+set setup_margin 0
 create_clock -name core_clk -period 855 [get_ports clk]
-set_clock_uncertainty -setup 26 [all_clocks]
+set_clock_uncertainty -setup [expr {26 + $setup_margin}] [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # DERATES

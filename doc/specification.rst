@@ -191,6 +191,11 @@ Outputs: ``busy``, ``done`` (pulse), ``status[3:0]``, ``elements[31:0]``;
 - After the end marker the walker waits for ``res_packet_done`` and, in a
   reduce, ``rx_packet_done``, then drops ``busy`` and pulses ``done``.
 
+The walk gives one block a cycle in the cases that the walker notes list
+(Walker, Rates). An indexed level waits 3 cycles for its first displacement
+each time it is loaded or returned to, because every displacement is
+registered before it is added to the level's base.
+
 Stage buffer (``dte_stage_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

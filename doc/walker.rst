@@ -98,7 +98,7 @@ The walk step acts on the working level only:
      - 1
    * - indexed level loaded or returned to
      - wait for the first displacement and form the block address
-     - 2 before the block
+     - 3 before the block
    * - struct field, leaf child
      - write the block, advance with the next prefetched field
      - 1
@@ -118,15 +118,18 @@ prefetcher reads the level's next entries, two a cycle where they fall in both
 memories, into a queue of four displacements. It follows the level's block
 index and wraps from the last block to the first entry, so the next instance
 is read ahead too. Reads stop when the queue and the reads in flight fill its
-four places. When the queue is empty, the displacement read in the cycle
-before is taken straight from the memory.
+four places. A displacement is always written into the queue before the walk
+step adds it to a base, so the memory's read time stays off the block
+address.
 
 Every push, pop or root load empties the queue and restarts the reads at the
-new working level's entry (its ``offset`` plus its block index). A level whose
-child is derived therefore waits 2 cycles for its displacement each time it
-becomes the working level again. The next block address of a leaf level is the
-base of the instance plus the head of the queue, formed in the same cycle as
-the current block is written.
+new working level's entry (its ``offset`` plus its block index). The first
+displacement is read in the cycle after the load, reaches the queue in the
+next, and forms the block address in the third. A level whose child is derived
+therefore waits 3 cycles for its displacement each time it becomes the working
+level again. The next block address of a leaf level is the base of the
+instance plus the head of the queue, formed in the same cycle as the current
+block is written.
 
 Field prefetch
 ~~~~~~~~~~~~~~
@@ -217,16 +220,133 @@ is issued before ``fill_idle`` has been seen after ``start``.
 Timing
 ------
 
-We synthesize the walker alone at the slow corner with LVT cells, an 855 ps
-clock, 26 ps of setup uncertainty, a late derate of 1.05 and 100 ps of delay
-at every input and output. Before layout repair the worst path misses by
-19 ps. It is the expand loop (head units, receive-credit limit and the
-receive credit). The block address from the displacement memories misses by
-17 ps and the merged count, from the decoded descriptor through the 8x15
-multiply, by 10 ps. With buffers placed on the wide fan-outs, synthesis
-estimates the layout to meet the clock with no margin, on the block address
-from the displacement memories. The walker has about 28,600 cells, 9,490 of
-them registers.
+We synthesize the walker alone (``make synth-walker``) at the slow corner with
+LVT and SLVT cells, an 855 ps clock, 26 ps of setup uncertainty, a late derate
+of 1.05 and 100 ps of delay at every input and output. Synthesis sizes every
+path until it just meets the clock, so its slacks at these constraints stay
+within about 20 ps of zero whatever the logic depth, and they vary by that much
+from one netlist to the next. ``WALKER_MARGIN=40`` raises the uncertainty by
+40 ps, so that an end which meets there has 40 ps to spare. The margin that
+counts is the one left after placement, where repair can only resize what
+synthesis left, so we also place the whole block (``make place``, three
+threads) and time the walker's ends there with placement parasitics and ideal
+clocks.
+
+The block address was formed from the displacement memories through the
+queue's bypass and an adder shared under the walk step's selects, so the
+memory's 240 ps read and the control of the walk step both stood in front of
+the 64-bit add. Three changes take them off it:
+
+- Every displacement is registered in the queue before it is added to a base.
+  The first block of an indexed level comes one cycle later (Rates).
+- Each base-plus-offset sum is a kept net of its own, selected after the adder
+  (the ``keep`` attribute, because synthesis otherwise shares the adders and
+  moves the selects in front of them). The merged-count products are kept the
+  same way.
+- At ``start`` the working level is loaded as a leaf vector holding the root
+  and ``COUNT``, so the root is loaded through the same adders as a pushed
+  child and no state-dependent select of the operation registers precedes
+  them. The operation registers are gone.
+
+Worst ends of the walker, ideal clocks, in ps. Synthesis is the walker alone
+at the plain constraints, placement is ``make place`` of the whole block on
+the RTL of the freeze and on this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - synthesis, before
+     - synthesis, after
+     - placement, before, without the issue stage
+     - placement, after, without the issue stage
+   * - 1
+     - ``u_issue/rx_credit[11]`` -4.2
+     - ``u_store/product[22]`` -16.7
+     - ``w_block[52]`` -24.8
+     - ``w_instance[57]`` +16.0
+   * - 2
+     - ``w_block[53]`` -3.0
+     - ``u_issue/rx_credit[11]`` -8.5
+     - ``w_block[29]`` -9.4
+     - ``w_instance[61]`` +16.5
+   * - 3
+     - ``u_issue/rx_credit[10]`` -2.5
+     - ``u_issue/res_credit[6]`` -5.5
+     - ``w_block[53]`` -6.3
+     - ``w_instance[48]`` +16.8
+   * - 4
+     - ``u_issue/rx_credit[9]`` -1.8
+     - ``u_issue/elements[7]`` -3.5
+     - ``w_block[58]`` -3.8
+     - ``w_instance[47]`` +17.1
+   * - 5
+     - ``u_issue/queue_count[3]`` +0.5
+     - ``u_issue/elements[10]`` -2.8
+     - ``w_block[24]`` -3.5
+     - ``w_instance[41]`` +17.3
+   * - 6
+     - ``u_issue/iss_word[90]`` +3.5
+     - ``u_store/product[21]`` -1.6
+     - ``w_block[30]`` -3.1
+     - ``w_instance[62]`` +17.3
+   * - 7
+     - ``u_issue/iss_word[81]`` +3.5
+     - ``u_issue/iss_lane_valid[4]`` -1.3
+     - ``w_block[46]`` -2.5
+     - ``w_next[32]`` +19.2
+   * - 8
+     - ``w_block[49]`` +4.3
+     - ``u_issue/rx_credit[7]`` +0.2
+     - ``w_block[26]`` -1.1
+     - ``w_instance[42]`` +20.3
+   * - 9
+     - ``u_issue/elements[8]`` +4.7
+     - ``u_issue/elements[8]`` +0.4
+     - ``w_block[63]`` -0.4
+     - ``w_next[49]`` +22.4
+   * - 10
+     - ``u_issue/rx_credit[8]`` +5.1
+     - ``u_issue/rx_credit[8]`` +2.0
+     - ``g_level[3].saved[111]`` +0.8
+     - ``w_instance[63]`` +23.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - walker alone, synthesized cells (registers)
+     - 26,621 (9,488)
+     - 27,051 (9,400)
+   * - walker alone at a 40 ps margin, worst end
+     - ``u_store/product[19]`` -21.9
+     - ``w_block[31]`` from ``start`` -16.1
+   * - placement, worst walker end without the issue stage
+     - -24.8
+     - +16.0
+   * - placement, worst block address end
+     - -24.8 (``w_block[52]``, from a displacement memory)
+     - +19.2 (``w_next[32]``)
+   * - placement, worst issue stage end
+     - -39.2 (``u_issue.elements[20]``)
+     - -20.2 (``u_issue.elements[16]``)
+   * - placement, worst end of the block
+     - -39.2
+     - -20.2
+
+The block address now meets with 19 ps at placement, but the walker falls
+short of the 40 ps we aim for. Its worst ends are the next instance and next
+block addresses of a newly loaded level: the child index reads the descriptor
+store (about 440 ps through its entry select) before the load adder. The next
+step is to register the child's store entry one cycle ahead. The issue stage's
+element counter is the block's worst end, and it lies outside these changes.
+Its 19 ps of difference between the two placements is placement variation
+alone.
+At a 40 ps margin the walker alone still misses by 16 ps, on the ``start``
+select of the working level (an input at 100 ps with its fan-out left to
+layout) and on the block counters.
 
 Rates
 -----
@@ -277,6 +397,10 @@ testbench with the default parameters and are in cycles of ``core_clk``.
    * - change of root repeat into a struct
      - 3 cycles (push and struct load)
      - 3 root repeats of the 200 structs: 1198 blocks in 1206 cycles
+   * - indexed level loaded or returned to
+     - 3 cycles before its first block
+     - indexed of vectors, 3 root repeats: 124 cycles (107 with the bypass of
+       the freeze)
    * - pop, also past levels that have ended
      - free
      -

@@ -68,10 +68,6 @@ module dte_walker #(
     localparam LAST_LOW   = 429;
 
     // OPERATION
-    reg  [7:0]  op_root;
-    reg  [23:0] op_count;
-    reg  [23:0] op_reps;
-    reg  [31:0] op_base;
     reg  [1:0]  walk_state;
     reg         end_seen;
     reg         res_done_seen;
@@ -126,15 +122,6 @@ module dte_walker #(
                 end
             end
         end
-    end
-
-    always @(posedge clk) begin
-        if (start) begin
-            op_root  <= root;
-            op_count <= count;
-            op_base  <= base;
-        end
-        op_reps <= op_count - 24'd1;
     end
 
     // WINDOW ACCESS
@@ -297,11 +284,16 @@ module dte_walker #(
     // pushes, with the stride as the child's extent, and is saved at the end of the instance. A vector of structs
     // then pushes once for each of its own instances rather than once a block.
     wire        block_last   = (w_index == w_last);
-    wire        fold         = (walk_state != ROOT) && (w_kind == VECTOR) && !w_leaf && (w_blocklen == 48'd1) &&
-                               !w_offset[31];
+    wire        fold         = (w_kind == VECTOR) && !w_leaf && (w_blocklen == 48'd1) && !w_offset[31];
     wire        block_end    = block_last || fold;
-    wire [63:0] next_stride  = (block_end ? w_instance : w_next) + w_offset_wide;
-    wire [63:0] next_extent  = w_instance + w_extent_wide;
+
+    // Each sum is kept as a net of its own and selected afterwards, so the walk step's decisions run beside the
+    // adders. Left free, synthesis shares one adder under those selects and puts them in front of it.
+    (* keep *) wire [63:0] stride_next  = w_next + w_offset_wide;
+    (* keep *) wire [63:0] stride_first = w_instance + w_offset_wide;
+    (* keep *) wire [63:0] next_extent  = w_instance + w_extent_wide;
+    wire [63:0] next_stride  = block_end ? stride_first : stride_next;
+
     wire        indexed_leaf = (w_kind == INDEXED) && w_leaf;
     wire        level_done   = block_last && (w_reps == 24'd0);
     wire        disp_need    = indexed_leaf && !level_done;
@@ -317,7 +309,10 @@ module dte_walker #(
     wire [31:0] field_offset;
     wire [1:0]  field_phase  = field_bad ? BAD : READY;
     wire [31:0] jump         = (w_kind == INDEXED) ? disp_head : field_offset;
-    wire [63:0] jump_next    = (block_last ? w_instance : w_base) + {{32{jump[31]}}, jump};
+    wire [63:0] jump_wide    = {{32{jump[31]}}, jump};
+    (* keep *) wire [63:0] block_addr = w_base + jump_wide;
+    (* keep *) wire [63:0] jump_first = w_instance + jump_wide;
+    wire [63:0] jump_next    = block_last ? jump_first : block_addr;
 
     reg  [47:0] a_blocklen;
     reg         a_leaf;
@@ -369,16 +364,19 @@ module dte_walker #(
                                       a_reps, a_base, a_instance, a_index, a_block, a_next, a_phase};
 
     // LOAD A NEW LEVEL
-    wire        load_root   = (walk_state == ROOT);
+    // At start the working level becomes a leaf vector whose one block of COUNT children is the root, so the root is
+    // loaded through the same adders as a pushed child and no operation register sits in front of them.
+    wire [LEVEL_BITS-1:0] root_holder = {VECTOR, 24'd0, 32'd0, 32'd0, 24'd0, count, 1'b1, 2'd0, root, 24'd0, 64'd0,
+                                         64'd0, 24'd0, {{32{base[31]}}, base}, 64'd0, READY};
     wire [31:0] fold_extent = fold ? w_offset : look_extent;
     wire [23:0] fold_left   = w_last - w_index;
-    wire [63:0] load_base   = load_root ? {{32{op_base[31]}}, op_base} : w_block;
-    wire [23:0] load_reps   = load_root ? op_reps : (fold ? fold_left : w_blocklen[23:0] - 24'd1);
+    wire [63:0] load_base   = w_block;
+    wire [23:0] load_reps   = fold ? fold_left : w_blocklen[23:0] - 24'd1;
     wire [1:0]  load_kind   = (look_kind == 3'd2) ? INDEXED : ((look_kind == 3'd3) ? STRUCT : VECTOR);
     wire        load_empty  = (look_count == 24'd0);
     wire [23:0] load_last   = look_merged ? 24'd0 : look_count - 24'd1;
-    wire [63:0] load_next   = load_base + {{32{look_offset[31]}}, look_offset};
-    wire [63:0] load_inst   = load_base + {32'd0, fold_extent};
+    (* keep *) wire [63:0] load_next = load_base + {{32{look_offset[31]}}, look_offset};
+    (* keep *) wire [63:0] load_inst = load_base + {32'd0, fold_extent};
     wire [1:0]  load_phase  = load_empty ? ENDED : ((load_kind == VECTOR) ? READY : BLOCK);
     wire        kind_bad    = (look_kind == 3'd0) || (look_kind > 3'd3);
 
@@ -392,8 +390,8 @@ module dte_walker #(
                                  !(cfg_reduce && look_ltype != cfg_etype);
     wire        child_last     = look_merged || (look_count == 24'd1);
     wire        child_more     = !child_last || (fold ? !block_last : (w_blocklen[23:0] != 24'd1));
-    wire [63:0] load_next_two  = load_base + {{31{look_offset[31]}}, look_offset, 1'b0};
-    wire [63:0] load_inst_two  = load_base + {31'd0, fold_extent, 1'b0};
+    (* keep *) wire [63:0] load_next_two = load_base + {{31{look_offset[31]}}, look_offset, 1'b0};
+    (* keep *) wire [63:0] load_inst_two = load_base + {31'd0, fold_extent, 1'b0};
     wire [23:0] load_reps_less = fold ? fold_left - 24'd1 : w_blocklen[23:0] - 24'd2;
 
     wire [LEVEL_BITS-1:0] entered = child_last ?
@@ -401,9 +399,6 @@ module dte_walker #(
          load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
         {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
          load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
-
-    // BLOCK ADDRESS OF AN INDEXED BLOCK OR A STRUCT FIELD
-    wire [63:0] block_addr = w_base + {{32{jump[31]}}, jump};
 
     // STACK
     // Each saved level keeps the stack position of the next level below it that has not ended, so a pop skips every
@@ -462,7 +457,6 @@ module dte_walker #(
         look_index  = w_child;
 
         if (walk_state == ROOT) begin
-            look_index = op_root;
             if (step) begin
                 if (!look_hit) begin
                     fetch_start = 1'b1;
@@ -562,6 +556,11 @@ module dte_walker #(
         if (pop) begin
             w_load  = 1'b1;
             w_value = stack_top;
+        end
+
+        if (start) begin
+            w_load  = 1'b1;
+            w_value = root_holder;
         end
     end
 

@@ -74,19 +74,19 @@ module dte_walker_prefetch (
     wire [31:0] data_second = arrive_high[1] ? word_second[63:32] : word_second[31:0];
 
     // QUEUE
-    // With the queue empty the first arrival is the head, so a restart costs no extra cycle.
+    // Every displacement is registered before the walk step adds it to a base, so the memory's read time stays
+    // off the block address. A restart waits one cycle longer for its first displacement.
     reg  [31:0] queue [0:3];
     reg  [1:0]  read_pointer;
     reg  [1:0]  write_pointer;
 
-    wire        direct       = (count == 3'd0);
-    wire        write_first  = arrive[0] && !(take && direct);
+    wire        write_first  = arrive[0];
     wire        write_second = arrive[1];
     wire [1:0]  second_slot  = write_pointer + {1'b0, write_first};
-    wire        pop          = take && !direct;
+    wire        pop          = take && ready;
 
-    assign ready = !direct || arrive[0];
-    assign head  = direct ? data_first : queue[read_pointer];
+    assign ready = (count != 3'd0);
+    assign head  = queue[read_pointer];
 
     always @(posedge clk) begin
         if (rst || flush) begin

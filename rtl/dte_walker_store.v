@@ -59,11 +59,12 @@ module dte_walker_store (
     // MERGED COUNT
     // The merged count saturates at 2^15, above the 16384 units that the buffer holds, so the block check cuts an
     // oversized block exactly where it would. Either factor below 256 then leaves an 8x15 multiply, formed both
-    // ways so that the choice comes after it.
+    // ways so that the choice comes after it. Both products are kept, because synthesis would otherwise share one
+    // multiplier and put the choice in front of it.
     wire        count_small    = (raw_count[23:8] == 16'd0);
     wire        blocklen_small = (raw_blocklen[23:8] == 16'd0);
-    wire [22:0] count_first    = raw_count[7:0] * raw_blocklen[14:0];
-    wire [22:0] blocklen_first = raw_blocklen[7:0] * raw_count[14:0];
+    (* keep *) wire [22:0] count_first    = raw_count[7:0] * raw_blocklen[14:0];
+    (* keep *) wire [22:0] blocklen_first = raw_blocklen[7:0] * raw_count[14:0];
     wire        large_high     = count_small ? (raw_blocklen[23:15] != 9'd0) : (raw_count[23:15] != 9'd0);
 
     always @(posedge clk) begin

@@ -175,7 +175,11 @@ Findings
        a cycle, because the whole rest of a cycle is held after a collision.
      - serious
      - Open. Deferring only the colliding element needs a sequence position on
-       each element through the aligner and the packer.
+       each element through the aligner and the packer. A read planner that
+       reads a colliding word one cycle early into a crossbar slot kept the
+       order but missed the rate in 42 of 1,056 cases with blocks of 8 or
+       more and was slower than the frozen stage in 31, so it did not land
+       (run record of the read planner).
      - ``set=rates`` colliding-stride figure
    * - R2-4
      - A core reset in mid-packet lets the next reduce join old and new

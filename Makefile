@@ -371,3 +371,129 @@ equiv-final: $(EQUIV_DIR)/final.pass
 equiv-synth: $(EQUIV_DIR)/synth.pass
 
 equiv-fails: $(EQUIV_DIR)/fault.fail
+
+# HAND-OFF VIEWS
+# Every view is written from the final layout, or from the database that VIEWS_DB names, with
+# the DEF, GDS and parasitics that lie beside it.
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_DEF ?= $(VIEWS_DB:.odb=.def)
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_SPEF ?= $(VIEWS_DB:.odb=.spef)
+VIEWS_DIR := build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_THREADS ?= 3
+VIEW_CORNERS := SS TT FF
+VIEWS_LIBS_SS := $(LIBS_LVT) $(LIBS_SLVT) $(LIB_SRAM)
+VIEWS_LIBS_TT := $(subst _SS_,_TT_,$(VIEWS_LIBS_SS))
+VIEWS_LIBS_FF := $(subst _SS_,_FF_,$(VIEWS_LIBS_SS))
+VIEWS_TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+VIEWS_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+VIEWS_CLOSED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+VIEWS_SUPPLY_LAYERS := M8 M9
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+VIEWS_EMPTY_CELLS := fakeram_256x64
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .pg.v .spef .func.sdc .shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
+ABSTRACT_CHECK = python3 scripts/check_abstract.py $(1) --netlist $(VIEWS_DIR)/$(TOP).v --def $(VIEWS_DEF) --top $(TOP) \
+	--closed '$(VIEWS_CLOSED_LAYERS)' --supply-layers '$(VIEWS_SUPPLY_LAYERS)'
+GDS_CHECK = python3 scripts/check_gds.py $(1) --netlist $(VIEWS_DIR)/$(TOP).v --def $(VIEWS_DEF) --top $(TOP) \
+	--allow-empty '$(VIEWS_EMPTY_CELLS)'
+
+.PHONY: views views-compare views-fails
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# Netlists and the abstract's shapes, in one session
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_WORK)/abstract_shapes.lef &: $(VIEWS_DB) $(VIEWS_DEF) scripts/views_layout.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_PHYSICAL_CELLS='$(VIEWS_PHYSICAL_CELLS)' $(PNR_BATCH) scripts/views_layout.tcl \
+		> $(VIEWS_WORK)/layout.log 2>&1 || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+	grep "^views:" $(VIEWS_WORK)/layout.log
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract_shapes.lef $(VIEWS_DIR)/$(TOP).v scripts/abstract_lef.py scripts/check_abstract.py
+	python3 scripts/abstract_lef.py $< $@.new --tech $(VIEWS_TECH_LEF) --def $(VIEWS_DEF) --closed $(lastword $(VIEWS_CLOSED_LAYERS))
+	$(call ABSTRACT_CHECK,$@.new) > $(VIEWS_WORK)/abstract_check.log || { cat $(VIEWS_WORK)/abstract_check.log; exit 1; }
+	cat $(VIEWS_WORK)/abstract_check.log
+	mv $@.new $@
+
+# The flow's GDS is taken as it is, once it holds every cell's layout and every pin.
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).v scripts/check_gds.py
+	$(call GDS_CHECK,$(VIEWS_GDS)) > $(VIEWS_WORK)/gds_check.log || { cat $(VIEWS_WORK)/gds_check.log; exit 1; }
+	cat $(VIEWS_WORK)/gds_check.log
+	cp $(VIEWS_GDS) $@
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(VIEWS_DIR)/$(TOP).spef: $(VIEWS_SPEF)
+	mkdir -p $(@D)
+	head -20 $< | grep -q '^\*DESIGN "$(TOP)"'
+	cp $< $@
+
+# Constraints by mode, with every port budget bound to its reference register
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_SPEF) scripts/views_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_CORNERS='$(VIEW_CORNERS)' VIEWS_LIBS_SS='$(VIEWS_LIBS_SS)' VIEWS_LIBS_TT='$(VIEWS_LIBS_TT)' \
+		VIEWS_LIBS_FF='$(VIEWS_LIBS_FF)' VIEWS_SDC=$< VIEWS_SDC_OUT=$(VIEWS_WORK)/$*.sdc \
+		$(PNR_BATCH) scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+	! grep -n -E '^source|at_mean_arrival|^#.*libraries' $(VIEWS_WORK)/$*.sdc
+	grep -q -- '-reference_pin' $(VIEWS_WORK)/$*.sdc
+	{ echo 'set_units -time ps -capacitance fF'; cat $(VIEWS_WORK)/$*.sdc; } > $@
+
+# The model writer counts a port's driving cell into its arcs, so the model's constraints have none.
+$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP).func.sdc
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model.sdc $(VIEWS_DB) $(VIEWS_SPEF) scripts/views_model.tcl
+	$(VIEWS_ENV) VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_MODEL_SDC=$< VIEWS_LIBRARY=$(TOP)_$* VIEWS_LIB=$@.new \
+		$(PNR_BATCH) scripts/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	grep -q 'library *($(TOP)_$*)' $@.new
+	mv $@.new $@
+
+# MODELS AGAINST FLAT TIMING
+# Each corner's model in a harness beside the routed netlist with the same SPEF, both in OpenSTA.
+VIEWS_COMPARE := $(VIEWS_DIR)/compare
+PORT_TIMING = PORT_SDC=$(SDC_FUNC) PORT_CORNER=$(1) PORT_VIEW=$(2) PORT_WORK=$(VIEWS_COMPARE)/$(2)_$(1) \
+	PORT_CSV=$(VIEWS_COMPARE)/$(2)_$(1).csv sta -no_init -threads $(VIEWS_THREADS) -exit scripts/port_timing.tcl \
+	> $(VIEWS_COMPARE)/$(2)_$(1).log 2>&1 || { grep -v '^Warning' $(VIEWS_COMPARE)/$(2)_$(1).log | tail -20; exit 1; }
+PORT_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_COMPARE)/flat_$(corner).csv $(VIEWS_COMPARE)/model_$(corner).csv)
+
+views-compare: $(VIEWS_DIR)/port_timing.rst
+
+$(VIEWS_COMPARE)/harness.v: $(VIEWS_DIR)/$(TOP).v scripts/model_harness.py
+	mkdir -p $(@D)
+	python3 scripts/model_harness.py $< $@ --top $(TOP) --harness $(TOP)_harness
+
+$(VIEWS_COMPARE)/flat_%.csv: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(SDC_FUNC) scripts/port_timing.tcl
+	mkdir -p $(VIEWS_COMPARE)/flat_$*
+	PORT_LIBS='$(VIEWS_LIBS_$*)' PORT_NETLIST=$(VIEWS_DIR)/$(TOP).v PORT_TOP=$(TOP) PORT_SPEF=$(VIEWS_DIR)/$(TOP).spef \
+		PORT_INSERTION=$(VIEWS_COMPARE)/insertion_$*.csv $(call PORT_TIMING,$*,flat)
+
+$(VIEWS_COMPARE)/model_%.csv: $(VIEWS_COMPARE)/harness.v $(VIEWS_DIR)/$(TOP)_%.lib $(SDC_FUNC) scripts/port_timing.tcl
+	mkdir -p $(VIEWS_COMPARE)/model_$*
+	PORT_LIBS='$(VIEWS_LIBS_$*) $(VIEWS_DIR)/$(TOP)_$*.lib' PORT_NETLIST=$< PORT_TOP=$(TOP)_harness \
+		$(call PORT_TIMING,$*,model)
+
+$(VIEWS_DIR)/port_timing.rst: $(PORT_FILES) scripts/port_table.py
+	python3 scripts/port_table.py $(PORT_FILES) $(VIEW_CORNERS:%=$(VIEWS_COMPARE)/insertion_%.csv) \
+		--corners '$(VIEW_CORNERS)' --output $@
+
+# The checks must fail on an abstract and a GDS with planted faults: a port's pin and label
+# gone, VDD without its M8 pins, M3 left open, and a kit cell emptied.
+VIEWS_SPOILED := $(VIEWS_DIR)/spoiled
+views-fails: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
+	mkdir -p $(VIEWS_SPOILED)
+	awk '/^  PIN rx_tdata\[5\]$$/{ skip = 1 } !skip { print } /^  END rx_tdata\[5\]$$/{ skip = 0 }' $(VIEWS_DIR)/$(TOP).lef \
+		| awk '/^  PIN VDD$$/{ vdd = 1 } /^  END VDD$$/{ vdd = 0 } { if (vdd && /LAYER M8/) sub(/M8/, "M7"); print }' \
+		| awk '/^    LAYER M3 ;$$/{ print; getline; print "     RECT  0 0 10 10 ;"; next } { print }' > $(VIEWS_SPOILED)/$(TOP).lef
+	! $(call ABSTRACT_CHECK,$(VIEWS_SPOILED)/$(TOP).lef) > $(VIEWS_SPOILED)/abstract_check.log 2>&1
+	grep -q "FAIL: 1 ports have no pin, such as rx_tdata\[5\]" $(VIEWS_SPOILED)/abstract_check.log
+	grep -q "FAIL: VDD has no pin shape on M8" $(VIEWS_SPOILED)/abstract_check.log
+	grep -q "FAIL: M3 is not obstructed over the whole outline" $(VIEWS_SPOILED)/abstract_check.log
+	grep "FAIL" $(VIEWS_SPOILED)/abstract_check.log
+	python3 scripts/spoil_gds.py $(VIEWS_DIR)/$(TOP).gds $(VIEWS_SPOILED)/$(TOP).gds --label 'rx_tdata[5]' --empty-cell TAPCELL_ASAP7_75t_L
+	! $(call GDS_CHECK,$(VIEWS_SPOILED)/$(TOP).gds) > $(VIEWS_SPOILED)/gds_check.log 2>&1
+	grep -q "FAIL: 1 ports have no label, such as rx_tdata\[5\]" $(VIEWS_SPOILED)/gds_check.log
+	grep -q "FAIL: 1 of .* cells hold no shape, such as TAPCELL_ASAP7_75t_L" $(VIEWS_SPOILED)/gds_check.log
+	grep "FAIL" $(VIEWS_SPOILED)/gds_check.log

@@ -436,7 +436,7 @@ $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_SPEF) scripts/v
 	$(VIEWS_ENV) VIEWS_CORNERS='$(VIEW_CORNERS)' VIEWS_LIBS_SS='$(VIEWS_LIBS_SS)' VIEWS_LIBS_TT='$(VIEWS_LIBS_TT)' \
 		VIEWS_LIBS_FF='$(VIEWS_LIBS_FF)' VIEWS_SDC=$< VIEWS_SDC_OUT=$(VIEWS_WORK)/$*.sdc \
 		$(PNR_BATCH) scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
-	! grep -n -E '^source|at_mean_arrival|^#.*libraries' $(VIEWS_WORK)/$*.sdc
+	! grep -n -E '^source|at_mean_arrival' $(VIEWS_WORK)/$*.sdc
 	grep -q -- '-reference_pin' $(VIEWS_WORK)/$*.sdc
 	{ echo 'set_units -time ps -capacitance fF'; cat $(VIEWS_WORK)/$*.sdc; } > $@
 

@@ -100,7 +100,7 @@ def main():
     labels = {}
     pin_regions = {}
     for layer, number in LAYERS.items():
-        pin_regions[layer] = db.Region(top.begin_shapes_rec(layout.layer(number, args.pin_datatype)))
+        pin_regions[layer] = db.Region(top.shapes(layout.layer(number, args.pin_datatype)))
         for shape in top.shapes(layout.layer(number, args.label_datatype)).each():
             if shape.is_text():
                 labels.setdefault(shape.text_string, []).append((layer, shape.text_pos))

@@ -480,7 +480,8 @@ $(VIEWS_DIR)/port_timing.rst: $(PORT_FILES) scripts/port_table.py
 		--corners '$(VIEW_CORNERS)' --output $@
 
 # The checks must fail on an abstract and a GDS with planted faults: a port's pin and label
-# gone, VDD without its M8 pins, M3 left open, and a kit cell emptied.
+# gone, VDD without its M8 pins, M3 left open, and a kit cell emptied. The abstract script
+# must refuse to close the layers only up to M6, since signals run on M7.
 VIEWS_SPOILED := $(VIEWS_DIR)/spoiled
 views-fails: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 	mkdir -p $(VIEWS_SPOILED)
@@ -492,6 +493,9 @@ views-fails: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 	grep -q "FAIL: VDD has no pin shape on M8" $(VIEWS_SPOILED)/abstract_check.log
 	grep -q "FAIL: M3 is not obstructed over the whole outline" $(VIEWS_SPOILED)/abstract_check.log
 	grep "FAIL" $(VIEWS_SPOILED)/abstract_check.log
+	! python3 scripts/abstract_lef.py $(VIEWS_WORK)/abstract_shapes.lef $(VIEWS_SPOILED)/closed_m6.lef --tech $(VIEWS_TECH_LEF) \
+		--def $(VIEWS_DEF) --closed M6 > $(VIEWS_SPOILED)/closed_m6.log 2>&1
+	grep "nets other than the supplies above M6: .* on M7 in NETS" $(VIEWS_SPOILED)/closed_m6.log
 	python3 scripts/spoil_gds.py $(VIEWS_DIR)/$(TOP).gds $(VIEWS_SPOILED)/$(TOP).gds --label 'rx_tdata[5]' --empty-cell TAPCELL_ASAP7_75t_L
 	! $(call GDS_CHECK,$(VIEWS_SPOILED)/$(TOP).gds) > $(VIEWS_SPOILED)/gds_check.log 2>&1
 	grep -q "FAIL: 1 ports have no label, such as rx_tdata\[5\]" $(VIEWS_SPOILED)/gds_check.log

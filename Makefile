@@ -430,12 +430,14 @@ $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_SPEF)
 	head -20 $< | grep -q '^\*DESIGN "$(TOP)"'
 	cp $< $@
 
-# Constraints by mode, with every port budget bound to its reference register
-$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_SPEF) scripts/views_sdc.tcl
+# Constraints by mode, with every port budget bound to its reference register, resolved in
+# OpenSTA on the netlist view and the SPEF
+$(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) scripts/views_sdc.tcl
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_CORNERS='$(VIEW_CORNERS)' VIEWS_LIBS_SS='$(VIEWS_LIBS_SS)' VIEWS_LIBS_TT='$(VIEWS_LIBS_TT)' \
-		VIEWS_LIBS_FF='$(VIEWS_LIBS_FF)' VIEWS_SDC=$< VIEWS_SDC_OUT=$(VIEWS_WORK)/$*.sdc \
-		$(PNR_BATCH) scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+	VIEWS_CORNERS='$(VIEW_CORNERS)' VIEWS_LIBS_SS='$(VIEWS_LIBS_SS)' VIEWS_LIBS_TT='$(VIEWS_LIBS_TT)' \
+		VIEWS_LIBS_FF='$(VIEWS_LIBS_FF)' VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_TOP=$(TOP) VIEWS_SPEF=$(VIEWS_SPEF) \
+		VIEWS_SDC=$< VIEWS_SDC_OUT=$(VIEWS_WORK)/$*.sdc sta -no_init -threads $(VIEWS_THREADS) -exit scripts/views_sdc.tcl \
+		> $(VIEWS_WORK)/sdc_$*.log 2>&1 || { grep -v '^Warning' $(VIEWS_WORK)/sdc_$*.log | tail -20; exit 1; }
 	! grep -n -E '^source|at_mean_arrival' $(VIEWS_WORK)/$*.sdc
 	grep -q -- '-reference_pin' $(VIEWS_WORK)/$*.sdc
 	{ echo 'set_units -time ps -capacitance fF'; cat $(VIEWS_WORK)/$*.sdc; } > $@

@@ -1,80 +1,644 @@
 Integration notes
 =================
 
-Taniwha-DTE is delivered as one flat hard block, ``taniwha_dte``, with its
-GDS, LEF abstract, Liberty timing views at the slow and fast corners, the
-final netlist, its parasitics and the constraints by mode. The NIC holds four
-copies, one for each host port group.
+Taniwha-DTE is delivered as one flat hard block, ``taniwha_dte``, and the NIC
+holds four copies, one for each host port group. These notes give the parent
+what it needs to place, clock, power and time the copies from the hand-off
+views.
+
+Unless a row says otherwise, every figure below comes from the views run of
+2026-12-24 (runs/2026-12-24-views.rst), made by the scripts of commit
+``1f7b84e`` from the final database of layout J. That database was rebuilt
+from commit ``eff1d73``, whose flow is that of ``e0ee3e3``, and has the
+standard-cell area of layout J (33,441.3 um2). Figures that rest on the SRAM
+macro's abstract views (its simulation model and its typical-only timing view)
+are marked as estimates.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die, the block's outline
+     - 248.832 x 371.520 um, origin at the south-west corner
+   * - core
+     - 244.512 x 367.200 um, 2.16 um inside the outline on every side
+   * - orientation as delivered
+     - R0
+   * - signal layers
+     - M2 to M7
+   * - supply layers above the signals
+     - M8 and M9
+
+Every signal pin sits on the outline's edge, 0.084 um deep. The pin map below
+is read from the abstract; the positions count along the edge from the south
+(west and east edges) or from the west (south edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - ``rx_*``
+     - 579
+     - M4 and M6 in turn
+     - 186.924 to 368.220
+   * - west
+     - ``res_*``
+     - 579
+     - M4 and M6 in turn
+     - 3.324 to 184.620
+   * - east
+     - ``fill_*``
+     - 579
+     - M4 and M6 in turn
+     - 3.468 to 368.028
+   * - south
+     - ``reg_*``
+     - 80
+     - M5 and M7 in turn
+     - 4.524 to 64.016
+   * - south
+     - ``mgmt_rst_n``
+     - 1
+     - M5
+     - 64.764
+   * - south
+     - ``mgmt_clk``, ``core_clk``, ``core_rst_n``
+     - 3
+     - M5
+     - 123.420, 124.428, 125.436
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - M5 and M7 in turn
+     - 70.668 to 239.292
+
+The stream pins stand 0.314 um apart on the west edge and 0.631 um apart on
+the east edge, so pins on the same layer are 0.63 um and 1.26 um apart.
 
 Clocks
 ------
 
-- ``core_clk`` (855 ps) enters at the south edge, below the middle channel of
-  the bank farm. The stream ports are timed from the mean clock arrival at
-  their registers, with no skew allowance, so the neighbours must clock their
-  port registers from the same spine, at the block's insertion delay (at most
-  380 ps).
-- ``mgmt_clk`` (10 ns) is asynchronous to ``core_clk``. Only the register port
-  side of the bridge and the interrupt synchronizer run on it.
-- In scan shift both clocks run at 100 MHz from the tester.
+Both clocks enter on M5 at the south edge, on the die's centre line. Inside,
+each has its own tree. The parent drives each clock pin from its own tree and
+must allow for the block's insertion delay, the time from the clock pin to the
+block's registers.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The neighbours' port registers must therefore be clocked at the arrival at the
+block's clock pin plus the mean insertion below, at every corner. A parent
+tree that balances the block's clock pin against the neighbours' registers
+instead takes the whole insertion out of the hold margin of every input port
+(see the input hold figures under Timing models).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - earliest to latest register (ps)
+   * - ``core_clk``
+     - SS
+     - 310.6
+     - 273.2 to 365.4
+   * - ``core_clk``
+     - TT
+     - 242.3
+     - 211.9 to 284.9
+   * - ``core_clk``
+     - FF
+     - 206.4
+     - 178.5 to 241.7
+   * - ``mgmt_clk``
+     - SS
+     - 71.9
+     - 62.6 to 80.1
+   * - ``mgmt_clk``
+     - TT
+     - 59.0
+     - 51.4 to 66.0
+   * - ``mgmt_clk``
+     - FF
+     - 52.4
+     - 45.7 to 58.8
+
+The insertion is measured from an ideal edge at the pin, with the 5% derate
+early for the earliest register and late for the latest, on the routed
+netlist and its SPEF (``make views-compare``). The block's own clock check
+drives the pin from a BUFx8 and takes the late arrival at every flop and
+SRAM; it read 329.6 to 379.1 ps at SS on layout J, and its latest figure lies
+13.7 ps, the driver's delay, after the one above. The timing models also carry the
+insertion as clock tree path arcs on each clock pin (``core_clk`` 287.6 to
+348.1 ps at SS with a sharp edge), which a tree builder that reads them can
+balance against.
+
+``mgmt_clk`` (10 ns) is asynchronous to ``core_clk`` (855 ps). In shift mode
+both clocks run at 100 MHz from the tester, in phase.
+
+Port budgets and neighbours
+---------------------------
+
+Each budget is the time the outside of the block may take, counted from the
+mean clock arrival at the block's registers. The constraints assume the
+neighbours below; the loads and drivers are derived in the constraints notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - neighbour assumed at an input
+     - load assumed at an output
+   * - ``rx_*``, ``res_*``
+     - ``core_clk``
+     - 300 ps
+     - the neighbour's port register through one BUFx4 beside the block
+     - 4 fF, one register input and about 15 um of M4
+   * - ``fill_*``
+     - ``core_clk``
+     - 430 ps
+     - as for the streams
+     - 4 fF
+   * - ``reg_*``
+     - ``mgmt_clk``
+     - 4 ns of 10 ns
+     - the management bus through a BUFx2, shared by the four copies
+     - 6 fF, one register input and about 25 um of wire
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``core_clk``
+     - 300 ps
+     - a BUFx2 from the test wiring
+     - 6 fF
+   * - all ports in shift mode
+     - own clock
+     - 2 ns of 10 ns
+     - as above
+     - as above
+   * - ``core_clk``, ``mgmt_clk``
+     -
+     -
+     - the last BUFx8 of the chip's clock spine
+     -
+
+The minimum delay is 0 on every port, so hold is checked against a neighbour
+that launches right at the edge. Every switching port has its register beside
+the pin. The neighbours' port registers should sit within about 15 um of the
+stream and fill pins and 25 um of the south pins, or the loads above no longer
+hold.
 
 Resets
 ------
 
 Both resets are active low and may be asserted and released at any phase,
 because each is synchronized inside for assertion and release. Each must be
-held for at least eight cycles of its own clock, with both clocks running.
-The core reset drops the beats held in the receive and result buffers, so the
-receive path, the host DMA and the transmit scheduler must be reset with
-``core_rst_n``, or flushed to a packet boundary, before they offer or take the
-next beat. A management reset alone leaves a running operation untouched.
+held for at least eight cycles of its own clock, with both clocks running. In
+functional mode each reset wire is bounded at 855 ps to its synchronizer.
 
-Port timing
------------
+A core reset drops the beats held in the receive and result buffers. If it
+comes in the middle of a packet, the next reduce would join the old and the
+new packet on both streams (design review, R2-4). The integration rule is
+therefore that the receive path, the host DMA and the transmit scheduler are
+reset with ``core_rst_n``, or flushed to a packet boundary, before they offer
+or take the next beat. A management reset alone leaves a running operation
+untouched. The staging buffer and the descriptor and displacement windows are
+not cleared by either reset.
+
+Scan and test controls
+----------------------
+
+The block has 16 scan chains of 2,814 or 2,815 flops (45,030 in all, with two
+lockup latches where a chain passes from ``mgmt_clk`` to ``core_clk``). Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
+inverted output only, so a chain may invert; the chain table that
+``make scan-shift`` writes gives each chain's length and parity.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - edge
-     - budget outside the block
-   * - receive stream ``rx_*``
-     - west, north half
-     - 300 ps
-   * - result stream ``res_*``
-     - west, south half
-     - 300 ps
-   * - host fill ``fill_*``
-     - east
-     - 430 ps
-   * - register port ``reg_*``
-     - south
-     - 4 ns of the 10 ns ``mgmt_clk`` period
-   * - clocks, resets and scan
-     - south, near the centre line
-     -
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - signed off
+   * - functional
+     - 0
+     - 0
+     - ``core_clk`` 855 ps, ``mgmt_clk`` 10 ns
+     - yes
+   * - shift
+     - 1
+     - 1
+     - both 10 ns (100 MHz), in phase
+     - yes
+   * - capture
+     - 1
+     - 0
+     - tester's
+     - no
 
-Every switching port has its register beside the pin. Drivers and loads that
-the constraints assume are derived in the constraints notes.
-
-Modes
------
-
-``scan_en`` and ``scan_mode`` must be tied low in functional use. In shift mode
-both are high, ``scan_mode`` bypasses both reset synchronizers and opens every
-clock gate, and the 16 chains run from ``scan_in`` to ``scan_out``.
-
-Memories
---------
-
-The block holds 36 ``fakeram_256x64`` macros. Figures that rest on their
-abstract timing and power views (3 mW each at full rate) are estimates.
-Simulation uses the project's own model of the macro, in which a write
-replaces the word. The staging buffer and the descriptor and displacement
-windows are not cleared by either reset.
+``scan_mode`` bypasses both reset synchronizers and opens every clock gate. In
+shift mode the tester drives both resets in step with the shift clocks. The
+parent must tie ``scan_en`` and ``scan_mode`` low in functional use.
 
 Power
 -----
 
-Power enters on the M9 straps at the chip grid's feed points, at the pitch that
-the power plan derives. Signals use M1 to M7 only.
+The block has one supply, VDD and VSS at 0.70 V (typical). Its supply pins are
+the straps of its own mesh on M8 and M9, each 1.6 um wide, at which the
+parent's grid joins it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 pins (vertical, y = 2.151 to 369.369 um)
+     - M8 pins (horizontal)
+   * - VDD
+     - 12, centred at x = 7.76 + 21.6 i
+     - 17, centred at y = 7.76 + 21.6 j, x = 5.656 to 246.160
+   * - VSS
+     - 12, centred at x = 5.16 + 21.6 i
+     - 17, centred at y = 5.16 + 21.6 j, x = 4.360 to 243.560
+
+The drop check fed each net at points on the M9 straps 43.2 um apart along a
+strap and 21.6 um across (power plan, feed points), so the parent's supply
+should reach the M9 straps at that pitch or closer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one block
+     - four blocks
+     - source
+   * - power at the workload, TT (estimate)
+     - 265.3 mW
+     - 1.06 W
+     - whole sign-off run on layout J
+   * - current of each rail at the workload (estimate)
+     - 379 mA
+     - 1.52 A
+     - the same, at 0.70 V
+   * - power at full rate, TT (estimate)
+     - 448 mW
+     - 1.79 W
+     - power plan, the timer's default activity at 855 ps
+   * - current of each rail at full rate (estimate)
+     - 640 mA
+     - 2.56 A
+     - the same, at 0.70 V
+
+All four rows count the SRAMs by their abstract view, so they are estimates.
+
+The IR-drop budget is 3% of the supply, 21 mV, on each net. At the workload
+the block's own drop from the feed points is 14.2 mV on VDD (2.03%) and
+13.7 mV on VSS (1.96%), by the whole sign-off run on layout J. The block thus
+uses 68% of the VDD budget and 65% of the VSS budget, and leaves the chip grid
+6.8 mV and 7.3 mV up to the feed points. The drop was not run at the full-rate
+estimate. Scaled with the current, the block's own drop there would be about
+24 mV on VDD, over the whole budget, so the full-rate case is open (see
+Not checked).
+
+Keep-out
+--------
+
+- The abstract obstructs M1 to M7 over the whole outline. The parent places
+  nothing inside the outline and routes no metal there on M1 to M7.
+- On M8 and M9 the abstract holds only the supply pins. The parent joins them
+  with its own supply straps and routes no signal over the block on M8 or M9,
+  because the block was timed with nothing above M7 but its own mesh.
+- Every signal pin is reached from outside the edge on its own layer. The
+  parent keeps its straps on M4 to M7 clear of the pin spans above, so that
+  every pin can be reached on its own track.
+- The north edge has no pins, so it is the only edge at which another copy
+  or a hard block may abut. The other edges need room for the neighbours'
+  port registers within 15 um (streams and fill) or 25 um (south pins).
+
+Memories
+--------
+
+The block holds 36 ``fakeram_256x64`` macros. They have no layout in the kit,
+so their cells are empty in the GDS, and the parent's GDS must take the real
+macros' layouts. Their timing view is typical only, so they carry a 10%
+derate at every corner, and figures that rest on their timing or power views
+(3 mW each at full rate) are estimates. Simulation uses the project's own
+model of the macro, in which a write replaces the word.
+
+Views
+-----
+
+``make views`` writes every view into ``build/views/`` from the final layout,
+or from the database that ``VIEWS_DB`` names, with the DEF, GDS and SPEF that
+lie beside it. The views are generated and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - size (MB)
+   * - GDS, merged with the kit's cells, pins on datatype 251, labels on 2
+     - ``taniwha_dte.gds``
+     -
+     - 321.3
+   * - LEF abstract
+     - ``taniwha_dte.lef``
+     -
+     - 0.29
+   * - Liberty timing model, functional mode
+     - ``taniwha_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF
+     - 4.97, 4.93, 4.92
+   * - netlist without supplies, physical cells left out
+     - ``taniwha_dte.v``
+     -
+     - 38.5
+   * - netlist with supplies, every instance
+     - ``taniwha_dte.pg.v``
+     -
+     - 62.1
+   * - parasitics
+     - ``taniwha_dte.spef``
+     - every corner
+     - 333.9
+   * - constraints, functional and shift mode
+     - ``taniwha_dte.func.sdc``, ``taniwha_dte.shift.sdc``
+     - every corner
+     - 0.87, 0.85
+
+The GDS is the flow's own, taken once a check has found one top cell spanning
+the outline, every cell below it holding shapes (but the SRAMs), and every port
+labelled on its pin shape. VDD and VSS are labelled on M9 only, where the
+layout has its supply pins; the M8 pins exist in the abstract alone.
+
+The abstract has every port as a pin where it is placed, VDD and VSS as pins
+on their M8 and M9 straps, and obstructions on M1 to M7 over the whole outline.
+Its script refuses to close the layers if any net but the supplies has metal
+above M7. A check holds it to the netlist's ports and directions, the die and
+the supply layers.
+
+Each timing model is written in a session of its own, with that corner's
+Liberty, the SRAM's timing view and the SPEF, from the functional constraints
+without their driving cells, since the model writer would count a port's
+driving cell into each arc. The models carry no clock uncertainty, so the
+parent adds its own. Their clock-to-output arcs are nominal and take the
+parent's 5% derates, as they did in the comparison below: without the derates
+the model gives 631.9 ps from ``core_clk`` to ``res_tdata[469]`` at SS, and
+with them 663.5 ps, where flat timing reads 662.8 ps. The parent must
+therefore keep its derates on the block's cell. Early clock-to-output times
+stand in a second timing group of each arc with an ``sdf_cond``, so a timer
+takes them for hold. The model's minimum period of ``core_clk`` is 843.7 ps at
+SS, 688.3 ps at TT and 646.3 ps at FF, with the block's 26 ps setup
+uncertainty included.
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+constraints are the committed ones, read in OpenSTA on the netlist view and the
+SPEF at all three corners at once, with each port budget bound to the register
+nearest the mean clock arrival (``-reference_pin``), and written out so that
+they source no file. OpenSTA passes no clock edge through a clock gate whose
+test enable is held high, so in shift mode the reference register must lie
+outside the gates; a register chosen by the layout tool did not, and OpenSTA
+then left the ports' paths unconstrained. The reference pins are the block's
+own, so a parent that times the block flat must prefix them with the
+instance's path.
+
+Timing models
+-------------
+
+``make views-compare`` times each model in a harness and the routed netlist
+with the same SPEF, both in OpenSTA at the same corner, with the functional
+constraints, every port delay at 0 on the clock edge at the pin, no clock
+uncertainty and no driving cell on the clock pins. Each figure is the worst
+of its port group: the setup and hold time an input needs at the pin, and the
+latest and earliest clock-to-output time. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS flat
+     - SS model
+     - TT flat
+     - TT model
+     - FF flat
+     - FF model
+   * - ``rx_``
+     - input setup
+     - -71.8
+     - -71.6
+     - -77.5
+     - -76.9
+     - -82.2
+     - -81.8
+   * - ``rx_``
+     - input hold
+     - 209.2
+     - 209.1
+     - 176.4
+     - 176.4
+     - 161.1
+     - 160.9
+   * - ``rx_``
+     - clock to output, max
+     - 664.9
+     - 663.8
+     - 494.8
+     - 494.0
+     - 400.1
+     - 399.0
+   * - ``rx_``
+     - clock to output, min
+     - 451.9
+     - 451.5
+     - 342.0
+     - 341.8
+     - 281.1
+     - 281.0
+   * - ``res_``
+     - input setup
+     - 140.9
+     - 142.7
+     - 89.4
+     - 91.5
+     - 63.8
+     - 65.9
+   * - ``res_``
+     - input hold
+     - 204.1
+     - 202.9
+     - 170.4
+     - 169.1
+     - 152.5
+     - 151.1
+   * - ``res_``
+     - clock to output, max
+     - 662.8
+     - 663.5
+     - 488.7
+     - 489.3
+     - 392.2
+     - 392.0
+   * - ``res_``
+     - clock to output, min
+     - 400.5
+     - 400.3
+     - 302.8
+     - 302.6
+     - 247.9
+     - 247.8
+   * - ``fill_``
+     - input setup
+     - 29.4
+     - 29.6
+     - 8.3
+     - 8.4
+     - -2.2
+     - -1.9
+   * - ``fill_``
+     - input hold
+     - 224.0
+     - 222.8
+     - 183.9
+     - 182.8
+     - 164.1
+     - 164.1
+   * - ``fill_``
+     - clock to output, max
+     - 593.8
+     - 594.3
+     - 447.1
+     - 447.9
+     - 366.2
+     - 366.6
+   * - ``fill_``
+     - clock to output, min
+     - 496.0
+     - 496.0
+     - 377.6
+     - 377.7
+     - 311.8
+     - 311.8
+   * - ``reg_``
+     - input setup
+     - 275.2
+     - 275.9
+     - 183.7
+     - 184.2
+     - 133.8
+     - 134.3
+   * - ``reg_``
+     - input hold
+     - 24.5
+     - 24.3
+     - 25.9
+     - 25.6
+     - 30.9
+     - 30.6
+   * - ``reg_``
+     - clock to output, max
+     - 277.4
+     - 277.9
+     - 199.2
+     - 199.4
+     - 155.5
+     - 155.7
+   * - ``reg_``
+     - clock to output, min
+     - 180.2
+     - 180.1
+     - 135.5
+     - 135.4
+     - 109.9
+     - 109.8
+   * - ``scan_``
+     - input setup
+     - 55.8
+     - 22.9
+     - 38.4
+     - 5.0
+     - 30.7
+     - -10.5
+   * - ``scan_``
+     - input hold
+     - 228.8
+     - 228.1
+     - 182.6
+     - 181.7
+     - 163.7
+     - 162.3
+   * - ``scan_``
+     - clock to output, max
+     - 689.3
+     - 690.1
+     - 526.2
+     - 526.7
+     - 438.9
+     - 439.1
+   * - ``scan_``
+     - clock to output, min
+     - 434.3
+     - 433.9
+     - 331.4
+     - 331.3
+     - 275.6
+     - 275.5
+
+Every figure of the models lies within 2.1 ps of flat timing but one. The
+models' input setup of the ``res_`` group reads about 2 ps long at every
+corner, which is on the safe side.
+
+The exception is the setup of ``scan_in`` in functional mode, where the models
+read 33 to 41 ps short of flat timing. The worst such path runs from
+``scan_in[4]`` to the SI pin of ``u_bridge.hold_wdata[14]``, a ``mgmt_clk``
+flop at the head of its chain, so it crosses from the port's ``core_clk`` to
+``mgmt_clk``. The crossing is bounded by ``set_max_delay -ignore_clock_latency``,
+which takes the capturing flop's clock latency out of flat timing. A model arc
+holds that latency folded in, and the model writer leaves out exceptions with
+``-to``, so the model's figure counts the latency that flat timing ignores.
+The path has no function while ``scan_en`` is low, and against its 300 ps
+budget flat timing leaves it about 500 ps of slack at SS, so the difference
+cannot hide a miss.
+
+The input setup figures are negative for the receive stream because the
+block's registers are clocked 200 to 310 ps after the clock pin. For the same
+reason the ``core_clk`` inputs need 150 to 230 ps of hold at the pin. With the
+neighbours clocked at the mean insertion above, their data leaves them that
+much later, and these figures turn into the budgets of the constraints.
+
+Not checked
+-----------
+
+- The views were not read into a parent design: no chip-level placement,
+  routing, flat timing or LVS has been run with them. The abstract was read
+  by OpenROAD and the models by OpenSTA, and both were read without error.
+- The router has not been shown to reach the signal pins through the
+  obstructions of M4 to M7, which cover the pins as in OpenROAD's own
+  abstracts.
+- The SRAM cells are empty in the GDS, and the SRAMs' timing and power rest on
+  their abstract views, so every timing figure inside a memory path and every
+  power figure is an estimate.
+- The drop was checked at the workload power alone. At the full-rate estimate
+  the block's own drop, scaled from it, would exceed the 21 mV budget; neither
+  a drop run at full rate nor the chip grid's share has been checked.
+- The models are of functional mode alone; shift mode has no model, and the
+  shift constraints were only resolved and written.
+- The timing models' ``scan_in`` setup differs from flat timing as explained
+  above; no other figure was compared inside the block, such as the models'
+  minimum period or pulse widths.
+- No timing of the parent with the block flat has been run, so the block's
+  hold margin of 8.0 ps at FF (sign-off, layout J) has not been seen under
+  the parent's clock tree.
+- The M8 supply pins exist in the abstract only; the GDS labels the supplies
+  on M9.

@@ -143,3 +143,12 @@ standard-cell area after the stage.
      - 0
      - 33,441, 65.4% of the core
      - 2026-12-24-signoff.rst
+   * - hand-off views, 2026-12-24, of layout J
+     - views and model comparison
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-views.rst

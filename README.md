@@ -44,7 +44,7 @@ another run.
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
 | bench coverage, lines and branches | 90% | pass | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run of 2026-12-24 on commit `a8e9e73` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 | rate of 9- and 12-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5, 6.0 (open) | bench run `set=rates` |
 | rate of a vector of structs with derived fields | one block a cycle | 1.02 elements a cycle (one-element blocks) | bench run `set=rates` |
 | SLVT share | at most 32% of cells | 8.1% of 217,075 final cells | `make check-final` |
@@ -77,9 +77,8 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after a
   bank collision (design review R2-3). Both stand as pending goals.
-- Three mutants survive that change no port under legal inputs; each is
-  listed with its argument in doc/verification.rst, and two of them with a
-  formal proof (`make prove-mutants`).
+- Four mutants survive that change no port under legal inputs; each is
+  listed with its reason in doc/verification.rst.
 - Vectors of structs with a block length above one still pay a push and a
   two-cycle struct load each block (doc/walker.rst).
 - Eight lanes give 134,469 synthesized cells, 1.6 times the planned 82,000.
@@ -92,11 +91,11 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 - CI from a clean checkout last ran on layout C's flow; the changes since
   (routed-layout repair, scan control regrouping, port buffers) have been
   run in this checkout, not yet from a clean one.
-- The hand-off views (LEF, Liberty) are not built yet.
-- One RTL change after the freeze, the receive aligner's pointer decode
-  (specification, RTL freeze), is not yet in a routed layout. Its synthesized
-  and placed netlists are proved equal to it with no unknown RTL value taken
-  as a don't-care (run record Equivalence without unknown values, 2026-12-24).
+- The hand-off views (`make views`) have been written from layout J but not
+  yet read into a parent design. The timing models agree with flat timing to
+  2.1 ps at every corner but for the `scan_in` setup, and the drop at the
+  full-rate power estimate has not been run (doc/integration.rst, Not
+  checked).
 
 Every open item that sign-off judges stands in signoff/pending.
 
@@ -106,7 +105,7 @@ Every open item that sign-off judges stands in signoff/pending.
 |---|---|
 | rtl/ | the hand-written RTL, one module per file, top `taniwha_dte.v` |
 | sim/ | simulation models of the SRAM macro (a write replaces the word) and the clock gate cell |
-| tb/ | the top-level testbench, the gather latency bench, the unit benches and the formal harnesses of the mutant proofs |
+| tb/ | the top-level testbench, the gather latency bench and the unit benches |
 | model/ | the reference model, its host comparison and the case generator |
 | tests/cases/ | generated test cases (from model/gen_cases.py) |
 | constraints/ | SDC for the modes `func` and `shift` |
@@ -125,7 +124,7 @@ unit benches, the gather latency bench and every run of the top-level bench.
 Needed tools: the `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools that tools/README.rst lists,
 Verilator, OpenROAD with OpenROAD-flow-scripts at `$FLOW_HOME` and its ASAP7
-platform, SymbiYosys with Yosys (read_slang) and Yices, Python 3 and gcc.
+platform, Python 3 and gcc.
 
 | command | what it does |
 |---|---|
@@ -138,8 +137,9 @@ platform, SymbiYosys with Yosys (read_slang) and Yices, Python 3 and gcc.
 | `make check-final`, `make check-clock-final` | the floorplan, scan and SLVT checks and the clock check on the final layout |
 | `make scan-shift` | traces the 16 chains and shifts a stream through them in the routed netlist |
 | `make four-state` | four-state simulation: no control output unknown after reset |
-| `make prove-mutants` | formal proofs that two surviving mutants (result-buffer entry gate, fill-drop pulse) change no port |
 | `make equiv-final` | proves the final netlist equal to the RTL |
+| `make views` | the hand-off views of the final layout into build/views (doc/integration.rst) |
+| `make views-compare` | each corner's timing model beside flat timing of the routed netlist |
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff run` |
 | `signoff run signoff/taniwha_dte.toml --only lock,design,bench` | sign-off of the sources |
 

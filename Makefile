@@ -481,9 +481,24 @@ $(VIEWS_DIR)/port_timing.rst: $(PORT_FILES) scripts/port_table.py
 	python3 scripts/port_table.py $(PORT_FILES) $(VIEW_CORNERS:%=$(VIEWS_COMPARE)/insertion_%.csv) \
 		--corners '$(VIEW_CORNERS)' --output $@
 
+# A parent of one copy routes ports on M4 to M7 to the abstract's pins in OpenROAD. The
+# block's origin sits on the 0.192 um grid on which the M4 to M7 tracks of block and parent meet.
+VIEWS_PARENT := $(VIEWS_DIR)/parent
+VIEWS_PARENT_ORIGIN := 25.92 24.192
+PARENT_TRIAL = PARENT_LEF=$(VIEWS_DIR)/$(TOP).lef PARENT_NETLIST=scripts/views_parent.v PARENT_ORIGIN='$(2)' \
+	PARENT_DIR=$(VIEWS_PARENT)/$(1) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(VIEWS_THREADS) -exit \
+	scripts/views_parent.tcl > $(VIEWS_PARENT)/$(1)/run.log 2>&1
+
+.PHONY: views-parent
+views-parent: $(VIEWS_DIR)/$(TOP).lef scripts/views_parent.tcl scripts/views_parent.v
+	mkdir -p $(VIEWS_PARENT)/on_grid
+	$(call PARENT_TRIAL,on_grid,$(VIEWS_PARENT_ORIGIN)) || { tail -20 $(VIEWS_PARENT)/on_grid/run.log; exit 1; }
+	grep "^parent:" $(VIEWS_PARENT)/on_grid/run.log
+
 # The checks must fail on an abstract and a GDS with planted faults: a port's pin and label
 # gone, VDD without its M8 pins, M3 left open, and a kit cell emptied. The abstract script
-# must refuse to close the layers only up to M6, since signals run on M7.
+# must refuse to close the layers only up to M6, since signals run on M7, and the parent
+# trial must fail with the block 0.108 um off the grid.
 VIEWS_SPOILED := $(VIEWS_DIR)/spoiled
 views-fails: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 	mkdir -p $(VIEWS_SPOILED)
@@ -503,3 +518,6 @@ views-fails: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 	grep -q "FAIL: 1 ports have no label, such as rx_tdata\[5\]" $(VIEWS_SPOILED)/gds_check.log
 	grep -q "FAIL: 1 of .* cells hold no shape, such as TAPCELL_ASAP7_75t_L" $(VIEWS_SPOILED)/gds_check.log
 	grep "FAIL" $(VIEWS_SPOILED)/gds_check.log
+	mkdir -p $(VIEWS_PARENT)/off_grid
+	! $(call PARENT_TRIAL,off_grid,25.92 24.3)
+	grep "No access point for u_dte/" $(VIEWS_PARENT)/off_grid/run.log

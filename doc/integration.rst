@@ -8,7 +8,8 @@ views.
 
 Unless a row says otherwise, every figure below comes from the views run of
 2026-12-24 (runs/2026-12-24-views.rst), made by the scripts of commit
-``1f7b84e`` from the final database of layout J. That database was rebuilt
+``1f7b84e`` (the parent trial by those of ``ec2bc64``) from the final database
+of layout J. That database was rebuilt
 from commit ``eff1d73``, whose flow is that of ``e0ee3e3``, and has the
 standard-cell area of layout J (33,441.3 um2). Figures that rest on the SRAM
 macro's abstract views (its simulation model and its typical-only timing view)
@@ -83,6 +84,16 @@ is read from the abstract; the positions count along the edge from the south
 
 The stream pins stand 0.314 um apart on the west edge and 0.631 um apart on
 the east edge, so pins on the same layer are 0.63 um and 1.26 um apart.
+
+Every pin lies on a track of its layer, counted from the block's origin with
+the kit's track offsets. The parent must place each copy with its origin on a
+multiple of 0.192 um from its own track origin in both directions, the common
+pitch of the M4 to M7 tracks, or the pins fall between the parent's tracks and
+the router finds no way in. With R0 at (25.920, 24.192) a trial parent routed
+15 ports on M4, M5, M6 and M7 to the block's pins with no router marker, while
+at (25.920, 24.300) the router found no access point (``make views-parent``,
+``make views-fails``). Mirrored copies need origins of their own, which were
+not tried.
 
 Clocks
 ------
@@ -620,12 +631,12 @@ much later, and these figures turn into the budgets of the constraints.
 Not checked
 -----------
 
-- The views were not read into a parent design: no chip-level placement,
-  routing, flat timing or LVS has been run with them. The abstract was read
-  by OpenROAD and the models by OpenSTA, and both were read without error.
-- The router has not been shown to reach the signal pins through the
-  obstructions of M4 to M7, which cover the pins as in OpenROAD's own
-  abstracts.
+- The views were not read into the NIC: no chip-level placement, routing,
+  flat timing or LVS has been run with them. The abstract was read by
+  OpenROAD, whose router reached 15 pins on M4 to M7 in a trial parent of one
+  copy, and the models were read by OpenSTA, both without error.
+- The trial routed no supply: the parent's joins to the M8 and M9 pins, and
+  mirrored copies, are untried.
 - The SRAM cells are empty in the GDS, and the SRAMs' timing and power rest on
   their abstract views, so every timing figure inside a memory path and every
   power figure is an estimate.

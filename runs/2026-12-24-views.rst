@@ -80,6 +80,29 @@ leaves the committed file's 65,932 endpoints unconstrained and no more. That
 takes 13 to 18 minutes a mode at three corners, against half a minute in the
 layout tool.
 
+Parent trial
+------------
+
+A parent of one copy, 300 x 420 um with the kit's tracks, routed four
+``rx_tdata`` bits, two ``res_tdata`` bits, ``fill_tdata[0]``, ``fill_tready``,
+two bits each of ``reg_rdata`` and ``reg_wdata``, ``scan_in[0]``,
+``scan_out[0]`` and ``core_clk`` from its own pins to the block in OpenROAD,
+on M4, M5, M6 and M7:
+
+.. code-block:: text
+
+   parent: 15 of 15 nets to the block routed, 0 router markers
+
+The first try placed the block at y = 24.3 um and stopped in the router, since
+the block's M4 pins then lie 0.012 um off the parent's M4 tracks:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_dte/fill_tdata[0] (taniwha_dte).
+
+The M4 to M7 tracks of block and parent meet on a 0.192 um grid, so the
+origin moved to y = 24.192 um, and the integration notes give the rule.
+
 Planted faults
 --------------
 
@@ -99,10 +122,13 @@ Planted faults
    * - GDS check
      - the label of ``rx_tdata[5]`` removed, TAPCELL_ASAP7_75t_L emptied
      - two failures, one for each
+   * - parent trial
+     - the block placed 0.108 um off the track grid
+     - the router finds no access point
 
 Not run
 -------
 
-No parent design has read the views, and the drop was not run at the
-full-rate power estimate; both stand in the integration notes under Not
-checked.
+The NIC has not read the views, no supply was routed in the parent trial, and
+the drop was not run at the full-rate power estimate; each stands in the
+integration notes under Not checked.

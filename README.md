@@ -91,8 +91,8 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 - CI from a clean checkout last ran on layout C's flow; the changes since
   (routed-layout repair, scan control regrouping, port buffers) have been
   run in this checkout, not yet from a clean one.
-- The hand-off views (`make views`) have been written from layout J but not
-  yet read into a parent design. The timing models agree with flat timing to
+- The hand-off views (`make views`) have been written from layout J and
+  routed to in a trial parent, but not yet read into the NIC. The timing models agree with flat timing to
   2.1 ps at every corner but for the `scan_in` setup, and the drop at the
   full-rate power estimate has not been run (doc/integration.rst, Not
   checked).
@@ -140,6 +140,7 @@ platform, Python 3 and gcc.
 | `make equiv-final` | proves the final netlist equal to the RTL |
 | `make views` | the hand-off views of the final layout into build/views (doc/integration.rst) |
 | `make views-compare` | each corner's timing model beside flat timing of the routed netlist |
+| `make views-parent` | a trial parent that routes ports on M4 to M7 to the abstract's pins |
 | `make signoff` | all of the above from a clean checkout, then the whole `signoff run` |
 | `signoff run signoff/taniwha_dte.toml --only lock,design,bench` | sign-off of the sources |
 

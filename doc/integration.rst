@@ -146,9 +146,9 @@ The insertion is measured from an ideal edge at the pin, with the 5% derate
 early for the earliest register and late for the latest, on the routed
 netlist and its SPEF (``make views-compare``). The block's own clock check
 drives the pin from a BUFx8 and takes the late arrival at every flop and
-SRAM; it read 329.6 to 379.1 ps at SS on layout J, and its latest figure lies
-13.7 ps, the driver's delay, after the one above. The timing models also carry the
-insertion as clock tree path arcs on each clock pin (``core_clk`` 287.6 to
+SRAM. It read 329.6 to 379.1 ps at SS on layout J, and its latest figure lies
+13.7 ps, the driver's delay, after the one above. The timing models also carry
+the insertion as clock tree path arcs on each clock pin (``core_clk`` 287.6 to
 348.1 ps at SS with a sharp edge), which a tree builder that reads them can
 balance against.
 

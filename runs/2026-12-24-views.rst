@@ -12,13 +12,14 @@ named by their SHA-256 sums (``6_final.def`` 0acf6844..., ``6_final.gds``
 
    make views VIEWS_DB=build/final/6_final.odb
    make views-compare VIEWS_DB=build/final/6_final.odb
+   make views-parent VIEWS_DB=build/final/6_final.odb
    make views-fails VIEWS_DB=build/final/6_final.odb
 
 On three threads ``make views`` took about five minutes with the
 constraints resolved in the layout tool and 35 minutes with them resolved in
 OpenSTA (below), and ``make views-compare`` about twelve, most of it in
-reading the routed netlist and SPEF once for each corner. The views and the model comparison are in
-doc/integration.rst.
+reading the routed netlist and SPEF once for each corner. The views and the
+model comparison are in doc/integration.rst.
 
 GDS check
 ---------

@@ -16,10 +16,15 @@ named by their SHA-256 sums (``6_final.def`` 0acf6844..., ``6_final.gds``
    make views-fails VIEWS_DB=build/final/6_final.odb
 
 On three threads ``make views`` took about five minutes with the
-constraints resolved in the layout tool and 35 minutes with them resolved in
-OpenSTA (below), and ``make views-compare`` about twelve, most of it in
+constraints resolved in the layout tool and 36 minutes with them resolved in
+OpenSTA (below), and ``make views-compare`` 12 to 15 minutes, most of it in
 reading the routed netlist and SPEF once for each corner. The views and the
 model comparison are in doc/integration.rst.
+
+All four targets then ran again from an empty ``build/views`` at commit
+``7e68861``. Every view came out the same as before but for the writers'
+stamps, the comparison table was the same to the byte, and the parent trial
+and planted faults gave the same results.
 
 GDS check
 ---------

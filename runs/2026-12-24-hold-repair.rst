@@ -73,7 +73,9 @@ Fixes
   HB1xp67 to HB4xp67, which give up to 29 ps at FF for 0.102 um2, where a
   BUFx2 gives 11 ps for 0.073 um2 (flow/hold_repair.tcl). The setup repair
   keeps its list of cells. The useful-skew step after the tree delayed no
-  register on layouts J to L and was removed.
+  register on the rebuilt layout J nor on K and L, and was removed.
+- Layout M: as L, with HB3xp67 and HB4xp67 alone, and the scan control leaves
+  split again after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -82,46 +84,54 @@ Fixes
      - J
      - K
      - L
+     - M
    * - scan links across clock gates failing at FF, after the reorder
      - 12,559
      - 1,007
      - 1,007
-   * - hold cells after the tree
-     - 45,300
-     - 15,414
-     - 7,668 repair insertions
-   * - hold cells at global route, both modes
-     - 6,737
-     - 5,917
-     - 336
-   * - hold cells on the routed layout
-     - 5,470
-     - 0
-     - 285
+     - 1,007
    * - hold cells in the final netlist
      - 57,507
      - 21,331
-     - 15,254 (12,946 HB cells, 322 buffers; the rest ...)
+     - 15,254
+     - 11,207
+   * - of which hold buffers HB1 to HB4
+     - 0
+     - 0
+     - 14,930
+     - 11,008
    * - final cells
      - 217,075
      - 181,094
      - 174,509
+     - 170,728
    * - final utilization
      - 65.4%
      - 62.5%
      - 61.7%
+     - 61.6%
    * - clock at SS, latest and skew (own check, extracted)
      - 379.1 ps, 49.6 ps
      - 371.1 ps, 44.1 ps
      - 371.4 ps, 36.4 ps
+     - 371.7 ps, 45.6 ps
    * - clock at FF, latest and skew
      - 246.9 ps, 35.9 ps
      - 241.8 ps, 28.3 ps
      - 245.0 ps, 30.9 ps
-   * - routed setup and hold, flow's extracted timing
-     - 
+     - 244.0 ps, 30.8 ps
+   * - routed setup and hold, flow's extracted timing after the routed repair
+     - +11.5 ps, +8.6 ps
      - +10.5 ps, +5.0 ps
      - +7.1 ps, +8.4 ps
+     - +11.2 ps, +8.4 ps
+
+Layout L strung the 10 ps HB1xp67 cells (8,359 of them), so layout M offers the
+repair only HB3xp67 and HB4xp67 and bars BUFx2 and BUFx3 while it runs
+(9,411 HB3 and 1,506 HB4). Layout M also splits the scan control leaves again
+after the tree, as below. On layout M the pre-repair classes after the reorder
+were the same as on K, and after the tree's repair 678 SRAM inputs, 433 input
+ports and 602 links across gates still ended within 20 ps of hold at FF.
 
 Sign-off on layout K (``signoff run --only slack,electrical``): slack passes
 36 of 36, setup +14.4 ps and hold +5.0 ps. Electrical fails on two clock-gate
@@ -131,3 +141,21 @@ tree builder had moved the gates, while the leaf stayed where placement had
 left it. After the tree, the scan control leaves are now split again to the
 30 um limit and moved to the centre of their loads (54 new ``scan_mode``
 leaves on layout K's tree).
+
+Sign-off on layout M (``signoff run --only slack,electrical,clocks``): slack
+36 of 36 and electrical 13 of 13 pass.
+
+The flow's extracted hold on the routed layout K (+4.988 ps) and sign-off's
+(+5.005 ps) agree within 0.02 ps, so the flow's margins are not what padded
+the design. We keep the 5 ps repair margin after the tree, because flat timing
+at the parent reads hold inside a block 4 to 6 ps worse than the block alone.
+
+Still open
+----------
+
+- 11,207 hold cells against the aim of 10,000. The SRAM inputs and the input
+  ports need about 40 ps each, which only a different clock arrival at those
+  pins would remove. The SRAM pins already come within 15 ps of the earliest
+  flop at SS, and the skew limit leaves little room to move them earlier.
+- The walker change that landed after these runs gave layout N, with 13,932
+  hold cells (README, targets table).

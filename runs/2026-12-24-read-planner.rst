@@ -22,6 +22,13 @@ was written into the specification, the walker notes and the reference model
 before the RTL, and then built in the expand stage, the stage buffer and the
 crossbar.
 
+The planner took fp64 blocks of 9 and 12 at a gap of 31 words to 8.00
+elements a cycle, and the walker's own sweep of blocks of 8, 9, 12 and 16 at
+every gap left four cases under 8 (fp64 blocks of 9 at gaps 25 to 27, 5.14 to
+6.00, and fp32 blocks of 9 at gap 29, 5.59). It added 7,432 cells to the
+synthesized block, and the expand loop's receive and result credit paths ended
+30 to 45 ps later than on the frozen RTL in the whole-block synthesis.
+
 Review
 ------
 

@@ -317,7 +317,7 @@ bound of 60 ps. With BUFx4 and BUFx6f also offered, the builder put a BUFx4 on
 the second level of the tree for the walker change's placement (63.6 ps at
 SS on that level alone), and the latest pin came to 412.1 ps at SS, over the
 380 ps limit. Without them it came to 366.7 ps on the same placement, and to
-375.3 ps against 371.4 ps on layout M's (run record of the hold repair). The clock wires are estimated as M5 while the tree is built,
+375.3 ps against 371.4 ps on layout L's (run record of the hold repair). The clock wires are estimated as M5 while the tree is built,
 because the platform's clock value is close to that of M2 and overstates
 the delay. ``mgmt_clk`` gets its own tree of 23 buffers for 93 sinks.
 

@@ -150,6 +150,20 @@ The flow's extracted hold on the routed layout K (+4.988 ps) and sign-off's
 the design. We keep the 5 ps repair margin after the tree, because flat timing
 at the parent reads hold inside a block 4 to 6 ps worse than the block alone.
 
+Clock tree buffers
+------------------
+
+On layout L the latest clock pin at SS (375.2 ps on placement wires,
+``u_rx_aligner.tail_data[511]``) took its clock through a BUFx6f of 55.0 ps on
+the tree's second level. With BUFx8, BUFx12f and BUFx16f alone on L's
+placement, the tree came to 326.2 to 351.6 ps at the tree stage but to 375.3 ps
+(skew 45.2 ps) on the routed layout, against 371.4 ps, so the change was not
+kept there. On the placement of the aligner and walker changes, the full list
+put a BUFx4 of 63.6 ps on the second level, and the routed layout's latest
+pin came to 412.1 ps at SS, over the 380 ps limit (layout N0). With the three
+large buffers alone the same placement came to 366.7 ps and skew 44.4 ps
+(layout N), so the flow now offers those three.
+
 Still open
 ----------
 

@@ -152,3 +152,66 @@ standard-cell area after the stage.
      -
      -
      - 2026-12-24-views.rst
+   * - layout K, 2026-12-24 (J's placement; chains reordered by clock leaf after the tree)
+     - detailed route, GDS
+     - +14.4 (sign-off, SS)
+     - 0
+     - +5.0 ps (sign-off); 21,331 hold cells
+     - not kept
+     - 0
+     - 62.5% of the core; not kept: two test-enable slews after the tree moved the clock gates
+     - 2026-12-24-hold-repair.rst
+   * - layout L, 2026-12-24 (as K, hold buffers HB1 to HB4)
+     - detailed route, GDS
+     - +7.1 (flow report)
+     - 0
+     - +8.4 ps (flow report); 15,254 hold cells
+     - 626 left by the last incremental global route
+     - 0
+     - 61.7% of the core
+     - 2026-12-24-hold-repair.rst
+   * - layout L with BUFx8 to BUFx16f in the clock tree, 2026-12-24
+     - detailed route, GDS
+     - +10.7 (flow report)
+     - 0
+     - +7.9 ps (flow report)
+     - 2,394 left by the last incremental global route
+     - 0
+     - 61.9%; not kept: latest clock pin 375.3 ps at SS against 371.4
+     - 2026-12-24-hold-repair.rst
+   * - layout M, 2026-12-24 (as L, HB3 and HB4 only, scan control leaves split after the tree)
+     - detailed route, GDS, sign-off slack, electrical, clocks
+     - +11.2 (flow report), slack 36 of 36 (sign-off)
+     - 0
+     - +8.4 ps (flow report); 11,207 hold cells
+     - 525 left by the last incremental global route
+     - 0
+     - 55,546 with SRAMs, 61.6% of the core
+     - 2026-12-24-hold-repair.rst
+   * - read planner, 2026-12-24 (first attempt at R2-3)
+     - benches, design review, synthesis; no layout
+     - -95 in whole-block synthesis (result credit)
+     -
+     -
+     -
+     -
+     - 144,223 synthesized cells
+     - 2026-12-24-read-planner.rst
+   * - layout N0, 2026-12-24 (aligner and walker changes, BUFx4 to BUFx16f in the clock tree)
+     - detailed route, GDS
+     - +10.5 (flow report)
+     - 0
+     - +6.2 ps (flow report)
+     - 60 left by the last incremental global route
+     - 0
+     - not kept: latest clock pin 412.1 ps at SS, over the 380 ps limit
+     - 2026-12-24-hold-repair.rst
+   * - layout N, 2026-12-24 (as N0, BUFx8 to BUFx16f in the clock tree)
+     - detailed route, GDS, sign-off slack, electrical, clocks
+     - @NSETUP@
+     - 0
+     - @NHOLD@; 13,932 hold cells
+     - 1,252 left by the last incremental global route
+     - 0
+     - 55,737 with SRAMs, 62.1% of the core
+     - README, targets table

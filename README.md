@@ -12,90 +12,111 @@ result on a 512-bit stream. It is one flat ASAP7 block, `taniwha_dte`, with a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of the sign-off run (runs/2026-12-24-signoff.rst):
-the receive and result paths in the west band, the 36 SRAMs in three facing
-column pairs with the crossbar, lanes and walker in the corridor between them,
-and the bridge's fence at the south-west corner.
+The picture is the final layout of the whole sign-off run of layout J
+(runs/2026-12-24-signoff.rst): the receive and result paths in the west band,
+the 36 SRAMs in three facing column pairs with the crossbar, lanes and walker
+in the corridor between them, and the bridge's fence at the south-west corner.
 
 ## Status
 
-The block is **not signed off**: the whole sign-off run ends SIGNOFF OPEN,
-with every check passing but the two pending throughput goals. The RTL, testbenches, constraints and the
-flow from synthesis to GDS are in place, and the whole sign-off run has been
-made on the routed layout in both modes. The RTL is frozen at commit
-`ffc5b8d` (doc/specification.rst, RTL freeze), and the outline with it. The
-layout figures below come from layout J of commit `e0ee3e3` and from the
-whole sign-off run of 2026-12-24 on it (runs/2026-12-24-signoff.rst), unless a row names
-another run.
+The block is **not signed off**. The last whole sign-off run, on layout J of
+commit `e0ee3e3`, ended SIGNOFF OPEN with every check passing but the two
+pending throughput goals (runs/2026-12-24-signoff.rst). Since then the RTL
+has changed twice after its freeze at `ffc5b8d`, each change with its reason
+in doc/specification.rst (RTL freeze): the receive aligner reads its arrays
+through a decode of its pointers, so that equivalence no longer takes unknown
+RTL values as don't-care, and the walker adds displacements from its prefetch
+queue only, which took the block address off the displacement memories. The
+flow now reorders the scan chains by clock leaf after the tree and pads hold
+with the kit's hold buffers (runs/2026-12-24-hold-repair.rst), and the clock
+tree uses BUFx8 to BUFx16f only.
+
+The layout of this commit is layout N. The whole sign-off run has not been
+made on it. Its figures below come from the flow and the own checks at six
+threads, from `signoff run --only slack,electrical,clocks` on it, and from the
+CI run on a clean clone of this commit; a row that names layout J comes from
+the whole run on J.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `goals` open on the two pending rates below | sign-off run of 2026-12-24 |
-| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +17.3 ps (func), +4.87 ns (shift) | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +8.0 ps at FF, +18.3 ps at SS (both modes) | sign-off `slack` |
-| clock insertion, every flop and SRAM clock pin | 380 ps | 379.1 ps at SS, 246.9 ps at FF | `make check-clock-final` |
-| clock skew | 60 ps | 49.6 ps at SS, 35.9 ps at FF | `make check-clock-final` |
-| static IR drop | 3% a rail | VDD 2.03% (14.2 mV), VSS 1.96% (13.7 mV), workload at TT | sign-off `ir`, `power` |
-| DRC by the kit's deck | no error beyond a stock block's | pass, 3 of 3 | sign-off `drc` |
-| LVS, routing, antennas | clean | LVS pass (metal traced to the cells' pins; the kit has no LVS deck), routing 5 of 5, antennas N/A (no kit rules) | sign-off `lvs`, `routing` |
-| crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings` |
-| gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 (12 runs, 3 random starts and all ones) | sign-off `gatesim` |
-| final netlist against the RTL and the synthesized netlist | proved | pass (`rtl`, `equiv`) | sign-off, and `make equiv-final` in CI |
-| throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload` |
-| gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
-| bench coverage, lines and branches | 90% | pass | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
-| rate of 9- and 12-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5, 6.0 (open) | bench run `set=rates` |
-| rate of a vector of structs with derived fields | one block a cycle | 1.02 elements a cycle (one-element blocks) | bench run `set=rates` |
-| SLVT share | at most 32% of cells | 8.1% of 217,075 final cells | `make check-final` |
-| utilization | 62% starting | 60.0% placed, 65.4% final | `make check-floorplan`, `make check-final` |
-| outline, frozen with the RTL | 1.5:1 at 62% | core 244.512 x 367.200 um, die 248.832 x 371.520 um (92,446 um2) | doc/floorplan.rst |
-| router markers | none | 0 | flow and sign-off `routing` |
-| scan shift, all 16 chains of the routed netlist | pass | pass, 45,030 flops | `make scan-shift` |
-| no control output unknown after reset | pass | pass | `make four-state` |
-| planned size | about 82,000 cells | 134,469 synthesized cells at eight lanes | runs/first_synthesis.rst |
+| whole sign-off, both modes, every corner | SIGNOFF PASS | not run on layout N; SIGNOFF OPEN on layout J (27 checks pass, `goals` open on the two rates below) | whole run on layout J |
+| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | @SETUP@ | sign-off `slack`, layout N |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | @HOLD@ | sign-off `slack`, layout N |
+| slew, capacitance, clock checks | within the limits | @ELEC@ | sign-off `electrical`, `clocks`, layout N |
+| clock insertion, every flop and SRAM clock pin | 380 ps | 366.7 ps at SS, 245.3 ps at FF | `make check-clock-final`, layout N |
+| clock skew, SRAM pins included | 60 ps | 44.4 ps at SS, 33.2 ps at FF | `make check-clock-final`, layout N |
+| hold cells | as few as the design needs | 13,932 (57,507 on layout J) | final netlist, layout N |
+| utilization | 62% starting | @PLACED@ placed, 62.1% final | `make check-floorplan`, `make check-final`, layout N |
+| SLVT share | at most 32% of cells | 10.9% of 170,908 final cells | `make check-final`, layout N |
+| router markers | none | 0 | flow, layout N; @ROUTING@ |
+| static IR drop | 3% a rail | VDD 2.03% (14.2 mV), VSS 1.96% (13.7 mV), workload at TT | sign-off `ir`, `power`, layout J |
+| DRC by the kit's deck | no error beyond a stock block's | pass, 3 of 3 | sign-off `drc`, layout J |
+| LVS, antennas | clean | LVS pass (metal traced to the cells' pins; the kit has no LVS deck), antennas N/A (no kit rules) | sign-off `lvs`, layout J |
+| crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings`, layout J |
+| gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 | sign-off `gatesim`, layout J |
+| final netlist against the RTL, no unknown RTL value taken as don't-care | proved | @EQUIV@ | `make equiv-final` in CI, layout N |
+| throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload`, this commit |
+| gather latency, any bank | at most 5 cycles | 5 cycles | gather bench, this commit |
+| bench coverage, lines and branches | 90% | @COVERAGE@ | sign-off `coverage` in CI, this commit |
+| mutants caught | 26 of 30, 14 of 20 in control | @MUTANTS@ | sign-off `mutants` in CI, this commit |
+| rate of 9- and 12-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5, 6.0 (open) | bench run `set=rates`, this commit |
+| rate of a vector of structs with derived fields | one block a cycle | 1.018 elements a cycle (one-element blocks) | bench run `set=rates`, this commit |
+| outline, frozen with the RTL | 1.5:1 at 62%, die at most 92,447 um2 | core 244.512 x 367.200 um, die 248.832 x 371.520 um (92,446 um2) | doc/floorplan.rst |
+| scan shift, all 16 chains of the routed netlist | pass | pass, 45,030 flops, layout J; not run on layout N | `make scan-shift` |
+| no control output unknown after reset | pass | pass | `make four-state`, this commit |
+| planned size | about 82,000 cells | 134,469 synthesized cells at eight lanes (frozen RTL) | runs/first_synthesis.rst |
 
 The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 ## Open items
 
-- Setup closes by +17.3 ps at SS (sign-off). Single runs on the same
-  netlist ended anywhere from -55 to +26 ps before the repair stage on the
-  routed layout, which closes only the last 10 ps or so, so any change before
-  placement can reopen it. The walker's
-  block address and issue counters sit behind 35 gates or more; fewer gates
-  there is an RTL change, which after the freeze needs a report as its
-  reason, and these runs give one.
-- Hold repair adds about 57,500 buffers, mostly on scan-input links, and the
-  design fills 65.4% of the core. The routed-layout repair aims every end at
-  4 ps of hold and adds about 5,500 of them.
-- Clock insertion reaches 379.1 ps at SS against the 380 ps limit.
-- The layout tool's timer read 188 ps of slew where sign-off read 333 ps on
-  the same parasitics (a scan-enable leaf with far loads), so the flow cannot
-  see such faults: the scan control trees are kept compact by construction,
-  and only sign-off's electrical check judges them.
+- The whole sign-off run, the scan shift simulation and the four-state run
+  have not been made on layout N. The figures of layout J stand for IR drop,
+  DRC, LVS, crossings and gate-level simulation until they are.
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after a
-  bank collision (design review R2-3). Both stand as pending goals.
-- Four mutants survive that change no port under legal inputs; each is
-  listed with its reason in doc/verification.rst.
+  bank collision (design review R2-3). Both stand as pending goals. A read
+  planner that reads colliding words a cycle early met both goals but was
+  slower than the frozen stage in 31 of 1,056 cases with blocks of 8 or more,
+  so it did not land (runs/2026-12-24-read-planner.rst).
 - Vectors of structs with a block length above one still pay a push and a
-  two-cycle struct load each block (doc/walker.rst).
+  two-cycle struct load each block (doc/walker.rst). A walker change that
+  hands such a vector's instance to its child as groups of instances gave
+  1.018 elements a cycle for 100 blocks of two structs at a stride of 48 and
+  -48 bytes, from 0.585, for about 3,200 more walker cells, but it has not
+  had its design review or a layout, and is not in this commit.
+- Setup at placement still depends on placement luck. On the walker alone the
+  walk step now meets a 40 ps margin except for the merged-count product, but
+  the issue stage's receive and result credit and element counters ended
+  anywhere from -3 to -61 ps in whole-block placements of one RTL. The
+  repair stage on the routed layout closes the last 10 ps or so.
+- 13,932 hold cells, against an aim of 10,000. The SRAM inputs (50 ps of hold
+  in their timing view) and the input ports, whose capture flops take their
+  clock up to 34 ps after the mean arrival that the port budgets count from,
+  need about 40 ps each (runs/2026-12-24-hold-repair.rst).
+- Clock insertion is 366.7 ps at SS against an aim of 360 ps (limit 380 ps).
+  Placement moves it by tens of picoseconds: the same flow gave 412.1 ps on
+  layout N's placement with BUFx4 and BUFx6f offered to the tree builder.
+- The layout tool's timer reads less slew than sign-off on the scan control
+  nets, so the flow cannot see such faults: the scan control trees are kept
+  compact by construction, now also after the tree builder has moved the clock
+  gates, and only sign-off's electrical check judges them.
 - Eight lanes give 134,469 synthesized cells, 1.6 times the planned 82,000.
   Four lanes would still leave about 115,000 cells and halve the throughput
   below the locked 74.8 GB/s goal, so the lane count stays at eight. Most of
   the excess is storage: the 24-beat result buffer and the 12-beat receive
   buffer hold 21,800 flops.
-- CI takes about an hour, over its 30-minute aim, most of it in sign-off's
-  routing and slack checks of the full layout.
-- CI from a clean checkout last ran on layout C's flow; the changes since
-  (routed-layout repair, scan control regrouping, port buffers) have been
-  run in this checkout, not yet from a clean one.
-- The hand-off views (`make views`) have been written from layout J and
-  routed to in a trial parent, but not yet read into the NIC. The timing models agree with flat timing to
-  2.1 ps at every corner but for the `scan_in` setup, and the drop at the
-  full-rate power estimate has not been run (doc/integration.rst, Not
-  checked).
+- CI took @CITIME@ on a clean clone of this commit, over its 30-minute aim.
+  The tests and the sign-off of the sources now run beside the flow.
+- The hand-off views (`make views`) were built from layout J, not layout N,
+  and routed to in a trial parent, but not yet read into the NIC. The timing
+  models agree with flat timing to 2.1 ps at every corner but for the
+  `scan_in` setup, and the drop at the full-rate power estimate has not been
+  run (doc/integration.rst, Not checked).
+- One walker survivor has a written argument and no proof: bit 0 of the stack
+  top index cleared at the stop step. The fill-drop pulse and the
+  result-buffer entry gate have formal proofs (`make prove-mutants`,
+  doc/verification.rst).
 
 Every open item that sign-off judges stands in signoff/pending.
 
@@ -138,6 +159,7 @@ platform, Python 3 and gcc.
 | `make scan-shift` | traces the 16 chains and shifts a stream through them in the routed netlist |
 | `make four-state` | four-state simulation: no control output unknown after reset |
 | `make equiv-final` | proves the final netlist equal to the RTL |
+| `make prove-mutants` | formal proofs that two surviving mutants change no port |
 | `make views` | the hand-off views of the final layout into build/views (doc/integration.rst) |
 | `make views-compare` | each corner's timing model beside flat timing of the routed netlist |
 | `make views-parent` | a trial parent that routes ports on M4 to M7 to the abstract's pins |
@@ -145,8 +167,8 @@ platform, Python 3 and gcc.
 | `signoff run signoff/taniwha_dte.toml --only lock,design,bench` | sign-off of the sources |
 
 Each own check has a `-fails` target that plants a fault and requires the
-check to fail on it. CI (`.ci/run`) runs the tests, the sign-off of the
-sources with coverage and mutants, the flow to the final layout with its
+check to fail on it. CI (`.ci/run`) runs the tests, the mutant proofs and the sign-off
+of the sources with coverage and mutants beside the flow to the final layout with its
 floorplan checks, sign-off's routing and slack checks, and the equivalence of
 the final netlist.
 

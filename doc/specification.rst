@@ -305,7 +305,7 @@ In mode ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ffc5b8d``, the last change to ``rtl/``. The
+The RTL was frozen at commit ``ffc5b8d``. The
 sign-off run of 2026-12-24 found nothing in it to change: the bench, coverage,
 structure and crossing checks pass on it but for the one scan-chain crossing
 that the layout adds. After the freeze an RTL change needs a reason from a
@@ -320,6 +320,13 @@ report, a review or a failing test, and is recorded with it.
        through a decode of their pointers, with no change for pointers 0 to 11
      - equivalence report, unknown RTL values taken as don't-care (run record
        Equivalence without unknown values, 2026-12-24)
+   * - walker: displacements added from the prefetch queue only, each
+       base-plus-offset sum kept ahead of its selects, the root loaded at
+       start through the child-load adders; an indexed level waits 3 cycles
+       instead of 2 when it is loaded or returned to
+     - the block address from the displacement memories through its adder
+       ended behind 35 gates or more, and routed setup depended on placement
+       (sign-off run record of 2026-12-24, Setup after the tree)
 
 The outline is fixed with the RTL. It was derived in the floorplan notes
 (Outline) from the first synthesis at a starting utilization of 62%.

@@ -206,12 +206,21 @@ standard-cell area after the stage.
      - 0
      - not kept: latest clock pin 412.1 ps at SS, over the 380 ps limit
      - 2026-12-24-hold-repair.rst
-   * - layout N, 2026-12-24 (as N0, BUFx8 to BUFx16f in the clock tree)
+   * - layout N, 2026-12-24, commit bcbc2f8 (as N0, BUFx8 to BUFx16f in the clock tree)
      - detailed route, GDS, sign-off slack, electrical, clocks
-     - @NSETUP@
+     - +16.0 (sign-off, SS)
      - 0
-     - @NHOLD@; 13,932 hold cells
+     - +7.7 ps at FF (sign-off); 13,932 hold cells
      - 1,252 left by the last incremental global route
      - 0
      - 55,737 with SRAMs, 62.1% of the core
      - README, targets table
+   * - CI on a clean clone of commit bcbc2f8, 2026-12-24
+     - tests, sign-off of the sources, flow to the final layout, routing and slack, equivalence
+     - slack 36 of 36 (sign-off)
+     - 0
+     - met
+     - 1,252 left by the last incremental global route
+     - 0, routing 5 of 5 (sign-off)
+     - same databases as layout N (equal hashes at every stage)
+     - README, Open items (92 minutes)

@@ -12,8 +12,7 @@ result on a 512-bit stream. It is one flat ASAP7 block, `taniwha_dte`, with a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of the whole sign-off run of layout J
-(runs/2026-12-24-signoff.rst): the receive and result paths in the west band,
+The picture is the final layout of this commit, layout N: the receive and result paths in the west band,
 the 36 SRAMs in three facing column pairs with the crossbar, lanes and walker
 in the corridor between them, and the bridge's fence at the south-west corner.
 
@@ -31,7 +30,8 @@ flow now reorders the scan chains by clock leaf after the tree and pads hold
 with the kit's hold buffers (runs/2026-12-24-hold-repair.rst), and the clock
 tree uses BUFx8 to BUFx16f only.
 
-The layout of this commit is layout N. The whole sign-off run has not been
+The layout of this commit is layout N, built from commit `bcbc2f8`; the
+commits after it change documents only. The whole sign-off run has not been
 made on it. Its figures below come from the flow and the own checks at six
 threads, from `signoff run --only slack,electrical,clocks` on it, and from the
 CI run on a clean clone of this commit; a row that names layout J comes from
@@ -40,29 +40,29 @@ the whole run on J.
 | target | limit | measured | run |
 |---|---|---|---|
 | whole sign-off, both modes, every corner | SIGNOFF PASS | not run on layout N; SIGNOFF OPEN on layout J (27 checks pass, `goals` open on the two rates below) | whole run on layout J |
-| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | @SETUP@ | sign-off `slack`, layout N |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | @HOLD@ | sign-off `slack`, layout N |
+| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +16.0 ps (func), +4.85 ns (shift); +165.2 ps at FF | sign-off `slack`, layout N |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +7.7 ps at FF, +26.3 ps at SS (both modes) | sign-off `slack`, layout N |
 | slew, capacitance, clock checks | within the limits | @ELEC@ | sign-off `electrical`, `clocks`, layout N |
 | clock insertion, every flop and SRAM clock pin | 380 ps | 366.7 ps at SS, 245.3 ps at FF | `make check-clock-final`, layout N |
 | clock skew, SRAM pins included | 60 ps | 44.4 ps at SS, 33.2 ps at FF | `make check-clock-final`, layout N |
 | hold cells | as few as the design needs | 13,932 (57,507 on layout J) | final netlist, layout N |
-| utilization | 62% starting | @PLACED@ placed, 62.1% final | `make check-floorplan`, `make check-final`, layout N |
+| utilization | 62% starting | 59.8% placed, 62.1% final | `make check-floorplan`, `make check-final`, layout N |
 | SLVT share | at most 32% of cells | 10.9% of 170,908 final cells | `make check-final`, layout N |
-| router markers | none | 0 | flow, layout N; @ROUTING@ |
+| router markers | none | 0 | flow, and sign-off `routing` 5 of 5 in CI, layout N |
 | static IR drop | 3% a rail | VDD 2.03% (14.2 mV), VSS 1.96% (13.7 mV), workload at TT | sign-off `ir`, `power`, layout J |
 | DRC by the kit's deck | no error beyond a stock block's | pass, 3 of 3 | sign-off `drc`, layout J |
 | LVS, antennas | clean | LVS pass (metal traced to the cells' pins; the kit has no LVS deck), antennas N/A (no kit rules) | sign-off `lvs`, layout J |
 | crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings`, layout J |
 | gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 | sign-off `gatesim`, layout J |
-| final netlist against the RTL, no unknown RTL value taken as don't-care | proved | @EQUIV@ | `make equiv-final` in CI, layout N |
+| final netlist against the RTL, no unknown RTL value taken as don't-care | proved | EQUIVALENT, with no unknown RTL value taken as don't-care | `make equiv-final` in CI, layout N |
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s | bench run `set=workload`, this commit |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench, this commit |
-| bench coverage, lines and branches | 90% | @COVERAGE@ | sign-off `coverage` in CI, this commit |
-| mutants caught | 26 of 30, 14 of 20 in control | @MUTANTS@ | sign-off `mutants` in CI, this commit |
+| bench coverage, lines and branches | 90% | lines 99.5%, branches 98.6% | sign-off `coverage` in CI, this commit |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (2 more proved equivalent), 19 of 20 in control (1 more proved equivalent) | sign-off `mutants` in CI, this commit |
 | rate of 9- and 12-element fp64 blocks at a colliding gap | 8 elements a cycle | 4.5, 6.0 (open) | bench run `set=rates`, this commit |
 | rate of a vector of structs with derived fields | one block a cycle | 1.018 elements a cycle (one-element blocks) | bench run `set=rates`, this commit |
 | outline, frozen with the RTL | 1.5:1 at 62%, die at most 92,447 um2 | core 244.512 x 367.200 um, die 248.832 x 371.520 um (92,446 um2) | doc/floorplan.rst |
-| scan shift, all 16 chains of the routed netlist | pass | pass, 45,030 flops, layout J; not run on layout N | `make scan-shift` |
+| scan shift, all 16 chains of the routed netlist | pass | pass, 44,942 flops in 16 chains of 2,808 or 2,809, 2 lockup latches | `make scan-shift`, layout N |
 | no control output unknown after reset | pass | pass | `make four-state`, this commit |
 | planned size | about 82,000 cells | 134,469 synthesized cells at eight lanes (frozen RTL) | runs/first_synthesis.rst |
 
@@ -70,8 +70,7 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 ## Open items
 
-- The whole sign-off run, the scan shift simulation and the four-state run
-  have not been made on layout N. The figures of layout J stand for IR drop,
+- The whole sign-off run has not been made on layout N. The figures of layout J stand for IR drop,
   DRC, LVS, crossings and gate-level simulation until they are.
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after a
@@ -106,8 +105,11 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
   below the locked 74.8 GB/s goal, so the lane count stays at eight. Most of
   the excess is storage: the 24-beat result buffer and the 12-beat receive
   buffer hold 21,800 flops.
-- CI took @CITIME@ on a clean clone of this commit, over its 30-minute aim.
-  The tests and the sign-off of the sources now run beside the flow.
+- CI took 92 minutes on a clean clone of this commit with an empty HOME,
+  beside another sign-off run on the same machine, against its 30-minute
+  aim. The tests and the sign-off of the sources (finished in the first hour)
+  and the equivalence run beside the flow; sign-off's routing check of the
+  full layout alone took 59 minutes of it.
 - The hand-off views (`make views`) were built from layout J, not layout N,
   and routed to in a trial parent, but not yet read into the NIC. The timing
   models agree with flat timing to 2.1 ps at every corner but for the

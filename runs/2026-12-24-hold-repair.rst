@@ -143,7 +143,10 @@ left it. After the tree, the scan control leaves are now split again to the
 leaves on layout K's tree).
 
 Sign-off on layout M (``signoff run --only slack,electrical,clocks``): slack
-36 of 36 and electrical 13 of 13 pass.
+36 of 36 and electrical 13 of 13 pass. Its clocks check, whose constraint audit
+ran single-threaded beside other runs, had not ended after 2 h 15 min and was
+stopped, so it gave no verdict; layout N's own check stands for the clock
+figures.
 
 The flow's extracted hold on the routed layout K (+4.988 ps) and sign-off's
 (+5.005 ps) agree within 0.02 ps, so the flow's margins are not what padded

@@ -12,8 +12,8 @@ result on a 512-bit stream. It is one flat ASAP7 block, `taniwha_dte`, with a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of this commit, layout N: the receive and result paths in the west band,
-the 36 SRAMs in three facing column pairs with the crossbar, lanes and walker
+The picture is the final layout of this commit, layout N: the receive and
+result paths in the west band, the 36 SRAMs in three facing column pairs with the crossbar, lanes and walker
 in the corridor between them, and the bridge's fence at the south-west corner.
 
 ## Status
@@ -34,7 +34,7 @@ The layout of this commit is layout N, built from commit `bcbc2f8`; the
 commits after it change documents only. The whole sign-off run has not been
 made on it. Its figures below come from the flow and the own checks at six
 threads, from `signoff run --only slack,electrical,clocks` on it, and from the
-CI run on a clean clone of this commit; a row that names layout J comes from
+CI run on a clean clone of `bcbc2f8`; a row that names layout J comes from
 the whole run on J.
 
 | target | limit | measured | run |
@@ -105,7 +105,7 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
   below the locked 74.8 GB/s goal, so the lane count stays at eight. Most of
   the excess is storage: the 24-beat result buffer and the 12-beat receive
   buffer hold 21,800 flops.
-- CI took 92 minutes on a clean clone of this commit with an empty HOME,
+- CI took 92 minutes on a clean clone of `bcbc2f8` with an empty HOME,
   beside another sign-off run on the same machine, against its 30-minute
   aim. The tests and the sign-off of the sources (finished in the first hour)
   and the equivalence run beside the flow; sign-off's routing check of the

@@ -207,7 +207,7 @@ standard-cell area after the stage.
      - not kept: latest clock pin 412.1 ps at SS, over the 380 ps limit
      - 2026-12-24-hold-repair.rst
    * - layout N, 2026-12-24, commit bcbc2f8 (as N0, BUFx8 to BUFx16f in the clock tree)
-     - detailed route, GDS, sign-off slack, electrical, clocks
+     - detailed route, GDS, sign-off slack and electrical (clocks stopped unfinished)
      - +16.0 (sign-off, SS)
      - 0
      - +7.7 ps at FF (sign-off); 13,932 hold cells

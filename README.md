@@ -33,7 +33,7 @@ tree uses BUFx8 to BUFx16f only.
 The layout of this commit is layout N, built from commit `bcbc2f8`; the
 commits after it change documents only. The whole sign-off run has not been
 made on it. Its figures below come from the flow and the own checks at six
-threads, from `signoff run --only slack,electrical,clocks` on it, and from the
+threads, from `signoff run --only slack,electrical,clocks` on it (the clocks check stopped unfinished), and from the
 CI run on a clean clone of `bcbc2f8`; a row that names layout J comes from
 the whole run on J.
 
@@ -42,7 +42,7 @@ the whole run on J.
 | whole sign-off, both modes, every corner | SIGNOFF PASS | not run on layout N; SIGNOFF OPEN on layout J (27 checks pass, `goals` open on the two rates below) | whole run on layout J |
 | setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +16.0 ps (func), +4.85 ns (shift); +165.2 ps at FF | sign-off `slack`, layout N |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +7.7 ps at FF, +26.3 ps at SS (both modes) | sign-off `slack`, layout N |
-| slew, capacitance, clock checks | within the limits | @ELEC@ | sign-off `electrical`, `clocks`, layout N |
+| slew, capacitance, clock checks | within the limits | electrical 13 of 13; the clocks check gave no verdict (its constraint audit had not ended after 2.5 hours and was stopped); clocks 16 of 16 on layout J | sign-off `electrical`, `clocks`, layout N |
 | clock insertion, every flop and SRAM clock pin | 380 ps | 366.7 ps at SS, 245.3 ps at FF | `make check-clock-final`, layout N |
 | clock skew, SRAM pins included | 60 ps | 44.4 ps at SS, 33.2 ps at FF | `make check-clock-final`, layout N |
 | hold cells | as few as the design needs | 13,932 (57,507 on layout J) | final netlist, layout N |

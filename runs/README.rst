@@ -180,7 +180,7 @@ standard-cell area after the stage.
      - 61.9%; not kept: latest clock pin 375.3 ps at SS against 371.4
      - 2026-12-24-hold-repair.rst
    * - layout M, 2026-12-24 (as L, HB3 and HB4 only, scan control leaves split after the tree)
-     - detailed route, GDS, sign-off slack, electrical, clocks
+     - detailed route, GDS, sign-off slack and electrical (clocks stopped unfinished)
      - +11.2 (flow report), slack 36 of 36 (sign-off)
      - 0
      - +8.4 ps (flow report); 11,207 hold cells

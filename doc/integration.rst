@@ -7,13 +7,16 @@ what it needs to place, clock, power and time the copies from the hand-off
 views.
 
 Unless a row says otherwise, every figure below comes from the views run of
-2026-12-24 (runs/2026-12-24-views.rst), made by the scripts of commit
-``1f7b84e`` (the parent trial by those of ``ec2bc64``) from the final database
-of layout J. That database was rebuilt
-from commit ``eff1d73``, whose flow is that of ``e0ee3e3``, and has the
-standard-cell area of layout J (33,441.3 um2). Figures that rest on the SRAM
-macro's abstract views (its simulation model and its typical-only timing view)
-are marked as estimates.
+2026-12-24 on layout N (run record Hand-off views of layout N). The run was
+made on a clean clone of commit ``ead2083``, with its scripts, from the final
+database that ``make signoff`` in the clone had rebuilt from synthesis. Its stage
+hashes equal those of layout N in the CI run of ``bcbc2f8``, and the commits
+after ``bcbc2f8`` change documents only, so the database is that of layout N.
+Its standard-cell area is 30,456 um2 (``make check-final`` in the same clone).
+A figure that this run did not produce again comes from the views run of
+layout J (run record Hand-off views, 2026-12-24) and says so. Figures that
+rest on the SRAM macro's abstract views (its simulation model and its
+typical-only timing view) are marked as estimates.
 
 Outline and pins
 ----------------
@@ -90,10 +93,11 @@ the kit's track offsets. The parent must place each copy with its origin on a
 multiple of 0.192 um from its own track origin in both directions, the common
 pitch of the M4 to M7 tracks, or the pins fall between the parent's tracks and
 the router finds no way in. With R0 at (25.920, 24.192) a trial parent routed
-15 ports on M4, M5, M6 and M7 to the block's pins with no router marker, while
-at (25.920, 24.300) the router found no access point (``make views-parent``,
-``make views-fails``). Mirrored copies need origins of their own, which were
-not tried.
+15 ports on M4, M5, M6 and M7 to the block's pins with no router marker
+(``make views-parent``). At (25.920, 24.300) the router found no access point
+on layout J's abstract (``make views-fails``), which was not run again,
+because layout N's abstract is the same file byte for byte. Mirrored copies
+need origins of their own, which were not tried.
 
 Clocks
 ------
@@ -117,40 +121,57 @@ instead takes the whole insertion out of the hold margin of every input port
      - corner
      - mean insertion (ps)
      - earliest to latest register (ps)
+     - mean insertion on layout J (ps)
    * - ``core_clk``
      - SS
+     - 305.9
+     - 265.7 to 352.8
      - 310.6
-     - 273.2 to 365.4
    * - ``core_clk``
      - TT
+     - 239.5
+     - 210.5 to 278.8
      - 242.3
-     - 211.9 to 284.9
    * - ``core_clk``
      - FF
+     - 204.5
+     - 179.7 to 240.1
      - 206.4
-     - 178.5 to 241.7
    * - ``mgmt_clk``
      - SS
+     - 105.8
+     - 90.2 to 114.8
      - 71.9
-     - 62.6 to 80.1
    * - ``mgmt_clk``
      - TT
+     - 85.3
+     - 72.9 to 92.5
      - 59.0
-     - 51.4 to 66.0
    * - ``mgmt_clk``
      - FF
+     - 74.6
+     - 63.7 to 81.1
      - 52.4
-     - 45.7 to 58.8
 
 The insertion is measured from an ideal edge at the pin, with the 5% derate
 early for the earliest register and late for the latest, on the routed
 netlist and its SPEF (``make views-compare``). The block's own clock check
 drives the pin from a BUFx8 and takes the late arrival at every flop and
-SRAM. It read 329.6 to 379.1 ps at SS on layout J, and its latest figure lies
-13.7 ps, the driver's delay, after the one above. The timing models also carry
-the insertion as clock tree path arcs on each clock pin (``core_clk`` 287.6 to
-348.1 ps at SS with a sharp edge), which a tree builder that reads them can
-balance against.
+SRAM. On layout N it read 322.3 to 366.7 ps at SS for ``core_clk`` and 117.6
+to 129.0 ps for ``mgmt_clk`` (``make check-clock-final`` in the same clone),
+and its latest figures lie 13.9 and 14.2 ps, the driver's delay, after those
+above. The timing models also carry the insertion as clock tree path arcs on
+each clock pin (``core_clk`` 279.9 to 336.1 ps at SS with a sharp edge), which
+a tree builder that reads them can balance against.
+
+``core_clk`` moved little from layout J. Its latest register is 12.6 ps
+earlier at SS, as in the block's own check (379.1 ps on layout J), on a new
+placement and a tree of BUFx8, BUFx12f and BUFx16f alone. ``mgmt_clk`` arrives
+34 ps later at SS and 22 ps later at FF. In the netlist view its tree has 40
+buffers on five levels, against 23 on three on layout J, and its own check
+read 87.2 to 94.2 ps at SS on layout J. Why the tree builder added the two
+levels was not traced. The ``reg_`` budgets count from the later arrival, so
+the management side's registers must be clocked that much later as well.
 
 ``mgmt_clk`` (10 ns) is asynchronous to ``core_clk`` (855 ps). In shift mode
 both clocks run at 100 MHz from the tester, in phase.
@@ -227,9 +248,10 @@ not cleared by either reset.
 Scan and test controls
 ----------------------
 
-The block has 16 scan chains of 2,814 or 2,815 flops (45,030 in all, with two
-lockup latches where a chain passes from ``mgmt_clk`` to ``core_clk``). Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
+The block has 16 scan chains of 2,808 or 2,809 flops (44,942 in all, with two
+lockup latches where a chain passes from ``mgmt_clk`` to ``core_clk``, on
+chains 0 and 4), by ``make scan-shift`` in the same clone. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
 inverted output only, so a chain may invert; the chain table that
 ``make scan-shift`` writes gives each chain's length and parity.
 

@@ -384,7 +384,7 @@ lie beside it. The views are generated and never committed.
    * - GDS, merged with the kit's cells, pins on datatype 251, labels on 2
      - ``taniwha_dte.gds``
      -
-     - 321.3
+     - 301.5
    * - LEF abstract
      - ``taniwha_dte.lef``
      -
@@ -392,23 +392,23 @@ lie beside it. The views are generated and never committed.
    * - Liberty timing model, functional mode
      - ``taniwha_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS, TT, FF
-     - 4.97, 4.93, 4.92
+     - 4.78, 4.78, 4.79
    * - netlist without supplies, physical cells left out
      - ``taniwha_dte.v``
      -
-     - 38.5
+     - 34.9
    * - netlist with supplies, every instance
      - ``taniwha_dte.pg.v``
      -
-     - 62.1
+     - 56.5
    * - parasitics
      - ``taniwha_dte.spef``
      - every corner
-     - 333.9
+     - 325.2
    * - constraints, functional and shift mode
      - ``taniwha_dte.func.sdc``, ``taniwha_dte.shift.sdc``
      - every corner
-     - 0.87, 0.85
+     - 0.86, 0.85
 
 The GDS is the flow's own, taken once a check has found one top cell spanning
 the outline, every cell below it holding shapes (but the SRAMs), and every port
@@ -426,14 +426,16 @@ Liberty, the SRAM's timing view and the SPEF, from the functional constraints
 without their driving cells, since the model writer would count a port's
 driving cell into each arc. The models carry no clock uncertainty, so the
 parent adds its own. Their clock-to-output arcs are nominal and take the
-parent's 5% derates, as they did in the comparison below: without the derates
-the model gives 631.9 ps from ``core_clk`` to ``res_tdata[469]`` at SS, and
-with them 663.5 ps, where flat timing reads 662.8 ps. The parent must
-therefore keep its derates on the block's cell. Early clock-to-output times
+parent's 5% derates, as they did in the comparison below. Without the
+derates layout J's model gave 631.9 ps from ``core_clk`` to ``res_tdata[469]``
+at SS, and with them 663.5 ps, where flat timing read 662.8 ps. Layout N's
+model was not timed without the derates. With them it gives 719.7 ps from
+``core_clk`` to ``res_tvalid`` at SS, where flat timing reads 718.7 ps. The
+parent must therefore keep its derates on the block's cell. Early clock-to-output times
 stand in a second timing group of each arc with an ``sdf_cond``, so a timer
-takes them for hold. The model's minimum period of ``core_clk`` is 843.7 ps at
-SS, 688.3 ps at TT and 646.3 ps at FF, with the block's 26 ps setup
-uncertainty included.
+takes them for hold. The model's minimum period of ``core_clk`` is 844.2 ps at
+SS, 680.2 ps at TT and 639.8 ps at FF (843.7, 688.3 and 646.3 ps on layout J),
+with the block's 26 ps setup uncertainty included.
 
 The kit has one set of extraction rules, so one SPEF serves every corner. The
 constraints are the committed ones, read in OpenSTA on the netlist view and the

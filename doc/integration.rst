@@ -471,186 +471,229 @@ latest and earliest clock-to-output time. Times are in ps.
      - FF model
    * - ``rx_``
      - input setup
-     - -71.8
-     - -71.6
-     - -77.5
-     - -76.9
-     - -82.2
-     - -81.8
+     - 100.9
+     - 101.0
+     - 29.7
+     - 29.8
+     - -6.3
+     - -6.2
    * - ``rx_``
      - input hold
-     - 209.2
-     - 209.1
-     - 176.4
-     - 176.4
-     - 161.1
-     - 160.9
+     - 142.6
+     - 142.4
+     - 130.9
+     - 130.8
+     - 130.2
+     - 130.1
    * - ``rx_``
      - clock to output, max
-     - 664.9
-     - 663.8
-     - 494.8
-     - 494.0
-     - 400.1
-     - 399.0
-   * - ``rx_``
-     - clock to output, min
-     - 451.9
-     - 451.5
-     - 342.0
-     - 341.8
-     - 281.1
-     - 281.0
-   * - ``res_``
-     - input setup
-     - 140.9
-     - 142.7
-     - 89.4
-     - 91.5
-     - 63.8
-     - 65.9
-   * - ``res_``
-     - input hold
-     - 204.1
-     - 202.9
-     - 170.4
-     - 169.1
-     - 152.5
-     - 151.1
-   * - ``res_``
-     - clock to output, max
-     - 662.8
-     - 663.5
-     - 488.7
-     - 489.3
-     - 392.2
-     - 392.0
-   * - ``res_``
-     - clock to output, min
-     - 400.5
-     - 400.3
-     - 302.8
-     - 302.6
-     - 247.9
-     - 247.8
-   * - ``fill_``
-     - input setup
-     - 29.4
-     - 29.6
-     - 8.3
-     - 8.4
-     - -2.2
-     - -1.9
-   * - ``fill_``
-     - input hold
-     - 224.0
-     - 222.8
-     - 183.9
-     - 182.8
-     - 164.1
-     - 164.1
-   * - ``fill_``
-     - clock to output, max
-     - 593.8
-     - 594.3
-     - 447.1
-     - 447.9
-     - 366.2
-     - 366.6
-   * - ``fill_``
-     - clock to output, min
-     - 496.0
-     - 496.0
-     - 377.6
-     - 377.7
-     - 311.8
-     - 311.8
-   * - ``reg_``
-     - input setup
-     - 275.2
-     - 275.9
-     - 183.7
-     - 184.2
-     - 133.8
-     - 134.3
-   * - ``reg_``
-     - input hold
-     - 24.5
-     - 24.3
-     - 25.9
-     - 25.6
-     - 30.9
-     - 30.6
-   * - ``reg_``
-     - clock to output, max
-     - 277.4
-     - 277.9
-     - 199.2
-     - 199.4
-     - 155.5
-     - 155.7
-   * - ``reg_``
-     - clock to output, min
-     - 180.2
-     - 180.1
-     - 135.5
-     - 135.4
-     - 109.9
-     - 109.8
-   * - ``scan_``
-     - input setup
-     - 55.8
-     - 22.9
-     - 38.4
-     - 5.0
-     - 30.7
-     - -10.5
-   * - ``scan_``
-     - input hold
-     - 228.8
-     - 228.1
-     - 182.6
-     - 181.7
-     - 163.7
-     - 162.3
-   * - ``scan_``
-     - clock to output, max
-     - 689.3
-     - 690.1
+     - 704.7
+     - 705.3
      - 526.2
-     - 526.7
-     - 438.9
-     - 439.1
+     - 527.1
+     - 426.2
+     - 426.5
+   * - ``rx_``
+     - clock to output, min
+     - 460.4
+     - 460.0
+     - 349.9
+     - 350.0
+     - 289.6
+     - 289.7
+   * - ``res_``
+     - input setup
+     - 157.9
+     - 159.3
+     - 102.9
+     - 104.5
+     - 76.9
+     - 78.1
+   * - ``res_``
+     - input hold
+     - 227.6
+     - 226.9
+     - 182.3
+     - 181.4
+     - 158.1
+     - 157.2
+   * - ``res_``
+     - clock to output, max
+     - 718.7
+     - 719.7
+     - 536.5
+     - 537.3
+     - 433.2
+     - 433.6
+   * - ``res_``
+     - clock to output, min
+     - 379.9
+     - 379.9
+     - 291.1
+     - 291.1
+     - 242.1
+     - 242.0
+   * - ``fill_``
+     - input setup
+     - 41.8
+     - 41.9
+     - 20.2
+     - 20.3
+     - 10.8
+     - 10.9
+   * - ``fill_``
+     - input hold
+     - 222.6
+     - 221.7
+     - 183.8
+     - 183.1
+     - 165.6
+     - 165.0
+   * - ``fill_``
+     - clock to output, max
+     - 621.9
+     - 622.3
+     - 458.2
+     - 458.5
+     - 368.3
+     - 368.7
+   * - ``fill_``
+     - clock to output, min
+     - 502.6
+     - 502.7
+     - 379.1
+     - 379.4
+     - 310.9
+     - 311.0
+   * - ``reg_``
+     - input setup
+     - 240.9
+     - 241.6
+     - 157.1
+     - 157.6
+     - 112.1
+     - 112.7
+   * - ``reg_``
+     - input hold
+     - 56.0
+     - 55.9
+     - 50.1
+     - 49.9
+     - 51.9
+     - 51.6
+   * - ``reg_``
+     - clock to output, max
+     - 342.5
+     - 342.9
+     - 251.3
+     - 251.5
+     - 199.8
+     - 200.1
+   * - ``reg_``
+     - clock to output, min
+     - 213.1
+     - 213.0
+     - 160.8
+     - 160.8
+     - 131.3
+     - 131.3
+   * - ``scan_``
+     - input setup
+     - 51.0
+     - 26.6
+     - 34.9
+     - -11.1
+     - 28.3
+     - -20.5
+   * - ``scan_``
+     - input hold
+     - 226.3
+     - 225.4
+     - 183.3
+     - 181.8
+     - 166.0
+     - 164.5
+   * - ``scan_``
+     - clock to output, max
+     - 739.7
+     - 740.1
+     - 559.6
+     - 560.2
+     - 458.6
+     - 459.0
    * - ``scan_``
      - clock to output, min
-     - 434.3
-     - 433.9
-     - 331.4
-     - 331.3
-     - 275.6
-     - 275.5
+     - 433.7
+     - 433.6
+     - 328.7
+     - 328.4
+     - 270.6
+     - 270.5
 
-Every figure of the models lies within 2.1 ps of flat timing but one. The
-models' input setup of the ``res_`` group reads about 2 ps long at every
-corner, which is on the safe side.
+Every figure of the models lies within 1.6 ps of flat timing but one. The
+models' input setup of the ``res_`` group reads 1.2 to 1.6 ps long at every
+corner, which is on the safe side. Their input hold reads up to 1.5 ps short
+(``scan_`` at TT and FF), which the parent's hold margin must cover.
 
 The exception is the setup of ``scan_in`` in functional mode, where the models
-read 33 to 41 ps short of flat timing. The worst such path runs from
-``scan_in[4]`` to the SI pin of ``u_bridge.hold_wdata[14]``, a ``mgmt_clk``
-flop at the head of its chain, so it crosses from the port's ``core_clk`` to
-``mgmt_clk``. The crossing is bounded by ``set_max_delay -ignore_clock_latency``,
-which takes the capturing flop's clock latency out of flat timing. A model arc
-holds that latency folded in, and the model writer leaves out exceptions with
-``-to``, so the model's figure counts the latency that flat timing ignores.
-The path has no function while ``scan_en`` is low, and against its 300 ps
-budget flat timing leaves it about 500 ps of slack at SS, so the difference
-cannot hide a miss.
+read 24.4 ps short of flat timing at SS, 46.0 ps at TT and 48.8 ps at FF. Flat
+timing's worst path runs from ``scan_in[4]`` to the SI pin of
+``u_bridge.hold_wdata[3]``, a ``mgmt_clk`` flop at the head of its chain, so
+it crosses from the port's ``core_clk`` to ``mgmt_clk``. The crossing is
+bounded by ``set_max_delay -ignore_clock_latency``, which takes the capturing
+flop's clock latency out of flat timing. A model arc holds that latency folded
+in, and the model writer leaves out exceptions with ``-to``, so in the model
+the path reads shorter by the flop's ``mgmt_clk`` insertion, 90 to 115 ps at
+SS. The models' worst is then ``scan_in[12]`` into a ``core_clk`` flop, which
+flat timing reads at 26.0 ps at SS against the model's 26.6 ps. The crossing
+has no function while ``scan_en`` is low. Its 300 ps budget counts from the
+reference register's clock, 343.0 ps after the pin at SS, and flat timing with
+the written functional constraints leaves it 161.0 ps of slack at SS, so the
+difference cannot hide a miss.
 
-The input setup figures are negative for the receive stream because the
-block's registers are clocked 200 to 310 ps after the clock pin. For the same
-reason the ``core_clk`` inputs need 150 to 230 ps of hold at the pin. With the
-neighbours clocked at the mean insertion above, their data leaves them that
-much later, and these figures turn into the budgets of the constraints.
+The input setup figures stay far below the period, and the receive stream's
+is negative at FF, because the block's registers are clocked 180 to 350 ps
+after the clock pin. For the same reason the ``core_clk`` inputs need 130 to 230 ps of hold at the
+pin. With the neighbours clocked at the mean insertion above, their data
+leaves them that much later, and these figures turn into the budgets of the
+constraints.
+
+The following figures moved by more than a few picoseconds from layout J's
+models. The causes were read from OpenSTA path reports at SS on the netlist
+views of both layouts.
+
+- The ``rx_`` input setup rose by 76 ps at FF and 173 ps at SS, and the input
+  hold fell by 31 and 67 ps. The receive port registers now take their data
+  through the kit's hold buffers (HB3xp67 and HB4xp67), which hold repair adds
+  for the 40 ps or so that the input ports need at FF (run record Hold repair
+  at its cause). They give up to 29 ps each at FF, but on the worst bit they
+  take 60 to 82 ps each at SS, where layout J's BUFx2 and BUFx4 took 22 to
+  41 ps. At SS ``rx_tdata[58]`` reaches its register 367 ps after the pin
+  through its input buffer and five hold buffers, while layout J's worst bit,
+  ``rx_tdata[484]``, took 209 ps through its input buffer and six.
+- The ``reg_`` figures follow ``mgmt_clk``, which arrives 34 ps later at SS.
+  The input setup fell by 22 to 34 ps, and the input hold and the earliest
+  clock-to-output rose by 21 to 33 ps. The latest output is now ``reg_irq``,
+  from the management reset's port-close register, 65 ps later at SS than
+  layout J's ``reg_rdata[23]``.
+- The latest ``rx_`` and ``res_`` outputs, ``rx_tready`` and ``res_tvalid``,
+  start at the core reset's port-close register. On layout N its output takes
+  114 ps at SS (70 ps on layout J) and reaches both ports through one AO21x1
+  and one BUFx2, and the two groups' latest outputs are 40 and 56 ps later at
+  SS. ``scan_out[3]`` is 50 ps later than layout J's latest scan output,
+  through two inverters of 87 and 66 ps after its output buffer.
+- The ``res_`` input setup rose by 13 to 17 ps, since its worst end moved from
+  a result-buffer clock gate's enable to the entry count
+  ``u_result_buffer.stored[4]``, through a chain of full adders. The ``res_``
+  input hold rose by 6 to 24 ps, since ``res_tready`` now reaches
+  ``u_result_buffer.port_valid`` through fewer gates (102 ps at SS against
+  133 ps).
+- The ``fill_`` input setup rose by 12 to 13 ps. Its worst end is now the
+  clock gate of the fill unit's skid stage, clocked 153 ps after the pin at SS,
+  where layout J's was the port stage's gate at 171 ps.
+- The ``fill_`` latest output, now from ``u_fill.ready``, is 28 ps later at
+  SS, and the ``res_`` earliest output 21 ps earlier. These were not traced
+  further.
 
 Not checked
 -----------

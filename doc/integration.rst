@@ -342,6 +342,10 @@ estimate. Scaled with the current, the block's own drop there would be about
 24 mV on VDD, over the whole budget, so the full-rate case is open (see
 Not checked).
 
+The workload power and the drop figures in this section are from layout J,
+and the power and IR figures of the whole sign-off run on layout N, which was
+still running when these views were made, replace them when it ends.
+
 Keep-out
 --------
 
@@ -716,7 +720,9 @@ Not checked
   above; no other figure was compared inside the block, such as the models'
   minimum period or pulse widths.
 - No timing of the parent with the block flat has been run, so the block's
-  hold margin of 8.0 ps at FF (sign-off, layout J) has not been seen under
-  the parent's clock tree.
+  hold margin of 7.7 ps at FF (sign-off slack check, layout N) has not been
+  seen under the parent's clock tree.
+- On layout N the planted faults of ``make views-fails`` were not run again,
+  nor was the model timed without the derates. Both stand from layout J.
 - The M8 supply pins exist in the abstract only; the GDS labels the supplies
   on M9.

@@ -716,6 +716,11 @@ Not checked
   a drop run at full rate nor the chip grid's share has been checked.
 - The models are of functional mode alone; shift mode has no model, and the
   shift constraints were only resolved and written.
+- Read in OpenSTA, the shift constraints leave the SI pins of 42,315 scan
+  flops and every ``scan_out`` port unconstrained, on layout N as on layout J,
+  because OpenSTA carries no clock edge through a clock gate whose test enable
+  is held high. A parent that times shift mode in OpenSTA thus times only the
+  chain links outside the gates.
 - The timing models' ``scan_in`` setup differs from flat timing as explained
   above; no other figure was compared inside the block, such as the models'
   minimum period or pulse widths.

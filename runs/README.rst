@@ -224,3 +224,12 @@ standard-cell area after the stage.
      - 0, routing 5 of 5 (sign-off)
      - same databases as layout N (equal hashes at every stage)
      - README, Open items (92 minutes)
+   * - hand-off views, 2026-12-24, of layout N (clean clone of commit ead2083)
+     - views, model comparison, parent trial
+     -
+     -
+     -
+     -
+     - 0 router markers in the parent trial
+     - 30,456 (``make check-final`` in the clone)
+     - 2026-12-24-views-layout-n.rst

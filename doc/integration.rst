@@ -651,9 +651,9 @@ the path reads shorter by the flop's ``mgmt_clk`` insertion, 90 to 115 ps at
 SS. The models' worst is then ``scan_in[12]`` into a ``core_clk`` flop, which
 flat timing reads at 26.0 ps at SS against the model's 26.6 ps. The crossing
 has no function while ``scan_en`` is low. Its 300 ps budget counts from the
-reference register's clock, 343.0 ps after the pin at SS, and flat timing with
-the written functional constraints leaves it 161.0 ps of slack at SS, so the
-difference cannot hide a miss.
+reference register's clock arrival (343.0 ps at SS, with the driving cell on
+the clock pin), and flat timing with the written functional constraints
+leaves it 161.0 ps of slack at SS, so the difference cannot hide a miss.
 
 The input setup figures stay far below the period, and the receive stream's
 is negative at FF, because the block's registers are clocked 180 to 350 ps

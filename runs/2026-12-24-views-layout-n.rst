@@ -172,8 +172,8 @@ every earliest output within 0.4 ps. On layout J the bound was 2.1 ps.
 The ``scan_in`` figure is a crossing to ``mgmt_clk`` under
 ``set_max_delay -ignore_clock_latency``, as on layout J. We timed it again
 with the written functional constraints at SS in OpenSTA. The input delay
-counts from the reference register's clock, 343.0 ps after the pin, so the
-path arrives at 671.3 ps against 832.3 ps required, 161.0 ps of slack. The
+counts from the reference register's clock arrival, 343.0 ps with the driving
+cell on the clock pin, so the path arrives at 671.3 ps against 832.3 ps required, 161.0 ps of slack. The
 integration notes of layout J gave about 500 ps, which is what the budget
 leaves when it counts from the clock pin instead. The models' worst ``scan_in``
 setup is ``scan_in[12]`` into ``u_fill.gen_slot[1].slot_data[58]``, which flat

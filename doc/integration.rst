@@ -9,9 +9,10 @@ views.
 Unless a row says otherwise, every figure below comes from the views run of
 2026-12-24 on layout N (run record Hand-off views of layout N). The run was
 made on a clean clone of commit ``ead2083``, with its scripts, from the final
-database that ``make signoff`` in the clone had rebuilt from synthesis. Its stage
-hashes equal those of layout N in the CI run of ``bcbc2f8``, and the commits
-after ``bcbc2f8`` change documents only, so the database is that of layout N.
+database that ``make signoff`` in the clone had rebuilt from synthesis. Its
+stage hashes equal those of layout N in the CI run of ``bcbc2f8``, and the
+commits after ``bcbc2f8`` change documents only, so the database is that of
+layout N.
 Its standard-cell area is 30,456 um2 (``make check-final`` in the same clone).
 A figure that this run did not produce again comes from the views run of
 layout J (run record Hand-off views, 2026-12-24) and says so. Figures that
@@ -435,11 +436,12 @@ derates layout J's model gave 631.9 ps from ``core_clk`` to ``res_tdata[469]``
 at SS, and with them 663.5 ps, where flat timing read 662.8 ps. Layout N's
 model was not timed without the derates. With them it gives 719.7 ps from
 ``core_clk`` to ``res_tvalid`` at SS, where flat timing reads 718.7 ps. The
-parent must therefore keep its derates on the block's cell. Early clock-to-output times
-stand in a second timing group of each arc with an ``sdf_cond``, so a timer
-takes them for hold. The model's minimum period of ``core_clk`` is 844.2 ps at
-SS, 680.2 ps at TT and 639.8 ps at FF (843.7, 688.3 and 646.3 ps on layout J),
-with the block's 26 ps setup uncertainty included.
+parent must therefore keep its derates on the block's cell. Early
+clock-to-output times stand in a second timing group of each arc with an
+``sdf_cond``, so a timer takes them for hold. The model's minimum period of
+``core_clk`` is 844.2 ps at SS, 680.2 ps at TT and 639.8 ps at FF (843.7,
+688.3 and 646.3 ps on layout J), with the block's 26 ps setup uncertainty
+included.
 
 The kit has one set of extraction rules, so one SPEF serves every corner. The
 constraints are the committed ones, read in OpenSTA on the netlist view and the
@@ -657,10 +659,10 @@ leaves it 161.0 ps of slack at SS, so the difference cannot hide a miss.
 
 The input setup figures stay far below the period, and the receive stream's
 is negative at FF, because the block's registers are clocked 180 to 350 ps
-after the clock pin. For the same reason the ``core_clk`` inputs need 130 to 230 ps of hold at the
-pin. With the neighbours clocked at the mean insertion above, their data
-leaves them that much later, and these figures turn into the budgets of the
-constraints.
+after the clock pin. For the same reason the ``core_clk`` inputs need 130 to
+230 ps of hold at the pin. With the neighbours clocked at the mean insertion
+above, their data leaves them that much later, and these figures turn into
+the budgets of the constraints.
 
 The following figures moved by more than a few picoseconds from layout J's
 models. The causes were read from OpenSTA path reports at SS on the netlist

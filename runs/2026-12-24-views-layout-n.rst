@@ -4,12 +4,12 @@ Hand-off views of layout N, 2026-12-24
 We wrote the hand-off views of layout N on a clean clone of commit
 ``ead2083``. In that clone ``make test`` passed, and ``make signoff
 SIGNOFF_JOBS=8``, started with an empty build folder, rebuilt the layout from
-synthesis, and the project's own checks on it passed. Its stage hashes equal those of layout N
-in the CI run of ``bcbc2f8``, and the commits after ``bcbc2f8`` change
-documents only. The whole sign-off run of that target was still running while
-the views were made, beside them, from the same final database
-(``build/orfs/results/asap7/taniwha_dte/base/6_final.odb`` and the SPEF beside
-it).
+synthesis, and the project's own checks on it passed. Its stage hashes equal
+those of layout N in the CI run of ``bcbc2f8``, and the commits after
+``bcbc2f8`` change documents only. The whole sign-off run of that target was
+still running while the views were made, beside them, from the same final
+database (``build/orfs/results/asap7/taniwha_dte/base/6_final.odb`` and the
+SPEF beside it).
 
 .. code-block:: text
 
@@ -173,11 +173,12 @@ The ``scan_in`` figure is a crossing to ``mgmt_clk`` under
 ``set_max_delay -ignore_clock_latency``, as on layout J. We timed it again
 with the written functional constraints at SS in OpenSTA. The input delay
 counts from the reference register's clock arrival, 343.0 ps with the driving
-cell on the clock pin, so the path arrives at 671.3 ps against 832.3 ps required, 161.0 ps of slack. The
-integration notes of layout J gave about 500 ps, which is what the budget
-leaves when it counts from the clock pin instead. The models' worst ``scan_in``
-setup is ``scan_in[12]`` into ``u_fill.gen_slot[1].slot_data[58]``, which flat
-timing reads at 26.0 ps at SS against the model's 26.6 ps.
+cell on the clock pin, so the path arrives at 671.3 ps against 832.3 ps
+required, 161.0 ps of slack. The integration notes of layout J gave about
+500 ps, which is what the budget leaves when it counts from the clock pin
+instead. The models' worst ``scan_in`` setup is ``scan_in[12]`` into
+``u_fill.gen_slot[1].slot_data[58]``, which flat timing reads at 26.0 ps at
+SS against the model's 26.6 ps.
 
 Against layout J
 ----------------

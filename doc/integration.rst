@@ -7,13 +7,17 @@ what it needs to place, clock, power and time the copies from the hand-off
 views.
 
 Unless a row says otherwise, every figure below comes from the views run of
-2026-12-24 (runs/2026-12-24-views.rst), made by the scripts of commit
-``1f7b84e`` (the parent trial by those of ``ec2bc64``) from the final database
-of layout J. That database was rebuilt
-from commit ``eff1d73``, whose flow is that of ``e0ee3e3``, and has the
-standard-cell area of layout J (33,441.3 um2). Figures that rest on the SRAM
-macro's abstract views (its simulation model and its typical-only timing view)
-are marked as estimates.
+2026-12-24 on layout N (run record Hand-off views of layout N). The run was
+made on a clean clone of commit ``ead2083``, with its scripts, from the final
+database that ``make signoff`` in the clone had rebuilt from synthesis. Its
+stage hashes equal those of layout N in the CI run of ``bcbc2f8``, and the
+commits after ``bcbc2f8`` change documents only, so the database is that of
+layout N.
+Its standard-cell area is 30,456 um2 (``make check-final`` in the same clone).
+A figure that this run did not produce again comes from the views run of
+layout J (run record Hand-off views, 2026-12-24) and says so. Figures that
+rest on the SRAM macro's abstract views (its simulation model and its
+typical-only timing view) are marked as estimates.
 
 Outline and pins
 ----------------
@@ -90,10 +94,11 @@ the kit's track offsets. The parent must place each copy with its origin on a
 multiple of 0.192 um from its own track origin in both directions, the common
 pitch of the M4 to M7 tracks, or the pins fall between the parent's tracks and
 the router finds no way in. With R0 at (25.920, 24.192) a trial parent routed
-15 ports on M4, M5, M6 and M7 to the block's pins with no router marker, while
-at (25.920, 24.300) the router found no access point (``make views-parent``,
-``make views-fails``). Mirrored copies need origins of their own, which were
-not tried.
+15 ports on M4, M5, M6 and M7 to the block's pins with no router marker
+(``make views-parent``). At (25.920, 24.300) the router found no access point
+on layout J's abstract (``make views-fails``), which was not run again,
+because layout N's abstract is the same file byte for byte. Mirrored copies
+need origins of their own, which were not tried.
 
 Clocks
 ------
@@ -117,40 +122,57 @@ instead takes the whole insertion out of the hold margin of every input port
      - corner
      - mean insertion (ps)
      - earliest to latest register (ps)
+     - mean insertion on layout J (ps)
    * - ``core_clk``
      - SS
+     - 305.9
+     - 265.7 to 352.8
      - 310.6
-     - 273.2 to 365.4
    * - ``core_clk``
      - TT
+     - 239.5
+     - 210.5 to 278.8
      - 242.3
-     - 211.9 to 284.9
    * - ``core_clk``
      - FF
+     - 204.5
+     - 179.7 to 240.1
      - 206.4
-     - 178.5 to 241.7
    * - ``mgmt_clk``
      - SS
+     - 105.8
+     - 90.2 to 114.8
      - 71.9
-     - 62.6 to 80.1
    * - ``mgmt_clk``
      - TT
+     - 85.3
+     - 72.9 to 92.5
      - 59.0
-     - 51.4 to 66.0
    * - ``mgmt_clk``
      - FF
+     - 74.6
+     - 63.7 to 81.1
      - 52.4
-     - 45.7 to 58.8
 
 The insertion is measured from an ideal edge at the pin, with the 5% derate
 early for the earliest register and late for the latest, on the routed
 netlist and its SPEF (``make views-compare``). The block's own clock check
 drives the pin from a BUFx8 and takes the late arrival at every flop and
-SRAM. It read 329.6 to 379.1 ps at SS on layout J, and its latest figure lies
-13.7 ps, the driver's delay, after the one above. The timing models also carry
-the insertion as clock tree path arcs on each clock pin (``core_clk`` 287.6 to
-348.1 ps at SS with a sharp edge), which a tree builder that reads them can
-balance against.
+SRAM. On layout N it read 322.3 to 366.7 ps at SS for ``core_clk`` and 117.6
+to 129.0 ps for ``mgmt_clk`` (``make check-clock-final`` in the same clone),
+and its latest figures lie 13.9 and 14.2 ps, the driver's delay, after those
+above. The timing models also carry the insertion as clock tree path arcs on
+each clock pin (``core_clk`` 279.9 to 336.1 ps at SS with a sharp edge), which
+a tree builder that reads them can balance against.
+
+``core_clk`` moved little from layout J. Its latest register is 12.6 ps
+earlier at SS, as in the block's own check (379.1 ps on layout J), on a new
+placement and a tree of BUFx8, BUFx12f and BUFx16f alone. ``mgmt_clk`` arrives
+34 ps later at SS and 22 ps later at FF. In the netlist view its tree has 40
+buffers on five levels, against 23 on three on layout J, and its own check
+read 87.2 to 94.2 ps at SS on layout J. Why the tree builder added the two
+levels was not traced. The ``reg_`` budgets count from the later arrival, so
+the management side's registers must be clocked that much later as well.
 
 ``mgmt_clk`` (10 ns) is asynchronous to ``core_clk`` (855 ps). In shift mode
 both clocks run at 100 MHz from the tester, in phase.
@@ -227,9 +249,10 @@ not cleared by either reset.
 Scan and test controls
 ----------------------
 
-The block has 16 scan chains of 2,814 or 2,815 flops (45,030 in all, with two
-lockup latches where a chain passes from ``mgmt_clk`` to ``core_clk``). Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
+The block has 16 scan chains of 2,808 or 2,809 flops (44,942 in all, with two
+lockup latches where a chain passes from ``mgmt_clk`` to ``core_clk``, on
+chains 0 and 4), by ``make scan-shift`` in the same clone. Chain ``i`` runs
+from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
 inverted output only, so a chain may invert; the chain table that
 ``make scan-shift`` writes gives each chain's length and parity.
 
@@ -320,6 +343,10 @@ estimate. Scaled with the current, the block's own drop there would be about
 24 mV on VDD, over the whole budget, so the full-rate case is open (see
 Not checked).
 
+The workload power and the drop figures in this section are from layout J,
+and the power and IR figures of the whole sign-off run on layout N, which was
+still running when these views were made, replace them when it ends.
+
 Keep-out
 --------
 
@@ -362,7 +389,7 @@ lie beside it. The views are generated and never committed.
    * - GDS, merged with the kit's cells, pins on datatype 251, labels on 2
      - ``taniwha_dte.gds``
      -
-     - 321.3
+     - 301.5
    * - LEF abstract
      - ``taniwha_dte.lef``
      -
@@ -370,23 +397,23 @@ lie beside it. The views are generated and never committed.
    * - Liberty timing model, functional mode
      - ``taniwha_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS, TT, FF
-     - 4.97, 4.93, 4.92
+     - 4.78, 4.78, 4.79
    * - netlist without supplies, physical cells left out
      - ``taniwha_dte.v``
      -
-     - 38.5
+     - 34.9
    * - netlist with supplies, every instance
      - ``taniwha_dte.pg.v``
      -
-     - 62.1
+     - 56.5
    * - parasitics
      - ``taniwha_dte.spef``
      - every corner
-     - 333.9
+     - 325.2
    * - constraints, functional and shift mode
      - ``taniwha_dte.func.sdc``, ``taniwha_dte.shift.sdc``
      - every corner
-     - 0.87, 0.85
+     - 0.86, 0.85
 
 The GDS is the flow's own, taken once a check has found one top cell spanning
 the outline, every cell below it holding shapes (but the SRAMs), and every port
@@ -404,14 +431,17 @@ Liberty, the SRAM's timing view and the SPEF, from the functional constraints
 without their driving cells, since the model writer would count a port's
 driving cell into each arc. The models carry no clock uncertainty, so the
 parent adds its own. Their clock-to-output arcs are nominal and take the
-parent's 5% derates, as they did in the comparison below: without the derates
-the model gives 631.9 ps from ``core_clk`` to ``res_tdata[469]`` at SS, and
-with them 663.5 ps, where flat timing reads 662.8 ps. The parent must
-therefore keep its derates on the block's cell. Early clock-to-output times
-stand in a second timing group of each arc with an ``sdf_cond``, so a timer
-takes them for hold. The model's minimum period of ``core_clk`` is 843.7 ps at
-SS, 688.3 ps at TT and 646.3 ps at FF, with the block's 26 ps setup
-uncertainty included.
+parent's 5% derates, as they did in the comparison below. Without the
+derates layout J's model gave 631.9 ps from ``core_clk`` to ``res_tdata[469]``
+at SS, and with them 663.5 ps, where flat timing read 662.8 ps. Layout N's
+model was not timed without the derates. With them it gives 719.7 ps from
+``core_clk`` to ``res_tvalid`` at SS, where flat timing reads 718.7 ps. The
+parent must therefore keep its derates on the block's cell. Early
+clock-to-output times stand in a second timing group of each arc with an
+``sdf_cond``, so a timer takes them for hold. The model's minimum period of
+``core_clk`` is 844.2 ps at SS, 680.2 ps at TT and 639.8 ps at FF (843.7,
+688.3 and 646.3 ps on layout J), with the block's 26 ps setup uncertainty
+included.
 
 The kit has one set of extraction rules, so one SPEF serves every corner. The
 constraints are the committed ones, read in OpenSTA on the netlist view and the
@@ -447,186 +477,229 @@ latest and earliest clock-to-output time. Times are in ps.
      - FF model
    * - ``rx_``
      - input setup
-     - -71.8
-     - -71.6
-     - -77.5
-     - -76.9
-     - -82.2
-     - -81.8
+     - 100.9
+     - 101.0
+     - 29.7
+     - 29.8
+     - -6.3
+     - -6.2
    * - ``rx_``
      - input hold
-     - 209.2
-     - 209.1
-     - 176.4
-     - 176.4
-     - 161.1
-     - 160.9
+     - 142.6
+     - 142.4
+     - 130.9
+     - 130.8
+     - 130.2
+     - 130.1
    * - ``rx_``
      - clock to output, max
-     - 664.9
-     - 663.8
-     - 494.8
-     - 494.0
-     - 400.1
-     - 399.0
-   * - ``rx_``
-     - clock to output, min
-     - 451.9
-     - 451.5
-     - 342.0
-     - 341.8
-     - 281.1
-     - 281.0
-   * - ``res_``
-     - input setup
-     - 140.9
-     - 142.7
-     - 89.4
-     - 91.5
-     - 63.8
-     - 65.9
-   * - ``res_``
-     - input hold
-     - 204.1
-     - 202.9
-     - 170.4
-     - 169.1
-     - 152.5
-     - 151.1
-   * - ``res_``
-     - clock to output, max
-     - 662.8
-     - 663.5
-     - 488.7
-     - 489.3
-     - 392.2
-     - 392.0
-   * - ``res_``
-     - clock to output, min
-     - 400.5
-     - 400.3
-     - 302.8
-     - 302.6
-     - 247.9
-     - 247.8
-   * - ``fill_``
-     - input setup
-     - 29.4
-     - 29.6
-     - 8.3
-     - 8.4
-     - -2.2
-     - -1.9
-   * - ``fill_``
-     - input hold
-     - 224.0
-     - 222.8
-     - 183.9
-     - 182.8
-     - 164.1
-     - 164.1
-   * - ``fill_``
-     - clock to output, max
-     - 593.8
-     - 594.3
-     - 447.1
-     - 447.9
-     - 366.2
-     - 366.6
-   * - ``fill_``
-     - clock to output, min
-     - 496.0
-     - 496.0
-     - 377.6
-     - 377.7
-     - 311.8
-     - 311.8
-   * - ``reg_``
-     - input setup
-     - 275.2
-     - 275.9
-     - 183.7
-     - 184.2
-     - 133.8
-     - 134.3
-   * - ``reg_``
-     - input hold
-     - 24.5
-     - 24.3
-     - 25.9
-     - 25.6
-     - 30.9
-     - 30.6
-   * - ``reg_``
-     - clock to output, max
-     - 277.4
-     - 277.9
-     - 199.2
-     - 199.4
-     - 155.5
-     - 155.7
-   * - ``reg_``
-     - clock to output, min
-     - 180.2
-     - 180.1
-     - 135.5
-     - 135.4
-     - 109.9
-     - 109.8
-   * - ``scan_``
-     - input setup
-     - 55.8
-     - 22.9
-     - 38.4
-     - 5.0
-     - 30.7
-     - -10.5
-   * - ``scan_``
-     - input hold
-     - 228.8
-     - 228.1
-     - 182.6
-     - 181.7
-     - 163.7
-     - 162.3
-   * - ``scan_``
-     - clock to output, max
-     - 689.3
-     - 690.1
+     - 704.7
+     - 705.3
      - 526.2
-     - 526.7
-     - 438.9
-     - 439.1
+     - 527.1
+     - 426.2
+     - 426.5
+   * - ``rx_``
+     - clock to output, min
+     - 460.4
+     - 460.0
+     - 349.9
+     - 350.0
+     - 289.6
+     - 289.7
+   * - ``res_``
+     - input setup
+     - 157.9
+     - 159.3
+     - 102.9
+     - 104.5
+     - 76.9
+     - 78.1
+   * - ``res_``
+     - input hold
+     - 227.6
+     - 226.9
+     - 182.3
+     - 181.4
+     - 158.1
+     - 157.2
+   * - ``res_``
+     - clock to output, max
+     - 718.7
+     - 719.7
+     - 536.5
+     - 537.3
+     - 433.2
+     - 433.6
+   * - ``res_``
+     - clock to output, min
+     - 379.9
+     - 379.9
+     - 291.1
+     - 291.1
+     - 242.1
+     - 242.0
+   * - ``fill_``
+     - input setup
+     - 41.8
+     - 41.9
+     - 20.2
+     - 20.3
+     - 10.8
+     - 10.9
+   * - ``fill_``
+     - input hold
+     - 222.6
+     - 221.7
+     - 183.8
+     - 183.1
+     - 165.6
+     - 165.0
+   * - ``fill_``
+     - clock to output, max
+     - 621.9
+     - 622.3
+     - 458.2
+     - 458.5
+     - 368.3
+     - 368.7
+   * - ``fill_``
+     - clock to output, min
+     - 502.6
+     - 502.7
+     - 379.1
+     - 379.4
+     - 310.9
+     - 311.0
+   * - ``reg_``
+     - input setup
+     - 240.9
+     - 241.6
+     - 157.1
+     - 157.6
+     - 112.1
+     - 112.7
+   * - ``reg_``
+     - input hold
+     - 56.0
+     - 55.9
+     - 50.1
+     - 49.9
+     - 51.9
+     - 51.6
+   * - ``reg_``
+     - clock to output, max
+     - 342.5
+     - 342.9
+     - 251.3
+     - 251.5
+     - 199.8
+     - 200.1
+   * - ``reg_``
+     - clock to output, min
+     - 213.1
+     - 213.0
+     - 160.8
+     - 160.8
+     - 131.3
+     - 131.3
+   * - ``scan_``
+     - input setup
+     - 51.0
+     - 26.6
+     - 34.9
+     - -11.1
+     - 28.3
+     - -20.5
+   * - ``scan_``
+     - input hold
+     - 226.3
+     - 225.4
+     - 183.3
+     - 181.8
+     - 166.0
+     - 164.5
+   * - ``scan_``
+     - clock to output, max
+     - 739.7
+     - 740.1
+     - 559.6
+     - 560.2
+     - 458.6
+     - 459.0
    * - ``scan_``
      - clock to output, min
-     - 434.3
-     - 433.9
-     - 331.4
-     - 331.3
-     - 275.6
-     - 275.5
+     - 433.7
+     - 433.6
+     - 328.7
+     - 328.4
+     - 270.6
+     - 270.5
 
-Every figure of the models lies within 2.1 ps of flat timing but one. The
-models' input setup of the ``res_`` group reads about 2 ps long at every
-corner, which is on the safe side.
+Every figure of the models lies within 1.6 ps of flat timing but one. The
+models' input setup of the ``res_`` group reads 1.2 to 1.6 ps long at every
+corner, which is on the safe side. Their input hold reads up to 1.5 ps short
+(``scan_`` at TT and FF), which the parent's hold margin must cover.
 
 The exception is the setup of ``scan_in`` in functional mode, where the models
-read 33 to 41 ps short of flat timing. The worst such path runs from
-``scan_in[4]`` to the SI pin of ``u_bridge.hold_wdata[14]``, a ``mgmt_clk``
-flop at the head of its chain, so it crosses from the port's ``core_clk`` to
-``mgmt_clk``. The crossing is bounded by ``set_max_delay -ignore_clock_latency``,
-which takes the capturing flop's clock latency out of flat timing. A model arc
-holds that latency folded in, and the model writer leaves out exceptions with
-``-to``, so the model's figure counts the latency that flat timing ignores.
-The path has no function while ``scan_en`` is low, and against its 300 ps
-budget flat timing leaves it about 500 ps of slack at SS, so the difference
-cannot hide a miss.
+read 24.4 ps short of flat timing at SS, 46.0 ps at TT and 48.8 ps at FF. Flat
+timing's worst path runs from ``scan_in[4]`` to the SI pin of
+``u_bridge.hold_wdata[3]``, a ``mgmt_clk`` flop at the head of its chain, so
+it crosses from the port's ``core_clk`` to ``mgmt_clk``. The crossing is
+bounded by ``set_max_delay -ignore_clock_latency``, which takes the capturing
+flop's clock latency out of flat timing. A model arc holds that latency folded
+in, and the model writer leaves out exceptions with ``-to``, so in the model
+the path reads shorter by the flop's ``mgmt_clk`` insertion, 90 to 115 ps at
+SS. The models' worst is then ``scan_in[12]`` into a ``core_clk`` flop, which
+flat timing reads at 26.0 ps at SS against the model's 26.6 ps. The crossing
+has no function while ``scan_en`` is low. Its 300 ps budget counts from the
+reference register's clock arrival (343.0 ps at SS, with the driving cell on
+the clock pin), and flat timing with the written functional constraints
+leaves it 161.0 ps of slack at SS, so the difference cannot hide a miss.
 
-The input setup figures are negative for the receive stream because the
-block's registers are clocked 200 to 310 ps after the clock pin. For the same
-reason the ``core_clk`` inputs need 150 to 230 ps of hold at the pin. With the
-neighbours clocked at the mean insertion above, their data leaves them that
-much later, and these figures turn into the budgets of the constraints.
+The input setup figures stay far below the period, and the receive stream's
+is negative at FF, because the block's registers are clocked 180 to 350 ps
+after the clock pin. For the same reason the ``core_clk`` inputs need 130 to
+230 ps of hold at the pin. With the neighbours clocked at the mean insertion
+above, their data leaves them that much later, and these figures turn into
+the budgets of the constraints.
+
+The following figures moved by more than a few picoseconds from layout J's
+models. The causes were read from OpenSTA path reports at SS on the netlist
+views of both layouts.
+
+- The ``rx_`` input setup rose by 76 ps at FF and 173 ps at SS, and the input
+  hold fell by 31 and 67 ps. The receive port registers now take their data
+  through the kit's hold buffers (HB3xp67 and HB4xp67), which hold repair adds
+  for the 40 ps or so that the input ports need at FF (run record Hold repair
+  at its cause). They give up to 29 ps each at FF, but on the worst bit they
+  take 60 to 82 ps each at SS, where layout J's BUFx2 and BUFx4 took 22 to
+  41 ps. At SS ``rx_tdata[58]`` reaches its register 367 ps after the pin
+  through its input buffer and five hold buffers, while layout J's worst bit,
+  ``rx_tdata[484]``, took 209 ps through its input buffer and six.
+- The ``reg_`` figures follow ``mgmt_clk``, which arrives 34 ps later at SS.
+  The input setup fell by 22 to 34 ps, and the input hold and the earliest
+  clock-to-output rose by 21 to 33 ps. The latest output is now ``reg_irq``,
+  from the management reset's port-close register, 65 ps later at SS than
+  layout J's ``reg_rdata[23]``.
+- The latest ``rx_`` and ``res_`` outputs, ``rx_tready`` and ``res_tvalid``,
+  start at the core reset's port-close register. On layout N its output takes
+  114 ps at SS (70 ps on layout J) and reaches both ports through one AO21x1
+  and one BUFx2, and the two groups' latest outputs are 40 and 56 ps later at
+  SS. ``scan_out[3]`` is 50 ps later than layout J's latest scan output,
+  through two inverters of 87 and 66 ps after its output buffer.
+- The ``res_`` input setup rose by 13 to 17 ps, since its worst end moved from
+  a result-buffer clock gate's enable to the entry count
+  ``u_result_buffer.stored[4]``, through a chain of full adders. The ``res_``
+  input hold rose by 6 to 24 ps, since ``res_tready`` now reaches
+  ``u_result_buffer.port_valid`` through fewer gates (102 ps at SS against
+  133 ps).
+- The ``fill_`` input setup rose by 12 to 13 ps. Its worst end is now the
+  clock gate of the fill unit's skid stage, clocked 153 ps after the pin at SS,
+  where layout J's was the port stage's gate at 171 ps.
+- The ``fill_`` latest output, now from ``u_fill.ready``, is 28 ps later at
+  SS, and the ``res_`` earliest output 21 ps earlier. These were not traced
+  further.
 
 Not checked
 -----------
@@ -645,11 +718,18 @@ Not checked
   a drop run at full rate nor the chip grid's share has been checked.
 - The models are of functional mode alone; shift mode has no model, and the
   shift constraints were only resolved and written.
+- Read in OpenSTA, the shift constraints leave the SI pins of 42,315 scan
+  flops and every ``scan_out`` port unconstrained, on layout N as on layout J,
+  because OpenSTA carries no clock edge through a clock gate whose test enable
+  is held high. A parent that times shift mode in OpenSTA thus times only the
+  chain links outside the gates.
 - The timing models' ``scan_in`` setup differs from flat timing as explained
   above; no other figure was compared inside the block, such as the models'
   minimum period or pulse widths.
 - No timing of the parent with the block flat has been run, so the block's
-  hold margin of 8.0 ps at FF (sign-off, layout J) has not been seen under
-  the parent's clock tree.
+  hold margin of 7.7 ps at FF (sign-off slack check, layout N) has not been
+  seen under the parent's clock tree.
+- On layout N the planted faults of ``make views-fails`` were not run again,
+  nor was the model timed without the derates. Both stand from layout J.
 - The M8 supply pins exist in the abstract only; the GDS labels the supplies
   on M9.

@@ -308,11 +308,12 @@ test-top: build/test/top/bench
 # The result buffer's port register takes only entries written since the last reset edge, in the
 # RTL and in copies whose entry gates stay closed during reset: every gate, or that of PROOF_ENTRY.
 # The fill unit and the registers give the same ports with a fill-drop pulse that keeps no reset.
+# The walker unit bench sees the same walker ports when the stop step clears bit 0 of the stack top index.
 .PHONY: prove-mutants prove-mutants-fails
 
 PROOF_DIR := build/formal
 PROOF_FILES := $(wildcard tb/formal/*) rtl/dte_result_buffer.v rtl/dte_fill.v rtl/dte_regs.v rtl/dte_clock_gate.v \
-	sim/ICGx1_ASAP7_75t_L.v
+	rtl/dte_walker.v rtl/dte_walker_fields.v rtl/dte_walker_prefetch.v sim/ICGx1_ASAP7_75t_L.v
 PROOF_ENTRY ?= 2
 PROOF_GATE := (queue_push \&\& write_ptr == entry) || rst)
 PROOF_EDIT_every_entry := (queue_push \&\& write_ptr == entry))
@@ -323,7 +324,54 @@ PROOF_COPY = sed 's/$(PROOF_GATE)/$(PROOF_EDIT_$(1))/' rtl/dte_result_buffer.v >
 PROOF_FILL_COPY = sed -e 's/^module dte_fill (/module dte_fill_mutant (/' \
 	-e 's/fill_dropped <= 1.b0;/fill_dropped <= head_moves \& head_drop;/' rtl/dte_fill.v > $(PROOF_DIR)/fill_drop/mutant.v \
 	&& test "$$(diff rtl/dte_fill.v $(PROOF_DIR)/fill_drop/mutant.v | grep -c '^>')" = 2
+PROOF_TOP_EDIT_mutant := s/^\( *\)walk_state <= STOP;/&\n\1top_index[0] <= 1\x27b0;/
+PROOF_TOP_LINE_mutant := ^> *top_index\[0\] <= 1.b0;
+PROOF_TOP_DIFF_mutant := 3
+PROOF_TOP_EDIT_fault := s/top_index <= depth\[2:0\] - 3.d1;/top_index <= (depth[2:0] - 3\x27d1) \& 3\x27b110;/
+PROOF_TOP_LINE_fault := ^> *top_index <= (depth\[2:0\] - 3.d1) & 3.b110;
+PROOF_TOP_DIFF_fault := 4
+PROOF_TOP_COPY = sed -e 's/^module dte_walker \#(/module dte_walker_mutant \#(/' -e '$(PROOF_TOP_EDIT_$(1))' rtl/dte_walker.v \
+		> $(PROOF_DIR)/stack_top/$(1).v \
+	&& test "$$(diff rtl/dte_walker.v $(PROOF_DIR)/stack_top/$(1).v | grep -c '^[<>]')" = $(PROOF_TOP_DIFF_$(1)) \
+	&& diff rtl/dte_walker.v $(PROOF_DIR)/stack_top/$(1).v | grep -q '$(PROOF_TOP_LINE_$(1))'
+PROOF_TOP_SIM_DIFF_mutant := 1
+PROOF_TOP_SIM_DIFF_fault := 2
 PROOF_RUN = sby -f -d $(PROOF_DIR)/$(1)/$(2) tb/formal/dte_$(1)_proof.sby $(2) > $(PROOF_DIR)/$(1)/$(2).log 2>&1
+
+# The walker unit bench runs on the RTL and on each copy with the edit alone, and prints the walker's
+# ports and stack top index at every edge.
+STACK_SIM := build/test/stack_top
+STACK_SIM_FILES := tb/unit/dte_walker_tb.sv tb/unit/dte_walker_port_log.sv rtl/dte_walker_fields.v \
+	rtl/dte_walker_issue.v rtl/dte_walker_prefetch.v rtl/dte_walker_store.v rtl/dte_sram_256x64.v \
+	rtl/dte_clock_gate.v $(SIM_MODELS)
+
+.PRECIOUS: $(STACK_SIM)/%/dte_walker.v
+
+$(STACK_SIM)/rtl/dte_walker.v: rtl/dte_walker.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(STACK_SIM)/%/dte_walker.v: rtl/dte_walker.v Makefile
+	mkdir -p $(@D)
+	sed -e '$(PROOF_TOP_EDIT_$*)' $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" = $(PROOF_TOP_SIM_DIFF_$*)
+	diff $< $@ | grep -q '$(PROOF_TOP_LINE_$*)'
+
+$(STACK_SIM)/%/walker_bench: $(STACK_SIM)/%/dte_walker.v $(STACK_SIM_FILES)
+	$(SIM_BUILD) --top-module dte_walker_tb -Mdir $(@D)/obj -o ../walker_bench $(STACK_SIM_FILES) $< \
+		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+STACK_SIM_RUN = $(STACK_SIM)/$(1)/walker_bench > $(STACK_SIM)/$(1)/run.log 2>&1; \
+	grep '^PORTS' $(STACK_SIM)/$(1)/run.log > $(STACK_SIM)/$(1)/ports.txt; \
+	grep '^TOP' $(STACK_SIM)/$(1)/run.log > $(STACK_SIM)/$(1)/top.txt
+
+# Both benches pass with the same ports in every cycle. The index must differ in some cycle, only in
+# the stop state, and a start must follow such a cycle.
+STACK_SIM_APART = paste -d ' ' $(STACK_SIM)/rtl/top.txt $(STACK_SIM)/$(1)/top.txt | awk ' \
+	$$6 != $$12 { apart++; parted = 1; if ($$5 != 3) outside++ } \
+	parted && $$4 == 1 { starts++; parted = 0 } \
+	END { printf "top index apart in %d cycles, %d outside the stop state, %d starts after\n", apart, outside, starts; \
+	      exit !(apart > 0 && outside == 0 && starts > 0) }'
 
 prove-mutants: $(PROOF_FILES)
 	rm -rf $(PROOF_DIR)
@@ -337,9 +385,17 @@ prove-mutants: $(PROOF_FILES)
 		if $(call PROOF_RUN,$${unit},$${task}) && grep -q "DONE (PASS" $(PROOF_DIR)/$$unit/$$task.log; then echo "pass $$run"; \
 		else grep -E "summary|ERROR" $(PROOF_DIR)/$$unit/$$task.log | tail -5; echo "FAIL $$run"; exit 1; fi; \
 	done
+	$(MAKE) --no-print-directory $(STACK_SIM)/rtl/walker_bench $(STACK_SIM)/mutant/walker_bench
+	$(call STACK_SIM_RUN,rtl)
+	$(call STACK_SIM_RUN,mutant)
+	grep -q "BENCH PASS" $(STACK_SIM)/rtl/run.log && grep -q "BENCH PASS" $(STACK_SIM)/mutant/run.log
+	cmp $(STACK_SIM)/rtl/ports.txt $(STACK_SIM)/mutant/ports.txt
+	$(call STACK_SIM_APART,mutant)
+	@echo "pass stack_top:bench, ports equal in $$(wc -l < $(STACK_SIM)/rtl/ports.txt) cycles"
 
-# Planted faults: entry 0 never loads on a push, so it is held unwritten, and a reset that reaches
-# the units for a single edge lets the mutant's pulse set the status bit.
+# Planted faults: entry 0 never loads on a push, so it is held unwritten, a reset that reaches
+# the units for a single edge lets the mutant's pulse set the status bit, and a walker that clears
+# bit 0 of the stack top index at a push pops the wrong level.
 prove-mutants-fails: $(PROOF_FILES)
 	rm -rf $(PROOF_DIR)/result_buffer/fault $(PROOF_DIR)/fill_drop/short_reset
 	mkdir -p $(PROOF_DIR)/result_buffer $(PROOF_DIR)/fill_drop
@@ -351,6 +407,26 @@ prove-mutants-fails: $(PROOF_FILES)
 	$(call PROOF_RUN,fill_drop,short_reset)
 	grep -q "DONE (FAIL" $(PROOF_DIR)/fill_drop/short_reset.log
 	grep "failed assertion" $(PROOF_DIR)/fill_drop/short_reset.log
+	$(MAKE) --no-print-directory $(STACK_SIM)/rtl/walker_bench $(STACK_SIM)/fault/walker_bench
+	$(call STACK_SIM_RUN,rtl)
+	$(call STACK_SIM_RUN,fault)
+	! cmp $(STACK_SIM)/rtl/ports.txt $(STACK_SIM)/fault/ports.txt
+	diff $(STACK_SIM)/rtl/ports.txt $(STACK_SIM)/fault/ports.txt | grep -m 2 '^[<>]'
+
+# The walker against the stop-step copy side by side, by k-induction. It has given no verdict so far
+# (the verification notes, Mutant proofs), so the target fails after PROOF_TOP_SECONDS.
+PROOF_TOP_SECONDS ?= 1800
+.PHONY: prove-stack-top
+
+prove-stack-top: $(PROOF_FILES)
+	rm -rf $(PROOF_DIR)/stack_top
+	mkdir -p $(PROOF_DIR)/stack_top
+	$(call PROOF_TOP_COPY,mutant)
+	$(call PROOF_TOP_COPY,fault)
+	$(call PROOF_RUN,stack_top,reach)
+	grep -q "DONE (PASS" $(PROOF_DIR)/stack_top/reach.log
+	timeout $(PROOF_TOP_SECONDS) $(call PROOF_RUN,stack_top,mutant); grep -E "summary: (engine|successful)|DONE" $(PROOF_DIR)/stack_top/mutant.log
+	grep -q "DONE (PASS" $(PROOF_DIR)/stack_top/mutant.log
 
 # LAYOUT PICTURES
 runs/routed.png: $(FINAL_DEF) scripts/layout_image.tcl

@@ -115,10 +115,14 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
   models agree with flat timing to 2.1 ps at every corner but for the
   `scan_in` setup, and the drop at the full-rate power estimate has not been
   run (doc/integration.rst, Not checked).
-- One walker survivor has a written argument and no proof: bit 0 of the stack
-  top index cleared at the stop step. The fill-drop pulse and the
-  result-buffer entry gate have formal proofs (`make prove-mutants`,
-  doc/verification.rst).
+- One walker survivor has no proof: bit 0 of the stack top index cleared at
+  the stop step. It has a written argument and a bench comparison, in which
+  the walker unit bench gives the same walker ports in all 55,911 cycles on
+  the RTL and on the mutant while their indexes differ in 382 stop-state
+  cycles (`make prove-mutants`). Its formal harness (`make prove-stack-top`)
+  reaches the stop step and the next start, but k-induction gave no verdict
+  in 25 minutes. The fill-drop pulse and the result-buffer entry gate have
+  formal proofs (doc/verification.rst).
 
 Every open item that sign-off judges stands in signoff/pending.
 
@@ -161,7 +165,8 @@ platform, Python 3 and gcc.
 | `make scan-shift` | traces the 16 chains and shifts a stream through them in the routed netlist |
 | `make four-state` | four-state simulation: no control output unknown after reset |
 | `make equiv-final` | proves the final netlist equal to the RTL |
-| `make prove-mutants` | formal proofs that two surviving mutants change no port |
+| `make prove-mutants` | formal proofs that two surviving mutants change no port, and a bench comparison for a third |
+| `make prove-stack-top` | the formal harness for the walker's stop-step mutant, which has given no verdict yet |
 | `make views` | the hand-off views of the final layout into build/views (doc/integration.rst) |
 | `make views-compare` | each corner's timing model beside flat timing of the routed netlist |
 | `make views-parent` | a trial parent that routes ports on M4 to M7 to the abstract's pins |

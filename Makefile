@@ -425,7 +425,8 @@ prove-stack-top: $(PROOF_FILES)
 	$(call PROOF_TOP_COPY,fault)
 	$(call PROOF_RUN,stack_top,reach)
 	grep -q "DONE (PASS" $(PROOF_DIR)/stack_top/reach.log
-	timeout $(PROOF_TOP_SECONDS) $(call PROOF_RUN,stack_top,mutant); grep -E "summary: (engine|successful)|DONE" $(PROOF_DIR)/stack_top/mutant.log
+	timeout $(PROOF_TOP_SECONDS) $(call PROOF_RUN,stack_top,mutant); \
+		grep -E "summary: (engine|successful)|DONE" $(PROOF_DIR)/stack_top/mutant.log || echo "no verdict in $(PROOF_TOP_SECONDS) s"
 	grep -q "DONE (PASS" $(PROOF_DIR)/stack_top/mutant.log
 
 # LAYOUT PICTURES

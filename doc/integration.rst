@@ -96,9 +96,8 @@ pitch of the M4 to M7 tracks, or the pins fall between the parent's tracks and
 the router finds no way in. With R0 at (25.920, 24.192) a trial parent routed
 15 ports on M4, M5, M6 and M7 to the block's pins with no router marker
 (``make views-parent``). At (25.920, 24.300) the router found no access point
-on layout J's abstract (``make views-fails``), which was not run again,
-because layout N's abstract is the same file byte for byte. Mirrored copies
-need origins of their own, which were not tried.
+on layout N's abstract (``make views-fails``, run on 2026-12-24 after the
+views). Mirrored copies need origins of their own, which were not tried.
 
 Clocks
 ------
@@ -316,36 +315,37 @@ should reach the M9 straps at that pitch or closer.
      - four blocks
      - source
    * - power at the workload, TT (estimate)
-     - 265.3 mW
+     - 266 mW
      - 1.06 W
-     - whole sign-off run on layout J
+     - whole sign-off run on layout N
    * - current of each rail at the workload (estimate)
-     - 379 mA
+     - 380 mA
      - 1.52 A
      - the same, at 0.70 V
-   * - power at full rate, TT (estimate)
+   * - power with the timer's default activity, TT (estimate)
      - 448 mW
      - 1.79 W
-     - power plan, the timer's default activity at 855 ps
-   * - current of each rail at full rate (estimate)
+     - power plan, all registers at 855 ps
+   * - current of each rail with the default activity (estimate)
      - 640 mA
      - 2.56 A
      - the same, at 0.70 V
 
 All four rows count the SRAMs by their abstract view, so they are estimates.
+The workload is the testbench's sustained run at full rate, a long fp64
+``SUM`` with one receive beat and one result beat in every cycle, and its
+activity drives the sign-off power and drop checks. The default-activity row
+is the power plan's sizing bound, not a measured case.
 
 The IR-drop budget is 3% of the supply, 21 mV, on each net. At the workload
-the block's own drop from the feed points is 14.2 mV on VDD (2.03%) and
-13.7 mV on VSS (1.96%), by the whole sign-off run on layout J. The block thus
-uses 68% of the VDD budget and 65% of the VSS budget, and leaves the chip grid
-6.8 mV and 7.3 mV up to the feed points. The drop was not run at the full-rate
-estimate. Scaled with the current, the block's own drop there would be about
-24 mV on VDD, over the whole budget, so the full-rate case is open (see
-Not checked).
-
-The workload power and the drop figures in this section are from layout J,
-and the power and IR figures of the whole sign-off run on layout N, which was
-still running when these views were made, replace them when it ends.
+the block's own drop from the feed points is 15.0 mV on VDD (2.14%) and
+13.5 mV on VSS (1.93%), by the whole sign-off run on layout N of 2026-12-24
+(layout J: 14.2 mV and 13.7 mV). The block thus uses 71% of the VDD budget
+and 64% of the VSS budget, and leaves the chip grid 6.0 mV and 7.5 mV up to
+the feed points. No drop run was made at the default-activity bound. Scaled
+with the current, the block's own drop there would be about 25 mV on VDD,
+over the whole budget, so a parent that expects activity above the workload's
+must check the drop again (see Not checked).
 
 Keep-out
 --------
@@ -713,9 +713,10 @@ Not checked
 - The SRAM cells are empty in the GDS, and the SRAMs' timing and power rest on
   their abstract views, so every timing figure inside a memory path and every
   power figure is an estimate.
-- The drop was checked at the workload power alone. At the full-rate estimate
-  the block's own drop, scaled from it, would exceed the 21 mV budget; neither
-  a drop run at full rate nor the chip grid's share has been checked.
+- The drop was checked at the workload's activity alone. At the power plan's
+  default-activity bound the block's own drop, scaled from it, would exceed
+  the 21 mV budget. Neither a drop run at that bound nor the chip grid's share
+  has been checked.
 - The models are of functional mode alone; shift mode has no model, and the
   shift constraints were only resolved and written.
 - Read in OpenSTA, the shift constraints leave the SI pins of 42,315 scan
@@ -729,7 +730,7 @@ Not checked
 - No timing of the parent with the block flat has been run, so the block's
   hold margin of 7.7 ps at FF (sign-off slack check, layout N) has not been
   seen under the parent's clock tree.
-- On layout N the planted faults of ``make views-fails`` were not run again,
-  nor was the model timed without the derates. Both stand from layout J.
+- On layout N the model was not timed without the derates, so that example
+  stands from layout J.
 - The M8 supply pins exist in the abstract only; the GDS labels the supplies
   on M9.

@@ -218,15 +218,25 @@ layouts' netlist views, and from the clock trees traced in the netlist views.
      - 33 to 41 ps
      - 24.4 to 48.8 ps
 
+Planted faults
+--------------
+
+``make views-fails`` ran on layout N's views after the comparison. Every
+planted fault failed its check as required:
+
+.. code-block:: text
+
+   FAIL: 1 ports have no pin, such as rx_tdata[5]
+   FAIL: VDD has no pin shape on M8
+   FAIL: M3 is not obstructed over the whole outline
+   FAIL: 1 of 221 cells hold no shape, such as TAPCELL_ASAP7_75t_L
+   FAIL: 1 ports have no label, such as rx_tdata[5]
+   [ERROR DRT-0073] No access point for u_dte/fill_tdata[0] (taniwha_dte).
+
 Not run
 -------
 
-- ``make views-fails`` (the planted faults of the abstract and GDS checks and
-  the parent at an origin off the track grid) was not run on layout N. The
-  abstract is layout J's file, so the off-grid result stands.
 - The harness was not timed without the derates on layout N, so the nominal
   clock-to-output example in the integration notes is layout J's.
 - The NIC has not read the views, no supply was routed in the parent trial,
-  and the drop was not run at the full-rate power estimate.
-- The power and IR figures of layout N come from the whole sign-off run,
-  which had not ended when this record was written.
+  and the drop was not run at the power plan's default-activity bound.

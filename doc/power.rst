@@ -225,27 +225,43 @@ begin as follows.
 Results
 -------
 
-The whole sign-off run of 2026-12-24 on the kept layout (layout J, two M7
-straps for each net and column) took the power of the workload run on the
-final netlist at the typical corner and fed each net at the points above.
+The whole sign-off runs of 2026-12-24 on layout J (two M7 straps for each net
+and column) and on layout N (the final layout, from a clean clone of commit
+``ead2083``) took the power of the workload run on the final netlist at the
+typical corner and fed each net at the points above. The workload is the
+sustained full-rate run. Block power was 265 mW on layout J and 266 mW on
+layout N.
 
 .. list-table::
    :header-rows: 1
 
    * - net
+     - layout
      - worst drop (mV)
      - worst drop (% of 0.70 V)
      - mean drop (mV)
    * - VDD
+     - J
      - 14.2
      - 2.03
      - 2.6
    * - VSS
+     - J
      - 13.7
      - 1.96
      - 2.2
+   * - VDD
+     - N
+     - 15.0
+     - 2.14
+     - 2.6
+   * - VSS
+     - N
+     - 13.5
+     - 1.93
+     - 2.2
 
-Both lie within the 21 mV limit. VDD's 14.2 mV is 0.7 mV over the plan's
+All lie within the 21 mV limit. On layout J, VDD's 14.2 mV is 0.7 mV over the plan's
 13.5 mV, which treats the rails as uniformly loaded, while the worst points
 sit among dense clusters of flops and clock buffers. An earlier layout with one 1.088 um M7 strap for
 each net and column, which broke the kit's maximum M7 width of 0.64 um (rule
@@ -254,8 +270,10 @@ M7.W.2), read 13.4 mV and 13.9 mV in an earlier run that day.
 Open points
 -----------
 
-- The logic's power is the timer's estimate with its default activity. The
-  drop check takes the power of the workload run instead. The margin of
-  5.2 mV covers a block power up to a third above the estimate.
+- The plan sizes the grid from the timer's estimate with its default
+  activity. The drop check takes the power of the workload run instead. On
+  layout N the 6.0 mV left on VDD covers a block power up to 40% above the
+  workload's, which is less than the default-activity bound (448 mW), so no
+  drop run at that bound would pass as the grid stands.
 - The estimate treats the rails as uniformly loaded. Dense clusters of clock
   buffers and flops drop more locally, which only the drop check shows.

@@ -273,7 +273,7 @@ Open points
 - The plan sizes the grid from the timer's estimate with its default
   activity. The drop check takes the power of the workload run instead. On
   layout N the 6.0 mV left on VDD covers a block power up to 40% above the
-  workload's, which is less than the default-activity bound (448 mW), so no
-  drop run at that bound would pass as the grid stands.
+  workload's. Scaled to the default-activity bound (448 mW), the drop would
+  be about 25 mV, so the grid as it stands does not cover that bound.
 - The estimate treats the rails as uniformly loaded. Dense clusters of clock
   buffers and flops drop more locally, which only the drop check shows.

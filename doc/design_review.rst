@@ -179,7 +179,11 @@ Findings
        reads a colliding word one cycle early into a crossbar slot kept the
        order but missed the rate in 42 of 1,056 cases with blocks of 8 or
        more and was slower than the frozen stage in 31, so it did not land
-       (run record of the read planner).
+       (run record of the read planner). A second planner with a pack limit
+       from the two blocks before left 14 of those cases under 7.9 and none
+       slower, but made struct copies and reduces slower, added two cycles
+       of latency and did not land either (run record of the second
+       attempt).
      - ``set=rates`` colliding-stride figure
    * - R2-4
      - A core reset in mid-packet lets the next reduce join old and new

@@ -197,6 +197,15 @@ standard-cell area after the stage.
      -
      - 144,223 synthesized cells
      - 2026-12-24-read-planner.rst
+   * - read planner, 2026-12-24 (second attempt at R2-3, commit 6d1711d outside this release)
+     - benches, design review, synthesis, trial layout to GDS
+     - +9.1 (flow report)
+     - 0
+     - +4.2 ps (flow report)
+     -
+     -
+     - 180,140 final cells, 63.5%; not kept: latest clock pin 396.0 ps at SS
+     - 2026-12-24-read-planner-2.rst
    * - layout N0, 2026-12-24 (aligner and walker changes, BUFx4 to BUFx16f in the clock tree)
      - detailed route, GDS
      - +10.5 (flow report)

@@ -9,7 +9,9 @@ gap of 31 words ran at 4.5 and 6.0 elements a cycle (goals
 Read planner for bank collisions) met both goals but left 42 of 1,056 cases
 under 7.9 and ran 31 of them slower than the frozen expand stage. This attempt
 keeps its early reads into crossbar hold slots and answers the three causes
-the review found.
+the review found. The change, its sweep generator and its rate script stand on
+branch ``rates2`` (head ``fd1aea3``), outside release 1.0, and the commits
+named below are on that branch.
 
 Scheme
 ------

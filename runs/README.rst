@@ -242,3 +242,21 @@ standard-cell area after the stage.
      - 0 router markers in the parent trial
      - 30,456 (``make check-final`` in the clone)
      - 2026-12-24-views-layout-n.rst
+   * - clock gate copies, 2026-12-25, layout N's placement
+     - detailed route, GDS, own checks; equivalence of the tree stage without an answer at 1,800 s
+     - -10.2 (final report)
+     - -0.10
+     - +7.5 ps (routed repair); 10,311 hold cells
+     - 50 left by the last incremental global route
+     - 0
+     - 55,739 with SRAMs, 62.1% of the core
+     - 2026-12-25-clock-tree.rst
+   * - clock gate copies, 2026-12-25, placement of the changed RTL
+     - detailed route, GDS, own checks
+     - +12.4 (final report)
+     - 0
+     - +6.9 ps (routed repair); 12,587 hold cells
+     - 1,517 left by the last incremental global route
+     - 0
+     - 57,627 with SRAMs, 64.2% of the core
+     - 2026-12-25-clock-tree.rst

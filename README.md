@@ -27,10 +27,10 @@ whole `signoff run` in both modes), then `make views`. The commits after
 
 | target | limit | measured | check |
 |---|---|---|---|
-| whole sign-off, both modes, every corner | SIGNOFF PASS | @@VERDICT_ROW@@ | `signoff run` |
-| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | @@SETUP@@ | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | @@HOLD@@ | sign-off `slack` |
-| slew, capacitance, clock checks | within the limits | @@ELEC@@ | sign-off `electrical`, `clocks` |
+| whole sign-off, both modes, every corner | SIGNOFF PASS | no verdict: 23 checks passed and 3 were N/A (antennas, frozen, rebuilt); the run was still in the `clocks` check (its constraint audit, single-threaded, over 3.5 hours) when this release landed, and `goals` keeps the two pending rates below open | `signoff run` |
+| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +16.0 ps (func), +4.85 ns (shift); +118.4 ps at TT, +165.2 ps at FF | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +7.7 ps at FF, +16.4 ps at TT, +26.3 ps at SS (both modes) | sign-off `slack` |
+| slew, capacitance, clock checks | within the limits | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3; `clocks` gave no verdict (above), and the own clock check stands in for it | sign-off `electrical`, `clocks` |
 | clock insertion, every flop and SRAM clock pin | 380 ps | 366.7 ps at SS, 245.3 ps at FF | `make check-clock-final` |
 | clock skew, SRAM pins included | 60 ps | 44.4 ps at SS, 33.2 ps at FF | `make check-clock-final` |
 | utilization | 62% starting | 59.8% placed, 62.1% final | `make check-floorplan`, `make check-final` |
@@ -38,15 +38,15 @@ whole `signoff run` in both modes), then `make views`. The commits after
 | hold cells | as few as the design needs | 13,932 | final netlist |
 | router markers | none | 0 | flow, sign-off `routing` |
 | static IR drop at the full-rate workload | 3% a rail | VDD 2.14% (15.0 mV), VSS 1.93% (13.5 mV), 266 mW at TT | sign-off `ir`, `power` |
-| DRC by the kit's deck | no error beyond a stock block's | @@DRC@@ | sign-off `drc` |
+| DRC by the kit's deck | no error beyond a stock block's | pass, 3 of 3 | sign-off `drc` |
 | LVS, antennas | clean | LVS pass, 7 of 7 (metal traced to the cells' pins; the kit has no LVS deck), antennas N/A (no kit rules) | sign-off `lvs` |
 | crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings` |
 | gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 | sign-off `gatesim` |
 | equivalence, RTL to the synthesized and final netlists, no unknown RTL value taken as don't-care | proved | pass, 6 of 6 | sign-off `equiv` |
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s (estimate, doc/performance.rst) | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
-| bench coverage, lines and branches | 90% | pass, 3 of 3 | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | @@MUTANTS@@ | sign-off `mutants` |
+| bench coverage, lines and branches | 90% | pass, 3 of 3; lines 99.5%, branches 98.6% in the CI rehearsal of `bcbc2f8` on the same RTL and benches | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | pass: 28 of 30 (2 more proved equivalent), 19 of 20 in control (1 more proved equivalent) | sign-off `mutants` |
 | rate of 9- and 12-element fp64 blocks at a colliding gap | 7.9 elements a cycle | 4.5, 6.0 (pending) | bench run `set=rates`, sign-off `goals` |
 | rate of a vector of structs with derived fields | one block a cycle | 1.018 elements a cycle (one-element blocks) | bench run `set=rates` |
 | outline, frozen with the RTL | 1.5:1 at 62%, die at most 92,447 um2 | core 244.512 x 367.200 um, die 248.832 x 371.520 um (92,446 um2) | doc/floorplan.rst |
@@ -61,7 +61,7 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 Release 1.0 (doc/release.rst) hands the block to chip integration with its
 views (doc/integration.rst) and performance notes (doc/performance.rst). The
-block is **not signed off**: @@RELEASE_LINE@@
+block is **not signed off**: the two colliding-gap rate goals stand on the pending list, so the whole sign-off run can end SIGNOFF OPEN at best, and its `clocks` check had not ended when the release landed. The open items below list every figure that misses its target.
 
 ## Closed
 
@@ -114,9 +114,14 @@ block is **not signed off**: @@RELEASE_LINE@@
   clock up to 34 ps after the mean arrival that the port budgets count from,
   need about 40 ps each (runs/2026-12-24-hold-repair.rst).
 - Clock insertion is 366.7 ps at SS against an aim of 360 ps (limit 380 ps),
-  and it swings with placement: the same flow gave 396.0 ps on another RTL's
-  placement and 412.1 ps on layout N's placement with BUFx4 and BUFx6f
-  offered to the tree builder.
+  and it swings with placement (396.0 ps on another RTL's placement). The
+  cause is the clock gates: 94% of the registers sit behind 208 single gates
+  whose registers span up to 300 um, and the tree builder pads every branch
+  to the widest gated one. Copying each wide gate for each 60 um group of its
+  registers brought the routed trees to 343.0 and 348.4 ps, but equivalence
+  gave no answer on the copied gates and layout N's placement then missed
+  setup by 10.2 ps, so the step is not in this release
+  (runs/2026-12-25-clock-tree.rst).
 - The layout tool's timer reads less slew than sign-off on the scan control
   nets, so the flow cannot see such faults: the scan control trees are kept
   compact by construction, also after the tree builder has moved the clock

@@ -152,7 +152,10 @@ Open
 - Blocks of 8 or more elements at a colliding gap (R2-3) stay under their
   goal. A read planner that reads the colliding word a cycle early met both
   goals but was slower than the frozen expand stage in 31 of 1,056 cases, and
-  did not land (runs/2026-12-24-read-planner.rst).
+  did not land (runs/2026-12-24-read-planner.rst). A second planner left 14
+  of those cases under 7.9 and none slower, but made struct copies and
+  reduces slower and added two cycles from start to the first result beat,
+  and did not land either (runs/2026-12-24-read-planner-2.rst).
 - A vector of structs with a block length above one, or a negative stride,
   pays a push and a two-cycle struct load each block (doc/walker.rst, Rates).
 - No figure here was measured with the macro's own timing or behaviour.

@@ -28,8 +28,8 @@ final database. Three other jobs shared the machine for most of the run.
      - pass
    * - ``signoff run``, eight jobs
      - 22:50
-     - @@SIGNOFF_TIME@@
-     - @@SIGNOFF_RESULT@@
+     - over 3 h 40 min, no verdict
+     - 23 checks pass, 3 N/A, ``clocks`` and ``goals`` unfinished
    * - ``make views views-compare``, three threads
      - 22:48
      - 50 min
@@ -62,7 +62,32 @@ Sign-off
 
 .. code-block:: text
 
-@@SIGNOFF_LINES@@
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 75 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 100 s
+   PASS  bench        16 of 16 items passed, 114 s
+   PASS  placement    4 of 4 items passed, 196 s
+   PASS  coverage     3 of 3 items passed, 196 s
+   PASS  structure    7 of 7 items passed, 207 s
+   PASS  grid         7 of 7 items passed, 532 s
+   PASS  crossings    8 of 8 items passed, 732 s
+   PASS  equiv        6 of 6 items passed, 1226 s
+   PASS  lvs          7 of 7 items passed, 2623 s
+   PASS  macros       7 of 7 items passed, 2966 s
+   PASS  electrical   13 of 13 items passed, 3836 s
+   PASS  parasitics   3 of 3 items passed, 3863 s
+   PASS  corners      11 of 11 items passed, 3882 s
+   PASS  slack        36 of 36 items passed, 3885 s
+   PASS  rtl          7 of 7 items passed, 4654 s
+   PASS  power        4 of 4 items passed, 5872 s
+   PASS  ir           2 of 2 items passed, 8334 s
+   PASS  gatesim      24 of 24 items passed, 8766 s
+   PASS  mutants      2 of 2 items passed, 10268 s
+   PASS  drc          3 of 3 items passed, 10425 s
+   PASS  routing      5 of 5 items passed, 10724 s
 
 Worst slack from sign-off's timing reports, in ps:
 
@@ -96,7 +121,18 @@ Static drop at the workload, 266 mW at TT: VDD 15.0 mV (2.14%), VSS 13.5 mV
 19 of 20 in control (1 more proved equivalent). The survivors are those that
 doc/verification.rst lists.
 
-@@CLOCKS_NOTE@@
+The ``clocks`` check had not ended when the release landed, at 04:20 UTC.
+Its constraint audit ran single-threaded in both modes from 00:06 and had
+passed through every data pin and 229 of the 1,851 ports in its after-port
+step at 02:29, about 15 ports a minute. At that rate the audit needs about
+two hours more, so the whole run gives no verdict in the release. The same
+audit ended on the placed layout in CI, and the whole run on layout J passed
+``clocks`` 16 of 16 in about two and a half hours; on layouts M and N it had
+been stopped unfinished twice before. The project's own clock check (above)
+stands in for the insertion and skew, and the port budgets were resolved and
+compared with flat timing by the views run. The ``goals`` check had not
+reported either. The rates run gave 4.5 and 6.0 elements a cycle for the two
+pending goals, so it cannot pass them.
 
 Figures against the README
 --------------------------

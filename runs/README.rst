@@ -260,3 +260,12 @@ standard-cell area after the stage.
      - 0
      - 57,627 with SRAMs, 64.2% of the core
      - 2026-12-25-clock-tree.rst
+   * - release run, 2026-12-24, clean clone of ead2083 (layout N)
+     - test, flow to GDS, own checks, whole sign-off (no verdict: clocks unfinished), views
+     - +16.0 (sign-off, SS)
+     - 0
+     - +7.7 ps at FF (sign-off); 13,932 hold cells
+     -
+     - 0 (sign-off routing 5 of 5, DRC 3 of 3)
+     - 30,456 (62.1% of the core with the SRAMs)
+     - 2026-12-24-release.rst

@@ -102,8 +102,12 @@ block is **not signed off**: the two colliding-gap rate goals stand on the pendi
 - Vectors of structs with a block length above one, or a negative stride,
   still pay a push and a two-cycle struct load each block (doc/walker.rst).
   A walker change that hands such a vector's instance to its child as groups
-  gave one block a cycle (1.018 elements a cycle from 0.585) and passed its
-  design review with findings that are being fixed. It is not in this release.
+  gives one block a cycle for structs of leaf fields (1.018 elements a cycle
+  from 0.585 in the rates run), was fixed after its design review, and
+  passed the benches, coverage and mutants. Its one layout ended 0.04 ps
+  short of setup in the flow's report at the issue stage's element counter,
+  with 358.9 ps of clock insertion at SS, and has had no whole sign-off run,
+  so it is not in this release (runs/2026-12-25-walker-groups.rst).
 - Setup at placement still depends on placement luck: the issue stage's
   receive and result credit and element counters ended from -3 to -61 ps in
   whole-block placements of one RTL, and the repair stage on the routed

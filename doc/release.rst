@@ -146,7 +146,9 @@ Open items
   runs/2026-12-24-read-planner-2.rst).
 - A vector of structs with a block length above one, or a negative stride,
   pays a push and a two-cycle struct load each block. A change that groups
-  the instances is under repair after its review and is not in the release.
+  the instances passed its design review after fixes, and its one layout
+  ended 0.04 ps short of setup in the flow's report. It has had no whole
+  sign-off run and is not in the release (runs/2026-12-25-walker-groups.rst).
 - The ``clocks`` check of sign-off gave no verdict on this layout.
 - Clock insertion 366.7 ps at SS against the aim of 360 ps
   (runs/2026-12-25-clock-tree.rst).

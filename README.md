@@ -42,7 +42,7 @@ whole `signoff run` in both modes), then `make views`. The commits after
 | LVS, antennas | clean | LVS pass, 7 of 7 (metal traced to the cells' pins; the kit has no LVS deck), antennas N/A (no kit rules) | sign-off `lvs` |
 | crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings` |
 | gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 | sign-off `gatesim` |
-| equivalence, RTL to the synthesized and final netlists, no unknown RTL value taken as don't-care | proved | pass, 6 of 6 | sign-off `equiv` |
+| equivalence, RTL to the synthesized and final netlists | proved | pass, 6 of 6; the own proof of the final netlist with no unknown RTL value taken as don't-care gave EQUIVALENT in the CI rehearsal of `bcbc2f8`, the same layout | sign-off `equiv`, `make equiv-final` |
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s (estimate, doc/performance.rst) | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
 | bench coverage, lines and branches | 90% | pass, 3 of 3; lines 99.5%, branches 98.6% in the CI rehearsal of `bcbc2f8` on the same RTL and benches | sign-off `coverage` |

@@ -49,15 +49,22 @@ Verdict
 
 Release 1.0 is not signed off. In the release run every own check passed
 (floorplan in both modes, final layout, clock insertion and skew, scan shift
-through the 16 chains, four-state), and the whole ``signoff run`` passed 23
-checks with 3 N/A: lock, design, size, bench, placement, coverage, structure,
-grid, crossings, equivalence, LVS, macros, electrical, parasitics, corners,
-slack, RTL, power, IR drop, gate-level simulation, mutants, DRC and routing.
-Its ``clocks`` check had run for more than three and a half hours in its
-single-threaded constraint audit when the release landed, so the run gave
-no verdict. The project's own clock check stands in for the clock figures.
-The ``goals`` check keeps the two pending rate goals open, so the best
-verdict this release can reach is SIGNOFF OPEN, and
+through the 16 chains, four-state), and the whole ``signoff run`` ended
+SIGNOFF FAIL after 4 h 55 min. It passed 23 checks (lock, design, size, bench,
+placement, coverage, structure, grid, crossings, equivalence, LVS, macros,
+electrical, parasitics, corners, slack, RTL, power, IR drop, gate-level
+simulation, mutants, DRC and routing), with 5 N/A. It failed these:
+
+- ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` share one
+  constraint audit of the routed layout, which runs single-threaded in each
+  mode and had not finished after the 180-minute limit that patience 3 gives.
+  They failed without a finding. The configuration now sets patience 6, and
+  the project's own clock check stands in for the clock figures meanwhile.
+- ``record`` compares the run's main figures with runs/signoff.csv, which
+  still holds layout J's (cell area 33,046 um2 against 30,061, wire length
+  2.067 m against 2.109 m), and the audit's four figures were not measured.
+- ``goals`` is open on the two pending rate goals.
+
 ``signoff run --release`` was not run, since it requires that nothing is
 open.
 
@@ -149,7 +156,9 @@ Open items
   the instances passed its design review after fixes, and its one layout
   ended 0.04 ps short of setup in the flow's report. It has had no whole
   sign-off run and is not in the release (runs/2026-12-25-walker-groups.rst).
-- The ``clocks`` check of sign-off gave no verdict on this layout.
+- The constraint audit behind ``clocks``, ``sdc``, ``constrained`` and
+  ``exceptions`` timed out, and runs/signoff.csv holds layout J's figures,
+  so the release run ended SIGNOFF FAIL.
 - Clock insertion 366.7 ps at SS against the aim of 360 ps
   (runs/2026-12-25-clock-tree.rst).
 - 13,932 hold cells against the aim of 10,000.

@@ -28,8 +28,8 @@ final database. Three other jobs shared the machine for most of the run.
      - pass
    * - ``signoff run``, eight jobs
      - 22:50
-     - over 3 h 40 min, no verdict
-     - 23 checks pass, 3 N/A, ``clocks`` and ``goals`` unfinished
+     - 4 h 55 min
+     - SIGNOFF FAIL: 23 checks pass, 5 N/A, 5 fail, ``goals`` open
    * - ``make views views-compare``, three threads
      - 22:48
      - 50 min
@@ -121,18 +121,37 @@ Static drop at the workload, 266 mW at TT: VDD 15.0 mV (2.14%), VSS 13.5 mV
 19 of 20 in control (1 more proved equivalent). The survivors are those that
 doc/verification.rst lists.
 
-The ``clocks`` check had not ended when the release landed, at 04:20 UTC.
-Its constraint audit ran single-threaded in both modes from 00:06 and had
-passed through every data pin and 229 of the 1,851 ports in its after-port
-step at 02:29, about 15 ports a minute. At that rate the audit needs about
-two hours more, so the whole run gives no verdict in the release. The same
-audit ended on the placed layout in CI, and the whole run on layout J passed
-``clocks`` 16 of 16 in about two and a half hours; on layouts M and N it had
-been stopped unfinished twice before. The project's own clock check (above)
-stands in for the insertion and skew, and the port budgets were resolved and
-compared with flat timing by the views run. The ``goals`` check had not
-reported either. The rates run gave 4.5 and 6.0 elements a cycle for the two
-pending goals, so it cannot pass them.
+The run ended at 03:45 UTC with SIGNOFF FAIL:
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 15588 s
+           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+   ERROR exceptions   0 of 1 items passed, 15588 s
+   ERROR constrained  0 of 1 items passed, 15588 s
+   ERROR clocks       0 of 1 items passed, 15588 s
+   OPEN  goals        5 of 7 items passed, 0 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+           fail cell_area_um2: 30061, recorded as 33046 (within 661)
+           fail wire_length_um: 2.1087e+06, recorded as 2.0666e+06 (within 4.13e+04)
+   SIGNOFF FAIL taniwha_dte (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions, record; open: goals
+
+The four audit checks share one constraint audit a mode, which runs
+single-threaded on the routed netlist and its parasitics. Both audits started
+at 00:06, had passed every data pin and were among the receive ports of their
+port step when the 180-minute limit of patience 3 ended them. The same audit
+ended within its limit on the placed layout in CI, and the whole run on
+layout J passed ``clocks`` 16 of 16, but on layouts M and N it had been
+stopped unfinished twice before. Three other jobs shared the machine during
+this run. The configuration now sets patience 6. The project's own clock
+check (above) stands in for insertion and skew, and the port budgets were
+resolved and compared with flat timing by the views run.
+
+The ``record`` check holds the main figures to runs/signoff.csv, which was
+written on layout J and not renewed after the hold repair changed the layout.
+It must be renewed with ``--record`` on the next whole run, which needs the
+audit's figures too.
 
 Figures against the README
 --------------------------

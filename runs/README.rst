@@ -261,7 +261,7 @@ standard-cell area after the stage.
      - 57,627 with SRAMs, 64.2% of the core
      - 2026-12-25-clock-tree.rst
    * - release run, 2026-12-24, clean clone of ead2083 (layout N)
-     - test, flow to GDS, own checks, whole sign-off (no verdict: clocks unfinished), views
+     - test, flow to GDS, own checks, whole sign-off (SIGNOFF FAIL: constraint audit timed out, record of layout J), views
      - +16.0 (sign-off, SS)
      - 0
      - +7.7 ps at FF (sign-off); 13,932 hold cells

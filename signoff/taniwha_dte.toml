@@ -1,6 +1,8 @@
 include = "signoff/taniwha_dte.limits.toml"
 design = "design.json"
-patience = 3
+# The constraint audit of the routed layout ran past 180 minutes (patience 3) in the
+# release run of layout N, single-threaded, so every time-out is six times the default.
+patience = 6
 
 # PORT DRIVERS, LOADS AND SCAN BUDGETS
 [[timing.port]]

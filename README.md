@@ -27,10 +27,10 @@ whole `signoff run` in both modes), then `make views`. The commits after
 
 | target | limit | measured | check |
 |---|---|---|---|
-| whole sign-off, both modes, every corner | SIGNOFF PASS | no verdict: 23 checks passed and 3 were N/A (antennas, frozen, rebuilt); the run was still in the `clocks` check (its constraint audit, single-threaded, over 3.5 hours) when this release landed, and `goals` keeps the two pending rates below open | `signoff run` |
+| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed and 5 were N/A; `clocks`, `sdc`, `constrained` and `exceptions` failed because their constraint audit had not finished after 180 minutes (patience 3), `record` failed because runs/signoff.csv still holds layout J's figures, and `goals` is open on the two pending rates below | `signoff run` |
 | setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +16.0 ps (func), +4.85 ns (shift); +118.4 ps at TT, +165.2 ps at FF | sign-off `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +7.7 ps at FF, +16.4 ps at TT, +26.3 ps at SS (both modes) | sign-off `slack` |
-| slew, capacitance, clock checks | within the limits | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3; `clocks` gave no verdict (above), and the own clock check stands in for it | sign-off `electrical`, `clocks` |
+| slew, capacitance, clock checks | within the limits | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3; `clocks` failed on its audit's time-out (above), and the own clock check stands in for it | sign-off `electrical`, `clocks` |
 | clock insertion, every flop and SRAM clock pin | 380 ps | 366.7 ps at SS, 245.3 ps at FF | `make check-clock-final` |
 | clock skew, SRAM pins included | 60 ps | 44.4 ps at SS, 33.2 ps at FF | `make check-clock-final` |
 | utilization | 62% starting | 59.8% placed, 62.1% final | `make check-floorplan`, `make check-final` |
@@ -61,7 +61,7 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 Release 1.0 (doc/release.rst) hands the block to chip integration with its
 views (doc/integration.rst) and performance notes (doc/performance.rst). The
-block is **not signed off**: the two colliding-gap rate goals stand on the pending list, so the whole sign-off run can end SIGNOFF OPEN at best, and its `clocks` check had not ended when the release landed. The open items below list every figure that misses its target.
+block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint audit behind four checks timed out, the recorded figures are layout J's, and the two colliding-gap rate goals stand on the pending list, so even a clean rerun can end SIGNOFF OPEN at best. The open items below list every figure that misses its target.
 
 ## Closed
 
@@ -81,6 +81,16 @@ block is **not signed off**: the two colliding-gap rate goals stand on the pendi
   trial parent (runs/2026-12-24-views-layout-n.rst).
 
 ## Open items
+
+- The whole sign-off run of the release ended SIGNOFF FAIL on two causes
+  besides the pending goals. The constraint audit that `clocks`, `sdc`,
+  `constrained` and `exceptions` share ran single-threaded in both modes and
+  had not finished after sign-off's 180-minute limit, so those four checks
+  failed without a finding; the sign-off configuration now sets patience 6.
+  The `record` check compares the run with runs/signoff.csv, which still
+  holds layout J's figures (cell area 33,046 um2 against 30,061, wire length
+  2.067 against 2.109 m), and the four audit figures could not be measured.
+  A rerun on a quiet machine with `--record` is needed.
 
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after

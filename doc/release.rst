@@ -165,7 +165,7 @@ Open items
 - The walker's 40 ps setup margin at placement is not met.
 - The drop at the power plan's default-activity bound (448 mW) was not run,
   and scaled from the workload it would exceed 21 mV on VDD.
-- CI takes about 92 minutes against its 30-minute aim.
+- CI takes about 80 minutes against its 30-minute aim.
 - One walker mutant survivor has a bench comparison and no proof.
 - The views have not been read into the NIC.
 

@@ -278,3 +278,12 @@ standard-cell area after the stage.
      - 0
      - 56,682 with SRAMs, 63.1% of the core
      - 2026-12-25-walker-groups.rst
+   * - CI rehearsal, 2026-12-25, clean clone of 9843ec0, empty HOME
+     - tests, mutant proofs, sign-off of the sources, flow to GDS, floorplan and final checks, routing and slack, equivalence of the final netlist
+     - pass (sign-off slack)
+     - 0
+     - pass (sign-off slack)
+     -
+     - 0 (sign-off routing)
+     - layout N, 80 minutes in all
+     - .ci/run

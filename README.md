@@ -148,9 +148,10 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
 - The drop at the power plan's default-activity bound (448 mW) has not been
   run. Scaled from the workload it would be about 25 mV on VDD, over the
   21 mV budget (doc/power.rst).
-- CI took 92 minutes on a clean clone of `bcbc2f8` with an empty HOME,
-  against its 30-minute aim. Sign-off's routing check of the full layout
-  alone took 59 minutes of it.
+- CI passed in 80 minutes on a clean clone of `9843ec0` with an empty HOME,
+  beside the end of the release run's sign-off on the same machine, against
+  its 30-minute aim (92 minutes on `bcbc2f8`). Sign-off's routing and slack
+  checks of the full layout took 50 minutes of it.
 - One walker survivor has no proof: bit 0 of the stack top index cleared at
   the stop step. It has a written argument and a bench comparison, in which
   the walker unit bench gives the same walker ports in all 55,911 cycles on

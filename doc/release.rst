@@ -10,8 +10,10 @@ throughput goals stay on the pending list.
 Every figure in this note comes from one run on a fresh clone of commit
 ``ead2083`` with an empty build folder, on 2026-12-24 (runs/2026-12-24-release.rst).
 The clone ran ``make test``, ``make signoff`` and ``make views``. Commit
-``ead2083`` builds layout N, and the commits after it up to this release
-change documents only.
+``ead2083`` builds layout N. The commits after it up to this release add
+documents, run records, a mutant bench comparison with its formal harness,
+and a longer sign-off time-out, and touch neither the RTL, the constraints
+nor the flow.
 
 Contents
 --------

@@ -23,7 +23,9 @@ Every figure below comes from one run on a fresh clone of commit `ead2083`
 with an empty build folder, on 2026-12-24 (runs/2026-12-24-release.rst):
 `make test`, then `make signoff` (the flow to layout N, the own checks and the
 whole `signoff run` in both modes), then `make views`. The commits after
-`ead2083` up to release 1.0 change documents only.
+`ead2083` up to release 1.0 add documents, run records, a mutant bench
+comparison with its formal harness, and a longer sign-off time-out; none
+touches the RTL, the constraints or the flow.
 
 | target | limit | measured | check |
 |---|---|---|---|

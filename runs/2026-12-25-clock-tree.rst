@@ -9,10 +9,6 @@ how the clock gates meet the tree. All runs below start from the placed
 databases of those two layouts and redo the flow from the clock tree on, at
 four threads.
 
-The gate-copy step and its settings stand on branch ``clocktree`` (head
-``defc223``), outside release 1.0, because equivalence gave no answer on the
-copied gates and layout N's placement missed setup with them.
-
 Cause
 -----
 
@@ -260,3 +256,281 @@ Failed or not checked
   against 8 registers). Nothing in this flow bounds it.
 - Layout N's placement ends 10.2 ps short of setup, as above, so this flow
   does not yet give a layout that meets every target on both placements.
+
+Copies within the enables' reach, and equivalence
+-------------------------------------------------
+
+This round dealt with the two faults above on layout N's placement: the fill
+port gate's enable that missed setup, and the equivalence check that found no
+proof. All runs start from layout N's placed database at four threads, like
+those above.
+
+Cause of the setup miss
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill port gate takes its enable from ``fill_tvalid``, whose pin lies at
+the south end of the fill pins on the east edge, while its 24 groups of
+registers follow the data pins up the whole edge. Before the tree the gate
+stood beside its enable logic. With copies the enable has to reach every
+copy before that copy's clock, and the tree clocks each copy about 80 to
+100 ps ahead of its registers. We timed each gate's ENA pin on the routed
+copies layout of the first round, from its own parasitics (this session
+reads the worst end 7.8 ps worse than the final report, -18.0 against
+-10.2 ps). The slack falls with the copy's distance from the gate's placed
+position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate, slack before the tree
+     - near the gate's place
+     - furthest copies
+   * - fill port gate, 207.9 ps
+     - +77.9 ps at 55 um, +14.6 ps at 211 um
+     - -13.7 ps at 246 um, -18.0 ps at 317 um, -16.3 ps at 386 um
+   * - fill skid gate, 218.4 ps
+     - +115.6 ps at 30 um
+     - +4.9 to +8.0 ps at 227 to 264 um
+   * - result buffer entry 17, 245.5 ps
+     - +136.6 ps at 12 um
+     - +5.4 ps at 206 um, +2.4 ps at 231 um
+
+So an enable's slack at its gate's own place comes out 110 to 130 ps below
+its slack before the tree, and falls 0.4 to 0.6 ps for each um further out.
+Only the fill port gate's far copies missed.
+
+Trials that did not help
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Copies pulled back towards the gate, to the distance that the enable's
+  slack allows (35 copies of 14 gates at 130 ps and 0.5 ps per um). The tree
+  builder moves clock gates towards their registers, and the pulled copies
+  came out at their groups' centres again. Held in place until the tree was
+  built, they were clocked earlier by the longer branch behind them (about
+  150 ps at the tree stage for the fill port copies), and their enables
+  missed by 78 to 84 ps after the tree's repair.
+- The enables of the gates with copies beyond the reach (13 nets of 10 gates)
+  routed on M5 to M7, through the layout tool's own command for the layers of
+  a net. A tree-stage database timed 27 to 29 ps better on the fill port
+  copies with them, but the
+  routed layout missed by 35.2 ps after the routed repair (TNS -2.47 ns), and
+  the setup repair at global route (-85.7 ps) was taken back because it cost
+  hold slack.
+- Gates with copies beyond the reach left single, at 130 ps and 0.5 ps per
+  um. That left 11 gates single (both fill gates and nine result buffer
+  entries), and the latest pin at the tree stage came to 381.6 ps, over the
+  limit.
+
+Fix
+~~~
+
+Before the copies are made, the timer gives each gate's enable its slack with
+ideal clocks. A gate whose farthest group lies beyond ``(slack - 110 ps) /
+0.4 ps per um`` from its placed position stays single (flow settings
+``CLOCK_GATE_ENABLE_RESERVE`` and ``CLOCK_GATE_ENABLE_RATE``). These are the
+most lenient of the figures above, so that only an enable that would miss by
+both of them stays with a single gate. On layout N's placement that is the
+fill port gate alone (reach 245 um, farthest group about 386 um), and 146
+gates get
+1,271 copies. The fill skid gate (reach 271 um) and the result buffer entries
+(about 340 um) keep theirs.
+
+Results
+~~~~~~~
+
+Layout N's own run, the first round's copies and this round, on the same
+placement. Clock figures are our clock check at the tree stage (estimated)
+and on the routed layout (extracted); setup and hold are the flow's own
+reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout N
+     - copies, first round
+     - copies, fill port gate single
+   * - gates copied, copies
+     - none
+     - 147, 1,294
+     - 146, 1,271
+   * - tree stage, SS, latest pin and skew
+     - 361.2 ps, 27.7 ps
+     - 348.3 ps, 26.4 ps
+     - 338.5 ps, 33.2 ps
+   * - tree stage, FF, latest pin and skew
+     - not recorded
+     - 238.5 ps, 27.0 ps
+     - 230.5 ps, 31.8 ps
+   * - setup after the tree's repair (WNS, TNS)
+     - -42.6 ps, -0.35 ns
+     - -119.4 ps, -5.72 ns
+     - -76.5 ps, -12.57 ns
+   * - setup at global route (WNS, TNS)
+     - -16.5 ps, -0.21 ns
+     - -51.0 ps, -2.96 ns
+     - +2.6 ps, 0
+   * - routed repair, setup and hold after it
+     - +10.9 ps, +8.8 ps
+     - -8.3 ps, +7.5 ps
+     - +11.8 ps, +7.5 ps (from +5.9 ps, -1.5 ps)
+   * - final report, worst setup slack, TNS
+     - +10.8 ps, 0
+     - -10.2 ps, -0.10 ns
+     - +11.6 ps, 0
+   * - routed, SS, latest pin and skew
+     - 366.7 ps, 44.4 ps
+     - 343.0 ps, 33.4 ps
+     - 327.7 ps, 44.1 ps
+   * - routed, FF, latest pin and skew
+     - 245.3 ps, 33.2 ps
+     - 233.8 ps, 33.1 ps
+     - 218.7 ps, 30.9 ps
+   * - hold cells in the final netlist
+     - 13,932
+     - 10,311
+     - 11,072
+   * - final cells, SLVT share
+     - 170,908, 10.9%
+     - not recorded
+     - 169,658, 9.0%
+   * - utilization after the tree and repairs
+     - 62.1%
+     - 62.1%
+     - 62.2%
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - left by the last incremental global route
+     - 1,252
+     - 50
+     - 12
+   * - ``scan_mode`` leaves split off after the tree
+     - 71
+     - 554
+     - 543
+
+The routed tree of this round reads 283.7 to 327.7 ps at SS (SRAMs 302.9 to
+321.9 ps) and 187.7 to 218.7 ps at FF, and ``mgmt_clk`` 78.8 to 84.7 ps at
+SS. We have not separated how much of the 15 ps gained on the first round's
+latest pin comes from the single fill port gate and how much from the tree
+builder's own swing between near inputs (first list of Failed or not
+checked). The hold cells are 8,915 HB3xp67, 1,250
+HB4xp67, 530 HB1xp67, 211 BUFx2 and 166 BUFx4.
+
+Timed from the final database and its parasitics at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - functional
+     - +11.6 ps
+     - +26.2 ps
+     - +187.5 ps
+     - +7.6 ps
+   * - shift
+     - +4,852.6 ps
+     - +26.2 ps
+     - +4,909.3 ps
+     - +7.6 ps
+
+The copies' test enables hang on ``scan_mode`` leaves as their gates' do.
+After the split the final layout has 600 ``scan_mode`` leaves on 82 input
+nets, with at most 21 leaves on one net (``scan_en`` has 1,522 on 110, at
+most 30 on one). With the case analysis taken out of the functional
+constraints, the worst slew at a clock gate's SE pin is 45.6 ps at SS, and
+the timer finds no slew, capacitance or fanout over its limit. Sign-off's
+electrical check passed on the final layout (13 of 13).
+
+Cause of the missing proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against the RTL the checker pairs registers by name or behaviour, led by the
+synthesis stages. Registers behind a copy take their clock from a gate that
+has no partner in the RTL. The runs against the RTL all ended without an
+answer, with up to 38,393 registers left without a partner and more than
+62,000 compare points undecided in the stages' step to the netlist (the
+walker's ``w_*`` registers, behind the copies of its working gate, among
+them). We tried the checker's own settings for this case before changing
+the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run against the RTL
+     - netlist
+     - result
+   * - as committed
+     - first round, tree stage
+     - no answer (exit 2) after 1,663 s
+   * - copies of a clock gate taken to power up alike
+     - first round, tree stage
+     - no answer after 1,694 s; the setting holds for paired registers alone
+       and did not enter the run's assumptions
+   * - a clock gate taken as the enable of its registers
+     - this round, final
+     - no answer after 1,486 s, 62,662 compare points undecided
+   * - registers paired one to one, copies allowed
+     - this round, final
+     - no answer after 156 s, 91,600 registers without a partner
+   * - mode settled
+     - this round, final
+     - no answer after 420 s, stopped there
+
+Against the synthesized netlist, registers pair by name: paired one to one,
+only the two scan lockup latches and the 1,271 copies were left without a
+partner, and with registers free, as in the committed job, the final netlist
+was proved equal in 275 s and 1.3 GB, with the same assumptions as before.
+
+Fix of the check
+~~~~~~~~~~~~~~~~
+
+``make equiv``, ``make equiv-final`` and ``make equiv-fails`` now compare each
+layout netlist with the synthesized netlist, without its scan outputs, and
+the first two need ``make equiv-synth``, which proves the synthesized netlist
+against the RTL, to pass first. The proof of the final netlist against the
+RTL is the chain of the two. The scan outputs are tied low in the
+synthesized netlist, and a script leaves them out, which fails on a port that
+anything but a tie cell drives (tools/ gives the checker's side).
+
+``make equiv-final`` then passed on this round's final netlist: the
+synthesized netlist against the RTL in 88 s (2.9 GB), and the final netlist
+with its 1,479 gate cells against the synthesized netlist in 229 s (1.4 GB), both
+in mode replace with free registers and the assumptions of the committed job.
+``make equiv`` proved layout N's placed netlist against the synthesized
+netlist in 32 s, and ``make equiv-fails`` still ended as not equivalent
+(exit 1) on the planted fault, after 40 s.
+
+Failed or not checked
+~~~~~~~~~~~~~~~~~~~~~
+
+- 11,072 hold cells, against the aim of fewer than 10,000. We have not traced
+  the change from the first round's 10,311 to its class.
+- Setup after the tree's repair is worse than in the first round (-76.5 ps,
+  TNS -12.57 ns, 558 ends, most of them between registers of the result
+  buffer, the lanes and the walker), and the layout closes only through the
+  repair at global route. The tree stage's repair took fewer steps on all our
+  trials of this round.
+- The reserve and rate of the reach come from one routed layout. On the
+  placement of the changed RTL every enable reaches its copies, so the flow
+  made the same 1,444 copies of 153 gates as in the first round, and the
+  rerun to the final layout repeated the first round's figures exactly
+  (final report +12.4 ps, latest pin 348.4 ps and skew 45.1 ps at SS,
+  12,587 hold cells). Its netlist was not checked for equivalence, because
+  its RTL is not that of this branch.
+- Part of the gain in the latest pin is the tree builder's swing between near
+  inputs, which this round does not bound either.
+- Of sign-off, only the electrical check ran on the final layout
+  (``--only electrical``, 2,577 s). It passed, 13 of 13, with the note that
+  neither Liberty nor the constraints limit fanout. Slack, clocks, routing
+  and the rest were not run, and no GDS was written.
+- The four-state check and the gate-level benches were not run on the new
+  netlist. ``make check-final``, ``make check-clock-final`` and ``make
+  scan-shift`` passed on it (44,942 flops in 16 chains, 2 lockup latches, no
+  mismatch), the last with every copy's test enable held high in shift.

@@ -269,6 +269,15 @@ standard-cell area after the stage.
      - 0 (sign-off routing 5 of 5, DRC 3 of 3)
      - 30,456 (62.1% of the core with the SRAMs)
      - 2026-12-24-release.rst
+   * - whole sign-off of layout N, 2026-12-25, clone of e39b4e6 with the release run's build, patience 6, --record
+     - own checks, whole sign-off (SIGNOFF OPEN: every check passed but the two pending rate goals)
+     - +16.0 (sign-off, SS)
+     - 0
+     - +7.7 ps at FF (sign-off); 13,932 hold cells
+     -
+     - 0 (sign-off routing 5 of 5, DRC 3 of 3)
+     - 30,061 (62.1% of the core with the SRAMs)
+     - 2026-12-25-signoff.rst
    * - layout of the walker groups, 2026-12-25, commit 86c29eb outside this release
      - detailed route, GDS, own final and clock checks
      - -0.04 (flow report), issue stage element counter

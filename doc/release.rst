@@ -70,6 +70,13 @@ simulation, mutants, DRC and routing), with 5 N/A. It failed these:
 ``signoff run --release`` was not run, since it requires that nothing is
 open.
 
+A second whole run on 2026-12-25, on the same layout with patience 6 and
+``--record`` (run record Whole sign-off of layout N with the longer
+time-out), ended SIGNOFF OPEN. The two constraint audits finished in 2 h 34
+min and 3 h 0 min, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+passed, ``record`` wrote layout N's figures to runs/signoff.csv, and only
+``goals`` stayed open. Every other figure equalled the release run's.
+
 .. list-table::
    :header-rows: 1
 
@@ -159,8 +166,9 @@ Open items
   ended 0.04 ps short of setup in the flow's report. It has had no whole
   sign-off run and is not in the release (runs/2026-12-25-walker-groups.rst).
 - The constraint audit behind ``clocks``, ``sdc``, ``constrained`` and
-  ``exceptions`` timed out, and runs/signoff.csv holds layout J's figures,
-  so the release run ended SIGNOFF FAIL.
+  ``exceptions`` timed out, and runs/signoff.csv held layout J's figures,
+  so the release run ended SIGNOFF FAIL. The second whole run closed both
+  and ended SIGNOFF OPEN.
 - Clock insertion 366.7 ps at SS against the aim of 360 ps
   (runs/2026-12-25-clock-tree.rst).
 - 13,932 hold cells against the aim of 10,000.

@@ -19,20 +19,24 @@ south-west corner.
 
 ## Targets
 
-Every figure below comes from one run on a fresh clone of commit `ead2083`
-with an empty build folder, on 2026-12-24 (runs/2026-12-24-release.rst):
-`make test`, then `make signoff` (the flow to layout N, the own checks and the
-whole `signoff run` in both modes), then `make views`. The commits after
-`ead2083` up to release 1.0 add documents, run records, a mutant bench
-comparison with its formal harness, and a longer sign-off time-out; none
-touches the RTL, the constraints or the flow.
+Every figure below comes from layout N. The release run on a fresh clone of
+commit `ead2083` with an empty build folder, on 2026-12-24
+(runs/2026-12-24-release.rst), ran `make test`, then `make signoff` (the flow
+to layout N, the own checks and the whole `signoff run` in both modes), then
+`make views`. Its sign-off verdict was replaced by a second whole run on
+2026-12-25, on the same clone fast-forwarded to commit `e39b4e6`, with the
+same layout and patience 6 (runs/2026-12-25-signoff.rst); the figures of the
+two runs are equal. The commits after `ead2083` add documents, run records,
+a mutant bench comparison with its formal harness, the longer sign-off
+time-out and the renewed runs/signoff.csv. None touches the RTL, the
+constraints or the flow.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed and 5 were N/A; `clocks`, `sdc`, `constrained` and `exceptions` failed because their constraint audit had not finished after 180 minutes (patience 3), `record` failed because runs/signoff.csv still holds layout J's figures, and `goals` is open on the two pending rates below | `signoff run` |
+| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN (2026-12-25, `e39b4e6`): 27 checks passed and 6 were N/A (`record` because `--record` wrote runs/signoff.csv in that run); `goals` is open on the two pending rates below | `signoff run` |
 | setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +16.0 ps (func), +4.85 ns (shift); +118.4 ps at TT, +165.2 ps at FF | sign-off `slack` |
 | hold at FF and SS, 8 ps uncertainty | 0 ps or more | +7.7 ps at FF, +16.4 ps at TT, +26.3 ps at SS (both modes) | sign-off `slack` |
-| slew, capacitance, clock checks | within the limits | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3; `clocks` failed on its audit's time-out (above), and the own clock check stands in for it | sign-off `electrical`, `clocks` |
+| slew, capacitance, clock checks | within the limits | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3, clocks 16 of 16, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | sign-off `electrical`, `clocks` |
 | clock insertion, every flop and SRAM clock pin | 380 ps | 366.7 ps at SS, 245.3 ps at FF | `make check-clock-final` |
 | clock skew, SRAM pins included | 60 ps | 44.4 ps at SS, 33.2 ps at FF | `make check-clock-final` |
 | utilization | 62% starting | 59.8% placed, 62.1% final | `make check-floorplan`, `make check-final` |
@@ -63,10 +67,19 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 
 Release 1.0 (doc/release.rst) hands the block to chip integration with its
 views (doc/integration.rst) and performance notes (doc/performance.rst). The
-block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint audit behind four checks timed out, the recorded figures are layout J's, and the two colliding-gap rate goals stand on the pending list, so even a clean rerun can end SIGNOFF OPEN at best. The open items below list every figure that misses its target.
+block is **not signed off**. The release run ended SIGNOFF FAIL on a time-out
+of the constraint audit and an old record. The second whole run on the same
+layout, with the longer time-out and a renewed record, ended SIGNOFF OPEN:
+every check passed but `goals`, on the two colliding-gap rate goals that
+stand on the pending list. The open items below list every figure that
+misses its target.
 
 ## Closed
 
+- The whole sign-off run's constraint audit and record: with patience 6 the
+  audits of both modes finished, `clocks`, `sdc`, `constrained` and
+  `exceptions` passed, and runs/signoff.csv holds layout N's figures
+  (runs/2026-12-25-signoff.rst).
 - Setup and hold in both modes at SS and FF, electrical limits, placement,
   routing, the power grid and static IR drop, DRC, LVS, crossings,
   equivalence without unknown values, gate-level benches, coverage and
@@ -84,15 +97,11 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
 
 ## Open items
 
-- The whole sign-off run of the release ended SIGNOFF FAIL on two causes
-  besides the pending goals. The constraint audit that `clocks`, `sdc`,
-  `constrained` and `exceptions` share ran single-threaded in both modes and
-  had not finished after sign-off's 180-minute limit, so those four checks
-  failed without a finding; the sign-off configuration now sets patience 6.
-  The `record` check compares the run with runs/signoff.csv, which still
-  holds layout J's figures (cell area 33,046 um2 against 30,061, wire length
-  2.067 against 2.109 m), and the four audit figures could not be measured.
-  A rerun on a quiet machine with `--record` is needed.
+- SIGNOFF PASS is not reached. The whole run of 2026-12-25 on layout N ended
+  SIGNOFF OPEN on the two pending rate goals alone. Its constraint audits took
+  2 h 34 min and 3 h 0 min single-threaded, within patience 6, and the whole
+  run 4 h 40 min, so a whole sign-off does not fit the CI. It was not made
+  from an empty build folder (runs/2026-12-25-signoff.rst).
 
 - Blocks of 9 or 12 fp64 elements at a colliding gap run at 4.5 and 6.0
   elements a cycle, because the expand stage holds the rest of a cycle after
@@ -124,7 +133,15 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   receive and result credit and element counters ended from -3 to -61 ps in
   whole-block placements of one RTL, and the repair stage on the routed
   layout closes the last 10 ps or so. The walker's 40 ps margin at placement
-  is not met.
+  is not met. A long path change on top of the walker groups, on branch
+  `walker3`, re-pipelines the issue stage's element count and head, the
+  block and low-half sums, the blocks-left count and the merged-count
+  product, with no change to any cycle count. Its placement put the walker's
+  worst end at +34.4 ps (from -50.7 ps), still short of 40 ps, and its
+  routed layout closes setup at +10.47 ps without added clock delay, with
+  the walker at +13.9 ps (runs/2026-12-25-walker-paths.rst). Merged with the
+  third rate attempt (branch `next`), one placement ended the walker at
+  +8.6 ps and the block at -14.2 ps in a lane, so neither is in this layout.
 - 13,932 hold cells, against an aim of 10,000. The SRAM inputs (50 ps of hold
   in their timing view) and the input ports, whose capture flops take their
   clock up to 34 ps after the mean arrival that the port budgets count from,
@@ -136,7 +153,12 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   to the widest gated one. Copying each wide gate for each 60 um group of its
   registers brought the routed trees to 343.0 and 348.4 ps, but equivalence
   gave no answer on the copied gates and layout N's placement then missed
-  setup by 10.2 ps, so the step is not in this release
+  setup by 10.2 ps. On branch `clocktree` a gate whose enable cannot reach
+  its farthest copy group now stays single, which brings layout N's
+  placement to 327.7 ps at SS (skew 44.1 ps), +11.6 ps of setup and 11,072
+  hold cells, and the final netlist is proved equal to the RTL through the
+  synthesized netlist in two steps. Sign-off's own equivalence, slack and
+  clock checks have not been run on it, so the step is not in this layout
   (runs/2026-12-25-clock-tree.rst).
 - The layout tool's timer reads less slew than sign-off on the scan control
   nets, so the flow cannot see such faults: the scan control trees are kept

@@ -120,6 +120,21 @@ misses its target.
   committed test reaches. It also added 9,525 synthesized cells, and its
   trial layout reached 396.0 ps of clock insertion at SS, over the 380 ps
   limit. It is not in this release.
+  A third attempt, on branch `rates3`, reads those words from the expand
+  stage itself, with the issue before the pack, into four crossbar hold
+  slots, and adds no register. Both goals read 8.000 in the rates run, and
+  the start-to-first-beat cycles and the gather latency are unchanged. The
+  same 14 sweep cases stay under 7.9, because one bank holds three rows
+  within two issues. Its design review found no wrong data, but six struct
+  operations that end one cycle later than on the frozen stage (an issue of
+  two short fields waits a cycle for the next field's block), and three
+  pieces of logic that no top-level run reached. The late structs stand as a
+  written exception in the specification with their cases in the bench, two
+  of the three pieces now have top-level runs that fail without them, and
+  the third (fill writes beside early reads) is reached by the gather unit
+  bench only. It adds 4,616 synthesized cells, its walker alone ends at
+  -34.7 ps in synthesis, and it has had no layout of its own (run record
+  Read planner, third attempt).
 - Vectors of structs with a block length above one, or a negative stride,
   still pay a push and a two-cycle struct load each block (doc/walker.rst).
   A walker change that hands such a vector's instance to its child as groups

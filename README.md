@@ -156,7 +156,13 @@ misses its target.
   routed layout closes setup at +10.47 ps without added clock delay, with
   the walker at +13.9 ps (runs/2026-12-25-walker-paths.rst). Merged with the
   third rate attempt (branch `next`), one placement ended the walker at
-  +8.6 ps and the block at -14.2 ps in a lane, so neither is in this layout.
+  +8.6 ps and the block at -14.2 ps in a lane. A second trial of that RTL
+  (branch `next2`) with the clock gate copies and the placement repair aimed
+  10 ps above zero left the walker at +1.2 ps at placement, and its routed
+  layout closed setup at +10.76 ps and hold at +24.2 ps at SS, with the
+  latest clock pin at 354.5 ps (skew 47.6 ps), 11,557 hold cells and 64.4%
+  final utilization (runs/2026-12-25-next2-layout.rst). Neither is in this
+  layout.
 - 13,932 hold cells, against an aim of 10,000. The SRAM inputs (50 ps of hold
   in their timing view) and the input ports, whose capture flops take their
   clock up to 34 ps after the mean arrival that the port budgets count from,

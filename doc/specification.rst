@@ -192,7 +192,10 @@ Outputs: ``busy``, ``done`` (pulse), ``status[3:0]``, ``elements[31:0]``;
   reduce, ``rx_packet_done``, then drops ``busy`` and pulses ``done``.
 
 The walk gives one block a cycle in the cases that the walker notes list
-(Walker, Rates). An indexed level waits 3 cycles for its first displacement
+(Walker, Rates). A vector with a derived child pushes the child once for each
+of its own instances and hands it every block of the instance, so a vector of
+structs of any block length and stride gives one block a cycle after its first
+instance. An indexed level waits 3 cycles for its first displacement
 each time it is loaded or returned to, because every displacement is
 registered before it is added to the level's base.
 

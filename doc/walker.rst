@@ -29,9 +29,10 @@ Working level and stack
 
 The innermost level is the working level. It holds the level's descriptor
 fields, its block and instance counters, the 64-bit signed base of the current
-instance, the current block address, the next block address and the next
-instance address. The next addresses are computed one cycle ahead, so moving to
-the next block or the next instance of a vector is a select. Seven saved levels
+instance, the current block address, the next block address, the next
+instance address and the group fields described below. The next addresses are
+computed one cycle ahead, so moving to the next block or the next instance of
+a vector is a select. Seven saved levels
 sit behind it, which gives eight in all. A push saves the working level already
 advanced past the block it pushes for, so a pop is a plain reload from the
 stack. Every level has its own clock gate, enabled when the level loads and
@@ -48,13 +49,24 @@ block check cuts it where it leaves the buffer, as it would the exact count.
 With the saturation, either factor is below 256 or the product is large
 anyway, which leaves an 8x15 multiply.
 
-A vector of block length 1 with a non-negative stride hands every block left
-in its instance to the derived child it pushes. The child is loaded with a
-repeat count of those blocks and with the vector's stride as its extent, and
-the vector is saved as if its last block had been taken. A vector of 200
-structs is then one push and one struct of 200 instances, rather than 200
-pushes, each followed by the 2-cycle wait of a newly loaded struct. A negative
-stride or a block length above 1 keeps the push for every block.
+A vector with a derived child hands every block left in its instance to the
+child it pushes, and is saved as if its last block had been taken. A vector of
+200 structs is then one push and one struct of 200 instances, rather than 200
+pushes, each followed by the 2-cycle wait of a newly loaded struct.
+
+- With block length 1 and a non-negative stride, the child is loaded with a
+  repeat count of the blocks left and with the vector's stride as its extent.
+- Otherwise the child runs its instances in groups, one group for each block
+  left. A group holds ``blocklen`` instances, each ``extent`` bytes after the
+  last, and starts ``stride`` bytes after the start of the group before. The
+  child keeps four group fields for this: the groups left, the repeat count of
+  a group, the stride, and the start of the next group. When a group's repeats
+  run out, the next instance opens the next group. A level that is not
+  grouped has no groups left.
+
+In the second case a vector child with a leaf child is not grouped. It is
+entered past its first block as below and pushed for every block, because its
+push cycle already writes a block.
 
 A saved level that has already ended (its last block pushed the child) would
 only be popped again. Each saved level therefore carries the stack position of
@@ -87,10 +99,10 @@ The walk step acts on the working level only:
    * - vector child with a leaf child
      - write the child's first block, push the child past it
      - 1
-   * - other derived child
+   * - derived child of an indexed level or a struct field
      - push the child
      - 1
-   * - derived child of a vector of block length 1
+   * - derived child of a vector
      - push the child with the rest of the instance
      - 1
    * - indexed block, leaf child
@@ -391,6 +403,10 @@ testbench with the default parameters and are in cycles of ``core_clk``.
        vectors of leaves, after its first instance
      - one block a cycle
      - 200 structs of two fp64 fields: 398 blocks in 400 cycles
+   * - vector of structs of block length above 1 or with a negative stride,
+       after its first instance
+     - one block a cycle
+     -
    * - push of a child whose own child is derived
      - 1 cycle
      - three levels: 48 blocks and 2 such pushes in 50 cycles

@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was shown on a concrete case.
 The table keeps the case, its severity, the fix taken into the specification
 and the bench run or layout run that covers it. Bench runs are named by their
 plusargs (see Taniwha-DTE testbench). A second reading of the plan gave the
-findings R2-1 to R2-6.
+findings R2-1 to R2-6. R2-7 came from the walker's rate work after the RTL
+freeze.
 
 Findings
 --------
@@ -203,3 +204,13 @@ Findings
      - The bridge's holding registers have no reset and load only on an
        enable that is low during reset.
      - ``set=resets`` register transfer sweep
+   * - R2-7
+     - A vector of structs with a block length above 1, or with a negative
+       stride, pays a push and a 2-cycle struct load for every block, about
+       0.585 elements a cycle for blocks of two structs of two fp64 fields.
+     - serious
+     - The vector hands every block left in its instance to the struct, which
+       runs one group of instances for each block (Walker, Working level and
+       stack).
+     - ``set=rates`` figures for 100 blocks of two such structs at a stride of
+       48 and of -48 bytes, the walker unit bench's struct block cases

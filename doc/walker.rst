@@ -360,6 +360,12 @@ At a 40 ps margin the walker alone still misses by 16 ps, on the ``start``
 select of the working level (an input at 100 ps with its fan-out left to
 layout) and on the block counters.
 
+The group fields add 144 bits to every level. With them the walker alone
+has 29,903 cells and 10,552 registers at the plain constraints (from 27,051
+and 9,400), and its worst end at a 40 ps margin is the stack's ``top_live``
+at -20.0 ps, through the store lookup that decides whether the child is
+grouped.
+
 Rates
 -----
 
@@ -406,7 +412,9 @@ testbench with the default parameters and are in cycles of ``core_clk``.
    * - vector of structs of block length above 1 or with a negative stride,
        after its first instance
      - one block a cycle
-     -
+     - 100 blocks of 2 structs of two fp64 fields, stride 48 or -48 bytes: 398
+       blocks in 400 cycles (697 before the groups); 100 structs at a stride
+       of -16 bytes: 198 blocks in 200
    * - push of a child whose own child is derived
      - 1 cycle
      - three levels: 48 blocks and 2 such pushes in 50 cycles
@@ -430,7 +438,8 @@ banks that the tail of the block before still holds at the previous row, so
 the head waits for the next cycle.
 
 In the top-level testbench the 200 structs of two fp64 fields give 1.018
-elements a cycle. The expand stage packs two of the one-element blocks into
+elements a cycle, and so do the 100 blocks of two such structs at a stride of
+48 and of -48 bytes (0.585 before the groups). The expand stage packs two of the one-element blocks into
 each issue, so the walk step sets the rate.
 
 The first issue comes 12 cycles after ``start`` when the root misses the

@@ -1114,6 +1114,8 @@ def build_rates():
     single = Vector(1, 1, 0, F64, 8)
     pair = Struct([Field(1, 0, single), Field(1, 8, single)], 16)
     rate('200 structs of two fp64 fields of derived type', Vector(200, 1, 16, pair, 3200), 0x100)
+    rate('100 blocks of 2 such structs, stride 48 bytes, gap 16', Vector(100, 2, 48, pair, 4800), 0x2000)
+    rate('100 blocks of 2 such structs, stride -48 bytes', Vector(100, 2, -48, pair, 4800), 0x5000)
     return cases
 
 

@@ -62,7 +62,7 @@ module dte_walker #(
     localparam WALK = 2'd2;
     localparam STOP = 2'd3;
 
-    localparam LEVEL_BITS = 455;
+    localparam LEVEL_BITS = 599;
     localparam INDEX_LOW  = 130;
     localparam OFFSET_LOW = 397;
     localparam LAST_LOW   = 429;
@@ -274,28 +274,42 @@ module dte_walker #(
     reg  [63:0] w_block;
     reg  [63:0] w_next;
     reg  [1:0]  w_phase;
+    reg  [23:0] w_groups;     // groups left after this one
+    reg  [23:0] w_group_reps; // instances of a group, less one
+    reg  [31:0] w_stride;     // from one group to the next
+    reg  [63:0] w_group;      // start of the next group
     reg  [3:0]  depth;
 
     wire [63:0] w_offset_wide = {{32{w_offset[31]}}, w_offset};
     wire [63:0] w_extent_wide = {32'd0, w_extent};
 
     // ADVANCE TO THE NEXT BLOCK OR INSTANCE
-    // A vector of block length 1 and non-negative stride hands every block left in its instance to the child it
-    // pushes, with the stride as the child's extent, and is saved at the end of the instance. A vector of structs
-    // then pushes once for each of its own instances rather than once a block.
+    // A vector with a derived child hands every block left in its instance to the child it pushes, and is saved at
+    // the end of the instance. With block length 1 and a non-negative stride the child takes the stride as its
+    // extent. Otherwise the child runs one group of instances for each block, unless it is a vector child that is
+    // entered past its first block.
     wire        block_last   = (w_index == w_last);
     wire        fold         = (w_kind == VECTOR) && !w_leaf && (w_blocklen == 48'd1) && !w_offset[31];
-    wire        block_end    = block_last || fold;
+    wire        group_level  = (w_kind == VECTOR) && !w_leaf && !fold && (w_blocklen != 48'd0);
+    wire        group;
+    wire        block_end    = block_last || fold || group;
 
     // Each sum is kept as a net of its own and selected afterwards, so the walk step's decisions run beside the
     // adders. Left free, synthesis shares one adder under those selects and puts them in front of it.
     (* keep *) wire [63:0] stride_next  = w_next + w_offset_wide;
     (* keep *) wire [63:0] stride_first = w_instance + w_offset_wide;
     (* keep *) wire [63:0] next_extent  = w_instance + w_extent_wide;
+    (* keep *) wire [63:0] group_next   = w_group + {{32{w_stride[31]}}, w_stride};
     wire [63:0] next_stride  = block_end ? stride_first : stride_next;
 
+    // The instance after this one opens the next group when the repeats of this group have run out.
+    wire        group_more   = (w_groups != 24'd0);
+    wire        group_turn   = (w_reps == 24'd0) && group_more;
+    wire        next_last    = group_turn ? (w_group_reps == 24'd0) : (w_reps == 24'd1);
+    wire        next_more    = group_turn ? (w_groups != 24'd1) : group_more;
+
     wire        indexed_leaf = (w_kind == INDEXED) && w_leaf;
-    wire        level_done   = block_last && (w_reps == 24'd0);
+    wire        level_done   = block_last && (w_reps == 24'd0) && !group_more;
     wire        disp_need    = indexed_leaf && !level_done;
     wire        disp_ready;
     wire [31:0] disp_head;
@@ -325,6 +339,8 @@ module dte_walker #(
     reg  [63:0] a_block;
     reg  [63:0] a_next;
     reg  [1:0]  a_phase;
+    reg  [23:0] a_groups;
+    reg  [63:0] a_group;
 
     always @* begin
         a_blocklen = w_blocklen;
@@ -338,6 +354,8 @@ module dte_walker #(
         a_block    = w_next;
         a_next     = next_stride;
         a_phase    = (w_kind == VECTOR || indexed_leaf) ? READY : BLOCK;
+        a_groups   = w_groups;
+        a_group    = w_group;
         if (w_kind == STRUCT) begin
             a_blocklen = {24'd0, field_blocklen};
             a_leaf     = field_leaf;
@@ -347,11 +365,18 @@ module dte_walker #(
         end
         if (block_end) begin
             a_index = 24'd0;
-            if (w_reps != 24'd0) begin
+            if (w_reps != 24'd0 || group_more) begin
                 a_reps     = w_reps - 24'd1;
                 a_base     = w_instance;
                 a_instance = next_extent;
                 a_block    = w_instance;
+                if (group_turn) begin
+                    a_reps   = w_group_reps;
+                    a_groups = w_groups - 24'd1;
+                    a_group  = group_next;
+                end
+                if (next_last && next_more)
+                    a_instance = group_turn ? group_next : w_group;
             end else begin
                 a_phase = ENDED;
             end
@@ -360,14 +385,15 @@ module dte_walker #(
             a_block = jump_next;
     end
 
-    wire [LEVEL_BITS-1:0] advanced = {w_kind, w_last, w_offset, w_extent, a_blocklen, a_leaf, a_ltype, a_child,
-                                      a_reps, a_base, a_instance, a_index, a_block, a_next, a_phase};
+    wire [LEVEL_BITS-1:0] advanced = {a_groups, w_group_reps, w_stride, a_group, w_kind, w_last, w_offset, w_extent,
+                                      a_blocklen, a_leaf, a_ltype, a_child, a_reps, a_base, a_instance, a_index,
+                                      a_block, a_next, a_phase};
 
     // LOAD A NEW LEVEL
     // At start the working level becomes a leaf vector whose one block of COUNT children is the root, so the root is
     // loaded through the same adders as a pushed child and no operation register sits in front of them.
-    wire [LEVEL_BITS-1:0] root_holder = {VECTOR, 24'd0, 32'd0, 32'd0, 24'd0, count, 1'b1, 2'd0, root, 24'd0, 64'd0,
-                                         64'd0, 24'd0, {{32{base[31]}}, base}, 64'd0, READY};
+    wire [LEVEL_BITS-1:0] root_holder = {24'd0, 24'd0, 32'd0, 64'd0, VECTOR, 24'd0, 32'd0, 32'd0, 24'd0, count, 1'b1,
+                                         2'd0, root, 24'd0, 64'd0, 64'd0, 24'd0, {{32{base[31]}}, base}, 64'd0, READY};
     wire [31:0] fold_extent = fold ? w_offset : look_extent;
     wire [23:0] fold_left   = w_last - w_index;
     wire [63:0] load_base   = w_block;
@@ -377,11 +403,16 @@ module dte_walker #(
     wire [23:0] load_last   = look_merged ? 24'd0 : look_count - 24'd1;
     (* keep *) wire [63:0] load_next = load_base + {{32{look_offset[31]}}, look_offset};
     (* keep *) wire [63:0] load_inst = load_base + {32'd0, fold_extent};
+    wire [23:0] load_groups = group ? fold_left : 24'd0;
+    wire        load_single = group && (w_blocklen == 48'd1) && !block_last;
+    wire [63:0] load_second = load_single ? w_next : load_inst;
     wire [1:0]  load_phase  = load_empty ? ENDED : ((load_kind == VECTOR) ? READY : BLOCK);
     wire        kind_bad    = (look_kind == 3'd0) || (look_kind > 3'd3);
 
-    wire [LEVEL_BITS-1:0] loaded = {load_kind, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype,
-                                    look_child, load_reps, load_base, load_inst, 24'd0, load_base, load_next, load_phase};
+    // A grouped child of block length 1 has a negative stride, so its next instance opens the next group.
+    wire [LEVEL_BITS-1:0] loaded = {load_groups, load_reps, w_offset, w_next, load_kind, load_last, look_offset,
+                                    fold_extent, look_blocklen, look_leaf, look_ltype, look_child, load_reps, load_base,
+                                    load_second, 24'd0, load_base, load_next, load_phase};
 
     // ENTER A VECTOR CHILD PAST ITS FIRST BLOCK
     // A vector child with a leaf child gives its first block in the push cycle. A child of one block and one instance
@@ -394,11 +425,13 @@ module dte_walker #(
     (* keep *) wire [63:0] load_inst_two = load_base + {31'd0, fold_extent, 1'b0};
     wire [23:0] load_reps_less = fold ? fold_left - 24'd1 : w_blocklen[23:0] - 24'd2;
 
+    assign group = group_level && !fuse;
+
     wire [LEVEL_BITS-1:0] entered = child_last ?
-        {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
-         load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
-        {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
-         load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
+        {24'd0, load_reps, w_offset, w_next, VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf,
+         look_ltype, look_child, load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
+        {24'd0, load_reps, w_offset, w_next, VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf,
+         look_ltype, look_child, load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
 
     // STACK
     // Each saved level keeps the stack position of the next level below it that has not ended, so a pop skips every
@@ -486,12 +519,14 @@ module dte_walker #(
                     w_load = 1'b1;
                     if (w_kind == INDEXED) begin
                         disp_take = 1'b1;
-                        w_value   = {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
-                                     w_reps, w_base, w_instance, w_index, block_addr, w_next, READY};
+                        w_value   = {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent,
+                                     w_blocklen, w_leaf, w_ltype, w_child, w_reps, w_base, w_instance, w_index,
+                                     block_addr, w_next, READY};
                     end else begin
                         field_take = 1'b1;
-                        w_value    = {w_kind, w_last, w_offset, w_extent, 24'd0, field_blocklen, field_leaf, field_ltype,
-                                      field_child, w_reps, w_base, w_instance, w_index, block_addr, w_next, field_phase};
+                        w_value    = {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent,
+                                      24'd0, field_blocklen, field_leaf, field_ltype, field_child, w_reps, w_base,
+                                      w_instance, w_index, block_addr, w_next, field_phase};
                     end
                 end
                 BAD: begin
@@ -687,8 +722,8 @@ module dte_walker #(
     );
 
     always @(posedge w_clk)
-        {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
-         w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
+        {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype,
+         w_child, w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
 
     genvar level;
     generate

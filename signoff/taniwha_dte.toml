@@ -143,6 +143,16 @@ min = 7.9
 figure = "bench_rate_op4_elements_per_cycle"
 min = 1.0
 
+# So do blocks of two such structs at a gapped stride and at a negative stride: one-element
+# blocks, so one block a cycle is one element a cycle
+[[goal]]
+figure = "bench_rate_op5_elements_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_rate_op6_elements_per_cycle"
+min = 1.0
+
 # POWER
 # Feed points on the M9 straps where they cross every second M8 strap of the same net, 43.2 um
 # along each strap and 21.6 um across (power plan, feed points).

@@ -731,6 +731,23 @@ module dte_walker_tb;
         max_tail_cycles = 1206;
         run_op("derived-field structs repeat", 0, 0, 29, 3, 256, 0, 0);
 
+        // blocks of two such structs at a gap, and at negative strides, one block a cycle after the first struct
+        vector(31, 100, 2, 48, 4800, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 402;
+        run_op("blocks of 2 structs at a gap", 0, 0, 31, 1, 256, 0, 0);
+        vector(32, 100, 1, -16, 1600, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 202;
+        run_op("structs at a negative stride", 0, 0, 32, 1, 4096, 0, 0);
+        vector(33, 100, 2, -48, 4800, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 402;
+        run_op("blocks of 2 structs downward", 0, 0, 33, 1, 8192, 0, 0);
+        mark_lanes      = 2;
+        max_tail_cycles = 1206;
+        run_op("blocks of 2 structs repeat", 0, 0, 31, 3, 256, 0, 0);
+
         // vectors of vectors without a cycle for each push or ended level
         vector(111, 3, 2, 16, 64, 1, 0);
         vector(112, 8, 2, 256, 2048, 0, 111);

@@ -397,12 +397,32 @@ module dte_walker #(
     wire [31:0] fold_extent = fold ? w_offset : look_extent;
     wire [23:0] fold_left   = w_last - w_index;
     wire [63:0] load_base   = w_block;
+
+    // LOAD SUMS
+    // The offset and extent come late from the store lookup, so each sum adds only the low half after it. The high
+    // half is formed ahead from the block address for every carry and sign, and selected.
+    wire [31:0]            base_high      = w_block[63:32];
+    (* keep *) wire [31:0] base_high_up   = base_high + 32'd1;
+    (* keep *) wire [31:0] base_high_two  = base_high + 32'd2;
+    (* keep *) wire [31:0] base_high_down = base_high - 32'd1;
+    (* keep *) wire [32:0] next_low       = {1'b0, w_block[31:0]} + {1'b0, look_offset};
+    (* keep *) wire [32:0] next_low_two   = {1'b0, w_block[31:0]} + {1'b0, look_offset[30:0], 1'b0};
+    (* keep *) wire [32:0] inst_low       = {1'b0, w_block[31:0]} + {1'b0, fold_extent};
+    (* keep *) wire [32:0] inst_low_two   = {1'b0, w_block[31:0]} + {1'b0, fold_extent[30:0], 1'b0};
+
+    wire [31:0] next_high     = look_offset[31] ? (next_low[32] ? base_high : base_high_down) :
+                                                  (next_low[32] ? base_high_up : base_high);
+    wire [31:0] next_high_two = look_offset[31] ? (next_low_two[32] ? base_high : base_high_down) :
+                                                  (next_low_two[32] ? base_high_up : base_high);
+    wire [31:0] inst_high     = inst_low[32] ? base_high_up : base_high;
+    wire [31:0] inst_high_two = fold_extent[31] ? (inst_low_two[32] ? base_high_two : base_high_up) :
+                                                  (inst_low_two[32] ? base_high_up : base_high);
     wire [23:0] load_reps   = fold ? fold_left : w_blocklen[23:0] - 24'd1;
     wire [1:0]  load_kind   = (look_kind == 3'd2) ? INDEXED : ((look_kind == 3'd3) ? STRUCT : VECTOR);
     wire        load_empty  = (look_count == 24'd0);
     wire [23:0] load_last   = look_merged ? 24'd0 : look_count - 24'd1;
-    (* keep *) wire [63:0] load_next = load_base + {{32{look_offset[31]}}, look_offset};
-    (* keep *) wire [63:0] load_inst = load_base + {32'd0, fold_extent};
+    wire [63:0] load_next   = {next_high, next_low[31:0]};
+    wire [63:0] load_inst   = {inst_high, inst_low[31:0]};
     wire [23:0] load_groups = group ? fold_left : 24'd0;
     wire        load_single = group && (w_blocklen == 48'd1) && !block_last;
     wire [63:0] load_second = load_single ? w_next : load_inst;
@@ -421,8 +441,8 @@ module dte_walker #(
                                  !(cfg_reduce && look_ltype != cfg_etype);
     wire        child_last     = look_merged || (look_count == 24'd1);
     wire        child_more     = !child_last || (fold ? !block_last : (w_blocklen[23:0] != 24'd1));
-    (* keep *) wire [63:0] load_next_two = load_base + {{31{look_offset[31]}}, look_offset, 1'b0};
-    (* keep *) wire [63:0] load_inst_two = load_base + {31'd0, fold_extent, 1'b0};
+    wire [63:0] load_next_two  = {next_high_two, next_low_two[31:0]};
+    wire [63:0] load_inst_two  = {inst_high_two, inst_low_two[31:0]};
     wire [23:0] load_reps_less = fold ? fold_left - 24'd1 : w_blocklen[23:0] - 24'd2;
 
     assign group = group_level && !fuse;

@@ -259,15 +259,12 @@ the 64-bit add. Three changes take them off it:
   and ``COUNT``, so the root is loaded through the same adders as a pushed
   child and no state-dependent select of the operation registers precedes
   them. The operation registers are gone.
-- The sums that take an offset or extent from the store add only their low
-  half after the lookup. The high half is formed ahead for each carry and
-  sign, and selected.
 
 Worst ends of the walker, ideal clocks, in ps. Synthesis is the walker alone
 at the plain constraints, placement is ``make place`` of the whole block on
 the RTL of the freeze and on the block address change (commit ``bc7a7b3``).
 The second table adds the groups of the next change (Working level and
-stack) and then the split load sums.
+stack).
 
 .. list-table::
    :header-rows: 1
@@ -335,68 +332,52 @@ stack) and then the split load sums.
      - freeze
      - block address change
      - with the groups
-     - split load sums
    * - walker alone, synthesized cells (registers)
      - 26,621 (9,488)
      - 27,051 (9,400)
      - 29,903 (10,552)
-     - 29,277 (10,552)
    * - walker alone at a 40 ps margin, worst end
      - ``u_store/product[19]`` -21.9
      - ``w_block[31]`` from ``start`` -16.1
      - ``top_live`` -20.0
-     - ``u_issue/g_queue[1].data[168]`` -11.0, outside the issue stage
-       ``u_fields/index[23]`` -4.8
    * - placement, walker cells
      - 26,830
      - 26,909
      - 30,102
-     - 29,788
    * - placement, worst walker end without the issue stage
      - -24.8
      - +16.0
      - -7.0
-     - +6.7 (``u_fields.index[19]``)
    * - placement, worst block address end
      - -24.8 (``w_block[52]``, from a displacement memory)
      - +19.2 (``w_next[32]``, from the store lookup)
      - -7.0 (``w_block[31]``, from the store lookup)
-     - +14.1 (``w_block[9]``, from the store lookup)
    * - placement, worst issue stage end
      - -39.2 (``u_issue.elements[20]``)
      - -20.2 (``u_issue.elements[16]``)
      - -26.3 (``u_issue.elements[28]``)
-     - -3.1 (``u_issue.elements[13]``)
    * - placement, worst end of the block
      - -39.2
      - -20.2
      - -26.3
-     - -3.1
 
 After the block address change the block address met with 19 ps at
 placement, and the walker fell short of the 40 ps we aim for. Its worst ends
-were the next instance and next block addresses of a newly loaded level: the
+are the next instance and next block addresses of a newly loaded level: the
 child index reads the descriptor store (about 440 ps through its entry
 select) before the load adder. The groups add 144 bits to every level and
 3,200 cells to the walker, and on their placement the same ends (the first
-block of an entered vector child) missed by 7 ps. Splitting the load sums
-brings them to +14 ps. The walker's worst end is then the field prefetch's
-lookup for the level on the stack (+6.7 ps: stack select, next field index
-and the store's field port), followed by the merged-count product (+8.4 ps).
-The walker still has no 40 ps of margin at placement, so setup on the layout
-still depends on placement, though no longer on the memories. The next steps
-are to save each level's next field lookup index with it on the stack, and to
-register the child's store entry one cycle ahead. The issue stage's element
-counter is the block's worst end, and it lies outside these changes. It moved
-by up to 36 ps between the four placements with no change to its logic, which
-is the placement variation to expect. The walker's own gains at placement are
-of the same size, so one placement each does not prove them. What does hold
-is the structure: the 240 ps memory read and the walk step's selects are no
-longer in front of the block address adders. At a 40 ps margin the walker alone
-missed on the ``start`` select of the working level (an input at 100 ps with
-its fan-out left to layout), on the block counters and, with the groups, on
-the stack's ``top_live``, which waits for the store lookup that decides
-whether the child is grouped.
+block of an entered vector child) miss by 7 ps. The memories are off these
+paths, but the store lookup in front of the load adders keeps the walker at
+about zero slack, so setup on the layout still depends on placement. The next
+step is to register the child's store entry one cycle ahead. The issue
+stage's element counter is the block's worst end, and it lies outside these
+changes. It moved by up to 19 ps between the three placements with no change
+to its logic, which is the placement variation to expect. At a 40 ps margin
+the walker alone misses on the ``start`` select of the working level (an
+input at 100 ps with its fan-out left to layout), on the block counters and,
+with the groups, on the stack's ``top_live``, which waits for the store
+lookup that decides whether the child is grouped.
 
 Rates
 -----

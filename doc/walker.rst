@@ -158,7 +158,9 @@ A struct level advances by taking the head of the queue into the working
 level, so the working level always holds the field it is at. A push saves the
 struct already advanced to its next field. In a cycle in which the working
 level can end and be popped, the prefetcher looks up the field after the one
-held by the level on the stack and queues it together with the pop. A struct
+held by the level on the stack and queues it together with the pop. A push
+saves that field's lookup index with the level, so the lookup starts at the
+stack select. A struct
 whose fields have derived types therefore goes on with its next field in the
 cycle after the pop, and costs only the push of each derived field. A slot
 that holds no field entry is queued as bad and gives ``KIND`` when the walk
@@ -259,12 +261,17 @@ the 64-bit add. Three changes take them off it:
   and ``COUNT``, so the root is loaded through the same adders as a pushed
   child and no state-dependent select of the operation registers precedes
   them. The operation registers are gone.
+- The sums that take an offset or extent from the store add only their low
+  half after the lookup. The high half is formed ahead for each carry and
+  sign, and selected.
+- A push saves the lookup index of the level's next field (Field prefetch),
+  56 bits a saved level.
 
 Worst ends of the walker, ideal clocks, in ps. Synthesis is the walker alone
 at the plain constraints, placement is ``make place`` of the whole block on
 the RTL of the freeze and on the block address change (commit ``bc7a7b3``).
 The second table adds the groups of the next change (Working level and
-stack).
+stack), then the split load sums and the saved field index.
 
 .. list-table::
    :header-rows: 1
@@ -332,52 +339,79 @@ stack).
      - freeze
      - block address change
      - with the groups
+     - split load sums
+     - saved field index
    * - walker alone, synthesized cells (registers)
      - 26,621 (9,488)
      - 27,051 (9,400)
      - 29,903 (10,552)
+     - 29,277 (10,552)
+     - 29,779 (10,944)
    * - walker alone at a 40 ps margin, worst end
      - ``u_store/product[19]`` -21.9
      - ``w_block[31]`` from ``start`` -16.1
      - ``top_live`` -20.0
+     - ``u_issue/g_queue[1].data[168]`` -11.0, outside the issue stage
+       ``u_fields/index[23]`` -4.8
+     - ``u_store/product[18]`` -18.4, every walk step end meets
    * - placement, walker cells
      - 26,830
      - 26,909
      - 30,102
+     - 29,788
+     - 30,487
    * - placement, worst walker end without the issue stage
      - -24.8
      - +16.0
      - -7.0
+     - +6.7 (``u_fields.index[19]``)
+     - -26.5 (``w_reps[23]``)
    * - placement, worst block address end
      - -24.8 (``w_block[52]``, from a displacement memory)
      - +19.2 (``w_next[32]``, from the store lookup)
      - -7.0 (``w_block[31]``, from the store lookup)
+     - +14.1 (``w_block[9]``, from the store lookup)
+     - -5.9 (``w_block[25]``)
    * - placement, worst issue stage end
      - -39.2 (``u_issue.elements[20]``)
      - -20.2 (``u_issue.elements[16]``)
      - -26.3 (``u_issue.elements[28]``)
+     - -3.1 (``u_issue.elements[13]``)
+     - -60.9 (``u_issue.elements[29]``)
    * - placement, worst end of the block
      - -39.2
      - -20.2
      - -26.3
+     - -3.1
+     - -60.9
 
 After the block address change the block address met with 19 ps at
 placement, and the walker fell short of the 40 ps we aim for. Its worst ends
-are the next instance and next block addresses of a newly loaded level: the
+were the next instance and next block addresses of a newly loaded level: the
 child index reads the descriptor store (about 440 ps through its entry
 select) before the load adder. The groups add 144 bits to every level and
 3,200 cells to the walker, and on their placement the same ends (the first
-block of an entered vector child) miss by 7 ps. The memories are off these
-paths, but the store lookup in front of the load adders keeps the walker at
-about zero slack, so setup on the layout still depends on placement. The next
-step is to register the child's store entry one cycle ahead. The issue
-stage's element counter is the block's worst end, and it lies outside these
-changes. It moved by up to 19 ps between the three placements with no change
-to its logic, which is the placement variation to expect. At a 40 ps margin
-the walker alone misses on the ``start`` select of the working level (an
-input at 100 ps with its fan-out left to layout), on the block counters and,
-with the groups, on the stack's ``top_live``, which waits for the store
-lookup that decides whether the child is grouped.
+block of an entered vector child) missed by 7 ps. Splitting the load sums
+brought them to +14 ps, and the walker's worst end became the field
+prefetch's lookup for the level on the stack (+6.7 ps). Saving that lookup
+index with the level takes the compare and the adds off the path, and with it
+every walk step end meets a 40 ps margin in synthesis of the walker alone.
+
+Placement does not follow these steps. The issue stage, whose logic none of
+these changes touch, ranged from -3.1 to -60.9 ps over the five placements,
+and on the last one the repair left the walker's blocks-left subtract into
+``w_reps`` in LVT cells at -26.5 ps. One placement for each change therefore
+proves nothing either way, and the walker has not shown 40 ps of margin at
+placement. What does hold is the structure: the 240 ps memory read, the walk
+step's selects and the stacked level's field lookup are no longer in front of
+the block address adders and the field prefetch. The block's setup on the
+layout still depends on placement, now mostly through the issue stage's
+element counter, which lies outside these changes. The next walker steps are
+a blocks-left count kept with the level in place of the ``w_last - w_index``
+subtract, and the child's store entry registered one cycle ahead. At a 40 ps
+margin the walker alone still misses on the merged-count product (-18.4 ps),
+and missed before on the ``start`` select of the working level (an input at
+100 ps with its fan-out left to layout).
 
 Rates
 -----

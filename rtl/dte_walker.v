@@ -65,7 +65,6 @@ module dte_walker #(
     localparam LEVEL_BITS = 599;
     localparam INDEX_LOW  = 130;
     localparam OFFSET_LOW = 397;
-    localparam LAST_LOW   = 429;
 
     // OPERATION
     reg  [1:0]  walk_state;
@@ -461,12 +460,31 @@ module dte_walker #(
     wire [LEVEL_BITS-1:0] stack_level [0:7];
     wire [2:0]            stack_target [0:7];
     wire                  stack_live [0:7];
+    wire [55:0]           stack_field [0:7];
     wire [LEVEL_BITS-1:0] stack_top = stack_level[top_index];
 
     // The stack top never reaches position 7, which repeats position 6 so that every index reads a defined level.
     assign stack_level[7]  = stack_level[6];
     assign stack_target[7] = stack_target[6];
     assign stack_live[7]   = stack_live[6];
+    assign stack_field[7]  = stack_field[6];
+
+    // NEXT FIELD OF A SAVED LEVEL
+    // A push also saves the lookup index of the level's next field and the two field indexes after the one it
+    // holds, formed beside the advance, so that the field prefetch of a pop starts at the stack select.
+    wire [23:0] index_two   = w_index + 24'd2;
+    wire [23:0] index_three = w_index + 24'd3;
+    wire        last_zero   = (w_last == 24'd0);
+    wire        last_one    = (w_last == 24'd1);
+    wire        up_last     = (w_index + 24'd1 == w_last);
+    wire        two_last    = (index_two == w_last);
+    wire [23:0] end_next    = last_zero ? 24'd0 : 24'd1;
+    wire [23:0] end_after   = (last_zero || last_one) ? 24'd0 : 24'd2;
+    wire [23:0] mid_next    = up_last ? 24'd0 : index_two;
+    wire [23:0] mid_after   = up_last ? end_next : (two_last ? 24'd0 : index_three);
+    wire [7:0]  end_look    = w_offset[7:0] + end_next[7:0];
+    wire [7:0]  mid_look    = w_offset[7:0] + mid_next[7:0];
+    wire [55:0] field_ahead = block_end ? {end_look, end_next, end_after} : {mid_look, mid_next, mid_after};
 
     // WALK STEP
     reg                   w_load;
@@ -683,9 +701,9 @@ module dte_walker #(
         .restart_load  (pop),
         .first         (w_offset[7:0]),
         .last          (w_last),
-        .top_first     (stack_top[OFFSET_LOW +: 8]),
-        .top_index     (stack_top[INDEX_LOW +: 24]),
-        .top_last      (stack_top[LAST_LOW +: 24]),
+        .top_look      (stack_field[top_index][55:48]),
+        .top_next      (stack_field[top_index][47:24]),
+        .top_after     (stack_field[top_index][23:0]),
         .look_index    (field_index),
         .look_hit      (field_hit),
         .look_ok       (field_ok),
@@ -753,6 +771,7 @@ module dte_walker #(
             reg  [LEVEL_BITS-1:0] saved;
             reg  [2:0]            saved_target;
             reg                   saved_live;
+            reg  [55:0]           saved_field;
 
             dte_clock_gate u_gate (
                 .clk         (clk),
@@ -765,11 +784,13 @@ module dte_walker #(
                 saved        <= advanced;
                 saved_target <= top_index;
                 saved_live   <= top_live;
+                saved_field  <= field_ahead;
             end
 
             assign stack_level[level]  = saved;
             assign stack_target[level] = saved_target;
             assign stack_live[level]   = saved_live;
+            assign stack_field[level]  = saved_field;
         end
     endgenerate
 

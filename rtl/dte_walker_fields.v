@@ -8,9 +8,9 @@ module dte_walker_fields (
     input  wire         restart_load,
     input  wire [7:0]   first,
     input  wire [23:0]  last,
-    input  wire [7:0]   top_first,
-    input  wire [23:0]  top_index,
-    input  wire [23:0]  top_last,
+    input  wire [7:0]   top_look,
+    input  wire [23:0]  top_next,
+    input  wire [23:0]  top_after,
     output wire [7:0]   look_index,
     input  wire         look_hit,
     input  wire         look_ok,
@@ -39,11 +39,8 @@ module dte_walker_fields (
     wire [23:0] next_index = (index == last) ? 24'd0 : index + 24'd1;
 
     // A level that is about to end is replaced by the one on the stack, so the lookup serves that level instead
-    // and its next field is queued in the same cycle as the pop.
-    wire [23:0] top_next  = (top_index == top_last) ? 24'd0 : top_index + 24'd1;
-    wire [23:0] top_after = (top_next == top_last) ? 24'd0 : top_next + 24'd1;
-
-    assign look_index = restart ? top_first + top_next[7:0] : first + index[7:0];
+    // and its next field is queued in the same cycle as the pop. The stack holds that field's lookup index.
+    assign look_index = restart ? top_look : first + index[7:0];
 
     // QUEUE
     reg  [FIELD_BITS-1:0] queue [0:1];

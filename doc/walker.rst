@@ -257,10 +257,10 @@ the 64-bit add. Three changes take them off it:
   (the ``keep`` attribute, because synthesis otherwise shares the adders and
   moves the selects in front of them). The merged-count products are kept the
   same way.
-- At ``start`` the working level is loaded as a leaf vector holding the root
-  and ``COUNT``, so the root is loaded through the same adders as a pushed
-  child and no state-dependent select of the operation registers precedes
-  them. The operation registers are gone.
+- At ``start`` the working level is loaded as a leaf vector whose one block
+  holds ``COUNT`` instances of the root at ``BASE``. The root is then loaded
+  through the same adders as a pushed child, with no select in front of them,
+  and the registers that held the root, count and base are gone.
 - The sums that take an offset or extent from the store add only their low
   half after the lookup. The high half is formed ahead for each carry and
   sign, and selected.

@@ -397,6 +397,45 @@ prefetch's lookup for the level on the stack (+6.7 ps). Saving that lookup
 index with the level takes the compare and the adds off the path, and with it
 every walk step end meets a 40 ps margin in synthesis of the walker alone.
 
+With all four walker changes (commit ``7e6ba1b``) the worst ends are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - synthesis, walker alone
+     - placement, without the issue stage
+   * - 1
+     - ``u_issue/elements[12]`` -10.0
+     - ``w_reps[23]`` -26.5
+   * - 2
+     - ``u_store/product[21]`` -5.1
+     - ``w_reps[22]`` -25.1
+   * - 3
+     - ``u_store/product[22]`` -5.1
+     - ``w_instance[59]`` -23.0
+   * - 4
+     - ``g_level[0].saved_field[54]`` -3.2
+     - ``w_reps[21]`` -22.2
+   * - 5
+     - ``g_level[1].saved_field[54]`` -3.2
+     - ``w_instance[63]`` -22.1
+   * - 6
+     - ``g_level[2].saved_field[54]`` -3.2
+     - ``w_instance[49]`` -20.4
+   * - 7
+     - ``g_level[3].saved_field[54]`` -3.2
+     - ``w_instance[58]`` -20.2
+   * - 8
+     - ``g_level[4].saved_field[54]`` -3.2
+     - ``w_instance[60]`` -18.8
+   * - 9
+     - ``g_level[5].saved_field[54]`` -3.2
+     - ``w_instance[57]`` -18.6
+   * - 10
+     - ``g_level[6].saved_field[54]`` -3.2
+     - ``w_instance[50]`` -18.5
+
 Placement does not follow these steps. The issue stage, whose logic none of
 these changes touch, ranged from -3.1 to -60.9 ps over the five placements,
 and on the last one the repair left the walker's blocks-left subtract into

@@ -1278,6 +1278,12 @@ def build_corners():
     many = Vector(40, 1, 24, F64, 960)
     cases.operation('SUM fp64, 40 blocks of one element', dte.SUM, dte.FP64, many, 1, 0x7000,
                     rx=fp_partners(FloatOperands(dte.FP64, rng), dte.FP64))
+    # The child's field entry sits 16 entries after the outer struct's third field, in the same store slot, so a
+    # lookup ahead of the pop that names the wrong field index hits the child's entry.
+    inner = Struct([Field(1, 0, F64)], 8, first=0xB2)
+    outer = Struct([Field(1, 0, inner), Field(1, 64, F64), Field(1, 72, F64)], 128, first=0xA0)
+    cases.operation('COPY fp64 struct whose first field is a struct, after-pop field in the slot of its field',
+                    dte.COPY, dte.FP64, outer, 3, 0x8000)
     cases.read(dte.REG_STATUS, 0xF03)
     return cases
 

@@ -360,7 +360,7 @@ module dte_walker #(
             a_leaf     = field_leaf;
             a_ltype    = field_ltype;
             a_child    = field_child;
-            a_phase    = field_phase;
+            a_phase    = field_ready ? field_phase : BLOCK;
         end
         if (block_end) begin
             a_index = 24'd0;
@@ -507,7 +507,12 @@ module dte_walker #(
     wire blk_kill;
     wire step       = !fetching && blk_space;
     wire head_ready = (w_kind == INDEXED) ? disp_ready : field_ready;
-    wire head_wait  = !head_ready && ((w_phase == BLOCK) || (w_phase == READY && (disp_need || field_need)));
+    wire head_wait  = !head_ready && ((w_phase == BLOCK) || (w_phase == READY && disp_need));
+
+    // A struct field that pushes its child needs the next field, which the saved level holds. Any other field step
+    // goes on without it, and the level then takes the next field as a newly loaded struct does. A single-block
+    // child that hits is so written before the next field's fill can evict it from a shared store slot.
+    wire field_wait = field_need && !field_ready && !(look_hit && fuse && !child_more);
 
     always @* begin
         w_load      = 1'b0;
@@ -592,6 +597,8 @@ module dte_walker #(
                             w_load     = 1'b1;
                             pop        = (a_phase == ENDED) && top_live;
                         end
+                    end else if (field_wait) begin
+                        // hold for the next field
                     end else if (depth == 4'd8) begin
                         emit        = 1'b1;
                         emit_last   = 1'b1;

@@ -549,6 +549,35 @@ module dte_walker_tb;
         repeat (3) @(negedge clk);
     endtask
 
+    // CORE RESET DURING A WALK
+    int group_resets = 0;
+
+    task automatic reset_during(string name, int root_index, int root_count, int root_base, int after);
+        @(negedge clk);
+        start = 1'b1;
+        op    = 3'd0;
+        etype = 2'd0;
+        root  = root_index[7:0];
+        count = root_count[23:0];
+        base  = root_base;
+        @(negedge clk);
+        start = 1'b0;
+        repeat (after) @(negedge clk);
+        if (dut.w_groups != 24'd0)
+            group_resets++;
+        rst = 1'b1;
+        repeat (8) @(negedge clk);
+        rst = 1'b0;
+        returns.delete();
+        outstanding       = 0;
+        res_credit_return = 1'b0;
+        @(negedge clk);
+        if (busy || iss_valid)
+            fail({name, ": busy or issuing after the reset"});
+        repeat (2) @(negedge clk);
+        run_op(name, 0, 0, root_index, root_count, root_base, 0, 0);
+    endtask
+
     // TESTS
     initial begin : main
         logic [31:0] value;
@@ -747,6 +776,53 @@ module dte_walker_tb;
         mark_lanes      = 2;
         max_tail_cycles = 1206;
         run_op("blocks of 2 structs repeat", 0, 0, 31, 3, 256, 0, 0);
+
+        // groups of three and seven structs, up and down
+        vector(34, 40, 3, -112, 4480, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 240;
+        run_op("blocks of 3 structs downward", 0, 0, 34, 1, 8192, 0, 0);
+        vector(35, 16, 7, 128, 2048, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 224;
+        run_op("blocks of 7 structs", 0, 0, 35, 1, 1024, 0, 0);
+
+        // grouped indexed and vector children
+        set_disp(600, 16);
+        set_disp(601, 0);
+        set_desc(36, 2, 1, 3, 0, 2, 1, 600, 32);
+        vector(37, 10, 2, 96, 960, 0, 36);
+        max_walk_cycles = 41;
+        run_op("blocks of 2 indexed children", 0, 0, 37, 1, 2048, 0, 0);
+        vector(38, 2, 1, 32, 64, 0, 28);
+        vector(39, 6, 2, -160, 960, 0, 38);
+        max_walk_cycles = 82;
+        run_op("blocks of 2 vectors of structs", 0, 0, 39, 1, 4096, 0, 0);
+
+        // A leaf field entry and the single-block child of a later field share store slot 0xD. The walk took 1023
+        // cycles when the last field waited for the next instance's first field, whose fill evicted the child.
+        vector(157, 1, 2, 0, 16, 1, 3);
+        set_desc(150, 3, 0, 0, 0, 1, 0, 151, 8);
+        set_desc(151, 4, 1, 3, 0, 0, 1, 0, 0);
+        set_desc(141, 4, 1, 3, 0, 0, 1, 0, 0);
+        set_desc(142, 4, 0, 0, 150, 0, 1, 8, 0);
+        set_desc(143, 4, 0, 0, 157, 0, 1, 16, 0);
+        set_desc(140, 3, 0, 0, 0, 3, 0, 141, 32);
+        vector(144, 30, 2, 96, 2880, 0, 140);
+        max_walk_cycles = 705;
+        run_op("grouped struct, shared store slot", 0, 0, 144, 1, 1024, 0, 0);
+
+        // range errors inside a group
+        run_op("range in a group", 0, 0, 31, 1, 65536 - 200, 0, 0);
+        run_op("range in a downward group", 0, 0, 33, 1, 200, 0, 0);
+        run_op("range in a group of 3", 0, 0, 34, 1, 1000, 0, 0);
+
+        // core resets inside a group, each followed by the whole operation
+        for (int after = 6; after < 60; after += 4)
+            reset_during($sformatf("core reset %0d cycles in", after), 34, 1, 8192, after);
+        $display("core resets inside a group: %0d", group_resets);
+        if (group_resets == 0)
+            fail("no core reset landed inside a group");
 
         // vectors of vectors without a cycle for each push or ended level
         vector(111, 3, 2, 16, 64, 1, 0);

@@ -801,6 +801,16 @@ def build_ops():
     cases.write(dte.DISPLACEMENT_WINDOW + 1012, 0x55555555)
     for index in (1010, 1011, 1012, 1013):
         cases.read(dte.DISPLACEMENT_WINDOW + index)
+
+    # GROUPS BELOW BYTE 0
+    # The second block's group starts at -256, so the field sums borrow from the high half of the address. From
+    # BASE -64 the first group's fields carry into it instead.
+    low_fields = Struct([Field(1, 1024, F64), Field(1, 1032, F64)], 16)
+    cases.operation('COPY fp64 blocks of 2 structs at a stride of -512 from 0x100, groups below byte 0',
+                    dte.COPY, dte.FP64, Vector(2, 2, -512, low_fields, 64), 1, 0x100)
+    high_fields = Struct([Field(1, 64, F64), Field(1, 72, F64)], 16)
+    cases.operation('COPY fp64 blocks of 2 structs at a stride of 64 from BASE -64',
+                    dte.COPY, dte.FP64, Vector(3, 2, 64, high_fields, 256), 1, -64)
     return cases
 
 

@@ -799,6 +799,29 @@ module dte_walker_tb;
         max_walk_cycles = 82;
         run_op("blocks of 2 vectors of structs", 0, 0, 39, 1, 4096, 0, 0);
 
+        // Grouped structs whose fields push. The vector of pairs and the outer struct's first two fields share
+        // store slots 2 to 4 with the pair's fields and struct, as in the design review's case.
+        vector(161, 1, 1, 0, 8, 1, 3);
+        set_desc(162, 4, 0, 0, 161, 0, 1, 0, 0);
+        set_desc(163, 4, 0, 0, 161, 0, 1, 8, 0);
+        set_desc(164, 3, 0, 0, 0, 2, 0, 162, 16);
+        vector(172, 3, 2, 24, 64, 1, 3);
+        vector(178, 2, 3, -40, 120, 0, 164);
+        set_desc(179, 4, 0, 0, 178, 0, 1, 0, 0);
+        set_desc(180, 4, 0, 0, 172, 0, 2, 200, 0);
+        set_desc(181, 4, 1, 3, 0, 0, 1, 400, 0);
+        set_desc(182, 3, 0, 0, 0, 3, 0, 179, 512);
+        vector(183, 4, 3, -1100, 6000, 0, 182);
+        max_walk_cycles = 629;
+        run_op("blocks of 3 structs with vector fields", 0, 0, 183, 1, 32768, 0, 0);
+        set_disp(602, 96);
+        set_disp(603, -64);
+        set_disp(604, 288);
+        set_desc(159, 2, 0, 0, 28, 3, 2, 602, 200);
+        vector(160, 4, 2, -200, 1000, 0, 159);
+        max_walk_cycles = 476;
+        run_op("blocks of 2 indexed types of structs", 0, 0, 160, 2, 32768, 0, 0);
+
         // A leaf field entry and the single-block child of a later field share store slot 0xD. The walk took 1023
         // cycles when the last field waited for the next instance's first field, whose fill evicted the child.
         vector(157, 1, 2, 0, 16, 1, 3);

@@ -7,7 +7,7 @@ The table keeps the case, its severity, the fix taken into the specification
 and the bench run or layout run that covers it. Bench runs are named by their
 plusargs (see Taniwha-DTE testbench). A second reading of the plan gave the
 findings R2-1 to R2-6. R2-7 came from the walker's rate work after the RTL
-freeze.
+freeze, and R2-8 from the design review of the change that answered it.
 
 Findings
 --------
@@ -213,4 +213,18 @@ Findings
        runs one group of instances for each block (Walker, Working level and
        stack).
      - ``set=rates`` figures for 100 blocks of two such structs at a stride of
-       48 and of -48 bytes, the walker unit bench's struct block cases
+       48 and of -48 bytes; the walker unit bench's struct block cases, blocks
+       of 3 and 7 structs, grouped indexed and vector children, ``RANGE`` and
+       core resets inside a group; ``set=ops`` groups that cross byte 0
+   * - R2-8
+     - With the groups, a root vector of 4 blocks of 2 structs whose leaf
+       field entry 122 and the single-block child 138 of a later field share
+       store slot 0xA fills both entries at every instance: 45 fills and
+       3,515 cycles, against 33 fills and 3,461 cycles before the groups.
+     - minor
+     - A struct field step that pushes nothing no longer waits for the next
+       field, so the child is used before the next field's fill evicts it
+       (Walker, Field prefetch). The case now takes 33 fills and 3,449
+       cycles.
+     - walker unit bench ``grouped struct, shared store slot`` (705 cycles,
+       1023 before the fix)

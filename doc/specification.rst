@@ -193,11 +193,16 @@ Outputs: ``busy``, ``done`` (pulse), ``status[3:0]``, ``elements[31:0]``;
 
 The walk gives one block a cycle in the cases that the walker notes list
 (Walker, Rates). A vector with a derived child pushes the child once for each
-of its own instances and hands it every block of the instance, so a vector of
-structs of any block length and stride gives one block a cycle after its first
-instance. An indexed level waits 3 cycles for its first displacement
-each time it is loaded or returned to, because every displacement is
-registered before it is added to the level's base.
+of its own instances and hands it every block of the instance. A vector of
+structs whose fields are leaves or single-block vectors of leaves therefore
+gives one block a cycle after its first instance, whatever its block length
+and stride. This does not hold for structs with other derived fields. A
+vector of leaves with more than one block is still pushed once for each block
+of its parent, and any other derived field costs a push and the child's load
+at every instance. The walker notes list such cases with their figures. An
+indexed level waits 3 cycles for its first displacement each time it is loaded
+or returned to, because every displacement is registered before it is added to
+the level's base.
 
 Stage buffer (``dte_stage_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,6 +335,25 @@ report, a review or a failing test, and is recorded with it.
      - the block address from the displacement memories through its adder
        ended behind 35 gates or more, and routed setup depended on placement
        (sign-off run record of 2026-12-24, Setup after the tree)
+   * - walker: a vector with a derived child hands the rest of its instance
+       to the child, which runs it as groups of instances (four group fields
+       on every level)
+     - the pending goals ``bench_rate_op1`` and ``bench_rate_op3`` and design
+       review case R2-3, with the requirement that a vector of structs with a
+       block length above one, or a negative stride, also give one block a
+       cycle after its first instance (design review R2-7)
+   * - walker: the load sums add only their low half after the store lookup;
+       a push saves the lookup index of the level's next field
+     - with the groups, the walker's worst ends at placement ran through the
+       store lookup into the load adders and into the field lookup of the
+       stacked level (sign-off run record of 2026-12-24, Setup after the
+       tree; Walker, Timing)
+   * - walker: a struct field step that pushes nothing goes on without the
+       next field, and the level takes that field as a newly loaded struct
+       does
+     - with the groups, a field entry and a child that share a store slot
+       evicted each other at every instance of the grouped struct (design
+       review R2-8)
 
 The outline is fixed with the RTL. It was derived in the floorplan notes
 (Outline) from the first synthesis at a starting utilization of 62%.

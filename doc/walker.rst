@@ -156,7 +156,13 @@ fields are filled during the first instance and hit from then on.
 
 A struct level advances by taking the head of the queue into the working
 level, so the working level always holds the field it is at. A push saves the
-struct already advanced to its next field. In a cycle in which the working
+struct already advanced to its next field, so a field step that pushes waits
+until that field is queued. Any other field step (a leaf, an empty field, or a
+single-block child that hits in the store) goes on without it. The level then
+waits for the field in the block phase of a newly loaded struct and takes it
+in one step. This keeps a child from being evicted by the fill of the next
+field entry when both share a store slot, which cost a fill of each at every
+instance of a grouped struct. In a cycle in which the working
 level can end and be popped, the prefetcher looks up the field after the one
 held by the level on the stack and queues it together with the pop. A push
 saves that field's lookup index with the level, so the lookup starts at the
@@ -249,7 +255,8 @@ clocks.
 The block address was formed from the displacement memories through the
 queue's bypass and an adder shared under the walk step's selects, so the
 memory's 240 ps read and the control of the walk step both stood in front of
-the 64-bit add. Three changes take them off it:
+the 64-bit add. The block address change (commit ``635b4fe``) took them off it
+in three ways:
 
 - Every displacement is registered in the queue before it is added to a base.
   The first block of an indexed level comes one cycle later (Rates).
@@ -261,6 +268,10 @@ the 64-bit add. Three changes take them off it:
   holds ``COUNT`` instances of the root at ``BASE``. The root is then loaded
   through the same adders as a pushed child, with no select in front of them,
   and the registers that held the root, count and base are gone.
+
+After the groups, two changes take the store lookup off the load sums and the
+field lookup:
+
 - The sums that take an offset or extent from the store add only their low
   half after the lookup. The high half is formed ahead for each carry and
   sign, and selected.
@@ -269,7 +280,7 @@ the 64-bit add. Three changes take them off it:
 
 Worst ends of the walker, ideal clocks, in ps. Synthesis is the walker alone
 at the plain constraints, placement is ``make place`` of the whole block on
-the RTL of the freeze and on the block address change (commit ``bc7a7b3``).
+the RTL of the freeze and on the block address change (commit ``635b4fe``).
 The second table adds the groups of the next change (Working level and
 stack), then the split load sums and the saved field index.
 
@@ -397,7 +408,7 @@ prefetch's lookup for the level on the stack (+6.7 ps). Saving that lookup
 index with the level takes the compare and the adds off the path, and with it
 every walk step end meets a 40 ps margin in synthesis of the walker alone.
 
-With all four walker changes (commit ``7e6ba1b``) the worst ends are:
+With all four walker changes (commit ``54dfeae``) the worst ends are:
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +506,14 @@ testbench with the default parameters and are in cycles of ``core_clk``.
        vectors of leaves, after its first instance
      - one block a cycle
      - 200 structs of two fp64 fields: 398 blocks in 400 cycles
-   * - vector of structs of block length above 1 or with a negative stride,
-       after its first instance
+   * - vector of block length above 1 or with a negative stride, of structs
+       whose fields are leaves or single-block vectors of leaves, after its
+       first instance
      - one block a cycle
      - 100 blocks of 2 structs of two fp64 fields, stride 48 or -48 bytes: 398
        blocks in 400 cycles (697 before the groups); 100 structs at a stride
-       of -16 bytes: 198 blocks in 200
+       of -16 bytes: 198 blocks in 200; 40 blocks of 3 at -112 bytes: 238 in
+       240 (357); 16 blocks of 7 at 128 bytes: 222 in 224 (269)
    * - push of a child whose own child is derived
      - 1 cycle
      - three levels: 48 blocks and 2 such pushes in 50 cycles
@@ -517,6 +530,50 @@ testbench with the default parameters and are in cycles of ``core_clk``.
    * - descriptor store miss
      - 5 cycles
      -
+
+Structs with other derived fields do not reach one block a cycle. A vector of
+leaves with more than one block is still pushed once for each block of its
+parent, and any other derived field costs a push and the child's load at every
+instance. The unit testbench measures these cases and two other grouped
+children, of which only the indexed type of leaves gives one block a cycle,
+from
+the first issue to the end marker, against the RTL before the groups (commit
+``ead2083``). A pair is a struct of two fields at 0 and 8 bytes, each a
+single-block vector of one fp64, with an extent of 16 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - measured
+     - before the groups
+   * - 4 blocks of 3 structs at -1100 bytes, whose fields are 2 blocks of 3
+       pairs at -40 bytes, 2 vectors of 3 fp64 blocks of 2, and an fp64;
+       store slots shared as in the design review's case
+     - 300 elements in 629 cycles
+     - 671
+   * - 4 blocks of 2 indexed types at -200 bytes, each of 3 blocks of 2 pairs,
+       root count 2
+     - 192 in 476
+     - 482
+   * - 6 blocks of 2 vectors at -160 bytes, each of 2 pairs
+     - 48 in 82
+     - 87
+   * - 10 blocks of 2 indexed types, each of 2 fp64 elements
+     - 40 in 41
+     - 77
+   * - 30 blocks of 2 structs whose leaf field entry and the single-block
+       child of a later field share a store slot
+     - 240 in 705
+     - 762
+
+In the last case each instance fills one of the two entries. Before the field
+step change (Field prefetch) it filled both and took 1023 cycles. The design
+review's random grouped types showed the same pattern in a root vector of 4
+blocks of 2 structs (seed 3, trial 20), which now takes 33 fills and 3,449
+cycles from ``start`` to the end marker, against 45 fills and 3,515 cycles
+with the groups before that change and 33 fills and 3,461 cycles before the
+groups.
 
 The gap is counted in words from the end of one block to the start of the
 next. At a gap of 25 to 31 words modulo 32 the head of the next block reaches

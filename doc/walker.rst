@@ -463,6 +463,12 @@ margin the walker alone still misses on the merged-count product (-18.4 ps),
 and missed before on the ``start`` select of the working level (an input at
 100 ps with its fan-out left to layout).
 
+The first routed layout with the groups and the field step (commit
+``86c29eb``, run record Layout of the walker groups) ends the walker outside
+the issue stage at +9.8 ps (``u_store.product[22]``), with ``w_reps`` and the
+block and instance addresses within 3 ps of it. The issue stage's element
+counter misses by 0.04 ps, which is also the block's worst end.
+
 Rates
 -----
 

@@ -224,3 +224,12 @@ standard-cell area after the stage.
      - 0, routing 5 of 5 (sign-off)
      - same databases as layout N (equal hashes at every stage)
      - README, Open items (92 minutes)
+   * - layout of the walker groups, 2026-12-25, commit 86c29eb
+     - detailed route, GDS, own final and clock checks
+     - -0.04 (flow report), issue stage element counter
+     - -0.00
+     - +26.5 ps at SS (timing run on the final database); 13,519 hold cells
+     - 793 left by the last incremental global route
+     - 0
+     - 56,682 with SRAMs, 63.1% of the core
+     - 2026-12-25-walker-groups.rst

@@ -8,7 +8,9 @@ the whole flow once on the RTL of commit ``86c29eb`` with ``make gds
 THREADS=6`` from an empty build folder, then ``make check-final`` and
 ``make check-clock-final``. The flow and the checks are as for layout N. The
 run took 14 minutes, from synthesis to the GDS, beside the last timing steps
-of another sign-off run on the same machine.
+of another sign-off run on the same machine. The change stands on branch
+``groups`` (head ``6e9ca6c``), outside release 1.0, until a whole sign-off
+run has been made on it.
 
 Results
 -------

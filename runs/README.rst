@@ -197,6 +197,15 @@ standard-cell area after the stage.
      -
      - 144,223 synthesized cells
      - 2026-12-24-read-planner.rst
+   * - read planner, 2026-12-24 (second attempt at R2-3, commit 6d1711d outside this release)
+     - benches, design review, synthesis, trial layout to GDS
+     - +9.1 (flow report)
+     - 0
+     - +4.2 ps (flow report)
+     -
+     -
+     - 180,140 final cells, 63.5%; not kept: latest clock pin 396.0 ps at SS
+     - 2026-12-24-read-planner-2.rst
    * - layout N0, 2026-12-24 (aligner and walker changes, BUFx4 to BUFx16f in the clock tree)
      - detailed route, GDS
      - +10.5 (flow report)
@@ -224,7 +233,43 @@ standard-cell area after the stage.
      - 0, routing 5 of 5 (sign-off)
      - same databases as layout N (equal hashes at every stage)
      - README, Open items (92 minutes)
-   * - layout of the walker groups, 2026-12-25, commit 86c29eb
+   * - hand-off views, 2026-12-24, of layout N (clean clone of commit ead2083)
+     - views, model comparison, parent trial
+     -
+     -
+     -
+     -
+     - 0 router markers in the parent trial
+     - 30,456 (``make check-final`` in the clone)
+     - 2026-12-24-views-layout-n.rst
+   * - clock gate copies, 2026-12-25, layout N's placement
+     - detailed route, GDS, own checks; equivalence of the tree stage without an answer at 1,800 s
+     - -10.2 (final report)
+     - -0.10
+     - +7.5 ps (routed repair); 10,311 hold cells
+     - 50 left by the last incremental global route
+     - 0
+     - 55,739 with SRAMs, 62.1% of the core
+     - 2026-12-25-clock-tree.rst
+   * - clock gate copies, 2026-12-25, placement of the changed RTL
+     - detailed route, GDS, own checks
+     - +12.4 (final report)
+     - 0
+     - +6.9 ps (routed repair); 12,587 hold cells
+     - 1,517 left by the last incremental global route
+     - 0
+     - 57,627 with SRAMs, 64.2% of the core
+     - 2026-12-25-clock-tree.rst
+   * - release run, 2026-12-24, clean clone of ead2083 (layout N)
+     - test, flow to GDS, own checks, whole sign-off (SIGNOFF FAIL: constraint audit timed out, record of layout J), views
+     - +16.0 (sign-off, SS)
+     - 0
+     - +7.7 ps at FF (sign-off); 13,932 hold cells
+     -
+     - 0 (sign-off routing 5 of 5, DRC 3 of 3)
+     - 30,456 (62.1% of the core with the SRAMs)
+     - 2026-12-24-release.rst
+   * - layout of the walker groups, 2026-12-25, commit 86c29eb outside this release
      - detailed route, GDS, own final and clock checks
      - -0.04 (flow report), issue stage element counter
      - -0.00
@@ -233,3 +278,12 @@ standard-cell area after the stage.
      - 0
      - 56,682 with SRAMs, 63.1% of the core
      - 2026-12-25-walker-groups.rst
+   * - CI rehearsal, 2026-12-25, clean clone of 9843ec0, empty HOME
+     - tests, mutant proofs, sign-off of the sources, flow to GDS, floorplan and final checks, routing and slack, equivalence of the final netlist
+     - pass (sign-off slack)
+     - 0
+     - pass (sign-off slack)
+     -
+     - 0 (sign-off routing)
+     - layout N, 80 minutes in all
+     - .ci/run

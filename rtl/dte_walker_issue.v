@@ -203,6 +203,7 @@ module dte_walker_issue #(
     // BLOCK QUEUE
     reg  [POINTER-1:0] write_pointer;
     reg  [POINTER-1:0] read_pointer;
+    reg  [POINTER-1:0] next_pointer;
     reg  [POINTER:0]   queue_count;
 
     localparam ENTRY_BITS = 40 + 14*LANES + 4*(LANES-1);
@@ -255,20 +256,20 @@ module dte_walker_issue #(
     reg         head_valid;
     reg  [15:0] head_addr;
     reg  [15:0] head_units;
+    reg         head_wide;
+    reg         head_split;
+    reg         head_last;
+    reg  [3:0]  head_status;
     reg         running;
     reg         ended;
+    reg  [3:0]  issue_count;
 
-    wire [POINTER-1:0] next_pointer   = read_pointer + 3'd1;
-    wire [POINTER-1:0] second_pointer = read_pointer + 3'd2;
+    wire [POINTER-1:0] second_pointer = next_pointer + 3'd1;
     wire               next_valid     = (queue_count >= 2);
     wire               second_valid   = (queue_count >= 3);
 
     wire [ENTRY_BITS-41:0] next_lanes  = queue_entry[next_pointer][ENTRY_BITS-1:40];
 
-    wire        head_wide   = queue_entry[read_pointer][32];
-    wire        head_split  = queue_entry[read_pointer][33];
-    wire        head_last   = queue_entry[read_pointer][34];
-    wire [3:0]  head_status = queue_entry[read_pointer][38:35];
     wire        next_pack   = queue_entry[next_pointer][39];
     wire        next_last   = queue_entry[next_pointer][34];
     wire [15:0] next_total  = queue_entry[next_pointer][31:16];
@@ -293,15 +294,15 @@ module dte_walker_issue #(
     wire        tail       = (head_units <= {12'd0, lane_cap});
     wire [3:0]  plan       = tail ? head_units[3:0] : lane_cap;
     wire        pack       = tail && !head_last && next_valid && next_pack && (plan < LANES[3:0]) && (plan != 4'd0);
-    wire [2:0]  plan_index = plan[2:0] - 3'd1;
     wire [3:0]  next_limit [0:7];
 
-    // Tails of LANES units or more never pack, so the limits and units past the stored ones are never chosen.
+    // The limits are indexed by the tail length, which packs only from 1 to LANES-1 units, so the
+    // limits and units past the stored ones are never chosen.
     genvar t;
     generate
         for (t = 0; t < 8; t = t + 1) begin : g_limit
-            if (t < LANES - 1) begin : g_stored
-                assign next_limit[t] = next_lanes[14*LANES + 4*t +: 4];
+            if (t > 0 && t < LANES) begin : g_stored
+                assign next_limit[t] = next_lanes[14*LANES + 4*(t-1) +: 4];
             end else begin : g_unused
                 assign next_limit[t] = 4'd0;
             end
@@ -323,7 +324,7 @@ module dte_walker_issue #(
     always @* begin
         take_next = 4'd0;
         if (pack)
-            take_next = next_limit[plan_index];
+            take_next = next_limit[plan[2:0]];
 
         rx_avail = head_wide ? {1'b0, rx_credit[5:3]} : rx_credit[5:2];
         if (rx_credit >= 12'd64 || rx_avail > LANES[3:0])
@@ -375,17 +376,20 @@ module dte_walker_issue #(
         if (rst || start) begin
             write_pointer <= {POINTER{1'b0}};
             read_pointer  <= {POINTER{1'b0}};
+            next_pointer  <= {{(POINTER-1){1'b0}}, 1'b1};
             queue_count   <= {(POINTER+1){1'b0}};
             head_valid    <= 1'b0;
             running       <= 1'b0;
             ended         <= 1'b0;
             beat_bytes    <= 6'd0;
             any_bytes     <= 1'b0;
+            issue_count   <= 4'd0;
             elements      <= 32'd0;
         end else begin
             if (c2_valid)
                 write_pointer <= write_pointer + 3'd1;
             read_pointer <= read_pointer + {1'b0, pops};
+            next_pointer <= next_pointer + {1'b0, pops};
             queue_count  <= queue_count + {3'd0, c2_valid} - {2'd0, pops};
 
             if (fill_idle)
@@ -398,15 +402,18 @@ module dte_walker_issue #(
                     head_valid <= 1'b1;
                     head_addr  <= queue_entry[read_pointer][15:0];
                     head_units <= queue_entry[read_pointer][31:16];
+                    {head_status, head_last, head_split, head_wide} <= queue_entry[read_pointer][38:32];
                 end
             end else if (next_done) begin
                 head_valid <= second_valid;
                 head_addr  <= queue_entry[second_pointer][15:0];
                 head_units <= queue_entry[second_pointer][31:16];
+                {head_status, head_last, head_split, head_wide} <= queue_entry[second_pointer][38:32];
             end else if (head_done) begin
                 head_valid <= next_valid;
                 head_addr  <= {next_unit[take_next], 2'b00};
                 head_units <= next_units;
+                {head_status, head_last, head_split, head_wide} <= queue_entry[next_pointer][38:32];
             end else if (do_issue) begin
                 head_addr  <= head_addr + head_step;
                 head_units <= head_units - {12'd0, take_head};
@@ -415,8 +422,12 @@ module dte_walker_issue #(
             if (do_issue) begin
                 beat_bytes <= beat_bytes + take_bytes[5:0];
                 any_bytes  <= 1'b1;
-                elements   <= elements + (head_split ? {29'd0, take[3:1]} : {28'd0, take});
             end
+
+            // The elements of an issue are counted in the next cycle, which keeps the 32-bit add off the
+            // take logic. The walker reads the count once the end marker has gone out, which is later.
+            issue_count <= do_issue ? (head_split ? {1'b0, take[3:1]} : take) : 4'd0;
+            elements    <= elements + {28'd0, issue_count};
         end
     end
 

@@ -321,10 +321,34 @@ module dte_walker #(
     wire [23:0] field_blocklen;
     wire [31:0] field_offset;
     wire [1:0]  field_phase  = field_bad ? BAD : READY;
-    wire [31:0] jump         = (w_kind == INDEXED) ? disp_head : field_offset;
-    wire [63:0] jump_wide    = {{32{jump[31]}}, jump};
-    (* keep *) wire [63:0] block_addr = w_base + jump_wide;
-    (* keep *) wire [63:0] jump_first = w_instance + jump_wide;
+
+    // BLOCK SUMS
+    // The displacement and the field offset each have their own sums, so the level's kind selects after them. As
+    // in the load sums, only the low half is added, and the high half is selected by its carry and sign.
+    wire [31:0]            base_top       = w_base[63:32];
+    (* keep *) wire [31:0] base_top_up    = base_top + 32'd1;
+    (* keep *) wire [31:0] base_top_down  = base_top - 32'd1;
+    wire [31:0]            inst_top       = w_instance[63:32];
+    (* keep *) wire [31:0] inst_top_up    = inst_top + 32'd1;
+    (* keep *) wire [31:0] inst_top_down  = inst_top - 32'd1;
+    (* keep *) wire [32:0] disp_low       = {1'b0, w_base[31:0]} + {1'b0, disp_head};
+    (* keep *) wire [32:0] field_low      = {1'b0, w_base[31:0]} + {1'b0, field_offset};
+    (* keep *) wire [32:0] disp_first_low  = {1'b0, w_instance[31:0]} + {1'b0, disp_head};
+    (* keep *) wire [32:0] field_first_low = {1'b0, w_instance[31:0]} + {1'b0, field_offset};
+
+    wire [31:0] disp_high        = disp_head[31] ? (disp_low[32] ? base_top : base_top_down) :
+                                                   (disp_low[32] ? base_top_up : base_top);
+    wire [31:0] field_high       = field_offset[31] ? (field_low[32] ? base_top : base_top_down) :
+                                                      (field_low[32] ? base_top_up : base_top);
+    wire [31:0] disp_first_high  = disp_head[31] ? (disp_first_low[32] ? inst_top : inst_top_down) :
+                                                   (disp_first_low[32] ? inst_top_up : inst_top);
+    wire [31:0] field_first_high = field_offset[31] ? (field_first_low[32] ? inst_top : inst_top_down) :
+                                                      (field_first_low[32] ? inst_top_up : inst_top);
+
+    wire        kind_indexed = (w_kind == INDEXED);
+    wire [63:0] block_addr   = kind_indexed ? {disp_high, disp_low[31:0]} : {field_high, field_low[31:0]};
+    wire [63:0] jump_first   = kind_indexed ? {disp_first_high, disp_first_low[31:0]} :
+                                              {field_first_high, field_first_low[31:0]};
     wire [63:0] jump_next    = block_last ? jump_first : block_addr;
 
     reg  [47:0] a_blocklen;
@@ -394,7 +418,10 @@ module dte_walker #(
     wire [LEVEL_BITS-1:0] root_holder = {24'd0, 24'd0, 32'd0, 64'd0, VECTOR, 24'd0, 32'd0, 32'd0, 24'd0, count, 1'b1,
                                          2'd0, root, 24'd0, 64'd0, 64'd0, 24'd0, {{32{base[31]}}, base}, 64'd0, READY};
     wire [31:0] fold_extent = fold ? w_offset : look_extent;
-    wire [23:0] fold_left   = w_last - w_index;
+
+    // A level that hands its blocks to its child ends its instance at every step, so its index is always 0 and the
+    // blocks left after the current one are its last index.
+    wire [23:0] fold_left   = w_last;
     wire [63:0] load_base   = w_block;
 
     // LOAD SUMS

@@ -35,7 +35,8 @@ module dte_walker_store (
     reg         product_valid;
     reg [7:0]   product_index;
     reg [125:0] product_raw;
-    reg [22:0]  product;
+    reg [18:0]  product_low;
+    reg [18:0]  product_high;
     reg         product_zero;
     reg         product_large;
     reg         product_merged;
@@ -59,12 +60,15 @@ module dte_walker_store (
     // MERGED COUNT
     // The merged count saturates at 2^15, above the 16384 units that the buffer holds, so the block check cuts an
     // oversized block exactly where it would. Either factor below 256 then leaves an 8x15 multiply, formed both
-    // ways so that the choice comes after it. Both products are kept, because synthesis would otherwise share one
-    // multiplier and put the choice in front of it.
+    // ways so that the choice comes after it. Each is formed as two 4x15 products, which are added in the write
+    // cycle. The products are kept, because synthesis would otherwise share one multiplier and put the choice in
+    // front of it.
     wire        count_small    = (raw_count[23:8] == 16'd0);
     wire        blocklen_small = (raw_blocklen[23:8] == 16'd0);
-    (* keep *) wire [22:0] count_first    = raw_count[7:0] * raw_blocklen[14:0];
-    (* keep *) wire [22:0] blocklen_first = raw_blocklen[7:0] * raw_count[14:0];
+    (* keep *) wire [18:0] count_low      = raw_count[3:0] * raw_blocklen[14:0];
+    (* keep *) wire [18:0] count_high     = raw_count[7:4] * raw_blocklen[14:0];
+    (* keep *) wire [18:0] blocklen_low   = raw_blocklen[3:0] * raw_count[14:0];
+    (* keep *) wire [18:0] blocklen_high  = raw_blocklen[7:4] * raw_count[14:0];
     wire        large_high     = count_small ? (raw_blocklen[23:15] != 9'd0) : (raw_count[23:15] != 9'd0);
 
     always @(posedge clk) begin
@@ -72,12 +76,14 @@ module dte_walker_store (
         decode_raw     <= fill_raw;
         product_index  <= decode_index;
         product_raw    <= decode_raw;
-        product        <= count_small ? count_first : blocklen_first;
+        product_low    <= count_small ? count_low : blocklen_low;
+        product_high   <= count_small ? count_high : blocklen_high;
         product_zero   <= (raw_count == 24'd0) || (raw_blocklen == 24'd0);
         product_large  <= !(count_small || blocklen_small) || large_high;
         product_merged <= dense;
     end
 
+    wire [22:0] product      = {4'd0, product_low} + {product_high, 4'd0};
     wire        saturate     = product_large || (product[22:15] != 8'd0);
     wire [15:0] merged_count = product_zero ? 16'd0 : (saturate ? 16'h8000 : {1'b0, product[14:0]});
 

@@ -65,6 +65,7 @@ module dte_walker #(
     localparam LEVEL_BITS = 599;
     localparam INDEX_LOW  = 130;
     localparam OFFSET_LOW = 397;
+    localparam CHILD_LOW  = 306;
 
     // OPERATION
     reg  [1:0]  walk_state;
@@ -237,6 +238,7 @@ module dte_walker #(
         .fill_index     (fetch_index),
         .fill_raw       ({desc_rdata[1], desc_rdata[0][63:8], desc_rdata[0][5:0]}),
         .look_index     (look_index),
+        .look_select    (w_child_select),
         .look_hit       (look_hit),
         .look_kind      (look_kind),
         .look_leaf      (look_leaf),
@@ -266,6 +268,7 @@ module dte_walker #(
     reg         w_leaf;
     reg  [1:0]  w_ltype;
     reg  [7:0]  w_child;
+    reg  [15:0] w_child_select; // one-hot of w_child[3:0]
     reg  [23:0] w_reps;
     reg  [63:0] w_base;
     reg  [63:0] w_instance;
@@ -793,9 +796,13 @@ module dte_walker #(
         .gated_clk   (w_clk)
     );
 
-    always @(posedge w_clk)
+    // The store lookup of the child is selected by a one-hot copy of its low index bits, decoded as the level
+    // loads, so the decode stays off the lookup.
+    always @(posedge w_clk) begin
         {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype,
          w_child, w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
+        w_child_select <= 16'd1 << w_value[CHILD_LOW +: 4];
+    end
 
     genvar level;
     generate

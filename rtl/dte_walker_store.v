@@ -8,6 +8,7 @@ module dte_walker_store (
     input  wire [7:0]   fill_index,
     input  wire [125:0] fill_raw,
     input  wire [7:0]   look_index,
+    input  wire [15:0]  look_select,   // one-hot of look_index[3:0]
     output wire         look_hit,
     output wire [2:0]   look_kind,
     output wire         look_leaf,
@@ -122,9 +123,16 @@ module dte_walker_store (
     endgenerate
 
     // LOOKUP
-    wire [178:0] found = entry[look_index[3:0]];
+    reg  [178:0] found;
+    integer      slot;
 
-    assign look_hit      = entry_valid[look_index[3:0]] && (found[178:175] == look_index[7:4]);
+    always @* begin
+        found = 179'd0;
+        for (slot = 0; slot < 16; slot = slot + 1)
+            found = found | ({179{look_select[slot]}} & entry[slot]);
+    end
+
+    assign look_hit      = ((look_select & entry_valid) != 16'd0) && (found[178:175] == look_index[7:4]);
     assign look_kind     = found[2:0];
     assign look_leaf     = found[3];
     assign look_ltype    = found[5:4];

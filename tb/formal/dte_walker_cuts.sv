@@ -23,6 +23,7 @@ module dte_walker_store (
     input  wire [7:0]   fill_index,
     input  wire [125:0] fill_raw,
     input  wire [7:0]   look_index,
+    input  wire [15:0]  look_select,
     output wire         look_hit,
     output wire [2:0]   look_kind,
     output wire         look_leaf,

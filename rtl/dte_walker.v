@@ -64,7 +64,6 @@ module dte_walker #(
 
     localparam LEVEL_BITS = 599;
     localparam INDEX_LOW  = 130;
-    localparam OFFSET_LOW = 397;
     localparam CHILD_LOW  = 306;
 
     // OPERATION
@@ -282,8 +281,30 @@ module dte_walker #(
     reg  [63:0] w_group;      // start of the next group
     reg  [3:0]  depth;
 
-    wire [63:0] w_offset_wide = {{32{w_offset[31]}}, w_offset};
-    wire [63:0] w_extent_wide = {32'd0, w_extent};
+    // HIGH HALVES
+    // Every sum of a 64-bit address and a 32-bit offset adds only its low half. The high half is the address's
+    // own, one more or one less, chosen by the carry and the offset's sign.
+    function [31:0] high_half;
+        input        sign;
+        input        carry;
+        input [31:0] top;
+        input [31:0] up;
+        input [31:0] down;
+        high_half = sign ? (carry ? top : down) : (carry ? up : top);
+    endfunction
+
+    wire [31:0]            next_top       = w_next[63:32];
+    (* keep *) wire [31:0] next_top_up    = next_top + 32'd1;
+    (* keep *) wire [31:0] next_top_down  = next_top - 32'd1;
+    wire [31:0]            base_top       = w_base[63:32];
+    (* keep *) wire [31:0] base_top_up    = base_top + 32'd1;
+    (* keep *) wire [31:0] base_top_down  = base_top - 32'd1;
+    wire [31:0]            inst_top       = w_instance[63:32];
+    (* keep *) wire [31:0] inst_top_up    = inst_top + 32'd1;
+    (* keep *) wire [31:0] inst_top_down  = inst_top - 32'd1;
+    wire [31:0]            group_top      = w_group[63:32];
+    (* keep *) wire [31:0] group_top_up   = group_top + 32'd1;
+    (* keep *) wire [31:0] group_top_down = group_top - 32'd1;
 
     // ADVANCE TO THE NEXT BLOCK OR INSTANCE
     // A vector with a derived child hands every block left in its instance to the child it pushes, and is saved at
@@ -298,10 +319,19 @@ module dte_walker #(
 
     // Each sum is kept as a net of its own and selected afterwards, so the walk step's decisions run beside the
     // adders. Left free, synthesis shares one adder under those selects and puts them in front of it.
-    (* keep *) wire [63:0] stride_next  = w_next + w_offset_wide;
-    (* keep *) wire [63:0] stride_first = w_instance + w_offset_wide;
-    (* keep *) wire [63:0] next_extent  = w_instance + w_extent_wide;
-    (* keep *) wire [63:0] group_next   = w_group + {{32{w_stride[31]}}, w_stride};
+    (* keep *) wire [32:0] stride_next_low  = {1'b0, w_next[31:0]} + {1'b0, w_offset};
+    (* keep *) wire [32:0] stride_first_low = {1'b0, w_instance[31:0]} + {1'b0, w_offset};
+    (* keep *) wire [32:0] extent_low       = {1'b0, w_instance[31:0]} + {1'b0, w_extent};
+    (* keep *) wire [32:0] group_low        = {1'b0, w_group[31:0]} + {1'b0, w_stride};
+
+    wire [63:0] stride_next  = {high_half(w_offset[31], stride_next_low[32], next_top, next_top_up, next_top_down),
+                                stride_next_low[31:0]};
+    wire [63:0] stride_first = {high_half(w_offset[31], stride_first_low[32], inst_top, inst_top_up, inst_top_down),
+                                stride_first_low[31:0]};
+    wire [63:0] next_extent  = {high_half(1'b0, extent_low[32], inst_top, inst_top_up, inst_top_down),
+                                extent_low[31:0]};
+    wire [63:0] group_next   = {high_half(w_stride[31], group_low[32], group_top, group_top_up, group_top_down),
+                                group_low[31:0]};
     wire [63:0] next_stride  = block_end ? stride_first : stride_next;
 
     // The instance after this one opens the next group when the repeats of this group have run out.
@@ -326,27 +356,17 @@ module dte_walker #(
     wire [1:0]  field_phase  = field_bad ? BAD : READY;
 
     // BLOCK SUMS
-    // The displacement and the field offset each have their own sums, so the level's kind selects after them. As
-    // in the load sums, only the low half is added, and the high half is selected by its carry and sign.
-    wire [31:0]            base_top       = w_base[63:32];
-    (* keep *) wire [31:0] base_top_up    = base_top + 32'd1;
-    (* keep *) wire [31:0] base_top_down  = base_top - 32'd1;
-    wire [31:0]            inst_top       = w_instance[63:32];
-    (* keep *) wire [31:0] inst_top_up    = inst_top + 32'd1;
-    (* keep *) wire [31:0] inst_top_down  = inst_top - 32'd1;
-    (* keep *) wire [32:0] disp_low       = {1'b0, w_base[31:0]} + {1'b0, disp_head};
-    (* keep *) wire [32:0] field_low      = {1'b0, w_base[31:0]} + {1'b0, field_offset};
+    // The displacement and the field offset each have their own sums, so the level's kind selects after them.
+    (* keep *) wire [32:0] disp_low        = {1'b0, w_base[31:0]} + {1'b0, disp_head};
+    (* keep *) wire [32:0] field_low       = {1'b0, w_base[31:0]} + {1'b0, field_offset};
     (* keep *) wire [32:0] disp_first_low  = {1'b0, w_instance[31:0]} + {1'b0, disp_head};
     (* keep *) wire [32:0] field_first_low = {1'b0, w_instance[31:0]} + {1'b0, field_offset};
 
-    wire [31:0] disp_high        = disp_head[31] ? (disp_low[32] ? base_top : base_top_down) :
-                                                   (disp_low[32] ? base_top_up : base_top);
-    wire [31:0] field_high       = field_offset[31] ? (field_low[32] ? base_top : base_top_down) :
-                                                      (field_low[32] ? base_top_up : base_top);
-    wire [31:0] disp_first_high  = disp_head[31] ? (disp_first_low[32] ? inst_top : inst_top_down) :
-                                                   (disp_first_low[32] ? inst_top_up : inst_top);
-    wire [31:0] field_first_high = field_offset[31] ? (field_first_low[32] ? inst_top : inst_top_down) :
-                                                      (field_first_low[32] ? inst_top_up : inst_top);
+    wire [31:0] disp_high        = high_half(disp_head[31], disp_low[32], base_top, base_top_up, base_top_down);
+    wire [31:0] field_high       = high_half(field_offset[31], field_low[32], base_top, base_top_up, base_top_down);
+    wire [31:0] disp_first_high  = high_half(disp_head[31], disp_first_low[32], inst_top, inst_top_up, inst_top_down);
+    wire [31:0] field_first_high = high_half(field_offset[31], field_first_low[32], inst_top, inst_top_up,
+                                             inst_top_down);
 
     wire        kind_indexed = (w_kind == INDEXED);
     wire [63:0] block_addr   = kind_indexed ? {disp_high, disp_low[31:0]} : {field_high, field_low[31:0]};
@@ -491,6 +511,7 @@ module dte_walker #(
     wire [2:0]            stack_target [0:7];
     wire                  stack_live [0:7];
     wire [55:0]           stack_field [0:7];
+    wire [9:0]            stack_entry [0:7];
     wire [LEVEL_BITS-1:0] stack_top = stack_level[top_index];
 
     // The stack top never reaches position 7, which repeats position 6 so that every index reads a defined level.
@@ -498,6 +519,7 @@ module dte_walker #(
     assign stack_target[7] = stack_target[6];
     assign stack_live[7]   = stack_live[6];
     assign stack_field[7]  = stack_field[6];
+    assign stack_entry[7]  = stack_entry[6];
 
     // NEXT FIELD OF A SAVED LEVEL
     // A push also saves the lookup index of the level's next field and the two field indexes after the one it
@@ -515,6 +537,11 @@ module dte_walker #(
     wire [7:0]  end_look    = w_offset[7:0] + end_next[7:0];
     wire [7:0]  mid_look    = w_offset[7:0] + mid_next[7:0];
     wire [55:0] field_ahead = block_end ? {end_look, end_next, end_after} : {mid_look, mid_next, mid_after};
+
+    // NEXT DISPLACEMENT OF A SAVED LEVEL
+    // A push also saves the displacement entry of the level's next block, so that the displacement prefetch of a
+    // pop starts at the stack select.
+    wire [9:0]  entry_ahead = block_end ? w_offset[9:0] : w_offset[9:0] + w_index[9:0] + 10'd1;
 
     // WALK STEP
     reg                   w_load;
@@ -764,7 +791,7 @@ module dte_walker #(
     // DISPLACEMENT PREFETCH
     // An indexed working level reads its displacements ahead, up to two a cycle, one from each memory, and restarts
     // whenever another level is loaded.
-    wire [9:0]  restart_entry = pop ? stack_top[OFFSET_LOW +: 10] + stack_top[INDEX_LOW +: 10] : look_offset[9:0];
+    wire [9:0]  restart_entry = pop ? stack_entry[top_index] : look_offset[9:0];
     wire [23:0] restart_index = pop ? stack_top[INDEX_LOW +: 24] : 24'd0;
 
     dte_walker_prefetch u_prefetch (
@@ -813,6 +840,7 @@ module dte_walker #(
             reg  [2:0]            saved_target;
             reg                   saved_live;
             reg  [55:0]           saved_field;
+            reg  [9:0]            saved_entry;
 
             dte_clock_gate u_gate (
                 .clk         (clk),
@@ -826,12 +854,14 @@ module dte_walker #(
                 saved_target <= top_index;
                 saved_live   <= top_live;
                 saved_field  <= field_ahead;
+                saved_entry  <= entry_ahead;
             end
 
             assign stack_level[level]  = saved;
             assign stack_target[level] = saved_target;
             assign stack_live[level]   = saved_live;
             assign stack_field[level]  = saved_field;
+            assign stack_entry[level]  = saved_entry;
         end
     endgenerate
 

@@ -65,6 +65,7 @@ module dte_walker #(
     localparam LEVEL_BITS = 599;
     localparam INDEX_LOW  = 130;
     localparam CHILD_LOW  = 306;
+    localparam BLOCKS_LOW = 317;
 
     // OPERATION
     reg  [1:0]  walk_state;
@@ -264,6 +265,8 @@ module dte_walker #(
     reg  [31:0] w_offset;
     reg  [31:0] w_extent;
     reg  [47:0] w_blocklen;
+    reg         w_blocklen_one;
+    reg         w_blocklen_zero;
     reg         w_leaf;
     reg  [1:0]  w_ltype;
     reg  [7:0]  w_child;
@@ -312,8 +315,8 @@ module dte_walker #(
     // extent. Otherwise the child runs one group of instances for each block, unless it is a vector child that is
     // entered past its first block.
     wire        block_last   = (w_index == w_last);
-    wire        fold         = (w_kind == VECTOR) && !w_leaf && (w_blocklen == 48'd1) && !w_offset[31];
-    wire        group_level  = (w_kind == VECTOR) && !w_leaf && !fold && (w_blocklen != 48'd0);
+    wire        fold         = (w_kind == VECTOR) && !w_leaf && w_blocklen_one && !w_offset[31];
+    wire        group_level  = (w_kind == VECTOR) && !w_leaf && !fold && !w_blocklen_zero;
     wire        group;
     wire        block_end    = block_last || fold || group;
 
@@ -473,7 +476,7 @@ module dte_walker #(
     wire [63:0] load_next   = {next_high, next_low[31:0]};
     wire [63:0] load_inst   = {inst_high, inst_low[31:0]};
     wire [23:0] load_groups = group ? fold_left : 24'd0;
-    wire        load_single = group && (w_blocklen == 48'd1) && !block_last;
+    wire        load_single = group && w_blocklen_one && !block_last;
     wire [63:0] load_second = load_single ? w_next : load_inst;
     wire [1:0]  load_phase  = load_empty ? ENDED : ((load_kind == VECTOR) ? READY : BLOCK);
     wire        kind_bad    = (look_kind == 3'd0) || (look_kind > 3'd3);
@@ -636,7 +639,7 @@ module dte_walker #(
                     walk_stop   = 1'b1;
                 end
                 default: begin
-                    if (w_blocklen == 48'd0) begin
+                    if (w_blocklen_zero) begin
                         disp_take  = disp_need;
                         field_take = field_need;
                         w_load     = 1'b1;
@@ -823,12 +826,14 @@ module dte_walker #(
         .gated_clk   (w_clk)
     );
 
-    // The store lookup of the child is selected by a one-hot copy of its low index bits, decoded as the level
-    // loads, so the decode stays off the lookup.
+    // The store lookup of the child is selected by a one-hot copy of its low index bits, and the block length is
+    // compared with 0 and 1, as the level loads, so the decode and the compares stay off the walk step.
     always @(posedge w_clk) begin
         {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype,
          w_child, w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
-        w_child_select <= 16'd1 << w_value[CHILD_LOW +: 4];
+        w_child_select  <= 16'd1 << w_value[CHILD_LOW +: 4];
+        w_blocklen_one  <= (w_value[BLOCKS_LOW +: 48] == 48'd1);
+        w_blocklen_zero <= (w_value[BLOCKS_LOW +: 48] == 48'd0);
     end
 
     genvar level;

@@ -203,7 +203,7 @@ module dte_walker_issue #(
     // BLOCK QUEUE
     reg  [POINTER-1:0] write_pointer;
     reg  [POINTER-1:0] read_pointer;
-    reg  [POINTER-1:0] next_pointer;
+    reg  [QUEUE_DEPTH-1:0] next_select; // one-hot of read_pointer + 1
     reg  [POINTER:0]   queue_count;
 
     localparam ENTRY_BITS = 40 + 14*LANES + 4*(LANES-1);
@@ -264,15 +264,25 @@ module dte_walker_issue #(
     reg         ended;
     reg  [3:0]  issue_count;
 
-    wire [POINTER-1:0] second_pointer = next_pointer + 3'd1;
+    wire [POINTER-1:0] second_pointer = read_pointer + 3'd2;
     wire               next_valid     = (queue_count >= 2);
     wire               second_valid   = (queue_count >= 3);
 
-    wire [ENTRY_BITS-41:0] next_lanes  = queue_entry[next_pointer][ENTRY_BITS-1:40];
+    // The entry after the head is selected by a one-hot pointer, so no decode stands in front of the take logic.
+    reg  [ENTRY_BITS-1:0] next_entry;
+    integer               slot;
 
-    wire        next_pack   = queue_entry[next_pointer][39];
-    wire        next_last   = queue_entry[next_pointer][34];
-    wire [15:0] next_total  = queue_entry[next_pointer][31:16];
+    always @* begin
+        next_entry = {ENTRY_BITS{1'b0}};
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1)
+            next_entry = next_entry | ({ENTRY_BITS{next_select[slot]}} & queue_entry[slot]);
+    end
+
+    wire [ENTRY_BITS-41:0] next_lanes  = next_entry[ENTRY_BITS-1:40];
+
+    wire        next_pack   = next_entry[39];
+    wire        next_last   = next_entry[34];
+    wire [15:0] next_total  = next_entry[31:16];
 
     reg  [11:0] rx_credit;
     reg         rx_last_seen;
@@ -376,7 +386,7 @@ module dte_walker_issue #(
         if (rst || start) begin
             write_pointer <= {POINTER{1'b0}};
             read_pointer  <= {POINTER{1'b0}};
-            next_pointer  <= {{(POINTER-1){1'b0}}, 1'b1};
+            next_select   <= {{(QUEUE_DEPTH-2){1'b0}}, 2'b10};
             queue_count   <= {(POINTER+1){1'b0}};
             head_valid    <= 1'b0;
             running       <= 1'b0;
@@ -389,7 +399,10 @@ module dte_walker_issue #(
             if (c2_valid)
                 write_pointer <= write_pointer + 3'd1;
             read_pointer <= read_pointer + {1'b0, pops};
-            next_pointer <= next_pointer + {1'b0, pops};
+            if (pops == 2'd2)
+                next_select <= {next_select[QUEUE_DEPTH-3:0], next_select[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+            else if (pops == 2'd1)
+                next_select <= {next_select[QUEUE_DEPTH-2:0], next_select[QUEUE_DEPTH-1]};
             queue_count  <= queue_count + {3'd0, c2_valid} - {2'd0, pops};
 
             if (fill_idle)
@@ -413,7 +426,7 @@ module dte_walker_issue #(
                 head_valid <= next_valid;
                 head_addr  <= {next_unit[take_next], 2'b00};
                 head_units <= next_units;
-                {head_status, head_last, head_split, head_wide} <= queue_entry[next_pointer][38:32];
+                {head_status, head_last, head_split, head_wide} <= next_entry[38:32];
             end else if (do_issue) begin
                 head_addr  <= head_addr + head_step;
                 head_units <= head_units - {12'd0, take_head};

@@ -77,7 +77,7 @@ module dte_walker_prefetch (
     // Every displacement is registered before the walk step adds it to a base, so the memory's read time stays
     // off the block address. A restart waits one cycle longer for its first displacement.
     reg  [31:0] queue [0:3];
-    reg  [1:0]  read_pointer;
+    reg  [3:0]  read_select;   // one-hot head slot
     reg  [1:0]  write_pointer;
 
     wire        write_first  = arrive[0];
@@ -86,16 +86,18 @@ module dte_walker_prefetch (
     wire        pop          = take && ready;
 
     assign ready = (count != 3'd0);
-    assign head  = queue[read_pointer];
+    assign head  = ({32{read_select[0]}} & queue[0]) | ({32{read_select[1]}} & queue[1]) |
+                   ({32{read_select[2]}} & queue[2]) | ({32{read_select[3]}} & queue[3]);
 
     always @(posedge clk) begin
         if (rst || flush) begin
             count         <= 3'd0;
-            read_pointer  <= 2'd0;
+            read_select   <= 4'b0001;
             write_pointer <= 2'd0;
         end else begin
             count         <= count + {2'd0, write_first} + {2'd0, write_second} - {2'd0, pop};
-            read_pointer  <= read_pointer + {1'b0, pop};
+            if (pop)
+                read_select <= {read_select[2:0], read_select[3]};
             write_pointer <= write_pointer + {1'b0, write_first} + {1'b0, write_second};
         end
     end

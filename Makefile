@@ -70,7 +70,8 @@ BENCH_FILES_control := tb/unit/dte_control_tb.sv
 
 include tools/tools.mk
 
-.PHONY: all synth synth-walker floorplan place early check-floorplan check-floorplan-fails check-final place-report clean-layout
+.PHONY: all synth synth-walker floorplan place early check-floorplan check-floorplan-fails check-final place-report walker-ends \
+	clean-layout
 
 all: place
 
@@ -173,6 +174,12 @@ place-report: $(PLACED_DEF)
 	$(CHECK_ENV) PLATFORM_DIR=$(ASAP7) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) \
 		$(PNR_BATCH) flow/report_place.tcl > $(ORFS_WORK)/place_report.txt
 	grep -E "^(worst slack|tns|density|unit)" $(ORFS_WORK)/place_report.txt
+
+# The walker's worst ends by register group, with placement parasitics and ideal clocks.
+walker-ends: $(PLACED_DEF)
+	$(CHECK_ENV) PLATFORM_DIR=$(ASAP7) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) \
+		$(PNR_BATCH) scripts/walker_ends.tcl > $(ORFS_WORK)/walker_ends.txt
+	grep "^group" $(ORFS_WORK)/walker_ends.txt
 
 # The check must fail on a layout and constraints with planted faults.
 CHECK_SPOILED := build/check

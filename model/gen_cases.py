@@ -811,6 +811,37 @@ def build_ops():
     high_fields = Struct([Field(1, 64, F64), Field(1, 72, F64)], 16)
     cases.operation('COPY fp64 blocks of 2 structs at a stride of 64 from BASE -64',
                     dte.COPY, dte.FP64, Vector(3, 2, 64, high_fields, 256), 1, -64)
+
+    # GROUP AND FIELD SUMS ACROSS BYTE 0
+    # The third group's start is formed from the second's, so it carries into the high half of the address from
+    # -64 to 0 and borrows from it from 0 to -128. A negative field offset takes the second instance's field below
+    # byte 0, and that field's own struct brings it back.
+    far_fields = Struct([Field(1, 128, F64), Field(1, 136, F64)], 16)
+    cases.operation('COPY fp64 blocks of 2 structs at a stride of 64 from BASE -128, third group at byte 0',
+                    dte.COPY, dte.FP64, Vector(3, 2, 64, far_fields, 256), 1, -128)
+    back_fields = Struct([Field(1, 256, F64), Field(1, 264, F64)], 16)
+    cases.operation('COPY fp64 blocks of 2 structs at a stride of -128 from 0x80, third group below byte 0',
+                    dte.COPY, dte.FP64, Vector(3, 2, -128, back_fields, 256), 1, 0x80)
+    lifted = Struct([Field(1, 256, F64)], 8)
+    sunk = Struct([Field(1, -128, lifted)], 64)
+    cases.operation('COPY fp64 of 2 structs whose field at -128 holds a struct with a field at 256',
+                    dte.COPY, dte.FP64, sunk, 2, 0)
+
+    # ADDRESSES BEYOND 32 BITS
+    # Fields far apart take a struct's second instance to 2^32 + 16, where its field borrows from a high half of
+    # 1, and take a field sum below -2^32, where it borrows from a high half of all ones. Both walks come back to
+    # the buffer.
+    back_low = Struct([Field(1, -0x7FFFFFE0, F64)], 8)
+    back_high = Struct([Field(1, -0x7FFFFFE0, back_low)], 8)
+    pair = Struct([Field(1, -0x20, back_high)], 0x20)
+    up_low = Struct([Field(2, 0x10000000, pair)], 16)
+    up_high = Struct([Field(1, 0x7FFFFFF0, up_low)], 16)
+    cases.operation('COPY fp64 through a struct whose second instance starts at 2^32 + 16',
+                    dte.COPY, dte.FP64, up_high, 1, 0x70000000)
+    rise = Struct([Field(1, 0x22, F64)], 8)
+    for offset in (0x7FFFFFFF, 0x7FFFFFFF, -0x7FFFFFF8, -0x20, -0x7FFFFFF0):
+        rise = Struct([Field(1, offset, rise)], 8)
+    cases.operation('COPY fp64 through field sums down to -2^32 - 8 and back', dte.COPY, dte.FP64, rise, 1, 0)
     return cases
 
 
@@ -880,6 +911,12 @@ def build_errors():
     clean_after(reduce=False)
     cases.operation('RANGE for an int64 at 65532 after 16 elements', dte.COPY, dte.INT64,
                     Struct([Field(16, 0, I32), Field(1, 64, I64)], 72), 1, 0xFFBC, expect=dte.RANGE)
+    clean_after(reduce=False)
+    # In the second instance the tail of the first field and the second field go in one issue, so the third
+    # field, cut at byte 65535, becomes the head two blocks on.
+    cases.operation('RANGE at 65532 in the block after a packed pair, second instance', dte.COPY, dte.INT32,
+                    Struct([Field(19, 0, I32), Field(3, 128, I32), Field(3, 256, I32)], 512), 2, 64764,
+                    expect=dte.RANGE)
     clean_after(reduce=False)
     cases.operation('RANGE at a negative BASE', dte.COPY, dte.INT32, Vector(1, 4, 0, I32, 16), 1, -8,
                     expect=dte.RANGE)

@@ -918,6 +918,11 @@ module dte_walker_tb;
         starve_percent = 0;
         idle_delay = 30;
         run_op("fill not idle", 0, 0, 1, 1, 0, 0, 0);
+
+        // Two blocks of 3 go in one issue, so the block after them, cut at byte 65535 and last, becomes the head
+        // two entries on.
+        vector(119, 3, 3, 64, 192, 1, 0);
+        run_op("pair before a cut last block", 0, 0, 119, 1, 65404, 0, 0);
         idle_delay = 0;
 
         // random type trees against the reference walk

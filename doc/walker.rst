@@ -42,12 +42,13 @@ A derived child is pushed with a repeat count equal to the parent's block
 length and runs its instances itself, each one ``extent`` bytes after the last.
 A leaf child gives one block per parent block. A vector whose leaf child is
 dense (stride equal to block length times element size) is loaded as a single
-block of ``count * blocklen`` elements. The product is formed in the cycle
-after the descriptor is decoded and saturates at 2^15. The buffer holds at
-most 16384 units, so a saturated block always runs past byte 65535 and the
-block check cuts it where it leaves the buffer, as it would the exact count.
-With the saturation, either factor is below 256 or the product is large
-anyway, which leaves an 8x15 multiply.
+block of ``count * blocklen`` elements. The product saturates at 2^15. The
+buffer holds at most 16384 units, so a saturated block always runs past byte
+65535 and the block check cuts it where it leaves the buffer, as it would the
+exact count. With the saturation, either factor is below 256 or the product is
+large anyway, which leaves an 8x15 multiply. Its two 4x15 halves are formed in
+the cycle after the descriptor is decoded and added in the cycle that writes
+the store entry.
 
 A vector with a derived child hands every block left in its instance to the
 child it pushes, and is saved as if its last block had been taken. A vector of
@@ -135,7 +136,9 @@ step adds it to a base, so the memory's read time stays off the block
 address.
 
 Every push, pop or root load empties the queue and restarts the reads at the
-new working level's entry (its ``offset`` plus its block index). The first
+new working level's entry (its ``offset`` plus its block index). A push saves
+the entry of the level's next block with the level, so the reads of a pop
+restart from the stack select. The first
 displacement is read in the cycle after the load, reaches the queue in the
 next, and forms the block address in the third. A level whose child is derived
 therefore waits 3 cycles for its displacement each time it becomes the working
@@ -456,9 +459,9 @@ placement. What does hold is the structure: the 240 ps memory read, the walk
 step's selects and the stacked level's field lookup are no longer in front of
 the block address adders and the field prefetch. The block's setup on the
 layout still depends on placement, now mostly through the issue stage's
-element counter, which lies outside these changes. The next walker steps are
-a blocks-left count kept with the level in place of the ``w_last - w_index``
-subtract, and the child's store entry registered one cycle ahead. At a 40 ps
+element counter, which lies outside these changes. The long path change
+below takes up the element counter, the ``w_last - w_index`` subtract and the
+child's store lookup. At a 40 ps
 margin the walker alone still misses on the merged-count product (-18.4 ps),
 and missed before on the ``start`` select of the working level (an input at
 100 ps with its fan-out left to layout).
@@ -468,6 +471,151 @@ The first routed layout with the groups and the field step (commit
 the issue stage at +9.8 ps (``u_store.product[22]``), with ``w_reps`` and the
 block and instance addresses within 3 ps of it. The issue stage's element
 counter misses by 0.04 ps, which is also the block's worst end.
+
+Long paths
+~~~~~~~~~~
+
+On the placement of the groups merged with the release (commit ``af9c4c7``)
+the walker's worst end was the issue stage's element counter at -50.7 ps. Its
+32-bit add sat behind the take logic, whose result fans out to every lane and
+counter, and 130 ps of that path was buffering. The block address, ``w_reps``
+and ``w_instance`` ended from -23.3 to -9.1 ps. We re-pipelined these paths in
+commits ``46033c0`` to ``c6fa33a`` without changing any cycle count:
+
+- The element count of an issue is registered and added in the next cycle.
+  The walker reads the count only when the operation is done, after the end
+  marker, so ``ELEMENTS`` is the same.
+- The issue stage keeps the head block's flags (wide, split, last, status) in
+  registers beside its address and units, selects the entry after the head
+  with a one-hot pointer, and stores the pack limits by tail length. No
+  pointer decode or decrement stands in front of the take logic.
+- The displacement and the field offset have their own block sums, and the
+  level's kind selects after them. The displacement queue's head is selected
+  with a one-hot pointer.
+- Every sum of a 64-bit address and a 32-bit offset adds only its low half,
+  and the high half is selected from the address's own, one more or one less
+  (stride, extent, group and block sums, as the load sums before them).
+- A level that hands its blocks to its child ends its instance at every step,
+  so its index is always 0 and its blocks left are ``w_last``. The subtract
+  ``w_last - w_index`` is gone. On the RTL before the change, the walker unit
+  bench and the top-level runs made 539 such steps, none at another index.
+- The working level keeps a one-hot copy of its child's low index bits, which
+  selects the store lookup, and flags for a block length of 0 and of 1. Both
+  are set as the level loads.
+- A push saves the displacement entry of the level's next block
+  (Displacement prefetch), 10 bits a saved level.
+- The merged-count product is added from two halves in the write cycle
+  (Working level and stack). A miss still takes 5 cycles.
+
+Each step was placed with ``make place THREADS=3`` and timed with ``make
+walker-ends``, which gives the worst end of each register group with
+placement parasitics and ideal clocks. Worst ends in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end group
+     - before (``af9c4c7``)
+     - issue stage, block sums, product (``92e4699``)
+     - child select, low-half sums, saved entry (``1fb81e7``)
+     - block length flags, one-hot queue heads (``c6fa33a``)
+   * - issue stage, element count (``elements``, ``issue_count``)
+     - -50.7
+     - +78.3
+     - +51.3
+     - +61.2
+   * - issue stage, credits and head
+     - -5.3 (``rx_credit``)
+     - +48.0 (``head_addr``)
+     - +35.5 (``rx_credit``)
+     - +35.5 (``head_addr``)
+   * - ``w_reps``
+     - -9.1
+     - +57.8
+     - +36.4
+     - +40.3
+   * - ``w_instance``
+     - -11.2
+     - +42.4
+     - +39.6
+     - +41.0
+   * - ``w_block``
+     - -23.3
+     - +41.6
+     - +34.6
+     - +38.1
+   * - ``w_next``
+     - -1.8
+     - +33.8
+     - +35.7
+     - +42.0
+   * - other working level registers
+     - above those
+     - above those
+     - above those
+     - +36.5 (``w_stride``)
+   * - saved levels
+     - -16.4
+     - +45.6
+     - +69.4
+     - +53.4
+   * - ``u_store.product``
+     - -5.2
+     - +59.9
+     - +71.4
+     - +45.8
+   * - field prefetch
+     - +15.6
+     - +50.7
+     - +69.3
+     - +34.4 (``u_fields.index``)
+   * - displacement prefetch
+     - +26.0
+     - +35.1
+     - +56.4
+     - +63.6
+   * - walker
+     - -50.7
+     - +33.8
+     - +34.6
+     - +34.4
+   * - block
+     - -50.7
+     - +33.8
+     - +32.0 (lane)
+     - +31.4 (lane)
+
+The synthesized block has 140,787 cells (46,610 registers) against 141,131
+(46,486) before, and the walker alone 30,034 cells (11,068 registers) against
+30,241 (10,944). Every test passes with the same figures and cycle counts as
+before the change (``make test``, the rates run included).
+
+The walker's worst end went from -50.7 to +34.4 ps, and the walker is no
+longer the block's worst unit. It does not show the 40 ps we aim for. On the
+last placement four ends stay below it: the field prefetch's index counter
+(+34.4 ps), the issue stage's head address (+35.5 ps), ``w_stride`` behind
+the walk step's decisions (+36.5 ps) and ``w_block`` (+38.1 ps). The ends
+below 40 ps move from one placement to the next, and no register group stays
+among them. Synthesis builds each adder and counter just fast enough for its
+own wire estimate, as a ripple chain where that fits (the field index counter
+was a 24-stage chain on the last placement and met by 69 ps on the one
+before), and the placement repair stops once every end keeps the slack it
+holds in hand. The ends that the repair has to touch therefore come out a few
+picoseconds above the block's worst end, whatever their depth. The walker
+alone at a 40 ps margin (``make synth-walker WALKER_MARGIN=40``) ends at
+-42.2 ps, on the ``start`` input with its fan-out left to layout, and at
+-27.2 ps on the store entry written from the product halves. These are the
+synthesis estimates before any repair. In the block, ``start`` comes from a
+register, and the store entries end at +173.7 ps on the last placement.
+
+The routed layout of that placement (run record Layout of the walker long
+paths) closes setup with +10.47 ps at the register bridge's crossing, and the
+walker's worst end is +13.9 ps, against -0.04 ps on the groups layout. The
+ends that the change took up gained from 17 to 54 ps there. The two worst
+walker ends on the routed layout are new. The field prefetch's queue is
+written under a walk step decision that follows the ``w_index == w_last``
+compare, and the block output's count is selected after the child's store
+lookup. Both carry hold buffers that the router's hold repair added.
 
 Rates
 -----

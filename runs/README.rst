@@ -278,6 +278,15 @@ standard-cell area after the stage.
      - 0
      - 56,682 with SRAMs, 63.1% of the core
      - 2026-12-25-walker-groups.rst
+   * - layout of the walker long paths, 2026-12-25, commit c6fa33a outside this release
+     - detailed route, GDS, own final and clock checks
+     - +10.47 (flow report and timing run), bridge data crossing; walker +13.9
+     - 0.00
+     - +26.9 ps at SS (timing run on the final database); 12,135 hold cells
+     - 817 left by the last incremental global route
+     - 0
+     - 56,214 with SRAMs, 62.6% of the core
+     - 2026-12-25-walker-paths.rst
    * - CI rehearsal, 2026-12-25, clean clone of 9843ec0, empty HOME
      - tests, mutant proofs, sign-off of the sources, flow to GDS, floorplan and final checks, routing and slack, equivalence of the final netlist
      - pass (sign-off slack)

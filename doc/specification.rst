@@ -355,13 +355,14 @@ report, a review or a failing test, and is recorded with it.
        evicted each other at every instance of the grouped struct (design
        review R2-8)
    * - walker: the element count of an issue added in the next cycle; the
-       issue stage's head flags in registers and its queue heads selected by
-       one-hot pointers; block sums for the displacement and the field offset
-       apart; every address-plus-offset sum adds its low half only; the blocks
-       left of a handing level taken from its last index; the child's store
-       lookup and the block length tests set as the level loads; a push saves
-       the next displacement entry; the merged-count product added from two
-       halves in the write cycle. No cycle count changes.
+       issue stage's head flags in registers; the entry after the issue head
+       and the displacement queue's head selected by one-hot pointers; block
+       sums for the displacement and the field offset apart; every
+       address-plus-offset sum adds its low half only; the blocks left of a
+       handing level taken from its last index; the select of the child's
+       store lookup and the block length tests set as the level loads; a push
+       saves the next displacement entry; the merged-count product added from
+       two halves in the write cycle. No cycle count changes.
      - the walker's long paths of layout J (sign-off run record of
        2026-12-24, Setup after the tree), which after the groups still ended
        from -50.7 to -9.1 ps at placement in the issue stage's element

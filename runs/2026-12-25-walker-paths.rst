@@ -144,6 +144,13 @@ buffers of about 60 ps each on these register inputs. A ``block_last`` flag
 kept with the level, as the block length flags are, would take the compare
 off the first path.
 
+Equivalence of the final netlist to the RTL (``make equiv-final``, three
+threads) ended equivalent after 2.5 minutes, with the scan controls held at
+0 and the 36 SRAMs compared at their pins, as for layout N. ``make
+four-state`` passes on the RTL of this change, and ``make scan-shift`` passes
+on the routed netlist (46,610 scan flops in 16 chains of 2,913 or 2,914, 2
+lockup latches, no mismatch).
+
 Not checked
 -----------
 
@@ -154,8 +161,7 @@ Not checked
   earliest flop.
 - Sign-off's ``slack``, ``electrical`` and ``clocks`` checks were not run on
   this layout. Hold at FF was checked only by the router's repair.
-- Equivalence of the final netlist, the scan shift simulation, the four-state
-  check and the hand-off views were not run on this layout.
+- The hand-off views were not made for this layout.
 - Final utilization is 62.6%, half a point above the 62% the outline was
   derived for.
 - One layout only.

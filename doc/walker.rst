@@ -601,12 +601,20 @@ own wire estimate, as a ripple chain where that fits (the field index counter
 was a 24-stage chain on the last placement and met by 69 ps on the one
 before), and the placement repair stops once every end keeps the slack it
 holds in hand. The ends that the repair has to touch therefore come out a few
-picoseconds above the block's worst end, whatever their depth. The walker
-alone at a 40 ps margin (``make synth-walker WALKER_MARGIN=40``) ends at
--42.2 ps, on the ``start`` input with its fan-out left to layout, and at
--27.2 ps on the store entry written from the product halves. These are the
-synthesis estimates before any repair. In the block, ``start`` comes from a
-register, and the store entries end at +173.7 ps on the last placement.
+picoseconds above the block's worst end, whatever their depth. On all three
+placements the walker's worst end stayed within 3 ps of the block's. We read
+this as a limit of the flow rather than of the walker's logic. A 40 ps
+margin at placement would then need synthesis or the placement repair to
+keep that margin for the walker, which is a change of the flow that we have
+not made or tried.
+
+The walker alone (``make synth-walker``) ends at -22.4 ps on the store entry
+written from the product halves, against -26.1 ps on the product before, and
+at a 40 ps margin (``WALKER_MARGIN=40``) at -42.2 ps on the ``start`` input
+with its fan-out left to layout, against -39.5 ps on the operation registers
+fed from the ports before. These are the synthesis estimates before any
+repair. In the block, ``start`` comes from a register, and the store entries
+end at +173.7 ps on the last placement.
 
 The routed layout of that placement (run record Layout of the walker long
 paths) closes setup with +10.47 ps at the register bridge's crossing, and the

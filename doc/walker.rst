@@ -603,10 +603,16 @@ before), and the placement repair stops once every end keeps the slack it
 holds in hand. The ends that the repair has to touch therefore come out a few
 picoseconds above the block's worst end, whatever their depth. On all three
 placements the walker's worst end stayed within 3 ps of the block's. We read
-this as a limit of the flow rather than of the walker's logic. A 40 ps
-margin at placement would then need synthesis or the placement repair to
-keep that margin for the walker, which is a change of the flow that we have
-not made or tried.
+this as a limit of the flow rather than of the walker's logic, and tried it
+once. The floorplan of ``c6fa33a`` was placed again with the placement
+repair aiming 10 ps higher, in a copy of the flow scripts outside the tree.
+The walker's worst end rose from +34.4 to +54.7 ps (``w_reps[8]``) and the
+issue stage's from +35.5 to +71.2 ps, with the block's worst end at
++53.0 ps. The repair inserted 568 more buffers, the cell area grew from
+29,349 to 29,375 um2 (placed utilization 60.8% to 60.9%), and the SLVT share
+from 7.0% to 8.0%. The 40 ps margin at placement thus comes within reach of
+a flow setting, which the flow does not carry, and which was neither routed
+nor signed off.
 
 The walker alone (``make synth-walker``) ends at -22.4 ps on the store entry
 written from the product halves, against -26.1 ps on the product before, and

@@ -128,7 +128,9 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   re-pipelines those paths with no change to any cycle count. It took the
   walker's worst end at placement from -50.7 to +34.4 ps, still short of
   40 ps, and its routed layout closes setup at +10.47 ps with the walker at
-  +13.9 ps (doc/walker.rst, runs/2026-12-25-walker-paths.rst).
+  +13.9 ps (doc/walker.rst, runs/2026-12-25-walker-paths.rst). A trial
+  placement whose repair aimed 10 ps higher put the walker at +54.7 ps. The
+  flow does not carry that setting.
 - 13,932 hold cells, against an aim of 10,000. The SRAM inputs (50 ps of hold
   in their timing view) and the input ports, whose capture flops take their
   clock up to 34 ps after the mean arrival that the port budgets count from,

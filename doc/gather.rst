@@ -24,9 +24,10 @@ Every cycle, each bank looks at the issue bus and at the one fill word that can
 reach it. Fill word ``w`` only ever targets banks with ``b mod 8 = w``, so a
 bank never has to choose between fill words.
 
-- A bank that any valid lane reads is given a read of that lane's row. The
-  rows of all lanes that hit the bank are ORed together, which is safe because
-  the walker sends only one row per bank in an issue cycle.
+- A bank that any reading lane (``iss_read``) or early read names is given a
+  read of that row. The rows of all reads that hit the bank are ORed
+  together, which is safe because the walker sends only one row per bank in
+  an issue cycle. A held lane reads no bank.
 - Otherwise, if the fill word's address selects the bank, the word is written.
   ``fill_wr_done[w]`` is high in the same cycle, and the fill unit frees the
   word's slot at the next edge.
@@ -80,7 +81,21 @@ bank pipeline, and uses the bank number to pick one of the 32 read registers.
      - ``opa_valid``, ``opa_wide`` and ``opa_data``
 
 The select is decoded to one-hot at edge 3, so the 32-to-1 selection at edge 4
-is a single AND-OR level of wide gates with no decoder in front of it. At edge
+is a single AND-OR level of wide gates with no decoder in front of it.
+
+Hold slots
+~~~~~~~~~~
+
+The crossbar has four hold slots of 64 bits for the expand stage's early
+reads (Walker, Expand stage). Slot s takes only words whose bank bits 1:0 are
+s, so it selects among eight banks. The early read's bank bits 4:2 travel with
+the lane stages and are decoded at edge 3, and the slot loads the named bank
+read register at edge 4, as a crossbar register would. A held lane's one-hot
+select at edge 3 names the slot of its bank bits 1:0 in place of a bank, so
+the AND-OR at edge 4 has 36 inputs. The slot a held lane reads was loaded at
+an earlier edge 4, and a slot loads again only with a later issue's early
+reads, so the lane sees the word of its early read. Each slot has its own
+clock gate, open in the cycle it loads. At edge
 5 a 4-byte element is taken from the half that ``iss_half`` named and placed in
 bits 31:0, with bits 63:32 zero, and an 8-byte element passes whole.
 

@@ -85,7 +85,8 @@ Edges count from the walker's element address register (edge 0).
      - register
      - unit
    * - 0
-     - element address registers, per lane: valid, word address, half, size
+     - element address registers, per lane: valid, read, held, word address,
+       half, size; four early read words
      - walker
    * - 1
      - bank request register, per bank: row, read, write, write data
@@ -115,6 +116,12 @@ Edges count from the walker's element address register (edge 0).
 Nothing after the walker stalls. A stalled result stream stops issue only,
 through the result credit.
 
+A held lane reads no bank. Its word was read by an early read that went out
+with an issue before, and the crossbar kept it in a hold slot. It reaches
+operand A at edge 5 like every other lane. Early reads add no register, so the
+edges above and the five cycles from edge 0 to operand A hold for every lane,
+held or not.
+
 Unit signals
 ------------
 
@@ -139,6 +146,19 @@ Issue bus (walker, edge 0)
    * - ``iss_lane_valid``
      - LANES
      - lanes 0 to k-1 carry an element (k from 0 to LANES)
+   * - ``iss_read``
+     - LANES
+     - the lane is valid and reads its bank
+   * - ``iss_held``
+     - LANES
+     - the lane is valid and takes its word from the hold slot of its bank
+       bits 1:0
+   * - ``iss_early_valid``
+     - 4
+     - slot s reads word ``iss_early_word[s]`` early; its bank bits 1:0 are s
+   * - ``iss_early_word``
+     - 13 x 4
+     - word addresses of the early reads
    * - ``iss_word``
      - 13 x LANES
      - word address (byte address bits 15:3); bank is bits 4:0, row bits 12:5
@@ -161,9 +181,12 @@ Issue bus (walker, edge 0)
      - 1
      - the operation is a reduce, held from start to end
 
-Within one issue cycle, all lanes that read one bank read the same row, and all
-elements of a reduce have the operation's size. Two 4-byte elements may share a
-word.
+Within one issue cycle, every read of one bank (reading lanes and early reads)
+is of the same row, and all elements of a reduce have the operation's size. Two
+4-byte elements may share a word. A held lane's slot holds the lane's word: it
+was filled by the last early read of that slot, which went out with an earlier
+issue, and no early read of that slot went out since. ``iss_read`` and
+``iss_held`` are never both high.
 
 Walker (``dte_walker``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,6 +214,12 @@ Outputs: ``busy``, ``done`` (pulse), ``status[3:0]``, ``elements[31:0]``;
 - After the end marker the walker waits for ``res_packet_done`` and, in a
   reduce, ``rx_packet_done``, then drops ``busy`` and pulses ``done``.
 
+The expand stage gives ``LANES`` units a cycle for blocks of ``LANES`` or
+more units of one size at any gap, with the exceptions that the walker notes
+list (Walker, Expand stage and Rates). When the head of a block reads a bank
+that the tail of the block before reads at another row, those head units are
+read early, with the issue before, and are held in the pack.
+
 The walk gives one block a cycle in the cases that the walker notes list
 (Walker, Rates). A vector with a derived child pushes the child once for each
 of its own instances and hands it every block of the instance. A vector of
@@ -207,22 +236,26 @@ the level's base.
 Stage buffer (``dte_stage_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs: the issue bus (``iss_valid``, ``iss_lane_valid``, ``iss_word``);
-``fill_wr_valid[7:0]``, ``fill_wr_word[8*13-1:0]``,
+Inputs: the issue bus (``iss_read``, ``iss_word``, ``iss_early_valid``,
+``iss_early_word``); ``fill_wr_valid[7:0]``, ``fill_wr_word[8*13-1:0]``,
 ``fill_wr_data[8*64-1:0]``. Outputs: ``fill_wr_done[7:0]`` (the word is taken
 into its bank request register this cycle), ``bank_rdata[32*64-1:0]`` (bank
 read registers, edge 3).
 
 Fill word ``w`` always targets a bank ``b`` with ``b mod 8 = w``. A bank that a
-lane reads in an issue cycle takes no fill write in that cycle.
+lane reads or an early read names in an issue cycle takes no fill write in
+that cycle. A held lane uses no bank.
 
 Crossbar (``dte_crossbar``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs: the issue bus (``iss_valid``, ``iss_lane_valid``, ``iss_word``,
-``iss_half``, ``iss_wide``), ``bank_rdata``. Outputs at edge 5:
+Inputs: the issue bus (``iss_valid``, ``iss_lane_valid``, ``iss_held``,
+``iss_word``, ``iss_half``, ``iss_wide``, ``iss_early_valid``,
+``iss_early_word``), ``bank_rdata``. Outputs at edge 5:
 ``opa_valid[LANES]``, ``opa_wide[LANES]``, ``opa_data[64*LANES]`` with a 4-byte
-element in bits 31:0 and bits 63:32 zero.
+element in bits 31:0 and bits 63:32 zero. Four hold slots of 64 bits load at
+edge 4 the bank read registers that the early reads of their issue named. A
+held lane takes its slot at edge 4 in place of a bank.
 
 Receive aligner (``dte_rx_aligner``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

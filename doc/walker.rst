@@ -202,7 +202,8 @@ a ``COPY`` a 64-bit block at 4 modulo 8 becomes a block of 32-bit pieces. The
 second stage forms the addresses of the block's first ``LANES`` units and its
 end. The third compares the block's head with the tail of the block before it
 and stores, for each possible tail length, how many head units may share a
-cycle with that tail.
+cycle with that tail and which of them meet it. A head unit meets a tail unit
+when it reads the same bank at another row.
 
 Errors found by the walk (``DEPTH``, ``KIND``, leaf ``TYPE``) are written as a
 last, empty block, so every element before them in type order is issued and
@@ -217,10 +218,66 @@ Expand stage
 The expand stage keeps the head block's next address and remaining units in
 registers. A block with ``LANES`` or more units left fills every lane. A tail
 with fewer units is packed with the head of the next block when both have the
-same element size, using the limit stored with the next block, so two blocks
-at most share a cycle. The limit stops before the first head unit that reads
-the same bank as a tail unit at another row. Lanes fill from lane 0. The
-pieces of a split 64-bit element always go in one cycle, in adjacent lanes.
+same element size, so two blocks at most share a cycle. Lanes fill from lane
+0. The pieces of a split 64-bit element always go in one cycle, in adjacent
+lanes.
+
+A head unit that meets the tail cannot be read in the pack. The expand stage
+therefore reads it one issue early: with the issue before the pack it sends
+the words of those head units as early reads, and the crossbar keeps each one
+in a hold slot. In the pack these lanes are held. They take their word from
+the slot and read no bank, and the pack fills every lane left. When no early
+reads went out, the pack stops before the first head unit that meets the
+tail, as the frozen stage did.
+
+An issue sends early reads for the issue after it when all of the following
+hold:
+
+- The issue is not cut by receive credit, so the next issue is known. It is
+  either the tail left in the head block, or, when this issue is a pack that
+  takes part of the next block, the rest of that block. Either way it is
+  packed with the block after it.
+- That tail has 1 to ``LANES``-1 units, the two blocks may pack, and some
+  head unit meets the tail.
+- In the second case, no early word falls in the run of banks that this
+  issue's lanes of the head block read. Such a word could meet one of them at
+  another row, so that one bank is asked for three rows within two issues.
+  The pack then stops as before.
+
+The early words always fit beside the issue that carries them. In the first
+case that issue's lanes and the tail are consecutive units of one block, at
+most 15 words, so each bank holds at most one of them, and an early word reads
+the bank of a tail word. In the second case the same holds for the lanes of
+the next block, and the head block's lanes are checked as above.
+
+Two 4-byte units share a word when the tail starts in the upper half of the
+word whose lower half is the issue's last unit. A head unit that meets this
+word would meet it in both issues, so the word itself is held instead. The
+crossbar captures it from the issue's own read, or keeps it in its slot when
+that last lane was already held, and the head units that meet it read their
+bank in the pack. The other head units are read early as usual. Split 64-bit
+elements are 4-byte units here, and their tail always starts in an upper
+half.
+
+There are four hold slots, one for each value of the word's bank bits 1:0.
+The early words of one issue read the banks of at most four consecutive tail
+words, so they never share a slot. A slot keeps its word until the next early
+read into it. That read goes out with the pack at the earliest, and the pack's
+lanes take the slot at the same edge, so stalls between the two issues are
+harmless. Any issue clears the early state. A pack cut short by receive credit
+leaves some held lanes unused, and the head units it leaves are read from
+their banks later, where no tail meets them.
+
+Early reads add no register to the expand loop or to the issue bus. The pack
+chooses between the stored limit and the early limit (the lanes left, or the
+block's units when fewer), which is registered with the early reads. The
+receive aligner's claims and the credit loop keep their timing.
+
+The expand stage cannot reach ``LANES`` units a cycle where three rows of one
+bank fall within two issues, which needs reads one issue early for units that
+meet no tail, chosen up to three issues ahead. The reference model gives 14 of
+the 1,056 sweep cases under 7.9 units a cycle, all with blocks of 9 to 13
+(Rates).
 
 Credits and the end marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,8 +640,70 @@ groups.
 
 The gap is counted in words from the end of one block to the start of the
 next. At a gap of 25 to 31 words modulo 32 the head of the next block reaches
-banks that the tail of the block before still holds at the previous row, so
-the head waits for the next cycle.
+banks that the tail of the block before still holds at the previous row. The
+frozen expand stage held those head units, and the rest of the cycle, for the
+next issue. With early reads the pack fills its lanes (Expand stage).
+
+The reference model of the expand stage (``model/dte_expand.py``) runs the
+frozen stage and the stage with early reads cycle by cycle on the same blocks,
+with blocks reaching the queue one a cycle, and checks every bank read, every
+held lane's slot and the element order. Its figures for the sweep cases
+(blocks of 8 to 17 and 24, every gap from 0 to 31 words, fp64, fp32 and fp32
+from 4 modulo 8, 64 blocks each, elements from the first to the last issue,
+``model/dte_expand.py --sweep``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1,056 sweep cases
+     - frozen expand stage
+     - early reads
+   * - under 7.9 elements a cycle
+     - 105
+     - 14
+   * - slower than the frozen stage
+     -
+     - 0
+   * - faster than the frozen stage
+     -
+     - 109
+
+The 14 are fp64 blocks of 9 at gaps of 25 to 27 words (7.48), of 10 and 11
+at 25 and 26 (7.33 to 7.65) and of 13 at 25 (7.78), and fp32 blocks of 9 to
+11 at a gap of 29 words from 0 and from 4 modulo 8 (7.33 to 7.48). In each,
+one bank is asked for three rows within two issues. A schedule that reads any
+unit one issue early where its bank is free would meet 8 in every one of
+them, but the expand stage would have to choose those units up to three
+issues ahead.
+
+The model also compares the two stages on random struct walks (fp64 and
+fp32, one to four leaf fields of 1 to 16 elements, 2 to 16 instances), half of
+them with blocks one a cycle and half with random gaps between blocks, as a
+walk that waits for its store or its fields leaves them
+(``model/dte_expand.py --structs 1 9000``, and seed 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - walks
+     - one block a cycle
+     - random gaps
+   * - compared
+     - 9,017
+     - 8,983
+   * - one cycle slower with early reads
+     - 3
+     - 20
+   * - faster with early reads
+     - 894
+     - 709
+
+No walk is slower by more than one cycle. In every slower walk the early
+reads let a pack take a whole short block, so the next issue comes to the end
+of a block before the walk has queued the one after it. The tail then goes
+alone, or the head register reloads, which costs a cycle that the frozen stage
+loses elsewhere in the same walk or not at all. Once a walk is limited by
+the blocks the walk gives, any change of the pack moves these points.
 
 In the top-level testbench the 200 structs of two fp64 fields give 1.018
 elements a cycle, and so do the 100 blocks of two such structs at a stride of

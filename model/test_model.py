@@ -7,6 +7,7 @@ import subprocess
 import sys
 import tempfile
 
+import dte_expand
 import dte_model as dte
 import gen_cases
 
@@ -486,9 +487,45 @@ def test_case_files():
             shutil.rmtree(folder, ignore_errors=True)
 
 
+# EXPAND STAGE
+
+def test_expand():
+    for blocklen, expected in ((9, 8.0), (12, 8.0)):
+        figure, fault = dte_expand.rate(dte_expand.vector_blocks(128, blocklen, 8, 31))
+        check_equal('expand fp64 blocks of %d at a gap of 31 words' % blocklen, (figure, fault), (expected, None))
+
+    # the rates run's vectors: never slower than the frozen stage
+    for size in (8, 4):
+        for blocklen in (8, 9, 12, 16):
+            for gap in range(32):
+                blocks = dte_expand.vector_blocks(64, blocklen, size, gap)
+                figure, fault = dte_expand.rate(blocks)
+                frozen, _ = dte_expand.rate(dte_expand.vector_blocks(64, blocklen, size, gap), 'frozen')
+                name = 'expand size %d blocks of %d gap %d' % (size, blocklen, gap)
+                check(name, fault is None and figure >= frozen, '%s, %.3f against %.3f' % (fault, figure, frozen))
+
+    # struct walks at one block a cycle, and with issues cut by receive credit
+    rng = random.Random(11)
+    for trial in range(300):
+        blocks = dte_expand.struct_blocks(rng)
+        early, fault = dte_expand.issue_span(blocks, 'early')
+        frozen, _ = dte_expand.issue_span(blocks, 'frozen')
+        check('expand struct %d' % trial, fault is None and early <= frozen, '%s, %d against %d cycles' % (fault, early, frozen))
+        _, fault = dte_expand.issue_span(blocks, 'early', reduce_cut=dte_expand.reduce_cuts(trial))
+        check('expand struct %d cut by receive credit' % trial, fault is None, fault)
+
+    # the bus check fails on a moved early word and on a lost one
+    blocks = dte_expand.vector_blocks(8, 9, 8, 31)
+    bus = dte_expand.expand(blocks)
+    moved = [(units, held, [word + 1 for word in early]) for units, held, early in bus]
+    check('expand check fails on a moved early word', dte_expand.check_bus(moved, blocks) is not None)
+    lost = [(units, held, early[1:]) for units, held, early in bus]
+    check('expand check fails on a lost early word', dte_expand.check_bus(lost, blocks) is not None)
+
+
 def main():
     for test in (test_operators, test_walk, test_streams, test_fill_and_registers, test_host_reference,
-                 test_case_files):
+                 test_expand, test_case_files):
         try:
             test()
         except Exception as error:

@@ -387,6 +387,12 @@ report, a review or a failing test, and is recorded with it.
      - with the groups, a field entry and a child that share a store slot
        evicted each other at every instance of the grouped struct (design
        review R2-8)
+   * - walker expand stage, stage buffer, crossbar: head units of a pack that
+       meet its tail are read one issue early into four crossbar hold slots,
+       and the pack fills its lanes; the issue bus gains ``iss_read``,
+       ``iss_held`` and the early reads
+     - the pending goals ``bench_rate_op1`` and ``bench_rate_op3`` and design
+       review case R2-3
 
 The outline is fixed with the RTL. It was derived in the floorplan notes
 (Outline) from the first synthesis at a starting utilization of 62%.

@@ -6,9 +6,10 @@ module dte_stage_buffer #(
     input  wire                rst,
     input  wire                test_enable,
 
-    input  wire                iss_valid,
-    input  wire [LANES-1:0]    iss_lane_valid,
+    input  wire [LANES-1:0]    iss_read,
     input  wire [13*LANES-1:0] iss_word,
+    input  wire [3:0]          iss_early_valid,
+    input  wire [4*13-1:0]     iss_early_word,
 
     input  wire [7:0]          fill_wr_valid,
     input  wire [8*13-1:0]     fill_wr_word,
@@ -27,7 +28,7 @@ module dte_stage_buffer #(
     always @* begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             for (bank = 0; bank < 32; bank = bank + 1) begin
-                lane_bank_hit[32*lane+bank] = iss_valid & iss_lane_valid[lane] & (iss_word[13*lane +: 5] == bank[4:0]);
+                lane_bank_hit[32*lane+bank] = iss_read[lane] & (iss_word[13*lane +: 5] == bank[4:0]);
             end
         end
     end
@@ -37,6 +38,7 @@ module dte_stage_buffer #(
     generate
         for (b = 0; b < 32; b = b + 1) begin : gen_bank
             localparam       FILL_WORD = b % 8;
+            localparam       SLOT      = b % 4;
             localparam [4:0] BANK      = b;
 
             reg [LANES-1:0] lane_hit;
@@ -52,7 +54,11 @@ module dte_stage_buffer #(
                 end
             end
 
-            wire gather_read = |lane_hit;
+            // Early reads of this bank come only through the slot of its bank bits 1:0.
+            wire [12:0] early_word = iss_early_word[13*SLOT +: 13];
+            wire        early_hit  = iss_early_valid[SLOT] & (early_word[4:0] == BANK);
+
+            wire gather_read = (|lane_hit) | early_hit;
 
             // Only fill word b mod 8 can target this bank.
             wire [12:0] fill_word = fill_wr_word[13*FILL_WORD +: 13];
@@ -61,7 +67,7 @@ module dte_stage_buffer #(
 
             // Request register
             wire       request = gather_read | fill_hit;
-            wire [7:0] request_row = gather_read ? gather_row : fill_word[12:5];
+            wire [7:0] request_row = gather_read ? (gather_row | ({8{early_hit}} & early_word[12:5])) : fill_word[12:5];
 
             reg        req_ce;
             reg        req_we;
@@ -140,12 +146,15 @@ module dte_stage_buffer #(
     reg [7:0] fill_blocked;
 
     integer word;
+    integer early;
 
     always @* begin
         for (word = 0; word < 8; word = word + 1) begin
             fill_blocked[word] = 1'b0;
             for (lane = 0; lane < LANES; lane = lane + 1)
-                fill_blocked[word] = fill_blocked[word] | (iss_valid & iss_lane_valid[lane] & (iss_word[13*lane +: 5] == fill_wr_word[13*word +: 5]));
+                fill_blocked[word] = fill_blocked[word] | (iss_read[lane] & (iss_word[13*lane +: 5] == fill_wr_word[13*word +: 5]));
+            for (early = 0; early < 4; early = early + 1)
+                fill_blocked[word] = fill_blocked[word] | (iss_early_valid[early] & (iss_early_word[13*early +: 5] == fill_wr_word[13*word +: 5]));
         end
     end
 

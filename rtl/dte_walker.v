@@ -34,11 +34,15 @@ module dte_walker #(
     output reg                  rx_start,
     output wire                 iss_valid,
     output wire [LANES-1:0]     iss_lane_valid,
+    output wire [LANES-1:0]     iss_read,
+    output wire [LANES-1:0]     iss_held,
     output wire [13*LANES-1:0]  iss_word,
     output wire [LANES-1:0]     iss_half,
     output wire [LANES-1:0]     iss_wide,
     output wire                 iss_end,
     output wire [3:0]           iss_status,
+    output wire [3:0]           iss_early_valid,
+    output wire [4*13-1:0]      iss_early_word,
     output reg  [2:0]           cfg_op,
     output reg  [1:0]           cfg_etype,
     output reg                  cfg_reduce
@@ -858,11 +862,15 @@ module dte_walker #(
         .elements          (issued),
         .iss_valid         (iss_valid),
         .iss_lane_valid    (iss_lane_valid),
+        .iss_read          (iss_read),
+        .iss_held          (iss_held),
         .iss_word          (iss_word),
         .iss_half          (iss_half),
         .iss_wide          (iss_wide),
         .iss_end           (iss_end),
-        .iss_status        (iss_status)
+        .iss_status        (iss_status),
+        .iss_early_valid   (iss_early_valid),
+        .iss_early_word    (iss_early_word)
     );
 
 endmodule

@@ -28,11 +28,15 @@ module dte_walker_issue #(
     output reg  [31:0]          elements,
     output reg                  iss_valid,
     output reg  [LANES-1:0]     iss_lane_valid,
+    output reg  [LANES-1:0]     iss_read,
+    output reg  [LANES-1:0]     iss_held,
     output reg  [13*LANES-1:0]  iss_word,
     output reg  [LANES-1:0]     iss_half,
     output reg  [LANES-1:0]     iss_wide,
     output reg                  iss_end,
-    output reg  [3:0]           iss_status
+    output reg  [3:0]           iss_status,
+    output reg  [3:0]           iss_early_valid,
+    output reg  [4*13-1:0]      iss_early_word
 );
 
     localparam RANGE       = 4'd2;
@@ -42,6 +46,18 @@ module dte_walker_issue #(
     localparam LANES_EVEN  = LANES - (LANES % 2);
     localparam POINTER     = 3;
     localparam CREDIT_BITS = 8;
+    localparam MASK_BITS   = LANES * (LANES - 1) / 2;
+
+    // Tail length e keeps LANES-e mask bits, from bit mask_offset(e).
+    function integer mask_offset;
+        input integer tail_units;
+        integer k;
+        begin
+            mask_offset = 0;
+            for (k = 1; k < tail_units; k = k + 1)
+                mask_offset = mask_offset + LANES - k;
+        end
+    endfunction
 
     // CHECK: RANGE, ALIGNMENT, PIECES
     reg         closed;
@@ -158,6 +174,7 @@ module dte_walker_issue #(
     reg  [LANES-2:0] clash_upto;
     reg  [3:0]       pack_limit [1:LANES-1];
     reg  [3:0]       limit_cap;
+    reg  [MASK_BITS-1:0] meet_mask;   // head units that meet each tail length
 
     wire pack_ok = prev_valid && !prev_last && (prev_wide == c2_wide) && (prev_split == c2_split);
 
@@ -167,8 +184,11 @@ module dte_walker_issue #(
                 clash[e][q] = (prev_tail[e][7:3] == c2_first[q][7:3]) && (prev_tail[e][15:8] != c2_first[q][15:8]);
 
         clash_upto = {(LANES-1){1'b0}};
+        meet_mask  = {MASK_BITS{1'b0}};
         for (e = 1; e < LANES; e = e + 1) begin
             clash_upto = clash_upto | clash[e];
+            for (q = 0; q < LANES - e; q = q + 1)
+                meet_mask[mask_offset(e) + q] = clash_upto[q] && (c2_units > q[15:0]);
             limit_cap  = LANES[3:0] - e[3:0];
             if (c2_split)
                 limit_cap = {limit_cap[3:1], 1'b0};
@@ -205,7 +225,9 @@ module dte_walker_issue #(
     reg  [POINTER-1:0] read_pointer;
     reg  [POINTER:0]   queue_count;
 
-    localparam ENTRY_BITS = 40 + 14*LANES + 4*(LANES-1);
+    localparam LIMIT_BASE = 40 + 14*LANES;
+    localparam MASK_BASE  = LIMIT_BASE + 4*(LANES-1);
+    localparam ENTRY_BITS = MASK_BASE + MASK_BITS;
 
     wire [ENTRY_BITS-1:0] queue_entry [0:QUEUE_DEPTH-1];
     reg  [ENTRY_BITS-1:0] queue_in;
@@ -223,7 +245,8 @@ module dte_walker_issue #(
         for (field = 0; field < LANES; field = field + 1)
             queue_in[40 + 14*field +: 14] = c2_first[field][15:2];
         for (field = 1; field < LANES; field = field + 1)
-            queue_in[40 + 14*LANES + 4*(field-1) +: 4] = pack_limit[field];
+            queue_in[LIMIT_BASE + 4*(field-1) +: 4] = pack_limit[field];
+        queue_in[MASK_BASE +: MASK_BITS] = meet_mask;
     end
 
     wire [POINTER:0] in_flight = queue_count + {3'd0, blk_valid} + {3'd0, c1_valid} + {3'd0, c2_valid};
@@ -289,6 +312,10 @@ module dte_walker_issue #(
     reg  [3:0]  end_status;
     reg         stall;
 
+    reg             early_ready;   // the next pack's meeting head units are in their slots
+    reg  [3:0]      early_take;
+    reg  [LANES-1:0] early_lanes;
+
     wire [3:0]  lane_cap   = head_split ? LANES_EVEN[3:0] : LANES[3:0];
     wire        tail       = (head_units <= {12'd0, lane_cap});
     wire [3:0]  plan       = tail ? head_units[3:0] : lane_cap;
@@ -320,10 +347,10 @@ module dte_walker_issue #(
         end
     endgenerate
 
+    wire [3:0] planned_next = !pack ? 4'd0 : (early_ready ? early_take : next_limit[plan_index]);
+
     always @* begin
-        take_next = 4'd0;
-        if (pack)
-            take_next = next_limit[plan_index];
+        take_next = planned_next;
 
         rx_avail = head_wide ? {1'b0, rx_credit[5:3]} : rx_credit[5:2];
         if (rx_credit >= 12'd64 || rx_avail > LANES[3:0])
@@ -420,6 +447,102 @@ module dte_walker_issue #(
         end
     end
 
+    // EARLY READS
+    // The next issue is the rest of a long head block, or the rest of the next block after a
+    // pack. Either way it packs with the block after it, whose head units that meet the tail
+    // are read now. A cut issue sends none, so the next issue is known from the plan.
+    wire [ENTRY_BITS-41:0] second_lanes = queue_entry[second_pointer][ENTRY_BITS-1:40];
+    wire        second_pack  = queue_entry[second_pointer][39];
+    wire [15:0] second_total = queue_entry[second_pointer][31:16];
+
+    wire        early_long  = !tail && !head_last && next_valid && next_pack;
+    wire        early_after = pack && !next_last && second_valid && second_pack;
+    wire [15:0] left_units  = early_long ? head_units - {12'd0, lane_cap} : next_total - {12'd0, planned_next};
+    wire        left_fits   = (left_units != 16'd0) && (left_units < LANES);
+    wire [2:0]  left        = left_units[2:0];
+
+    wire [ENTRY_BITS-41:0] pair_lanes = early_long ? next_lanes : second_lanes;
+    wire [15:0]            pair_total = early_long ? next_total : second_total;
+
+    reg  [LANES-2:0] pair_meet [0:LANES-1];
+    reg  [13:0]      pair_unit [0:LANES-2];
+    integer tail_length;
+    integer head_index;
+
+    always @* begin
+        pair_meet[0] = {(LANES-1){1'b0}};
+        for (tail_length = 1; tail_length < LANES; tail_length = tail_length + 1) begin
+            pair_meet[tail_length] = {(LANES-1){1'b0}};
+            for (head_index = 0; head_index < LANES - tail_length; head_index = head_index + 1)
+                pair_meet[tail_length][head_index] = pair_lanes[MASK_BASE - 40 + mask_offset(tail_length) + head_index];
+        end
+        for (head_index = 0; head_index < LANES - 1; head_index = head_index + 1)
+            pair_unit[head_index] = pair_lanes[14*head_index +: 14];
+    end
+
+    wire [LANES-2:0] meet_left  = pair_meet[left];
+    wire [LANES-2:0] meet_inner = pair_meet[left - 3'd1];
+
+    // The tail's first unit shares its word with this issue's last unit when it is an upper
+    // half. Then that word is held instead, and the head units that meet it read their bank.
+    wire [13:0] tail_unit  = early_long ? head_addr[15:2] + {10'd0, lane_cap} : next_unit[planned_next];
+    wire        shared     = !head_wide && tail_unit[0] && (early_long || planned_next != 4'd0);
+    wire [LANES-2:0] held_units = shared ? meet_inner : meet_left;
+
+    // After a pack, this issue's head block lanes read a run of banks. An early word in that
+    // run could meet one of them at another row, so none is sent.
+    wire [4:0]  run_banks  = head_wide ? {1'b0, head_units[3:0] - 4'd1} :
+                             (({4'd0, head_addr[2]} + {1'b0, head_units[3:0]} - 5'd1) >> 1);
+    reg  [LANES-2:0] in_run;
+
+    always @* begin
+        for (head_index = 0; head_index < LANES - 1; head_index = head_index + 1)
+            in_run[head_index] = (pair_unit[head_index][5:1] - head_addr[7:3]) <= run_banks;
+    end
+
+    wire        third_row  = early_after && ((held_units & in_run) != {(LANES-1){1'b0}});
+    wire        issue_cut  = (take_head != plan) || (take_next != planned_next);
+    wire        early_go   = do_issue && !issue_cut && (early_long || early_after) && left_fits &&
+                             (meet_left != {(LANES-1){1'b0}}) && !third_row;
+
+    // A last lane already held has its word in the slot, which keeps it.
+    wire [2:0]  last_lane  = plan[2:0] + planned_next[2:0] - 3'd1;
+    wire        capture    = shared && !(early_ready && early_lanes[last_lane]);
+
+    wire [3:0]  lane_room  = LANES[3:0] - {1'b0, left};
+    wire [3:0]  early_cap  = head_split ? {lane_room[3:1], 1'b0} : lane_room;
+    wire [3:0]  take_later = (pair_total < {12'd0, early_cap}) ? pair_total[3:0] : early_cap;
+
+    reg  [3:0]      slot_valid;
+    reg  [4*13-1:0] slot_word;
+    integer slot;
+
+    always @* begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            slot_valid[slot]         = capture && (tail_unit[2:1] == slot[1:0]);
+            slot_word[13*slot +: 13] = {13{slot_valid[slot]}} & tail_unit[13:1];
+            for (head_index = 0; head_index < LANES - 1; head_index = head_index + 1)
+                if (held_units[head_index] && pair_unit[head_index][2:1] == slot[1:0]) begin
+                    slot_valid[slot]         = 1'b1;
+                    slot_word[13*slot +: 13] = slot_word[13*slot +: 13] | pair_unit[head_index][13:1];
+                end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || start)
+            early_ready <= 1'b0;
+        else if (do_issue)
+            early_ready <= early_go;
+    end
+
+    always @(posedge clk) begin
+        if (early_go) begin
+            early_take  <= take_later;
+            early_lanes <= ({1'b0, held_units} << left) | {{(LANES-1){1'b0}}, shared};
+        end
+    end
+
     // CREDITS
     always @(posedge clk) begin
         if (rst) begin
@@ -460,25 +583,33 @@ module dte_walker_issue #(
 
     always @(posedge clk) begin
         if (rst) begin
-            iss_valid      <= 1'b0;
-            iss_lane_valid <= {LANES{1'b0}};
-            iss_end        <= 1'b0;
-            iss_status     <= 4'd0;
-            end_sent       <= 1'b0;
+            iss_valid       <= 1'b0;
+            iss_lane_valid  <= {LANES{1'b0}};
+            iss_read        <= {LANES{1'b0}};
+            iss_held        <= {LANES{1'b0}};
+            iss_early_valid <= 4'd0;
+            iss_end         <= 1'b0;
+            iss_status      <= 4'd0;
+            end_sent        <= 1'b0;
         end else begin
-            iss_valid  <= do_issue || do_end;
-            iss_end    <= do_end;
-            iss_status <= do_end ? end_status : 4'd0;
-            end_sent   <= do_end;
-            for (valid_lane = 0; valid_lane < LANES; valid_lane = valid_lane + 1)
+            iss_valid       <= do_issue || do_end;
+            iss_end         <= do_end;
+            iss_status      <= do_end ? end_status : 4'd0;
+            iss_early_valid <= early_go ? slot_valid : 4'd0;
+            end_sent        <= do_end;
+            for (valid_lane = 0; valid_lane < LANES; valid_lane = valid_lane + 1) begin
                 iss_lane_valid[valid_lane] <= do_issue && (valid_lane[3:0] < take);
+                iss_read[valid_lane]       <= do_issue && (valid_lane[3:0] < take) && !(early_ready && early_lanes[valid_lane]);
+                iss_held[valid_lane]       <= do_issue && (valid_lane[3:0] < take) && early_ready && early_lanes[valid_lane];
+            end
         end
     end
 
     always @(posedge clk) begin
-        iss_word <= lane_word;
-        iss_half <= lane_half;
-        iss_wide <= {LANES{head_wide}};
+        iss_word       <= lane_word;
+        iss_half       <= lane_half;
+        iss_wide       <= {LANES{head_wide}};
+        iss_early_word <= slot_word;
     end
 
 endmodule

@@ -196,11 +196,15 @@ module taniwha_dte #(
     wire                 rx_start;
     wire                 iss_valid;
     wire [LANES-1:0]     iss_lane_valid;
+    wire [LANES-1:0]     iss_read;
+    wire [LANES-1:0]     iss_held;
     wire [13*LANES-1:0]  iss_word;
     wire [LANES-1:0]     iss_half;
     wire [LANES-1:0]     iss_wide;
     wire                 iss_end;
     wire [3:0]           iss_status;
+    wire [3:0]           iss_early_valid;
+    wire [4*13-1:0]      iss_early_word;
     wire [2:0]           cfg_op;
     wire [1:0]           cfg_etype;
     wire                 cfg_reduce;
@@ -240,11 +244,15 @@ module taniwha_dte #(
         .rx_start          (rx_start),
         .iss_valid         (iss_valid),
         .iss_lane_valid    (iss_lane_valid),
+        .iss_read          (iss_read),
+        .iss_held          (iss_held),
         .iss_word          (iss_word),
         .iss_half          (iss_half),
         .iss_wide          (iss_wide),
         .iss_end           (iss_end),
         .iss_status        (iss_status),
+        .iss_early_valid   (iss_early_valid),
+        .iss_early_word    (iss_early_word),
         .cfg_op            (cfg_op),
         .cfg_etype         (cfg_etype),
         .cfg_reduce        (cfg_reduce)
@@ -266,9 +274,10 @@ module taniwha_dte #(
         .clk            (core_clk),
         .rst            (stage_buffer_rst),
         .test_enable    (scan_mode),
-        .iss_valid      (iss_valid),
-        .iss_lane_valid (iss_lane_valid),
-        .iss_word       (iss_word),
+        .iss_read        (iss_read),
+        .iss_word        (iss_word),
+        .iss_early_valid (iss_early_valid),
+        .iss_early_word  (iss_early_word),
         .fill_wr_valid  (fill_wr_valid),
         .fill_wr_word   (fill_wr_word),
         .fill_wr_data   (fill_wr_data),
@@ -287,6 +296,9 @@ module taniwha_dte #(
         .iss_word       (iss_word),
         .iss_half       (iss_half),
         .iss_wide       (iss_wide),
+        .iss_held        (iss_held),
+        .iss_early_valid (iss_early_valid),
+        .iss_early_word  (iss_early_word),
         .bank_rdata     (bank_rdata),
         .opa_valid      (opa_valid),
         .opa_wide       (opa_wide),

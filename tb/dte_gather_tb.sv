@@ -20,6 +20,9 @@ module dte_gather_tb;
     reg  [13*LANES-1:0]  iss_word;
     reg  [LANES-1:0]     iss_half;
     reg  [LANES-1:0]     iss_wide;
+    reg  [LANES-1:0]     iss_held;
+    reg  [3:0]           iss_early_valid;
+    reg  [4*13-1:0]      iss_early_word;
     reg  [7:0]           fill_wr_valid;
     reg  [8*13-1:0]      fill_wr_word;
     reg  [8*64-1:0]      fill_wr_data;
@@ -35,9 +38,10 @@ module dte_gather_tb;
         .clk            (clk),
         .rst            (rst),
         .test_enable    (1'b0),
-        .iss_valid      (iss_valid),
-        .iss_lane_valid (iss_lane_valid),
+        .iss_read       ({LANES{iss_valid}} & iss_lane_valid & ~iss_held),
         .iss_word       (iss_word),
+        .iss_early_valid(iss_early_valid),
+        .iss_early_word (iss_early_word),
         .fill_wr_valid  (fill_wr_valid),
         .fill_wr_word   (fill_wr_word),
         .fill_wr_data   (fill_wr_data),
@@ -56,6 +60,9 @@ module dte_gather_tb;
         .iss_word       (iss_word),
         .iss_half       (iss_half),
         .iss_wide       (iss_wide),
+        .iss_held       (iss_held),
+        .iss_early_valid(iss_early_valid),
+        .iss_early_word (iss_early_word),
         .bank_rdata     (bank_rdata),
         .opa_valid      (opa_valid),
         .opa_wide       (opa_wide),
@@ -80,6 +87,15 @@ module dte_gather_tb;
     integer             queue_head;
     integer             queue_tail;
     integer             latency_seen;
+
+    // hold slots: the word of the last early read into each, and what the next issue adds
+    reg [12:0]          slot_word  [0:3];
+    reg [3:0]           slot_valid;
+    reg [LANES-1:0]     next_held;
+    reg [3:0]           next_early_valid;
+    reg [4*13-1:0]      next_early_word;
+    integer             held_lanes;
+    integer             early_reads;
 
     task automatic fail(input string message);
         fail_count = fail_count + 1;
@@ -210,11 +226,23 @@ module dte_gather_tb;
         integer lane;
         integer slot;
         @(negedge clk);
-        iss_valid = 1'b1;
+        iss_valid = (mask != 0) || (next_early_valid == 4'd0);
         iss_lane_valid = mask;
         iss_word = words;
         iss_half = halves;
         iss_wide = wides;
+        iss_held = next_held & mask;
+        iss_early_valid = next_early_valid;
+        iss_early_word = next_early_word;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (next_early_valid[slot]) begin
+                slot_word[slot] = next_early_word[13*slot +: 13];
+                slot_valid[slot] = 1'b1;
+                early_reads = early_reads + 1;
+            end
+        held_lanes = held_lanes + $countones(next_held & mask);
+        next_held = {LANES{1'b0}};
+        next_early_valid = 4'd0;
         if (mask != 0) begin
             slot = queue_tail % QUEUE;
             queue_cycle[slot] = cycle;
@@ -232,14 +260,17 @@ module dte_gather_tb;
             @(negedge clk);
             iss_valid = 1'b0;
             iss_lane_valid = {LANES{1'b0}};
+            iss_held = random_word();
+            iss_early_valid = 4'd0;
             iss_word = {random_word(), random_word(), random_word(), random_word()};
             iss_half = random_word();
             iss_wide = random_word();
         end
     endtask
 
-    // One issue cycle of random elements that keeps to the bus rules: lanes 0 to k-1, one row a bank.
-    task automatic random_issue();
+    // One issue cycle of random elements that keeps to the bus rules: lanes 0 to k-1, one row a bank
+    // among the lanes that are not held and the early reads. A held lane takes the word of its slot.
+    task automatic random_issue(input reg lanes_off);
         reg [LANES-1:0]    mask;
         reg [13*LANES-1:0] words;
         reg [LANES-1:0]    halves;
@@ -249,8 +280,9 @@ module dte_gather_tb;
         integer lanes;
         integer lane;
         integer bank;
+        integer slot;
         reg [12:0] word;
-        lanes = random_word() % (LANES + 1);
+        lanes = lanes_off ? 0 : random_word() % (LANES + 1);
         mask = (lanes == LANES) ? {LANES{1'b1}} : ((1 << lanes) - 1);
         bank_used = 32'd0;
         words = {random_word(), random_word(), random_word(), random_word()};
@@ -259,8 +291,13 @@ module dte_gather_tb;
             wides = {LANES{random_word() % 2 == 0}};
         else
             wides = random_word();
+        next_held = {LANES{1'b0}};
         for (lane = 0; lane < lanes; lane = lane + 1) begin
-            if (lane > 0 && random_word() % 4 == 0) begin
+            slot = random_word() % 4;
+            if (slot_valid[slot] && random_word() % 4 == 0) begin
+                words[13*lane +: 13] = slot_word[slot];
+                next_held[lane] = 1'b1;
+            end else if (lane > 0 && !next_held[lane-1] && random_word() % 4 == 0) begin
                 // two 4-byte elements in one word, or a second element in a bank already open
                 word = words[13*(lane-1) +: 13];
                 words[13*lane +: 13] = word;
@@ -274,6 +311,18 @@ module dte_gather_tb;
                 words[13*lane +: 13] = {bank_row[bank], bank[4:0]};
             end
         end
+        next_early_valid = 4'd0;
+        if (random_word() % 2 == 0)
+            for (slot = 0; slot < 4; slot = slot + 1)
+                if (random_word() % 2 == 0) begin
+                    bank = 4 * (random_word() % 8) + slot;
+                    if (!bank_used[bank]) begin
+                        bank_row[bank] = random_word();
+                        bank_used[bank] = 1'b1;
+                    end
+                    next_early_valid[slot] = 1'b1;
+                    next_early_word[13*slot +: 13] = {bank_row[bank], bank[4:0]};
+                end
         issue(mask, words, halves, wides);
     endtask
 
@@ -314,6 +363,15 @@ module dte_gather_tb;
         iss_word = {13*LANES{1'b0}};
         iss_half = {LANES{1'b0}};
         iss_wide = {LANES{1'b0}};
+        iss_held = {LANES{1'b0}};
+        iss_early_valid = 4'd0;
+        iss_early_word = {4*13{1'b0}};
+        slot_valid = 4'd0;
+        next_held = {LANES{1'b0}};
+        next_early_valid = 4'd0;
+        next_early_word = {4*13{1'b0}};
+        held_lanes = 0;
+        early_reads = 0;
         fill_wr_valid = 8'd0;
         fill_wr_word = {8*13{1'b0}};
         fill_wr_data = {8*64{1'b0}};
@@ -368,13 +426,13 @@ module dte_gather_tb;
         fill_running = 1'b1;
         i = fill_total;
         for (w = 0; w < PIPE_ISSUES; w = w + 1) begin
-            if (random_word() % 16 == 0)
-                issue({LANES{1'b0}}, {13*LANES{1'b0}}, {LANES{1'b0}}, {LANES{1'b0}});
-            else
-                random_issue();
+            random_issue(random_word() % 16 == 0);
         end
         idle(MAX_LATENCY + 4);
-        $display("pipelined: %0d issue cycles, %0d fill words written beside them", PIPE_ISSUES, fill_total - i);
+        $display("pipelined: %0d issue cycles, %0d fill words written beside them, %0d early reads, %0d held lanes",
+                 PIPE_ISSUES, fill_total - i, early_reads, held_lanes);
+        if (held_lanes == 0 || early_reads == 0)
+            fail("no lane took its word from a hold slot");
         fill_running = 1'b0;
         if (fill_total == i)
             fail("no fill word was written while the lanes read");

@@ -17,6 +17,8 @@ module dte_gather_unit_tb;
     logic                iss_valid = 1'b0;
     logic [LANES-1:0]    iss_lane_valid = '0;
     logic [13*LANES-1:0] iss_word = '0;
+    logic [3:0]          iss_early_valid = '0;
+    logic [4*13-1:0]     iss_early_word = '0;
     logic [LANES-1:0]    iss_half = '0;
     logic [LANES-1:0]    iss_wide = '0;
 
@@ -66,9 +68,10 @@ module dte_gather_unit_tb;
         .clk            (clk),
         .rst            (rst),
         .test_enable    (1'b0),
-        .iss_valid      (iss_valid),
-        .iss_lane_valid (iss_lane_valid),
+        .iss_read       ({LANES{iss_valid}} & iss_lane_valid),
         .iss_word       (iss_word),
+        .iss_early_valid(iss_early_valid),
+        .iss_early_word (iss_early_word),
         .fill_wr_valid  (fill_wr_valid),
         .fill_wr_word   (fill_wr_word),
         .fill_wr_data   (fill_wr_data),
@@ -85,6 +88,9 @@ module dte_gather_unit_tb;
         .iss_word       (iss_word),
         .iss_half       (iss_half),
         .iss_wide       (iss_wide),
+        .iss_held       ({LANES{1'b0}}),
+        .iss_early_valid(iss_early_valid),
+        .iss_early_word (iss_early_word),
         .bank_rdata     (bank_rdata),
         .opa_valid      (opa_valid),
         .opa_wide       (opa_wide),
@@ -234,6 +240,7 @@ module dte_gather_unit_tb;
     int   block_row = 0;
     logic starve_response = 1'b1;
     int   skipped_issues = 0;
+    int   early_percent = 0;
 
     always @(posedge clk) begin
         logic [LANES-1:0]    lane_valid;
@@ -243,7 +250,11 @@ module dte_gather_unit_tb;
         int                  count;
         int                  row;
         int                  bank;
+        logic [3:0]          early_valid;
+        logic [4*13-1:0]     early_words;
         lane_valid = '0;
+        early_valid = '0;
+        early_words = {next_random(), next_random()};
         half = LANES'(next_random());
         wide = LANES'(next_random());
         words = '0;
@@ -256,6 +267,7 @@ module dte_gather_unit_tb;
             skipped_issues = skipped_issues + 1;
         end else if (gather_mode == 1) begin
             count = random_below(2) == 0 ? LANES : random_below(LANES + 1);
+            early_valid = '0;
             for (int l = 0; l < count; l++) begin
                 lane_valid[l] = 1'b1;
                 row  = row_low + random_below(row_high - row_low + 1);
@@ -268,6 +280,19 @@ module dte_gather_unit_tb;
                 end
                 words[13*l +: 13] = {8'(row), 5'(bank)};
             end
+
+            // Early reads, one a slot, at the row of any lane in the same bank
+            for (int s = 0; s < 4; s++) begin
+                if (random_below(100) < early_percent) begin
+                    bank = 4 * random_below(8) + s;
+                    row  = row_low + random_below(row_high - row_low + 1);
+                    for (int j = 0; j < count; j++)
+                        if (int'(words[13*j +: 5]) == bank)
+                            row = int'(words[13*j+5 +: 8]);
+                    early_valid[s] = 1'b1;
+                    early_words[13*s +: 13] = {8'(row), 5'(bank)};
+                end
+            end
             iss_valid <= 1'b1;
         end else begin
             for (int l = 0; l < LANES; l++) begin
@@ -276,8 +301,10 @@ module dte_gather_unit_tb;
             end
             iss_valid <= 1'b1;
         end
-        iss_lane_valid <= lane_valid;
-        iss_word       <= words;
+        iss_lane_valid  <= lane_valid;
+        iss_early_valid <= early_valid;
+        iss_early_word  <= early_words;
+        iss_word        <= words;
         iss_half       <= half;
         iss_wide       <= wide;
     end
@@ -303,6 +330,7 @@ module dte_gather_unit_tb;
     int          fill_words_written = 0;
     int          yielded_cycles = 0;
     int          skid_cycles = 0;
+    int          early_yields = 0;
     logic        accepted_before_edge = 1'b0;
 
     initial begin
@@ -322,6 +350,7 @@ module dte_gather_unit_tb;
         logic [10:0] beat;
         logic [12:0] word;
         logic [31:0] gathered_banks;
+        logic [31:0] lane_banks;
         logic [31:0] filled_banks;
         logic        any_drop;
         logic        starved_expected;
@@ -379,6 +408,10 @@ module dte_gather_unit_tb;
                     expect_data[index][64*l +: 64] = element;
                 end
             end
+            lane_banks = gathered_banks;
+            for (int s = 0; s < 4; s++)
+                if (iss_early_valid[s])
+                    gathered_banks[iss_early_word[13*s +: 5]] = 1'b1;
 
             // Bank accesses follow the previous cycle's requests
             if (bank_enable !== requested_banks || (bank_write & bank_enable) !== written_banks)
@@ -396,6 +429,8 @@ module dte_gather_unit_tb;
                     fail($sformatf("fill word %0d done %b with valid %b", w, fill_wr_done[w], fill_wr_valid[w]));
                 if (fill_wr_valid[w] && !fill_wr_done[w])
                     yielded_cycles = yielded_cycles + 1;
+                if (fill_wr_valid[w] && !lane_banks[fill_wr_word[13*w +: 5]] && gathered_banks[fill_wr_word[13*w +: 5]])
+                    early_yields = early_yields + 1;
                 if (fill_wr_done[w])
                     fill_words_written = fill_words_written + 1;
             end
@@ -585,14 +620,19 @@ module dte_gather_unit_tb;
         row_low = 0;
         row_high = 127;
         gather_percent = 100;
+        early_percent = 40;
         gather_mode = 1;
         wait_fill_done(20000);
         gather_mode = 0;
+        early_percent = 0;
         wait_cycles(8);
         $display("fill beside gathers: %0d words, %0d issue cycles skipped, %0d word-cycles yielded, %0d skid cycles",
                  fill_words_written - words_before, skipped_issues - skipped_before, yielded_cycles, skid_cycles);
+        $display("fill beside early reads: %0d word-cycles yielded to an early read alone", early_yields);
         if (skid_cycles == 0)
             fail("the skid register was never used");
+        if (early_yields == 0)
+            fail("no fill word met an early read of its bank");
         gather_phase(1500, 0, 255, 100);
 
         // Starvation without the skip, then with it

@@ -40,11 +40,15 @@ module dte_walker_tb;
     wire                 rx_start;
     wire                 iss_valid;
     wire [LANES-1:0]     iss_lane_valid;
+    wire [LANES-1:0]     iss_read;
+    wire [LANES-1:0]     iss_held;
     wire [13*LANES-1:0]  iss_word;
     wire [LANES-1:0]     iss_half;
     wire [LANES-1:0]     iss_wide;
     wire                 iss_end;
     wire [3:0]           iss_status;
+    wire [3:0]           iss_early_valid;
+    wire [4*13-1:0]      iss_early_word;
     wire [2:0]           cfg_op;
     wire [1:0]           cfg_etype;
     wire                 cfg_reduce;
@@ -81,11 +85,15 @@ module dte_walker_tb;
         .rx_start          (rx_start),
         .iss_valid         (iss_valid),
         .iss_lane_valid    (iss_lane_valid),
+        .iss_read          (iss_read),
+        .iss_held          (iss_held),
         .iss_word          (iss_word),
         .iss_half          (iss_half),
         .iss_wide          (iss_wide),
         .iss_end           (iss_end),
         .iss_status        (iss_status),
+        .iss_early_valid   (iss_early_valid),
+        .iss_early_word    (iss_early_word),
         .cfg_op            (cfg_op),
         .cfg_etype         (cfg_etype),
         .cfg_reduce        (cfg_reduce)
@@ -256,6 +264,15 @@ module dte_walker_tb;
     int     mark_lanes;
     int     mark_cycle;
 
+    // hold slots as the crossbar keeps them: the word of the last early read into each
+    bit [12:0] slot_word [4];
+    bit        slot_filled [4];
+    int        early_reads;
+    int        held_lanes;
+    int        shared_holds;
+    int        op_early_reads;
+    int        op_held_lanes;
+
     function automatic void take_credit();
         outstanding++;
         returns.push_back(cycle + return_delay);
@@ -269,6 +286,10 @@ module dte_walker_tb;
                 fail("iss_valid does not match the lanes and the end marker");
             if (iss_end && (|iss_lane_valid))
                 fail("end marker shares a cycle with elements");
+            if ((|iss_early_valid) && !(iss_valid && !iss_end))
+                fail("early reads without an issue");
+            if ((iss_read | iss_held) != (iss_valid ? iss_lane_valid : {LANES{1'b0}}))
+                fail("read and held lanes do not match the valid lanes");
             if (iss_end) begin
                 end_count++;
                 end_status = iss_status;
@@ -292,13 +313,43 @@ module dte_walker_tb;
                         bytes += iss_wide[i] ? 8 : 4;
                         if (cfg_reduce && iss_wide[i] != expect_reduce_size8)
                             fail("reduce lane of the wrong size");
+                        if (iss_read[i] == iss_held[i])
+                            fail($sformatf("lane %0d read %b held %b", i, iss_read[i], iss_held[i]));
                         for (int k = 0; k < i; k++)
-                            if (iss_lane_valid[k] && iss_word[13*k + 0 +: 5] == iss_word[13*i + 0 +: 5] && iss_word[13*k + 5 +: 8] != iss_word[13*i + 5 +: 8])
+                            if (iss_read[k] && iss_read[i] && iss_word[13*k + 0 +: 5] == iss_word[13*i + 0 +: 5] && iss_word[13*k + 5 +: 8] != iss_word[13*i + 5 +: 8])
                                 fail($sformatf("lanes %0d and %0d read two rows of bank %0d", k, i, iss_word[13*i +: 5]));
+                        for (int s = 0; s < 4; s++)
+                            if (iss_read[i] && iss_early_valid[s] && iss_early_word[13*s +: 5] == iss_word[13*i +: 5] &&
+                                iss_early_word[13*s + 5 +: 8] != iss_word[13*i + 5 +: 8])
+                                fail($sformatf("lane %0d and early read %0d read two rows of bank %0d", i, s, iss_word[13*i +: 5]));
+                        if (iss_held[i]) begin
+                            held_lanes++;
+                            op_held_lanes++;
+                            if (i == 0)
+                                shared_holds++;
+                            if (!slot_filled[iss_word[13*i +: 2]] || slot_word[iss_word[13*i +: 2]] != iss_word[13*i +: 13])
+                                fail($sformatf("held lane %0d word %h, slot %0d has %h", i, iss_word[13*i +: 13],
+                                               iss_word[13*i +: 2], slot_word[iss_word[13*i +: 2]]));
+                        end
                         got_addr.push_back(addr);
                         got_size.push_back(iss_wide[i] ? 8 : 4);
                     end
                 end
+                for (int s = 0; s < 4; s++) begin
+                    if (iss_early_valid[s] && iss_early_word[13*s +: 2] != s)
+                        fail($sformatf("early read %0d of bank %0d", s, iss_early_word[13*s +: 5]));
+                    for (int k = 0; k < s; k++)
+                        if (iss_early_valid[s] && iss_early_valid[k] && iss_early_word[13*k +: 5] == iss_early_word[13*s +: 5] &&
+                            iss_early_word[13*k + 5 +: 8] != iss_early_word[13*s + 5 +: 8])
+                            fail($sformatf("early reads %0d and %0d read two rows", k, s));
+                end
+                for (int s = 0; s < 4; s++)
+                    if (iss_early_valid[s]) begin
+                        slot_word[s]   = iss_early_word[13*s +: 13];
+                        slot_filled[s] = 1'b1;
+                        early_reads++;
+                        op_early_reads++;
+                    end
                 if (mark_lanes > 0 && mark_cycle < 0 && got_addr.size() >= mark_lanes)
                     mark_cycle = cycle;
                 if ((issued_bytes % 64) + bytes >= 64)
@@ -376,6 +427,7 @@ module dte_walker_tb;
     int starve_percent;
     int idle_delay;
     int rx_gap;
+    int rx_chunk;
 
     task automatic run_op(string name, int op_code, int etype_code, int root_index, int root_count, int root_base,
                           int rx_bytes, int expect_units_per_cycle);
@@ -434,6 +486,10 @@ module dte_walker_tb;
 
         got_addr.delete();
         got_size.delete();
+        for (int s = 0; s < 4; s++)
+            slot_filled[s] = 1'b0;
+        op_early_reads      = 0;
+        op_held_lanes       = 0;
         mark_cycle          = -1;
         issue_cycles        = 0;
         issued_bytes        = 0;
@@ -474,10 +530,10 @@ module dte_walker_tb;
             rx_report_valid = 1'b0;
             rx_report_last  = 1'b0;
             if (next_report >= 0 && cycle >= next_report) begin
-                int bytes = (rx_left > 64) ? 64 : rx_left;
+                int bytes = (rx_left > rx_chunk) ? rx_chunk : rx_left;
                 rx_report_valid = 1'b1;
                 rx_report_bytes = bytes[6:0];
-                rx_report_last  = (rx_left <= 64);
+                rx_report_last  = (rx_left <= rx_chunk);
                 reported_bytes += bytes;
                 rx_left        -= bytes;
                 next_report     = rx_report_last ? -1 : cycle + rx_gap;
@@ -543,9 +599,9 @@ module dte_walker_tb;
         end
         mark_lanes      = 0;
         max_tail_cycles = 0;
-        $display("RESULT %-28s status %0d elements %5d lanes %5d issue_cycles %4d walk_cycles %4d first_issue %0d lanes_per_cycle %0.2f",
+        $display("RESULT %-28s status %0d elements %5d lanes %5d issue_cycles %4d walk_cycles %4d first_issue %0d lanes_per_cycle %0.2f early %0d held %0d",
                  name, status, elements, got_addr.size(), issue_cycles, end_cycle - first_issue, first_issue - start_cycle,
-                 issue_cycles == 0 ? 0.0 : real'(got_addr.size()) / real'(issue_cycles));
+                 issue_cycles == 0 ? 0.0 : real'(got_addr.size()) / real'(issue_cycles), op_early_reads, op_held_lanes);
         repeat (3) @(negedge clk);
     endtask
 
@@ -588,6 +644,7 @@ module dte_walker_tb;
         starve_percent  = 0;
         idle_delay      = 0;
         rx_gap         = 1;
+        rx_chunk       = 64;
         return_delay   = 14;
         for (int i = 0; i < 256; i++)
             d_kind[i] = 0;
@@ -638,6 +695,39 @@ module dte_walker_tb;
         run_op("merged int64 cut", 0, 0, 109, 1, 0, 0, 8);
         vector(110, 5000, 0, 0, 64, 1, 0);
         run_op("merged empty blocks", 0, 0, 110, 2, 0, 0, 0);
+
+        // colliding gaps with blocks of 8 or more: held lanes fill every issue but where one bank
+        // holds three rows within two issues
+        vector(8, 32, 9, 320, 32 * 320, 1, 1);
+        run_op("blocks of 9 int64 gap 31", 0, 0, 8, 1, 0, 0, 8);
+        vector(8, 32, 12, 344, 32 * 344, 1, 1);
+        run_op("blocks of 12 int64 gap 31", 0, 0, 8, 1, 0, 0, 8);
+        vector(8, 32, 9, 272, 32 * 272, 1, 1);
+        run_op("blocks of 9 int64 gap 25", 0, 0, 8, 1, 0, 0, 7);
+        vector(8, 32, 10, 272, 32 * 272, 1, 0);
+        run_op("blocks of 10 int32 gap 29", 0, 0, 8, 1, 0, 0, 7);
+        vector(8, 32, 9, 284, 32 * 284, 1, 0);
+        run_op("blocks of 9 int32 gap 31 words", 0, 0, 8, 1, 4, 0, 8);
+        vector(8, 24, 9, 328, 24 * 328, 1, 1);
+        run_op("blocks of 9 int64 pieces gap 31", 0, 0, 8, 1, 4, 0, 8);
+        vector(8, 32, 9, 320, 32 * 320, 1, 1);
+        rx_gap = 3;
+        run_op("sum blocks of 9 int64 slow receive", 1, 1, 8, 1, 0, 32 * 72, 0);
+        rx_chunk = 40;
+        run_op("sum blocks of 9 int64 cut issues", 1, 1, 8, 1, 0, 32 * 72, 0);
+        vector(8, 32, 9, 284, 32 * 284, 1, 0);
+        rx_chunk = 20;
+        rx_gap = 2;
+        run_op("sum blocks of 9 int32 cut issues", 1, 0, 8, 1, 4, 32 * 36, 0);
+        rx_chunk = 64;
+        rx_gap = 1;
+        vector(8, 32, 9, 320, 32 * 320, 1, 1);
+        starve_percent = 20;
+        run_op("blocks of 9 int64 fill starved", 0, 0, 8, 1, 0, 0, 0);
+        starve_percent = 0;
+        return_delay = 60;
+        run_op("blocks of 9 int64 credit stall", 0, 0, 8, 2, 0, 0, 0);
+        return_delay = 14;
 
         // colliding gaps between short blocks
         for (int gap = 24; gap <= 32; gap++) begin
@@ -936,6 +1026,10 @@ module dte_walker_tb;
             else
                 run_op($sformatf("random %0d", trial), 0, 0, root_entry, 1 + $urandom_range(2), root_base, 0, 0);
         end
+
+        $display("early reads %0d, held lanes %0d, of them lane 0 of a shared word %0d", early_reads, held_lanes, shared_holds);
+        if (early_reads == 0 || held_lanes == 0 || shared_holds == 0)
+            fail("early reads, held lanes or shared words never seen");
 
         if (failures == 0)
             $display("BENCH PASS");

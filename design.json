@@ -65,6 +65,7 @@
       "+set=errors +late_rx=100 +gaps +seed=4",
       "+set=fill +fill_rebase",
       "+set=fill +fill_traffic +gaps +seed=5",
+      "+set=fill +fill_traffic +seed=6",
       "+set=workload",
       "+set=rates",
       "+set=resets +reset=core",

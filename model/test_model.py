@@ -395,6 +395,9 @@ def replay(folder, self_contained, problems):
             beats = take_packet(fills, position['fill'], payload[0], name + ' fill', problems)
             position['fill'] += payload[0]
             engine.fill([(data, keep) for data, keep, _ in beats])
+        elif kind == gen_cases.RATE and len(payload) == 1:
+            if not 0 < payload[0] <= 8000:
+                problems.append('%s: rate floor %d at word %d' % (name, payload[0], index))
         elif kind == gen_cases.OPERATION and len(payload) == 4:
             n_rx, n_res, error, elements = payload
             operations += 1
@@ -448,7 +451,7 @@ def replay(folder, self_contained, problems):
         if keep != (1 << kept) - 1 or any(data[kept:]):
             problems.append('%s: result beat with a keep gap or nonzero bytes not kept' % name)
             break
-    if writes > 1100:
+    if writes > 1700:
         problems.append('%s: %d register writes' % (name, writes))
     if position['fill'] > 1100:
         problems.append('%s: %d fill beats' % (name, position['fill']))

@@ -11,6 +11,7 @@ module taniwha_dte_tb;
     localparam KIND_REG_READ  = 8'h02;
     localparam KIND_FILL      = 8'h03;
     localparam KIND_OPERATION = 8'h04;
+    localparam KIND_RATE      = 8'h05;
 
     // REGISTERS
     localparam ADDR_ID         = 12'h000;
@@ -250,6 +251,7 @@ module taniwha_dte_tb;
     integer     busy_ops;
     integer     rebased_fills;
     integer     early_from;        // REG_WRITE records of ROOT to MODE after early_from and before early_to
+    integer     rate_floor;        // elements per 1000 cycles that the next operation must reach, 0 for none
     integer     early_to;          // were written during the previous operation
     reg         early_valid [0:3];
     reg  [31:0] early_value [0:3];
@@ -1336,6 +1338,10 @@ module taniwha_dte_tb;
         if (set_name == "rates" && n_res > 0)
             $display("FIGURE rate_op%0d_elements_per_cycle %0.3f", op_index(record),
                      elements * 1.0 / (res_last_cycle - res_first_cycle + 1));
+        if (rate_floor > 0 && n_res > 0 && elements * 1000.0 < rate_floor * (res_last_cycle - res_first_cycle + 1.0))
+            fail($sformatf("record at word %0d: %0.3f elements a cycle, below the floor of %0.3f", record,
+                           elements * 1.0 / (res_last_cycle - res_first_cycle + 1), rate_floor / 1000.0));
+        rate_floor = 0;
         if (set_name == "workload" && record == workload_record) begin
             if (n_res < 2 || res_last_time <= res_first_time)
                 fail("workload: the long operation has fewer than two result beats");
@@ -1631,6 +1637,7 @@ module taniwha_dte_tb;
         rx_cursor = 0;
         res_cursor = 0;
         group_index = 0;
+        rate_floor = 0;
         group_start = 0;
         group_fill = 0;
         group_rx = 0;
@@ -1669,6 +1676,8 @@ module taniwha_dte_tb;
                     do_fill(fill_cursor, ops_mem[record + 1][31:0]);
                     fill_cursor = fill_cursor + ops_mem[record + 1][31:0];
                 end
+                KIND_RATE:
+                    rate_floor = ops_mem[record + 1][31:0];
                 KIND_OPERATION: begin
                     do_operation(record, rx_cursor, res_cursor);
                     rx_cursor = rx_cursor + ops_mem[record + 1][31:0];

@@ -205,4 +205,8 @@ free of gathers, that each bank is enabled only in the cycle after a request,
 and that ``fill_starved`` follows the wait of each slot. The runs cover keep
 patterns, packets past byte 65535, refills, base changes in a packet, fill
 beside a full gather load, starvation with and without the walker's skip, and
-a reset with words pending.
+a reset with words pending. Beside the fill traffic it also sends early reads
+into the hold slots, one a slot at random, and checks that no fill word is
+taken in a bank that an early read uses. It counts the word-cycles in which a
+fill word waited for an early read alone (110 on the RTL) and fails if there
+are none.

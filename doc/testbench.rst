@@ -72,10 +72,15 @@ Runs
    * - ``+set=fill +fill_traffic +gaps +seed=5``
      - the same, with fill packets into an unrelated region during every
        gather
+   * - ``+set=fill +fill_traffic +seed=6``
+     - the same without stream gaps, so that fill words for the banks that
+       blocks of 8 at a stride of 32 words hold starve, and early reads meet
+       fill words
    * - ``+set=workload``
      - the long fp64 ``SUM``, for the throughput figure
    * - ``+set=rates``
-     - one elements-per-cycle figure for each operation
+     - one elements-per-cycle figure for each operation, and the floor of
+       each vector of leaves
    * - ``+set=resets +reset=core``
      - a core reset in each group of records, then core resets right after a
        dropped fill word
@@ -91,7 +96,9 @@ Runs
        register and window accesses during every operation
 
 Every run prints its options, a line for each operation and a closing summary
-of resets and accesses. The twelve runs took about 10 s together on the RTL.
+of resets and accesses. The thirteen runs took about 16 s together on the RTL
+with early reads (``make test-top``), most of it in the rates set's 263
+operations.
 
 With ``+fill_rebase``, a fill packet of three beats or more that ends inside
 the buffer is sent as beat 0, then a write of ``FILL_BASE`` to the address of
@@ -152,6 +159,8 @@ The run stops after ten failures.
 - A beat offered in the first cycle after a core reset must be taken by the
   fifth rising edge after the release.
 - A watchdog fails a record that takes more than 200,000 core cycles.
+- An operation after a ``RATE`` record must reach the record's floor of
+  elements a cycle, first to last result beat.
 
 Accesses while busy
 ~~~~~~~~~~~~~~~~~~~
@@ -246,7 +255,8 @@ goal is 74.8.
 
 In the rates set, ``FIGURE rate_opN_elements_per_cycle`` gives the elements of
 operation N divided by the core cycles from its first to its last result beat,
-both counted. Eight lanes at full rate give 8.
+both counted. Eight lanes at full rate give 8. Operations 7 to 262 are the
+sweep of the rates set (Taniwha-DTE verification, Test cases).
 
 Every run ends with ``FIGURE cycles``, the core cycles of the run.
 
@@ -266,6 +276,11 @@ the eight fill write lanes, then checks three things:
   fill writes and reads meet in the banks without changing the data.
 - Every issue gives ``opa_valid`` for exactly its lanes, with ``opa_wide`` and
   ``opa_data`` as expected (a 4-byte element in bits 31:0, bits 63:32 zero).
+- In the 2000 issue cycles, random early reads go out into the four hold
+  slots (in banks and rows that keep to the bus rules), and random lanes of
+  later issues are held on the word of their slot. A held lane's operand A
+  must be the word of the last early read into its slot. The run prints the
+  early reads and held lanes (2,074 and 1,876 on the RTL).
 
 It prints ``FIGURE gather_latency_cycles`` (the largest latency seen) and fails
 above 5 cycles, on any data mismatch, or if no fill word is written while the

@@ -526,6 +526,46 @@ the issue stage at +9.8 ps (``u_store.product[22]``), with ``w_reps`` and the
 block and instance addresses within 3 ps of it. The issue stage's element
 counter misses by 0.04 ps, which is also the block's worst end.
 
+The early reads (commit ``6f4f270``) add to the issue stage the stored masks,
+a read of the queue's third entry and the early read logic, all ending in
+registers of their own or in the issue register. The expand loop gains one
+2-to-1 select, between the stored limit and the registered early limit, in
+front of the receive cut. Synthesis at SS, three threads, against the RTL
+before them (commit ``f91678d``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the early reads
+     - with the early reads
+   * - whole block, cells (registers)
+     - 141,131 (46,486)
+     - 145,747 (47,167)
+   * - whole block, cells of the issue stage, crossbar, stage buffer
+     - 5,915, 10,803, 6,758
+     - 8,327, 12,728, 7,175
+   * - whole block, margin by the layout estimate
+     - 16 ps
+     - 16 ps
+   * - walker alone, cells (registers)
+     - 30,241 (10,944)
+     - 32,661 (11,253)
+   * - walker alone, worst end
+     - ``u_store/product`` -26.1
+     - ``u_issue/g_queue[1].data[172]`` -34.7
+   * - walker alone, worst issue stage end in the expand loop
+     - ``u_issue/elements`` -14.6
+     - none of the 20 worst
+
+The walker's worst end with the early reads is the pack limit of the block
+checks' third stage, written into the queue, whose compares now also feed
+the stored masks (-9.8 ps before). Storing the masks of each tail unit
+alone, and forming their union in the expand stage, took that end off the
+list but left the issue register at -29.0 ps and cost 424 more cells in the
+walker and 858 in the block, so we kept the union in the queue. No layout was
+made with the early reads.
+
 Rates
 -----
 
@@ -545,6 +585,14 @@ testbench with the default parameters and are in cycles of ``core_clk``.
    * - blocks of 8 or more units, one element size, no collision
      - ``LANES`` units a cycle
      - blocks of 9 and 12: 8.00 a cycle
+   * - blocks of 8 or more units, one element size, whose heads meet the
+       tails before them (a gap of 25 to 31 words modulo 32 for 64-bit
+       units)
+     - ``LANES`` units a cycle, but where one bank holds three rows within two
+       issues (Expand stage)
+     - blocks of 9 and 12, gap 31: 8.00; 4-byte blocks of 9, gap 31, and
+       split 64-bit blocks of 9: 8.00; blocks of 9, gap 25: 7.38; 4-byte
+       blocks of 10, gap 29: 7.44
    * - blocks shorter than ``LANES`` at a collision-free gap
      - ``LANES`` units a cycle while the walker keeps up
      - blocks of 4, gap 24 or 32 words: 8.00
@@ -668,12 +716,39 @@ from 4 modulo 8, 64 blocks each, elements from the first to the last issue,
      -
      - 109
 
-The 14 are fp64 blocks of 9 at gaps of 25 to 27 words (7.48), of 10 and 11
-at 25 and 26 (7.33 to 7.65) and of 13 at 25 (7.78), and fp32 blocks of 9 to
-11 at a gap of 29 words from 0 and from 4 modulo 8 (7.33 to 7.48). In each,
-one bank is asked for three rows within two issues. A schedule that reads any
-unit one issue early where its bank is free would meet 8 in every one of
-them, but the expand stage would have to choose those units up to three
+The top-level testbench gives the same counts on the RTL. We ran the four
+sweep sets (``model/gen_cases.py --sweep``) on the RTL with early reads and
+on the frozen expand stage (the RTL of commit ``f91678d``), and
+``scripts/sweep_rates.py`` reads their logs (elements over the cycles from
+the first to the last result beat): 104 cases under 7.9 on the frozen stage
+and 14 with early reads, the same 14 as in the model, none slower and 109
+faster. Their rates on the RTL:
+
+====  ====  ======  ====  ======  ===========
+type  base  blocks  gap   frozen  early reads
+====  ====  ======  ====  ======  ===========
+fp32     0       9   29     6.78         7.58
+fp32     0      10   29     6.74         7.53
+fp32     0      11   29     7.41         7.41
+fp32     4       9   29     6.78         7.58
+fp32     4      10   29     6.74         7.53
+fp32     4      11   29     7.33         7.41
+fp64     0       9   25     7.20         7.48
+fp64     0       9   26     6.70         7.48
+fp64     0       9   27     6.00         7.48
+fp64     0      10   25     7.44         7.44
+fp64     0      10   26     6.67         7.44
+fp64     0      11   25     7.33         7.65
+fp64     0      11   26     7.33         7.33
+fp64     0      13   25     7.43         7.78
+====  ====  ======  ====  ======  ===========
+
+In the model the 14 are fp64 blocks of 9 at gaps of 25 to 27 words (7.48), of
+10 and 11 at 25 and 26 (7.33 to 7.65) and of 13 at 25 (7.78), and fp32 blocks
+of 9 to 11 at a gap of 29 words from 0 and from 4 modulo 8 (7.33 to 7.48). In
+each, one bank is asked for three rows within two issues. A schedule that
+reads any unit one issue early where its bank is free would meet 8 in every
+one of them, but the expand stage would have to choose those units up to three
 issues ahead.
 
 The model also compares the two stages on random struct walks (fp64 and

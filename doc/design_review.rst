@@ -184,8 +184,15 @@ Findings
        from the two blocks before left 14 of those cases under 7.9 and none
        slower, but made struct copies and reduces slower, added two cycles
        of latency and did not land either (run record of the second
-       attempt).
-     - ``set=rates`` colliding-stride figure
+       attempt). The third attempt reads those words from the expand stage,
+       with the issue before the pack, and adds no register (Walker, Expand
+       stage). Blocks of 9 and 12 at a gap of 31 words give 8.0, and 14 of
+       the 1,056 cases stay under 7.9, where one bank holds three rows within
+       two issues. It was slower than the frozen stage in none of the runs
+       made. It has had no design review and no layout yet (run record of
+       the third attempt).
+     - ``set=rates`` colliding-stride figures and sweep; walker unit bench
+       colliding cases; sweep sets
    * - R2-4
      - A core reset in mid-packet lets the next reduce join old and new
        packets on both streams.

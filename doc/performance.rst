@@ -84,7 +84,13 @@ configuration.
 The two colliding cases miss their goals because the expand stage gives up
 the rest of a cycle after a bank collision, so a block of 9 that meets the
 next block in one bank costs two cycles (design review R2-3). They stand in
-the pending list of the sign-off configuration.
+the pending list of the sign-off configuration of release 1.0.
+
+The expand stage's early reads (commit ``f3c94cf``, after release 1.0) read
+the head units that meet a pack's tail one issue early. With them the two
+colliding cases give 8.000 each in the rates run, the others are unchanged,
+and the gather latency and the cycles from the start write to the first
+result beat stay as they were (run record Read planner, third attempt).
 
 The walker unit bench measures the walker alone, issue cycles against walk
 cycles, with the default parameters.
@@ -150,12 +156,15 @@ Open
 ----
 
 - Blocks of 8 or more elements at a colliding gap (R2-3) stay under their
-  goal. A read planner that reads the colliding word a cycle early met both
-  goals but was slower than the frozen expand stage in 31 of 1,056 cases, and
-  did not land (runs/2026-12-24-read-planner.rst). A second planner left 14
-  of those cases under 7.9 and none slower, but made struct copies and
-  reduces slower and added two cycles from start to the first result beat,
-  and did not land either (runs/2026-12-24-read-planner-2.rst).
+  goal in release 1.0. A read planner that reads the colliding word a cycle
+  early met both goals but was slower than the frozen expand stage in 31 of
+  1,056 cases, and did not land (runs/2026-12-24-read-planner.rst). A second
+  planner left 14 of those cases under 7.9 and none slower, but made struct
+  copies and reduces slower and added two cycles from start to the first
+  result beat, and did not land either (runs/2026-12-24-read-planner-2.rst).
+  The expand stage's early reads after the release meet both goals, leave
+  the same 14 cases under 7.9, and are slower than the frozen stage in none
+  of the cases run (run record Read planner, third attempt).
 - A vector of structs with a block length above one, or a negative stride,
   pays a push and a two-cycle struct load each block (doc/walker.rst, Rates).
 - No figure here was measured with the macro's own timing or behaviour.

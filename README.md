@@ -111,6 +111,15 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   committed test reaches. It also added 9,525 synthesized cells, and its
   trial layout reached 396.0 ps of clock insertion at SS, over the 380 ps
   limit. It is not in this release.
+  A third attempt after the release reads those words from the expand stage
+  itself, with the issue before the pack, into four crossbar hold slots, and
+  adds no register. Both goals read 8.000 in the rates run and leave the
+  pending list. The same 14 sweep cases stay under 7.9, because one bank
+  holds three rows within two issues. In the sweeps, the rates run and 7,265
+  operations of the second review's sets it was slower than the frozen stage
+  in none, and the cycles from the start write to the first result beat are
+  unchanged. It adds 4,616 synthesized cells. It has had no design review and
+  no layout (run record Read planner, third attempt).
 - Vectors of structs with a block length above one, or a negative stride,
   still pay a push and a two-cycle struct load each block (doc/walker.rst).
   A walker change that hands such a vector's instance to its child as groups

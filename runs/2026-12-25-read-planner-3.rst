@@ -1,0 +1,263 @@
+Read planner, third attempt: early reads from the expand stage
+==============================================================
+
+Design review case R2-3 asks that blocks of eight or more elements give eight
+elements a cycle at any gap. The frozen expand stage gives up the rest of a
+cycle after a bank collision, so fp64 blocks of 9 and 12 at a gap of 31 words
+ran at 4.5 and 6.0 elements a cycle (goals ``bench_rate_op1`` and
+``bench_rate_op3``). Two read planners met both goals and did not land (run
+records Read planner for bank collisions, first and second attempt). The
+second one was rejected for struct copies and reduces slower than the frozen
+stage, two more cycles from start to the first result beat, 14 sweep cases
+under 7.9, logic that no test reached, 9,525 added cells and a trial layout
+over the clock insertion limit. This attempt is on branch ``rates3``.
+
+Scheme
+------
+
+Both planners sat behind the walker and needed a look-ahead register to know
+the next issue, which cost the two cycles and moved the receive aligner's
+claims two cycles later. The expand stage already knows the next issue. After
+an issue, it is either the tail left in the head block or, after a pack, the
+rest of the next block, and in both cases it packs with the block after it.
+So the expand stage sends, with the current issue, early reads of the head
+units that will meet that tail, into four crossbar hold slots (one for each
+value of bank bits 1:0). In the pack those lanes are held and take their slot.
+The pack then fills its lanes. When no early read went out, the pack stops at
+the first meeting unit as the frozen stage did, so no issue is ever smaller
+than the frozen stage's from the same state. The walker notes (Expand stage)
+give the rules, and why the early words always fit beside the issue that
+carries them:
+
+- a cut issue (receive credit) sends none, so the next issue is known from
+  the plan, and the early logic does not sit behind the credit compare;
+- after a pack, no early word may fall in the run of banks of the head
+  block's lanes (one bank asked for three rows within two issues);
+- a 4-byte tail that starts in the upper half of the issue's last word holds
+  that word instead, captured from the issue's own read.
+
+The block checks' third stage stores, for each tail length, the head units
+that meet it (28 bits an entry). No register is added to the issue bus or
+the expand loop, whose only change is a 2-to-1 select between the stored
+limit and the early limit, registered with the early reads. The scheme went
+into the specification, the walker and gather notes and a cycle model of the
+expand stage (``model/dte_expand.py``) first (``f91678d``), then into the RTL
+(``6f4f270``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause of the second attempt's rejection
+     - this attempt
+   * - struct copies and reduces slower than the frozen stage
+     - none slower in 7,265 operations of the second review's case sets, the
+       1,056 sweep cases and the rates run (below)
+   * - two more cycles from start to the first result beat
+     - no register added; gather latency 5, walker's first issue 12 cycles
+       after ``start`` as before, start write to first result beat unchanged
+   * - 14 sweep cases under 7.9
+     - the same 14 (not answered)
+   * - logic no test reaches, two pack-check survivors
+     - every line and branch reached by the top-level runs; five sign-off
+       mutants in the new logic, all caught
+   * - 9,525 added cells
+     - 4,616
+   * - trial layout over the 380 ps clock insertion limit
+     - no layout made
+
+Changes in the issue stage
+--------------------------
+
+Another branch is changing the issue stage's timing, so every change in
+``rtl/dte_walker_issue.v`` is listed here:
+
+- ports ``iss_read``, ``iss_held``, ``iss_early_valid[3:0]`` and
+  ``iss_early_word[4*13-1:0]``, registered with the issue bus;
+- the third block-check stage stores ``meet_mask`` (28 bits) with each queue
+  entry, from the compares that form the pack limits;
+- ``take_next`` takes ``early_take`` in place of the stored limit when
+  ``early_ready`` is set (one select in the expand loop);
+- the early read logic reads the queue's third entry (``second_pointer``)
+  and ends in ``early_ready``, ``early_take``, ``early_lanes`` and the issue
+  register. Nothing else in the stage changed.
+
+Model
+-----
+
+``model/dte_expand.py --sweep`` runs both stages cycle by cycle, blocks
+reaching the queue one a cycle, and checks every bank read, held lane and the
+element order:
+
+.. code-block:: text
+
+   1056 cases; under 7.9: frozen 105, early reads 14; slower 0, faster 109
+
+``--structs 1 9000`` and ``--structs 2 9000`` compare random struct walks:
+3 of 9,017 walks with blocks one a cycle and 20 of 8,983 with random gaps
+between blocks are one cycle slower, and 894 and 709 faster. In each slower
+walk a pack took a whole short block and the next issue met the end of a
+block before the walk had queued the one after it.
+
+The 14 cases need one bank to give three rows within two issues. A bank by
+bank schedule of the same issues that may read any unit one issue early
+meets 8 a cycle in all of them, but choosing those units takes a view of
+three issues ahead, which the expand stage does not have.
+
+RTL
+---
+
+``make test THREADS=3`` passes on ``f3c94cf``: the model (1,014 checks), the
+unit benches and the thirteen top-level runs. The gather bench gives
+``FIGURE gather_latency_cycles 5`` with 2,074 early reads and 1,876 held
+lanes among its random issues. The walker unit bench counts 288 early reads
+and 331 held lanes, 49 of them the shared word of a 4-byte tail, and checks
+every held lane against a model of the slots. ``make four-state`` passes.
+
+The four sweep sets were run in the top-level bench on this RTL and on the
+frozen stage (RTL of ``f91678d``), and ``scripts/sweep_rates.py`` compares
+them:
+
+.. code-block:: text
+
+   1056 cases; under 7.9: frozen 104, early reads 14; slower than frozen 0, faster 109
+
+.. list-table::
+   :header-rows: 1
+
+   * - rates run operation
+     - frozen
+     - early reads
+   * - op0, fp64 blocks of 9, stride 16 words
+     - 8.000
+     - 8.000
+   * - op1, fp64 blocks of 9, gap 31 words
+     - 4.500
+     - 8.000
+   * - op2, fp64 blocks of 12, stride 16 words
+     - 8.000
+     - 8.000
+   * - op3, fp64 blocks of 12, gap 31 words
+     - 6.000
+     - 8.000
+   * - op4 to op6, structs of two fp64 fields
+     - 1.018
+     - 1.018
+   * - op7 to op262 (sweep), under 7.9
+     - 20
+     - 4 (op64 to op66, fp64 blocks of 9 at gaps 25 to 27, 7.481; op196,
+       fp32 blocks of 9 at gap 29, 7.579)
+   * - op7 to op262, slower than frozen
+     -
+     - 0 (22 faster)
+
+The second review's case sets (random colliding types, filled-buffer types,
+struct copies and reduces, reduce sweeps, walk errors, its slow-struct and
+whole-block cases) were run plain on both RTLs with a copy of the bench that
+also prints the cycles from the start write to the first result beat. Runs
+with stream gaps were not compared, since their random streams part as soon
+as one operation ends sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case sets
+     - operations
+     - slower
+     - faster
+   * - 250 struct copies, 250 struct reduces
+     - 500
+     - 0
+     - 25
+   * - random colliding types, filled-buffer types
+     - 3,000
+     - 0
+     - 674
+   * - COPY and reduce sweeps, walk errors
+     - 3,732
+     - 0
+     - 394
+   * - slow-struct, whole-block and small cases
+     - 33
+     - 0
+     - 0
+
+The start write to the first result beat was equal in every operation before
+the first one that ended sooner in its run. After that 186 operations differ
+by one cycle either way (98 later, 88 earlier), because the management
+clock's phase at the next start moves.
+
+Cells and timing
+----------------
+
+Synthesis at SS, three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen (``f91678d``)
+     - early reads
+   * - whole block, cells (registers)
+     - 141,131 (46,486)
+     - 145,747 (47,167)
+   * - issue stage, crossbar, stage buffer
+     - 5,915, 10,803, 6,758
+     - 8,327, 12,728, 7,175
+   * - margin by the layout estimate
+     - 16 ps
+     - 16 ps
+   * - walker alone, cells, worst end
+     - 30,241, -26.1 ps (``u_store/product``)
+     - 32,661, -34.7 ps (``u_issue/g_queue[1].data[172]``)
+
+The walker's worst end is now the block checks' pack limit, written into the
+queue, whose compares also feed the stored masks (-9.8 ps before). Storing
+each tail unit's mask and forming the union in the expand stage took it off
+the list but put the issue register at -29.0 ps and cost 858 more cells in
+the block, so it was not kept. No expand loop end is among the walker's 20
+worst.
+
+Sign-off
+--------
+
+``signoff run signoff/taniwha_dte.toml --only bench,coverage,mutants,goals
+-j 3 --out build/so_rates`` on ``f3c94cf`` (24 minutes):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 190 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 206 s
+   PASS  mutants      2 of 2 items passed, 1058 s
+           note: survivor 14 (all): rtl/dte_fill.v:153: u_fill.rst stuck at 0 ...
+           note: survivor 30 (all): rtl/dte_walker.v:675: u_walker.top_index[0] stuck at 0 ...
+           note: survivor 101 (control): rtl/dte_result_buffer.v:95: u_result_buffer.rst stuck at 0 ...
+   ERROR goals        8 of 9 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+
+Goals ``bench_rate_op0`` to ``op3`` read 8 each, ``op4`` 1.018 and the
+throughput 74.85 GB/s. ``die_area_um2`` needs a layout. Lines 99.7% and
+branches 99.0%, mutants 28 of 30 (2 proved equivalent, 2 set aside) and 19 of
+20 (1 proved equivalent), with the three survivors of the release. The two
+R2-3 rows left the pending list in ``f3c94cf``.
+
+Not run, and open
+-----------------
+
+- No layout, equivalence, gate-level bench or whole sign-off run. The
+  clock insertion of the second attempt's layout is not answered.
+- The 14 sweep cases under 7.9 remain (R2-3 stays open for them).
+- Struct walks one cycle slower than the frozen stage were found in the
+  model (above), none in the RTL runs. The expand stage does not guarantee
+  it for every walk.
+- The top-level runs never have a fill word wait for an early read alone,
+  a starved cycle or an end marker while early reads wait for their pack,
+  and only one pack cut after its early reads (probe bound into the RTL runs,
+  not committed). A 48-block colliding copy beside fill traffic still gave
+  none. The gather unit bench (110 fill word-cycles yielded to early reads)
+  and the walker unit bench (starved, stalled and cut issues) cover them.
+- The bench runs take 42 s in sign-off, over the 40 s it asks for.
+- A held lane returns its word as read one issue early, so a fill write to
+  that word between the two issues is not seen. The buffer must not be
+  filled where an operation reads, as before.
+- The walker alone ends 8.6 ps worse than before, at the block checks.

@@ -274,8 +274,8 @@ block's units when fewer), which is registered with the early reads. The
 receive aligner's claims and the credit loop keep their timing.
 
 The expand stage cannot reach ``LANES`` units a cycle where three rows of one
-bank fall within two issues, which needs reads one issue early for units that
-meet no tail, chosen up to three issues ahead. The reference model gives 14 of
+bank fall within two issues, which needs early reads of units that meet no
+tail, chosen from the issues further ahead. The reference model gives 14 of
 the 1,056 sweep cases under 7.9 units a cycle, all with blocks of 9 to 13
 (Rates).
 
@@ -746,10 +746,15 @@ fp64     0      13   25     7.43         7.78
 In the model the 14 are fp64 blocks of 9 at gaps of 25 to 27 words (7.48), of
 10 and 11 at 25 and 26 (7.33 to 7.65) and of 13 at 25 (7.78), and fp32 blocks
 of 9 to 11 at a gap of 29 words from 0 and from 4 modulo 8 (7.33 to 7.48). In
-each, one bank is asked for three rows within two issues. A schedule that
-reads any unit one issue early where its bank is free would meet 8 in every
-one of them, but the expand stage would have to choose those units up to three
-issues ahead.
+each, one bank is asked for three rows within two issues. The early
+reads that would help are of units that meet nothing in the next issue, but
+whose bank a later issue's early read needs. The model's read chains
+(``model/dte_expand.py --chains``, a rate estimate with four slots and no
+cycle model behind it) read such units too, looking up to a given number of
+issues ahead. With two issues 10 of the 14 reach 7.9, and with four 12 of
+them. fp64 blocks of 9 at a gap of 27 words stay at 7.48, and fp32 blocks of
+9 from 4 modulo 8 at a gap of 29 reach 7.89. The expand stage would need the
+blocks and tails of the issues ahead for that.
 
 The model also compares the two stages on random struct walks (fp64 and
 fp32, one to four leaf fields of 1 to 16 elements, 2 to 16 instances), half of

@@ -365,7 +365,89 @@ def structs(seed, trials):
         print('%s: %d walks, %d slower (at most %d cycles), %d faster' % (name, total, slower, max(most, 0), faster))
 
 
+# READ CHAINS
+# A rate estimate, not a cycle model of any RTL: issues in type order, two blocks at most, where
+# each issue may also read early any word of the next issues that a word of the issue after them
+# keeps from its bank, up to `depth` issues ahead, into four slots by bank bits 1:0. Depth 1 reads
+# only the words that meet within the next issue, as the expand stage does.
+
+def chain_rate(blocks, depth):
+    units = [(n, block.unit(k), block.size, block.split) for n, block in enumerate(blocks)
+             for k in range(block.units)]
+
+    def plan(start, fits):
+        taken = []
+        owners = []
+        index = start
+        while index < len(units) and len(taken) < LANES:
+            owner = units[index][0]
+            if owner not in owners:
+                if len(owners) == 2 or (owners and units[index][2:] != units[taken[0]][2:]):
+                    break
+                owners.append(owner)
+            if not fits(taken + [index]):
+                break
+            taken.append(index)
+            index += 1
+        if taken and units[taken[0]][3] and len(taken) % 2:
+            taken.pop()
+        return taken
+
+    def clashing(issue):
+        words = [word(units[n][1]) for n in issue]
+        later = set()
+        for j in range(len(words)):
+            if any(words[k] % 32 == words[j] % 32 and words[k] != words[j] and words[k] not in later
+                   for k in range(j)):
+                later.add(words[j])
+        return later
+
+    position = 0
+    held = set()
+    cycles = 0
+    while position < len(units):
+        def fits(issue):
+            rows = {}
+            for n in issue:
+                if word(units[n][1]) not in held:
+                    rows.setdefault(word(units[n][1]) % 32, set()).add(word(units[n][1]))
+            return all(len(found) == 1 for found in rows.values())
+        issue = plan(position, fits)
+        reads = {word(units[n][1]) for n in issue} - held
+        ahead = []
+        start = position + len(issue)
+        for _ in range(depth):
+            ahead.append(plan(start, lambda taken: True))
+            start += len(ahead[-1])
+        needed = set()
+        for later in reversed(ahead):
+            words = {word(units[n][1]) for n in later}
+            needed = clashing(later) | {w for w in words if any(w % 32 == v % 32 and w != v for v in needed)}
+        slots = {}
+        held = set()
+        for w in sorted(needed):
+            if all(not (r % 32 == w % 32 and r != w) for r in reads) and slots.setdefault(w % SLOTS, w) == w:
+                held.add(w)
+        position += len(issue)
+        cycles += 1
+    return sum(block.units for block in blocks) / cycles
+
+
+def chains():
+    cases = [(8, 0, 9, 25), (8, 0, 9, 26), (8, 0, 9, 27), (8, 0, 10, 25), (8, 0, 10, 26), (8, 0, 11, 25),
+             (8, 0, 11, 26), (8, 0, 13, 25), (4, 0, 9, 29), (4, 0, 10, 29), (4, 0, 11, 29), (4, 4, 9, 29),
+             (4, 4, 10, 29), (4, 4, 11, 29)]
+    print('type  base  blocks  gap   depth 1  depth 2  depth 3  depth 4')
+    for size, base, blocklen, gap in cases:
+        figures = [chain_rate(vector_blocks(64, blocklen, size, gap, base), depth) for depth in (1, 2, 3, 4)]
+        print('fp%d  %4d  %6d  %3d   %s' % (64 if size == 8 else 32, base, blocklen, gap,
+                                          '  '.join('%7.2f' % value for value in figures)))
+
+
 def main(argv):
+    if len(argv) > 1 and argv[1] == '--chains':
+        chains()
+        return 0
     if len(argv) > 1 and argv[1] == '--sweep':
         sweep()
         return 0

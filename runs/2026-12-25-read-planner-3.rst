@@ -98,10 +98,24 @@ between blocks are one cycle slower, and 894 and 709 faster. In each slower
 walk a pack took a whole short block and the next issue met the end of a
 block before the walk had queued the one after it.
 
-The 14 cases need one bank to give three rows within two issues. A bank by
-bank schedule of the same issues that may read any unit one issue early
-meets 8 a cycle in all of them, but choosing those units takes a view of
-three issues ahead, which the expand stage does not have.
+The 14 cases need one bank to give three rows within two issues. The early
+reads that would help are of units that meet nothing in the next issue but
+whose bank a later early read needs. A rate estimate in the model that reads
+such units as well, looking ahead a given number of issues with four slots
+(``--chains``), gives:
+
+.. code-block:: text
+
+   type  base  blocks  gap   depth 1  depth 2  depth 3  depth 4
+   fp64     0       9   25      7.48     7.68     7.78     8.00
+   fp64     0       9   27      7.48     7.48     7.48     7.48
+   fp32     0       9   29      7.20     7.20     8.00     8.00
+   fp32     4       9   29      7.20     7.20     7.89     7.89
+
+With two issues ahead 10 of the 14 reach 7.9, with four 12. Depth 1 is not
+the expand stage itself, which also holds shared 4-byte words (7.58 for fp32
+blocks of 9 at a gap of 29). This is the next step for R2-3, and needs the
+expand stage to plan the issues after the next one.
 
 RTL
 ---

@@ -47,6 +47,7 @@ module dte_walker_issue #(
     localparam POINTER     = 3;
     localparam CREDIT_BITS = 8;
     localparam MASK_BITS   = LANES * (LANES - 1) / 2;
+    localparam LANE_BITS   = (LANES > 4) ? 3 : 2;
 
     // Tail length e keeps LANES-e mask bits, from bit mask_offset(e).
     function integer mask_offset;
@@ -458,8 +459,8 @@ module dte_walker_issue #(
     wire        early_long  = !tail && !head_last && next_valid && next_pack;
     wire        early_after = pack && !next_last && second_valid && second_pack;
     wire [15:0] left_units  = early_long ? head_units - {12'd0, lane_cap} : next_total - {12'd0, planned_next};
-    wire        left_fits   = (left_units != 16'd0) && (left_units < LANES);
-    wire [2:0]  left        = left_units[2:0];
+    wire        left_fits   = (left_units != 16'd0) && (left_units < LANES[15:0]);
+    wire [LANE_BITS-1:0] left = left_units[LANE_BITS-1:0];
 
     wire [ENTRY_BITS-41:0] pair_lanes = early_long ? next_lanes : second_lanes;
     wire [15:0]            pair_total = early_long ? next_total : second_total;
@@ -481,7 +482,7 @@ module dte_walker_issue #(
     end
 
     wire [LANES-2:0] meet_left  = pair_meet[left];
-    wire [LANES-2:0] meet_inner = pair_meet[left - 3'd1];
+    wire [LANES-2:0] meet_inner = pair_meet[left - 1'b1];
 
     // The tail's first unit shares its word with this issue's last unit when it is an upper
     // half. Then that word is held instead, and the head units that meet it read their bank.
@@ -506,10 +507,10 @@ module dte_walker_issue #(
                              (meet_left != {(LANES-1){1'b0}}) && !third_row;
 
     // A last lane already held has its word in the slot, which keeps it.
-    wire [2:0]  last_lane  = plan[2:0] + planned_next[2:0] - 3'd1;
+    wire [LANE_BITS-1:0] last_lane = plan[LANE_BITS-1:0] + planned_next[LANE_BITS-1:0] - 1'b1;
     wire        capture    = shared && !(early_ready && early_lanes[last_lane]);
 
-    wire [3:0]  lane_room  = LANES[3:0] - {1'b0, left};
+    wire [3:0]  lane_room  = LANES[3:0] - {{(4-LANE_BITS){1'b0}}, left};
     wire [3:0]  early_cap  = head_split ? {lane_room[3:1], 1'b0} : lane_room;
     wire [3:0]  take_later = (pair_total < {12'd0, early_cap}) ? pair_total[3:0] : early_cap;
 

@@ -86,7 +86,7 @@ the rest of a cycle after a bank collision, so a block of 9 that meets the
 next block in one bank costs two cycles (design review R2-3). They stand in
 the pending list of the sign-off configuration of release 1.0.
 
-The expand stage's early reads (commit ``f3c94cf``, after release 1.0) read
+The expand stage's early reads (commit ``52316ea``, after release 1.0) read
 the head units that meet a pack's tail one issue early. With them the two
 colliding cases give 8.000 each in the rates run, the others are unchanged,
 and the gather latency and the cycles from the start write to the first

@@ -79,7 +79,8 @@ Another branch is changing the issue stage's timing, so every change in
   ``early_ready`` is set (one select in the expand loop);
 - the early read logic reads the queue's third entry (``second_pointer``)
   and ends in ``early_ready``, ``early_take``, ``early_lanes`` and the issue
-  register. Nothing else in the stage changed.
+  register, with ``left`` and ``last_lane`` sized from ``LANES``
+  (``52316ea``). Nothing else in the stage changed.
 
 Model
 -----
@@ -120,12 +121,35 @@ expand stage to plan the issues after the next one.
 RTL
 ---
 
-``make test THREADS=3`` passes on ``f3c94cf``: the model (1,014 checks), the
+``make test THREADS=3`` passes on ``f3c94cf`` and on ``52316ea``, which only
+sizes two lane fields from ``LANES`` so that 4 to 7 lanes lint clean as on
+the frozen RTL (the rates run and the synthesized cell count are unchanged): the model (1,014 checks), the
 unit benches and the thirteen top-level runs. The gather bench gives
 ``FIGURE gather_latency_cycles 5`` with 2,074 early reads and 1,876 held
 lanes among its random issues. The walker unit bench counts 288 early reads
 and 331 held lanes, 49 of them the shared word of a 4-byte tail, and checks
 every held lane against a model of the slots. ``make four-state`` passes.
+The new checks were seen to fail on copies of the RTL with a fault planted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - check and first message
+   * - early word with row bit 0 flipped
+     - walker unit bench, 286 failures: ``held lane 1 word 0028, slot 0 has
+       0008``
+   * - check against the head block's banks after a pack turned off
+     - walker unit bench, 36 failures: ``lane 1 and early read 2 read two rows
+       of bank 10``
+   * - held lane takes the slot of its bank bits 1:0 plus one
+     - gather bench: ``lane 0: opa_data 00000000b24c6db3, expected
+       00000000a2617d9e``
+   * - row bit 3 of tail unit 3 stuck at 1 in the meet compare of head unit 2
+     - ``corners`` run: ``result beat 477 of record at word 1938 differs``
+
+``scripts/sweep_rates.py`` fails when a case is slower than the frozen stage
+(seen with the two sets of logs swapped) and when a log is missing.
 
 The four sweep sets were run in the top-level bench on this RTL and on the
 frozen stage (RTL of ``f91678d``), and ``scripts/sweep_rates.py`` compares
@@ -235,25 +259,29 @@ Sign-off
 --------
 
 ``signoff run signoff/taniwha_dte.toml --only bench,coverage,mutants,goals
--j 3 --out build/so_rates`` on ``f3c94cf`` (24 minutes):
+-j 3 --out build/so_rates`` on ``52316ea`` (25 minutes):
 
 .. code-block:: text
 
-   PASS  bench        17 of 17 items passed, 190 s
-           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
-   PASS  coverage     3 of 3 items passed, 206 s
-   PASS  mutants      2 of 2 items passed, 1058 s
+   PASS  bench        17 of 17 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  mutants      2 of 2 items passed, 1125 s
            note: survivor 14 (all): rtl/dte_fill.v:153: u_fill.rst stuck at 0 ...
            note: survivor 30 (all): rtl/dte_walker.v:675: u_walker.top_index[0] stuck at 0 ...
            note: survivor 101 (control): rtl/dte_result_buffer.v:95: u_result_buffer.rst stuck at 0 ...
    ERROR goals        8 of 9 items passed, 0 s
            error die_area_um2: this run measured no figure die_area_um2; ...
 
-Goals ``bench_rate_op0`` to ``op3`` read 8 each, ``op4`` 1.018 and the
-throughput 74.85 GB/s. ``die_area_um2`` needs a layout. Lines 99.7% and
-branches 99.0%, mutants 28 of 30 (2 proved equivalent, 2 set aside) and 19 of
-20 (1 proved equivalent), with the three survivors of the release. The two
-R2-3 rows left the pending list in ``f3c94cf``.
+Goals ``bench_rate_op0`` to ``op3`` read 8 each, ``op4`` to ``op6`` 1.018
+and the throughput 74.85 GB/s. ``die_area_um2`` needs a layout. Lines 99.7%
+(1,352 of 1,356) and branches 99.0% (715 of 722), with none of the missed
+points in the early read logic. Mutants 28 of 30 (2 proved equivalent, 2 set
+aside) and 19 of 20 (1 proved equivalent), with the three survivors of the
+release. Five mutants fell in the new logic and were caught (verification
+notes, Mutants). A first run on ``f3c94cf`` gave the same results, and noted
+that the bench runs took 42 s, over the 40 s that sign-off asks for. The
+second run gave no such note. The two R2-3 rows left the pending list in
+``f3c94cf``.
 
 Not run, and open
 -----------------
@@ -270,7 +298,8 @@ Not run, and open
   not committed). A 48-block colliding copy beside fill traffic still gave
   none. The gather unit bench (110 fill word-cycles yielded to early reads)
   and the walker unit bench (starved, stalled and cut issues) cover them.
-- The bench runs take 42 s in sign-off, over the 40 s it asks for.
+- The bench runs sit at sign-off's 40 s: 42 s in the first run, under 40 s in
+  the second.
 - A held lane returns its word as read one issue early, so a fill write to
   that word between the two issues is not seen. The buffer must not be
   filled where an operation reads, as before.

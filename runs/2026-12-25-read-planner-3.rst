@@ -219,6 +219,11 @@ as one operation ends sooner.
      - 0
      - 0
 
+The same case sets also passed with stream gaps, late receive packets and
+fill traffic (6,140 operations of the random colliding, filled-buffer and
+walk error sets), and the review's two reset sets passed in all four reset
+modes. These runs check data, order, end markers and error codes, not rates.
+
 The start write to the first result beat was equal in every operation before
 the first one that ended sooner in its run. After that 186 operations differ
 by one cycle either way (98 later, 88 earlier), because the management

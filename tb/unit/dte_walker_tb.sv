@@ -376,6 +376,7 @@ module dte_walker_tb;
     int next_entry;
     int random_ltype;
     int random_step;
+    bit random_long;   // leaf blocks of 5 to 16 at gaps that meet in a bank
 
     function automatic int random_multiple(int low, int high, int step);
         return low + step * $urandom_range((high - low) / step);
@@ -389,20 +390,30 @@ module dte_walker_tb;
             random_type(level + 1, ltype_or_child);
     endtask
 
+    function automatic int random_blocklen();
+        return random_long ? 5 + $urandom_range(11) : 1 + $urandom_range(2);
+    endfunction
+
+    // A gap of 25 to 31 words modulo 32 after a block of leaves, so that heads meet tails.
+    function automatic int meeting_stride(int blocklen, int ltype);
+        return blocklen * leaf_size(ltype) + 8 * (25 + $urandom_range(6) + 32 * $urandom_range(1));
+    endfunction
+
     task automatic random_type(int level, output int entry);
         int kind;
         int cnt;
         int leaf;
         int child;
+        int blocklen;
         entry = next_entry++;
         kind  = 1 + $urandom_range(2);
-        cnt   = 1 + $urandom_range(2);
+        cnt   = random_long ? 2 + $urandom_range(6) : 1 + $urandom_range(2);
         if (kind == 3) begin
             int first = next_entry;
             next_entry += cnt;
             for (int f = 0; f < cnt; f++) begin
                 random_children(level, leaf, child);
-                set_desc(first + f, 4, leaf, leaf ? child : 0, leaf ? 0 : child, 0, 1 + $urandom_range(2),
+                set_desc(first + f, 4, leaf, leaf ? child : 0, leaf ? 0 : child, 0, leaf ? random_blocklen() : 1 + $urandom_range(2),
                          random_multiple(0, 256, random_step), 0);
             end
             set_desc(entry, 3, 0, 0, 0, cnt, 0, first, random_multiple(64, 512, 8));
@@ -413,6 +424,10 @@ module dte_walker_tb;
                 for (int j = 0; j < cnt; j++)
                     set_disp((first + j) % 1024, random_multiple(-64, 512, random_step));
                 set_desc(entry, 2, leaf, leaf ? child : 0, leaf ? 0 : child, cnt, 1 + $urandom_range(2), first,
+                         random_multiple(64, 512, 8));
+            end else if (random_long && leaf) begin
+                blocklen = random_blocklen();
+                set_desc(entry, 1, 1, child, 0, cnt, blocklen, meeting_stride(blocklen, child),
                          random_multiple(64, 512, 8));
             end else begin
                 set_desc(entry, 1, leaf, leaf ? child : 0, leaf ? 0 : child, cnt, 1 + $urandom_range(2),
@@ -1026,6 +1041,24 @@ module dte_walker_tb;
             else
                 run_op($sformatf("random %0d", trial), 0, 0, root_entry, 1 + $urandom_range(2), root_base, 0, 0);
         end
+
+        // random types of long leaf blocks whose heads meet the tails before them
+        random_long = 1'b1;
+        for (int trial = 0; trial < 120; trial++) begin
+            int root_entry;
+            int root_base;
+            next_entry   = 120;
+            random_ltype = (trial % 3 == 2) ? 3 : -1;
+            random_step  = (trial % 3 == 2) ? 8 : 4;
+            random_type(1, root_entry);
+            root_base = random_multiple(1024, 8192, random_step);
+            if (trial % 3 == 2)
+                run_op($sformatf("random meeting %0d sum", trial), 1, 3, root_entry, 1 + $urandom_range(2), root_base,
+                       8 * $urandom_range(400), 0);
+            else
+                run_op($sformatf("random meeting %0d", trial), 0, 0, root_entry, 1 + $urandom_range(2), root_base, 0, 0);
+        end
+        random_long = 1'b0;
 
         $display("early reads %0d, held lanes %0d, of them lane 0 of a shared word %0d", early_reads, held_lanes, shared_holds);
         if (early_reads == 0 || held_lanes == 0 || shared_holds == 0)

@@ -126,9 +126,16 @@ sizes two lane fields from ``LANES`` so that 4 to 7 lanes lint clean as on
 the frozen RTL (the rates run and the synthesized cell count are unchanged): the model (1,014 checks), the
 unit benches and the thirteen top-level runs. The gather bench gives
 ``FIGURE gather_latency_cycles 5`` with 2,074 early reads and 1,876 held
-lanes among its random issues. The walker unit bench counts 288 early reads
-and 331 held lanes, 49 of them the shared word of a 4-byte tail, and checks
-every held lane against a model of the slots. ``make four-state`` passes.
+lanes among its random issues. The walker unit bench checks every held lane
+against a model of the slots. Its random types did not send a single early
+read, since their blocks hold one to three elements, so it gained 120 random
+types of leaf blocks of 5 to 16 at gaps that meet in a bank (``e2deabd``).
+46 of them send early reads, and the bench counts 5,313 early reads and 6,479
+held lanes in all, 1,632 of them the shared word of a 4-byte tail. Their
+fp64 sums keep to at most 3,200 receive bytes, as the older random sums do,
+because the bench reports receive bytes without the aligner's 12-beat limit
+and the walker's 12-bit credit count wraps past 4,095 (a trial with up to
+9,600 bytes failed 11 sums, every one after the credit passed 4,095). ``make four-state`` passes.
 The new checks were seen to fail on copies of the RTL with a fault planted:
 
 .. list-table::

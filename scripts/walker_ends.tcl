@@ -9,8 +9,8 @@ estimate_parasitics -placement
 # WORST END OF EACH REGISTER GROUP
 set groups {
     u_walker.u_issue.elements u_walker.u_issue.issue_count u_walker.u_issue.rx_credit u_walker.u_issue.res_credit
-    u_walker.u_issue.head_ u_walker.u_issue.queue_count u_walker.u_issue.read_pointer u_walker.u_issue.next_pointer
-    u_walker.u_issue.iss_ u_walker.u_issue.g_queue u_walker.u_issue
+    u_walker.u_issue.head_ u_walker.u_issue.queue_count u_walker.u_issue.read_pointer u_walker.u_issue.next_select
+    u_walker.u_issue.early_ u_walker.u_issue.iss_ u_walker.u_issue.g_queue u_walker.u_issue
     u_walker.w_reps u_walker.w_instance u_walker.w_block u_walker.w_next u_walker.w_ u_walker.g_level
     u_walker.u_store.product u_walker.u_store u_walker.u_fields u_walker.u_prefetch u_walker
 }

@@ -70,7 +70,7 @@ BENCH_FILES_control := tb/unit/dte_control_tb.sv
 
 include tools/tools.mk
 
-.PHONY: all synth synth-walker floorplan place early check-floorplan check-floorplan-fails check-final place-report walker-ends \
+.PHONY: all synth synth-walker walker-gate-ends floorplan place early check-floorplan check-floorplan-fails check-final place-report walker-ends \
 	clean-layout
 
 all: place
@@ -80,6 +80,12 @@ synth: $(SYNTH_NETLIST)
 
 synth-walker: $(WALKER_SYNTH_NETLIST)
 	grep -E "^(cells|registers|area|worst slack)" $(WALKER_SYNTH_DIR)/reports/results.txt
+
+# The walker's issue stage and unit ends on the synthesized netlist, by cell delays only.
+walker-gate-ends: $(WALKER_SYNTH_NETLIST)
+	CHECK_LIBS='$(SYNTH_LIBS)' CHECK_NETLIST=$(WALKER_SYNTH_NETLIST) CHECK_SDC=$(WALKER_SDC) \
+		$(PNR_BATCH) scripts/walker_gate_ends.tcl > $(WALKER_SYNTH_DIR)/gate_ends.txt
+	grep "^group" $(WALKER_SYNTH_DIR)/gate_ends.txt
 
 $(WALKER_SDC): constraints/walker.sdc Makefile
 	mkdir -p $(@D)

@@ -729,7 +729,26 @@ the stored masks (-9.8 ps before). Storing the masks of each tail unit
 alone, and forming their union in the expand stage, took that end off the
 list but left the issue register at -29.0 ps and cost 424 more cells in the
 walker and 858 in the block, so we kept the union in the queue. No layout was
-made with the early reads.
+made with the early reads alone.
+
+Both changes together
+~~~~~~~~~~~~~~~~~~~~~
+
+With both changes (commit ``c520cd0``) the stored limits keep the
+tail-length index of the long path change, and the early limit selects after
+that index. The expand loop thus has the long path structure with the early
+reads' one 2-to-1 select in front of the receive cut. Synthesized alone, the
+walker has 32,339 cells (11,377 registers) and ends at -23.2 ps on the result
+credit, from ``early_ready`` through the take logic. Timed by cell delays
+only (``make walker-gate-ends``), the issue stage's worst end is +91.9 ps
+against +97.8 ps with the long path change alone.
+
+On the one placement made with both changes, the walker's worst end is
++8.6 ps (``u_issue.rx_credit[10]``, from the one-hot next pointer) against
++34.4 ps, and the block's is -14.2 ps in a lane. The working level, the saved
+levels and the product lost 21 to 24 ps as well, although the merge does not
+touch them. That placement was not routed (run record Placement of the walker
+long paths with the early reads).
 
 Rates
 -----

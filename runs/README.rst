@@ -296,6 +296,15 @@ standard-cell area after the stage.
      - 0
      - 56,214 with SRAMs, 62.6% of the core
      - 2026-12-25-walker-paths.rst
+   * - placement of the walker long paths with the early reads, 2026-12-25, commit c520cd0 outside this release
+     - placement and walker ends; not routed
+     - -14.2 (placement estimate), lane 2; walker +8.6
+     - -0.03
+     - not run
+     - not run
+     - not run
+     - 30,169 (61.8% of the core with the SRAMs)
+     - 2026-12-25-next-layout.rst
    * - CI rehearsal, 2026-12-25, clean clone of 9843ec0, empty HOME
      - tests, mutant proofs, sign-off of the sources, flow to GDS, floorplan and final checks, routing and slack, equivalence of the final netlist
      - pass (sign-off slack)

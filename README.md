@@ -139,7 +139,11 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   40 ps, and its routed layout closes setup at +10.47 ps with the walker at
   +13.9 ps (doc/walker.rst, runs/2026-12-25-walker-paths.rst). A trial
   placement whose repair aimed 10 ps higher put the walker at +54.7 ps. The
-  flow does not carry that setting.
+  flow does not carry that setting. Merged with the third read planner, the
+  two changes pass the tests, the bench, coverage and mutants, with the
+  planner's rates. Their one placement ends the walker at +8.6 ps and the
+  block at -14.2 ps in a lane, and was not routed
+  (runs/2026-12-25-next-layout.rst).
 - 13,932 hold cells, against an aim of 10,000. The SRAM inputs (50 ps of hold
   in their timing view) and the input ports, whose capture flops take their
   clock up to 34 ps after the mean arrival that the port budgets count from,

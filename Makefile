@@ -43,7 +43,7 @@ FINAL_DB := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 # Scripts of the stages after placement leave the floorplan and placement as they are.
-LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/route_pre.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl flow/eco.tcl flow/route_eco.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/route_pre.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl flow/eco.tcl flow/route_eco.tcl
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 # TESTS
@@ -116,7 +116,7 @@ ORFS_LATE = $(ORFS) AFTER_PLACEMENT=1 $(LAYOUT_TOOL_SETTINGS)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl
+$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl
 	$(ORFS_LATE) do-cts
 
 # CLOCK CHECK

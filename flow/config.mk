@@ -64,6 +64,14 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# A clock gate whose registers span more than 60 um (width plus height) gets a copy for each
+# group of them, down to groups of 8 registers.
+export CLOCK_GATE_SPAN = 60
+export CLOCK_GATE_LEAST = 8
+# A gate's enable reaches as far from the gate as its slack before the tree, less the reserve
+# in ps, allows at the rate in ps per um. A gate with registers beyond that stays single.
+export CLOCK_GATE_ENABLE_RESERVE = 110
+export CLOCK_GATE_ENABLE_RATE = 0.4
 export CLOCK_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN = 5

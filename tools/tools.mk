@@ -75,19 +75,20 @@ $(EQUIV_DIR)/synth/taniwha_dte.v: $(SYNTH_NETLIST) tools/equiv_synth.tcl
 	|| { tail -30 $(EQUIV_DIR)/synth/synth.log; exit 1; }
 	cmp $(EQUIV_DIR)/synth/$(TOP).v $(SYNTH_NETLIST)
 
-# References, with and without the scan outputs
+# Reference of the RTL, with the scan outputs
 $(EQUIV_DIR)/ref/full.v: $(RTL_FILES)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 		--findings $(@D)/full.findings -o $@ $(realpath $(RTL_FILES)) > $(@D)/full.log 2>&1 \
 		|| { tail -20 $(@D)/full.log; exit 1; }
 
-$(EQUIV_DIR)/ref/functional.v: $(RTL_FILES)
+# The synthesized netlist stands for the RTL in every comparison of a layout netlist, because the
+# checker finds no relation between the registers of the RTL and those behind copies of a clock
+# gate, while it pairs the registers of two netlists. The synth run proves it against the RTL.
+# Its scan outputs are tied low and left out, as they are from the layout netlists.
+$(EQUIV_DIR)/golden/$(TOP).v: $(EQUIV_DIR)/synth/$(TOP).v scripts/drop_tied_ports.py
 	mkdir -p $(@D)
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
-		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
-		--findings $(@D)/functional.findings -o $@ $(realpath $(RTL_FILES)) > $(@D)/functional.log 2>&1 \
-		|| { tail -20 $(@D)/functional.log; exit 1; }
+	python3 scripts/drop_tied_ports.py $< $@ $(addprefix --port ,$(EQUIV_REMOVED_PORTS))
 
 # Placed and final netlists, without the scan outputs and the physical cells
 EQUIV_DB_place := $(PLACED_DB)
@@ -110,12 +111,13 @@ $(EQUIV_DIR)/fault/taniwha_dte.v: $(EQUIV_DIR)/place/taniwha_dte.v
 # Job files
 $(EQUIV_DIR)/job_%.yaml: tools/equiv_job.yaml tools/tools.mk
 	mkdir -p $(@D)/$*
-	sed -e "s|@REFERENCE@|ref/$(if $(filter synth,$*),full,functional).v|g" -e "s|@NETLIST@|$*/$(TOP).v|" \
+	sed -e "s|@REFERENCE@|$(if $(filter synth,$*),ref/full.v,golden/$(TOP).v)|g" -e "s|@BOXES@|ref/full.v.boxes|g" \
+		-e "s|@NETLIST@|$*/$(TOP).v|" \
 		-e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(call EQUIV_LIST,$(EQUIV_LIBS))|" \
 		-e "s|@CLOCKS@|$(call EQUIV_LIST,$(EQUIV_CLOCKS))|" \
 		-e "s|@CONSTANTS@|$(subst :,: ,$(call EQUIV_LIST,$(addsuffix :0,$(EQUIV_CONSTANTS))))|" \
-		-e "s|@HINTS@|synth/stages|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
-		-e "s|@RUN@|$*|" $< > $@
+		$(if $(filter synth,$*),-e "s|@HINTS@|synth/stages|",-e "/@HINTS@/d") -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@RUN@|$*|" $< > $@
 
 # Runs. Exit 0 alone passes; 2 (no answer) fails as well.
 EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job_$(1).yaml > $(1)/run.log 2>&1
@@ -125,21 +127,21 @@ $(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/job_synth.yaml $(EQUIV_DIR)/ref/full.v $(E
 	grep -h Verdict $(EQUIV_DIR)/synth/run.log
 	touch $@
 
-$(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/job_place.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/place/taniwha_dte.v \
-		$(EQUIV_DIR)/synth/taniwha_dte.v
+$(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/job_place.yaml $(EQUIV_DIR)/golden/$(TOP).v \
+		$(EQUIV_DIR)/place/taniwha_dte.v
 	$(call EQUIV_RUN,place) || { grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/place/run.log; exit 1; }
 	grep -h Verdict $(EQUIV_DIR)/place/run.log
 	touch $@
 
-$(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/job_final.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/final/taniwha_dte.v \
-		$(EQUIV_DIR)/synth/taniwha_dte.v
+$(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/job_final.yaml $(EQUIV_DIR)/golden/$(TOP).v \
+		$(EQUIV_DIR)/final/taniwha_dte.v
 	$(call EQUIV_RUN,final) || { grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/final/run.log; exit 1; }
 	grep -h Verdict $(EQUIV_DIR)/final/run.log
 	touch $@
 
 # The planted fault has to end as not equivalent (exit 1).
-$(EQUIV_DIR)/fault.fail: $(EQUIV_DIR)/job_fault.yaml $(EQUIV_DIR)/ref/functional.v $(EQUIV_DIR)/fault/taniwha_dte.v \
-		$(EQUIV_DIR)/synth/taniwha_dte.v
+$(EQUIV_DIR)/fault.fail: $(EQUIV_DIR)/job_fault.yaml $(EQUIV_DIR)/ref/full.v $(EQUIV_DIR)/golden/$(TOP).v \
+		$(EQUIV_DIR)/fault/taniwha_dte.v
 	$(call EQUIV_RUN,fault); echo $$? > $(EQUIV_DIR)/fault/exit
 	grep -h -E "diagnosis|Verdict" $(EQUIV_DIR)/fault/run.log
 	test "$$(cat $(EQUIV_DIR)/fault/exit)" = 1

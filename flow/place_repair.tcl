@@ -9,7 +9,7 @@ detailed_placement
 # SETUP REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -305,6 +305,15 @@ standard-cell area after the stage.
      - not run
      - 30,169 (61.8% of the core with the SRAMs)
      - 2026-12-25-next-layout.rst
+   * - layout of the walker long paths with the early reads, second trial, 2026-12-25, commit d8613b6 outside this release
+     - detailed route, GDS, own final and clock checks
+     - +10.76 (flow report and timing run), bridge data crossing; walker +26.6
+     - 0.00
+     - +24.2 ps at SS (timing run on the final database); 11,557 hold cells
+     - 590 left by the last incremental global route
+     - 0
+     - 57,804 with SRAMs, 64.4% of the core
+     - 2026-12-25-next2-layout.rst
    * - CI rehearsal, 2026-12-25, clean clone of 9843ec0, empty HOME
      - tests, mutant proofs, sign-off of the sources, flow to GDS, floorplan and final checks, routing and slack, equivalence of the final netlist
      - pass (sign-off slack)

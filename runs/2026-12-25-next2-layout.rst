@@ -16,7 +16,8 @@ the walker at +8.6 ps, so it was not routed. This trial runs the same RTL
 
 The flow ran on commit ``d8613b6`` with ``make gds THREADS=8`` from
 synthesis (about 15 minutes), followed by ``make walker-ends``, ``make
-check-floorplan``, ``make check-final`` and ``make check-clock-final``.
+check-floorplan``, ``make check-final``, ``make check-clock-final`` and
+``make equiv-final``.
 
 Placement
 ---------
@@ -144,6 +145,10 @@ end is +34.3 ps. The own checks pass:
     ok:   slow core_clk: 47236 sinks, latency 306.9 to 354.5 ps, skew 47.6 ps, SRAMs 306.9 to 339.9 ps, earliest SRAM +0.0 ps from the earliest flop
     ok:   fast core_clk: 47236 sinks, latency 205.1 to 238.8 ps, skew 33.7 ps, SRAMs 209.4 to 233.7 ps, earliest SRAM +4.4 ps from the earliest flop
 
+``make equiv-final`` proved the synthesized netlist against the RTL and then
+the final netlist, with its 1,569 clock gate cells, against the synthesized
+netlist in about 5 minutes (verdict EQUIVALENT, exit 0, for both).
+
 The -27.3 ps at placement was closed by the repairs after the tree, so the
 placement figure alone did not predict the routed result on this RTL. The
 final layout has 8,200 more cells than the walker long path layout, of which
@@ -158,7 +163,5 @@ Failed or not checked
   margin helped or hurt this RTL.
 - The global routes left 590 tracks of overflow before the routed repair's
   incremental route.
-- The equivalence of the final netlist (``make equiv-final``) is reported
-  below if it finished before the end of the session.
 - Sign-off, the scan shift, the four-state check and the gate-level benches
   were not run on this layout.

@@ -306,7 +306,7 @@ standard-cell area after the stage.
      - 30,169 (61.8% of the core with the SRAMs)
      - 2026-12-25-next-layout.rst
    * - layout of the walker long paths with the early reads, second trial, 2026-12-25, commit d8613b6 outside this release
-     - detailed route, GDS, own final and clock checks
+     - detailed route, GDS, own final and clock checks, equivalence of the final netlist
      - +10.76 (flow report and timing run), bridge data crossing; walker +26.6
      - 0.00
      - +24.2 ps at SS (timing run on the final database); 11,557 hold cells

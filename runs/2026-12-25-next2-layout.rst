@@ -28,9 +28,10 @@ came out worse than the first placement:
 
 ::
 
-    final |    4657 |   30679 |     2151 |      0 |   137 |    -0.1% |  -27.335 |      -68.5 |      4 | gen_lane\[3\].u_lane.s1_exp_diff\[9\]$_DFF_P_/D
-    The worst path runs from u_walker.cfg_etype\[0\]$_DFF_P_/CLK to gen_lane\[3\].u_lane.s1_exp_diff\[9\]$_DFF_P_/D, with slack -27.335.
     worst slack max -27.3
+
+The worst path runs from ``u_walker.cfg_etype[0]`` to
+``gen_lane[3].u_lane.s1_exp_diff[9]`` (TNS -0.07 ns).
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ end is +34.3 ps. The own checks pass:
 
 ``make equiv-final`` proved the synthesized netlist against the RTL and then
 the final netlist, with its 1,569 clock gate cells, against the synthesized
-netlist in about 5 minutes (verdict EQUIVALENT, exit 0, for both).
+netlist in about 5 minutes. Both runs ended with exit 0.
 
 The -27.3 ps at placement was closed by the repairs after the tree, so the
 placement figure alone did not predict the routed result on this RTL. The

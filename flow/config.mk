@@ -44,8 +44,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-# Setup repair at placement aims 10 ps above zero, because the walker needs 40 ps of setup slack
-# at placement to stay met after the clock tree and the route.
+# Setup repair at placement aims 10 ps above zero, because the walker must keep 40 ps of setup slack there.
 export PLACE_SETUP_MARGIN = 10
 
 # UNIT PLACEMENT

@@ -72,7 +72,8 @@
       "+set=resets +reset=mgmt",
       "+set=resets +reset=both +verilator+rand+reset+2 +verilator+seed+9",
       "+set=resets +reset=sweep",
-      "+set=corners +late_rx=40 +busy_access"
+      "+set=corners +late_rx=40 +busy_access",
+      "+set=early +late_rx=100 +gaps +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

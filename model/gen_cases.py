@@ -1366,7 +1366,50 @@ def build_corners():
     return cases
 
 
-BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners)
+# EARLY SET
+# Colliding reduces that end, by a short receive packet, while early reads wait for their pack, each
+# followed by a colliding reduce of the other type, and colliding sums for runs with late receive packets,
+# whose cut issues fall between an early read and its pack.
+
+def build_early():
+    cases = CaseSet('early', 8)
+    rng = cases.rng
+    operands = FloatOperands(dte.FP64, rng)
+    operands32 = FloatOperands(dte.FP32, rng)
+    cases.comment('staging buffer: fp64 operands below 0x8000, fp32 operands above')
+    cases.fill_region(0x0000, operand_bytes([operands.draw() for _ in range(4096)], dte.FP64))
+    cases.fill_region(0x8000, operand_bytes([operands32.draw() for _ in range(4096)], dte.FP32))
+    entry = cases.next_descriptor
+
+    def operation(name, op, etype, node, base, **options):
+        cases.next_descriptor = entry
+        cases.placed = {}
+        cases.operation(name, op, etype, node, 1, base, **options)
+
+    # ENDS WITH EARLY READS WAITING
+    for blocklen, gap in ((9, 31), (12, 31), (10, 25)):
+        stride = blocklen * 8 + 8 * gap
+        stride32 = blocklen * 4 + 8 * gap
+        for kept in (5, 8, 9, 12, 17, 25):
+            operation('SUM fp64 blocks of %d at gap %d, RX_SHORT after %d' % (blocklen, gap, kept), dte.SUM,
+                      dte.FP64, Vector(20, blocklen, stride, F64, 20 * stride), 0, expect=dte.RX_SHORT,
+                      rx=lambda gathered, kept=kept: receive([operands.partner(a) for a in gathered[:kept]],
+                                                             dte.FP64))
+            operation('MIN fp32 blocks of %d at gap %d, RX_SHORT after %d' % (blocklen, gap, kept), dte.MIN,
+                      dte.FP32, Vector(20, blocklen, stride32, F32, 20 * stride32), 0x8000, expect=dte.RX_SHORT,
+                      rx=lambda gathered, kept=kept: receive([operands32.partner(a) for a in gathered[:kept]],
+                                                             dte.FP32))
+
+    # CUT ISSUES
+    for blocklen in (7, 9, 12):
+        for gap in range(24, 32):
+            stride = blocklen * 8 + 8 * gap
+            operation('SUM fp64 blocks of %d at gap %d' % (blocklen, gap), dte.SUM, dte.FP64,
+                      Vector(48, blocklen, stride, F64, 48 * stride), 0, rx=fp_partners(operands, dte.FP64))
+    return cases
+
+
+BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners, build_early)
 
 
 def main(argv):

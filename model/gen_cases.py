@@ -1406,6 +1406,24 @@ def build_early():
             stride = blocklen * 8 + 8 * gap
             operation('SUM fp64 blocks of %d at gap %d' % (blocklen, gap), dte.SUM, dte.FP64,
                       Vector(48, blocklen, stride, F64, 48 * stride), 0, rx=fp_partners(operands, dte.FP64))
+
+    # STRUCTS THAT END ONE CYCLE LATER
+    # Run plain, these end one cycle later than on the frozen expand stage (Walker, Rates).
+    four32 = Struct([Field(4, 92, F32), Field(6, 144, F32), Field(1, 56, F32), Field(9, 224, F32)], 412)
+    four64 = Struct([Field(4, 88, F64), Field(5, 256, F64), Field(1, 256, F64), Field(9, 328, F64)], 544)
+    cases.operation('COPY fp32 struct of 4, 6, 1 and 9 at 92, 144, 56 and 224', dte.COPY, dte.FP32, four32, 13,
+                    0x8004)
+    cases.operation('SUM fp32 struct of 4, 6, 1 and 9 at 92, 144, 56 and 224', dte.SUM, dte.FP32, four32, 13,
+                    0x8004, rx=fp_partners(operands32, dte.FP32))
+    cases.operation('COPY fp64 struct of 4, 5, 1 and 9 at 88, 256, 256 and 328', dte.COPY, dte.FP64, four64, 15, 0)
+    cases.operation('SUM fp64 struct of 4, 5, 1 and 9 at 88, 256, 256 and 328', dte.SUM, dte.FP64, four64, 15, 0,
+                    rx=fp_partners(operands, dte.FP64))
+    cases.operation('COPY fp32 struct of 3, 3, 1 and 11 at 68, 188, 64 and 120', dte.COPY, dte.FP32,
+                    Struct([Field(3, 68, F32), Field(3, 188, F32), Field(1, 64, F32), Field(11, 120, F32)], 328),
+                    15, 0x8004)
+    cases.operation('COPY fp64 struct of 1, 2, 1 and 9 at 400, 112, 304 and 16', dte.COPY, dte.FP64,
+                    Struct([Field(1, 400, F64), Field(2, 112, F64), Field(1, 304, F64), Field(9, 16, F64)], 704),
+                    7, 0)
     return cases
 
 

@@ -506,7 +506,9 @@ Fill writes yield to gather reads bank by bank, so fill never changes gather
 latency. A fill word that has waited 16 cycles makes the walker skip one issue
 cycle, which bounds the wait. The order of a fill write and a gather read of
 the same word during an operation is free: the gather sees the old or the new
-word. An operation does not start while fill words are pending (see above).
+word. A fill write to a word that an early read of the expand stage has
+already read is allowed, since the order of fill and gather is free and the
+reads of one word still follow element order. An operation does not start while fill words are pending (see above).
 The fill port accepts one beat a cycle while no gather uses its banks.
 
 Resets

@@ -162,9 +162,10 @@ Open
   planner left 14 of those cases under 7.9 and none slower, but made struct
   copies and reduces slower and added two cycles from start to the first
   result beat, and did not land either (runs/2026-12-24-read-planner-2.rst).
-  The expand stage's early reads after the release meet both goals, leave
-  the same 14 cases under 7.9, and are slower than the frozen stage in none
-  of the cases run (run record Read planner, third attempt).
+  The expand stage's early reads after the release meet both goals and
+  leave 14 cases under 7.9. No vector case is slower than on the frozen
+  stage, but six struct copies and reduces of its design review end one
+  cycle later (Walker, Rates; run record Read planner, third attempt).
 - A vector of structs with a block length above one, or a negative stride,
   pays a push and a two-cycle struct load each block (doc/walker.rst, Rates).
 - No figure here was measured with the macro's own timing or behaviour.

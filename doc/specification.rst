@@ -220,6 +220,16 @@ list (Walker, Expand stage and Rates). When the head of a block reads a bank
 that the tail of the block before reads at another row, those head units are
 read early, with the issue before, and are held in the pack.
 
+No vector of leaves in the sweeps runs slower with early reads than on the
+frozen expand stage, but a walk of short struct fields can end one cycle
+later. When a pack takes the whole of the next block and the block after it
+is not yet in the queue, the head register is loaded from the queue a cycle
+later, in a cycle where the frozen stage, whose pack left part of that block,
+still issues. When the walk gives its blocks no faster than the stage takes
+them, nothing wins that cycle back. Six struct copies and reduces of the
+design review end one cycle later (Walker, Rates). They are exceptions to the
+aim that early reads slow no operation.
+
 The walk gives one block a cycle in the cases that the walker notes list
 (Walker, Rates). A vector with a derived child pushes the child once for each
 of its own instances and hands it every block of the instance. A vector of

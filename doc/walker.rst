@@ -591,8 +591,8 @@ testbench with the default parameters and are in cycles of ``core_clk``.
      - ``LANES`` units a cycle, but where one bank holds three rows within two
        issues (Expand stage)
      - blocks of 9 and 12, gap 31: 8.00; 4-byte blocks of 9, gap 31, and
-       split 64-bit blocks of 9: 8.00; blocks of 9, gap 25: 7.38; 4-byte
-       blocks of 10, gap 29: 7.44
+       split 64-bit blocks of 9: 8.00; blocks of 9, gap 25: 7.48 (``rates``
+       operation 64); 4-byte blocks of 10, gap 29: 7.53 (sweep sets)
    * - blocks shorter than ``LANES`` at a collision-free gap
      - ``LANES`` units a cycle while the walker keeps up
      - blocks of 4, gap 24 or 32 words: 8.00
@@ -784,6 +784,55 @@ of a block before the walk has queued the one after it. The tail then goes
 alone, or the head register reloads, which costs a cycle that the frozen stage
 loses elsewhere in the same walk or not at all. Once a walk is limited by
 the blocks the walk gives, any change of the pack moves these points.
+
+The RTL shows the same. The design review ran about 3,300 struct walks on
+both RTLs and found four struct operations and two random struct copies that
+end one cycle later with early reads, with the first result beat at the same
+cycle. The ``early`` set ends with all six. Run plain (``+set=early``), they
+give these cycles from the first to the last result beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - struct, ``COUNT``, ``BASE``
+     - frozen
+     - early reads
+   * - fp32 {4 at 92, 6 at 144, 1 at 56, 9 at 224}, extent 412, 13, 0x8004,
+       ``COPY`` and ``SUM``
+     - 49
+     - 50
+   * - fp64 {4 at 88, 5 at 256, 1 at 256, 9 at 328}, extent 544, 15, 0,
+       ``COPY`` and ``SUM``
+     - 65
+     - 66
+   * - fp32 {3 at 68, 3 at 188, 1 at 64, 11 at 120}, extent 328, 15, 0x8004,
+       ``COPY``
+     - 56
+     - 57
+   * - fp64 {1 at 400, 2 at 112, 1 at 304, 9 at 16}, extent 704, 7, 0,
+       ``COPY``
+     - 25
+     - 26
+
+An issue trace of the first one on both RTLs shows the cause. The walk
+gives the blocks one a cycle, and the stage mostly waits on it. Whenever an
+issue ends two blocks while the block after them has not reached the queue,
+the head register is empty for a cycle. In the last instance the frozen
+stage takes the 4-element field in two issues, the second with the
+6-element field, and the 1-element field has reached the queue by then. With
+early reads the 4-element field goes whole with the tail of the instance
+before, and the next issue takes the 6-element and the 1-element field (6 + 1
+units). The 9-element field reaches the queue a cycle later, so the head
+register is empty for that cycle. Both stages then need two issues for the
+9-element field, and the walk with early reads ends one cycle later.
+
+A trial rule in the model held early reads back when the pack would take the
+whole of the next block and the queue held no block after it. In 6,000 random
+walks (``--structs`` seeds 1 and 2, 3,000 each) it removed the one slower
+walk with blocks one a cycle, but left 6 slower walks with random gaps
+against 7 without it, and 15 fewer walks were faster. The rule cannot know
+when the next block will arrive, so it does not remove the exception, and we
+did not take it into the RTL.
 
 In the top-level testbench the 200 structs of two fp64 fields give 1.018
 elements a cycle, and so do the 100 blocks of two such structs at a stride of

@@ -102,8 +102,8 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   stage in 31 of 1,056 cases with blocks of 8 or more
   (runs/2026-12-24-read-planner.rst). The second met both goals and
   was slower in none of the 1,056 vector cases, but left 14 under 7.9 (fp64
-  blocks of 9 to 13 at gaps of 25 and 26 words, 7.33 to 7.78, and fp32 blocks
-  of 9 to 11 at a gap of 29, 7.29 to 7.53). Its design review found struct
+  blocks of 9 to 13 at gaps of 25 and 26 words and of 9 at 27, and fp32
+  blocks of 9 to 11 at a gap of 29). Its design review found struct
   copies and reduces that it made slower than the frozen stage (for example
   a struct of fp64 arrays of 4 and 9 at 6.50 against 5.78, and 19 of 250
   random struct reduces, because the receive credit loop grew by two cycles),
@@ -114,12 +114,17 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   A third attempt after the release reads those words from the expand stage
   itself, with the issue before the pack, into four crossbar hold slots, and
   adds no register. Both goals read 8.000 in the rates run and leave the
-  pending list. The same 14 sweep cases stay under 7.9, because one bank
-  holds three rows within two issues. In the sweeps, the rates run and 7,265
-  operations of the second review's sets it was slower than the frozen stage
-  in none, and the cycles from the start write to the first result beat are
-  unchanged. It adds 4,616 synthesized cells. It has had no design review and
-  no layout (run record Read planner, third attempt).
+  pending list. 14 sweep cases stay under 7.9, because one bank holds three
+  rows within two issues: fp64 blocks of 9 at gaps of 25 to 27 words, of 10
+  and 11 at 25 and 26 and of 13 at 25 (7.33 to 7.78), and fp32 blocks of 9 to
+  11 at a gap of 29 from 0 and from 4 modulo 8 (7.41 to 7.58). No sweep case
+  and no operation of the rates run is slower than on the frozen stage, and
+  the cycles from the start write to the first result beat are unchanged. Its
+  design review found six struct copies and reduces that end one cycle later,
+  which the specification now lists as exceptions (walker notes, Rates), and
+  three early read terms that no top-level run reached, two of which the
+  `early` set now reaches. It adds 4,616 synthesized cells and has had no
+  layout (run record Read planner, third attempt).
 - Vectors of structs with a block length above one, or a negative stride,
   still pay a push and a two-cycle struct load each block (doc/walker.rst).
   A walker change that hands such a vector's instance to its child as groups

@@ -8,6 +8,8 @@ and the bench run or layout run that covers it. Bench runs are named by their
 plusargs (see Taniwha-DTE testbench). A second reading of the plan gave the
 findings R2-1 to R2-6. R2-7 came from the walker's rate work after the RTL
 freeze, and R2-8 from the design review of the change that answered it.
+R2-3a to R2-3f came from the design review of the expand stage's early reads
+for R2-3.
 
 Findings
 --------
@@ -188,11 +190,76 @@ Findings
        with the issue before the pack, and adds no register (Walker, Expand
        stage). Blocks of 9 and 12 at a gap of 31 words give 8.0, and 14 of
        the 1,056 cases stay under 7.9, where one bank holds three rows within
-       two issues. It was slower than the frozen stage in none of the runs
-       made. It has had no design review and no layout yet (run record of
-       the third attempt).
+       two issues. No vector case was slower than on the frozen stage, but
+       six struct operations end one cycle later (R2-3a). It has had no
+       layout yet (run record of the third attempt).
      - ``set=rates`` colliding-stride figures and sweep; walker unit bench
        colliding cases; sweep sets
+   * - R2-3a
+     - With early reads, struct {fp32 4 at 92, 6 at 144, 1 at 56, 9 at 224},
+       extent 412, ``COUNT`` 13, ``BASE`` 0x8004, takes 50 cycles from the
+       first to the last result beat against 49 on the frozen stage, and
+       {fp64 4 at 88, 5 at 256, 1 at 256, 9 at 328}, extent 544, ``COUNT``
+       15, takes 66 against 65, as ``COPY`` and ``SUM``. Two of 3,000 random
+       struct copies also end one cycle later. The documents said no case
+       was slower.
+     - serious
+     - Not fixed. A pack that takes the whole next block before the block
+       after it reaches the queue leaves the head register empty for a
+       cycle, and a walk that gives its blocks no faster than the stage
+       takes them does not win it back. A model rule that holds early reads
+       back in that state did not remove the cases with random block gaps.
+       The specification states the exception, and the walker notes (Rates)
+       list the six cases.
+     - ``set=early`` run plain (the six operations at its end give 50, 50,
+       66, 66, 57 and 26 cycles, against 49, 49, 65, 65, 56 and 25 on the
+       frozen stage); the bench has no check against the frozen stage
+   * - R2-3b
+     - Clearing the early state at ``start`` is reached by no committed
+       test. With the clear removed, a reduce that ends ``RX_SHORT`` while
+       early reads wait leaves them for the next operation, whose first
+       result beat is wrong, and every committed run passes.
+     - serious
+     - A committed set ends colliding reduces by a short receive packet and
+       follows each with another colliding reduce.
+     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 112 with the
+       clear removed)
+   * - R2-3c
+     - Early reads on an issue cut by the receive credit are caught only by
+       the walker unit bench. The committed runs had one pack cut after early
+       reads.
+     - serious
+     - The same set has colliding fp64 sums whose receive packets come 100
+       cycles late, with stream gaps.
+     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 1094 with the
+       guard removed, and so does every seed from 1 to 5)
+   * - R2-3d
+     - The early read term of the stage buffer's fill blocking is caught only
+       by the gather unit bench.
+     - minor
+     - Not reached at top level. The bench's fill traffic during an
+       operation writes only words that no operation reads, or their own
+       values, so a lost fill write can not show (Taniwha-DTE verification,
+       Test cases).
+     - gather unit bench (416 errors with the term removed)
+   * - R2-3e
+     - A fill write to a word that an early read has already read is not
+       stated as allowed.
+     - minor
+     - The interface's Host fill section allows it, since fill and gather
+       order is free and the reads of one word still follow element order.
+     - none (no bench writes new data over a word read early)
+   * - R2-3f
+     - The walker notes' Rates table gave 7.38 and 7.44 where the benches
+       give 7.481 (fp64 blocks of 9 at a gap of 25 words) and 7.529 (fp32
+       blocks of 10 at a gap of 29). The README described the 14 cases of
+       the second planner without its fp64 blocks of 9 at a gap of 27, and
+       called the third attempt's 14 the same.
+     - minor
+     - Corrected. A commit message of the change gives 5,025 early reads and
+       6,148 held lanes for the walker unit bench, which counts 5,313 and
+       6,479. It is left as it is, and the run record gives the right figures.
+     - ``set=rates`` operation 64, sweep sets
    * - R2-4
      - A core reset in mid-packet lets the next reduce join old and new
        packets on both streams.

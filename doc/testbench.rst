@@ -74,8 +74,8 @@ Runs
        gather
    * - ``+set=fill +fill_traffic +seed=6``
      - the same without stream gaps, so that fill words for the banks that
-       blocks of 8 at a stride of 32 words hold starve, and early reads meet
-       fill words
+       blocks of 8 at a stride of 32 words hold starve. Its colliding blocks
+       send early reads, but no fill word waits for one
    * - ``+set=workload``
      - the long fp64 ``SUM``, for the throughput figure
    * - ``+set=rates``
@@ -94,11 +94,15 @@ Runs
      - floating-point sums that normalize by every shift in every lane, blocks
        packed into one issue that meet in a bank, a full block queue, and
        register and window accesses during every operation
+   * - ``+set=early +late_rx=100 +gaps +seed=8``
+     - colliding reduces that end ``RX_SHORT`` while early reads wait for
+       their pack, each followed by another colliding reduce, and colliding
+       sums whose late receive packets cut issues after early reads
 
 Every run prints its options, a line for each operation and a closing summary
-of resets and accesses. The thirteen runs took about 16 s together on the RTL
-with early reads (``make test-top``), most of it in the rates set's 263
-operations.
+of resets and accesses. The thirteen runs before the ``early`` run took
+about 16 s together on the RTL with early reads (``make test-top``), most of
+it in the rates set's 263 operations, and the ``early`` run takes about 1.6 s.
 
 With ``+fill_rebase``, a fill packet of three beats or more that ends inside
 the buffer is sent as beat 0, then a write of ``FILL_BASE`` to the address of

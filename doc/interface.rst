@@ -508,8 +508,9 @@ cycle, which bounds the wait. The order of a fill write and a gather read of
 the same word during an operation is free: the gather sees the old or the new
 word. A fill write to a word that an early read of the expand stage has
 already read is allowed, since the order of fill and gather is free and the
-reads of one word still follow element order. An operation does not start while fill words are pending (see above).
-The fill port accepts one beat a cycle while no gather uses its banks.
+reads of one word still follow element order. An operation does not start
+while fill words are pending (see above). The fill port accepts one beat a
+cycle while no gather uses its banks.
 
 Resets
 ------

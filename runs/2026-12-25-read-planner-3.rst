@@ -295,21 +295,179 @@ that the bench runs took 42 s, over the 40 s that sign-off asks for. The
 second run gave no such note. The two R2-3 rows left the pending list in
 ``f3c94cf``.
 
+Design review
+-------------
+
+A design review of ``af9c4c7..fb934d5`` ran the top-level bench with probes
+on this RTL and on the frozen stage, its own case sets (6,867 operations and
+the 263 of the rates run on both, with gap, late receive, fill traffic and
+reset variants) and eight planted faults. Data, order, end markers and error
+codes were right in every case, and the start write to the first result beat
+was equal. Its findings and what answers them (design review R2-3a to
+R2-3f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - test
+   * - four struct operations and two random struct copies end one cycle
+       later than on the frozen stage, where the documents said none did
+     - cause found, no rule that removes it; the exception is in the
+       specification and the walker notes (Rates)
+     - ``early`` set, run plain
+   * - the clear of the early state at ``start`` is reached by no committed
+       test
+     - ``early`` set, reduces that end ``RX_SHORT`` while early reads wait
+     - ``+set=early +late_rx=100 +gaps +seed=8``
+   * - early reads on a cut issue are caught by the walker unit bench only
+     - ``early`` set, colliding sums with late receive packets
+     - the same run
+   * - the early read term of the fill blocking is caught by the gather unit
+       bench only
+     - not reachable at top level with this bench (below)
+     - gather unit bench
+   * - a fill write to a word already read early is not stated as allowed
+     - one sentence in the interface's Host fill section
+     - none
+   * - Rates table figures and the README's 14 cases do not match the benches
+     - corrected
+     - ``rates``, sweep sets
+
+The six slower operations, run plain in the ``early`` set (cycles from the
+first to the last result beat, frozen stage built from the RTL of
+``af9c4c7`` with the same bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - frozen
+     - early reads
+   * - ``COPY`` and ``SUM`` fp32 struct {4 at 92, 6 at 144, 1 at 56, 9 at
+       224}, extent 412, ``COUNT`` 13, ``BASE`` 0x8004
+     - 49, 49
+     - 50, 50
+   * - ``COPY`` and ``SUM`` fp64 struct {4 at 88, 5 at 256, 1 at 256, 9 at
+       328}, extent 544, ``COUNT`` 15
+     - 65, 65
+     - 66, 66
+   * - ``COPY`` fp32 struct {3 at 68, 3 at 188, 1 at 64, 11 at 120}, extent
+       328, ``COUNT`` 15, ``BASE`` 0x8004
+     - 56
+     - 57
+   * - ``COPY`` fp64 struct {1 at 400, 2 at 112, 1 at 304, 9 at 16}, extent
+       704, ``COUNT`` 7
+     - 25
+     - 26
+
+The other 60 operations of the set run plain: none slower, 18 faster. An
+issue trace of the first struct (a copy of the bench that prints the expand
+stage's state each cycle, not committed) shows its last instance, cycles
+from ``start``, head units and the units taken from the head and the next
+block:
+
+.. code-block:: text
+
+   frozen        82  head 1  take 1+2
+                 83  head 2  take 2+6  ends two blocks, the 1-element field queued
+                 84  head 1  take 1+7
+                 85  head 2  take 2+0
+   early reads   82  head 1  take 1+4  ends two blocks
+                 83  head 6  take 6+1  ends two blocks, the 9-element field not queued
+                 84  head register empty
+                 85  head 9  take 8+0
+                 86  head 1  take 1+0
+
+The walk gives one block a cycle and the stage waits on it, so the cycle in
+which the head register is empty is not won back. A model rule that holds
+early reads back when the pack would take the whole next block and no block
+follows it in the queue removed the one slower walk with blocks one a cycle
+in 6,000 model walks, but left 6 slower walks with random gaps (7 without
+it) and cost 15 faster walks, so the RTL was not changed.
+
+Planted faults on copies of the RTL, with the committed bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - ``+set=early +late_rx=100 +gaps +seed=8``
+     - other top-level runs
+   * - early state cleared by reset only, not at ``start``
+     - ``result beat 0 of record at word 112 differs`` (3 failures); also
+       fails plain
+     - all 13 pass
+   * - ``!issue_cut`` removed from the early read condition
+     - ``result beat 2 of record at word 1094 differs`` (10 failures); seeds
+       1 to 5 fail as well, plain passes
+     - all 13 pass
+   * - early read term removed from the stage buffer's fill blocking
+     - passes, and so do the ``early`` set with fill traffic at seeds 6, 8
+       and 11
+     - all 13 pass; the gather unit bench fails (416 errors, ``fill word 4
+       done 1 with valid 1``)
+
+The third fault can not show at top level. The bench's fill traffic during an
+operation writes random data only into words that no operation of the set
+reads, and the set's own words with the values they hold, and a case's fill
+packets go out only between operations, so a lost fill write leaves every
+result as it was. The ``rates`` run with fill traffic (seed 3) fails with
+the fault at a floor (7.758 against 7.760), but it fails there on the RTL as
+committed too, because the fill traffic slows it, so it is no case for this
+either.
+
+The walker unit bench counts 5,313 early reads and 6,479 held lanes. The
+message of ``e2deabd`` gives 5,025 and 6,148, and is left as it is.
+
+The review also confirmed the 14 sweep cases under 7.9, which have no
+sign-off goal since the two R2-3 goals left the pending list, and the
+walker's worst end alone at -34.7 ps (``u_issue/g_queue[1].data[172]``).
+Both stay open.
+
+``make test THREADS=3`` passes on ``4704dec``: the model (1,023 checks,
+1,014 before the ``early`` set), the unit benches and the fourteen top-level
+runs, with the same figures as before (gather latency 5, rates op0 to op3
+8.000, op4 to op6 1.018, 74.85 GB/s).
+
+``signoff run signoff/taniwha_dte.toml --only bench,coverage,mutants -j 3
+--out build/so_review`` on ``e1c2276`` (the cases as now, 25 minutes):
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 208 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 216 s
+   PASS  mutants      2 of 2 items passed, 1138 s
+
+Lines 99.7% and branches 99.0%, as before. Mutants 28 of 30 (2 proved
+equivalent, 2 set aside) and 19 of 20 (1 proved equivalent), with the same
+three survivors. Two of them were first caught by the ``early`` run, a held
+lane that also reads its bank and a stuck node in lane 2's leading-zero
+count. The bench runs took 42.3 s, over the 40 s note. The ``early`` run
+took 2.7 s of it, and the thirteen runs before it 39.6 s, with another
+sign-off on eight jobs running on the machine at the same time. We did not
+shorten the new set to get under the note, since the other runs alone sit
+at it.
+
 Not run, and open
 -----------------
 
 - No layout, equivalence, gate-level bench or whole sign-off run. The
   clock insertion of the second attempt's layout is not answered.
 - The 14 sweep cases under 7.9 remain (R2-3 stays open for them).
-- Struct walks one cycle slower than the frozen stage were found in the
-  model (above), none in the RTL runs. The expand stage does not guarantee
-  it for every walk.
-- The top-level runs never have a fill word wait for an early read alone,
-  a starved cycle or an end marker while early reads wait for their pack,
-  and only one pack cut after its early reads (probe bound into the RTL runs,
-  not committed). A 48-block colliding copy beside fill traffic still gave
-  none. The gather unit bench (110 fill word-cycles yielded to early reads)
-  and the walker unit bench (starved, stalled and cut issues) cover them.
+- The answer to the design review changed no RTL, so the sweeps, the rates
+  comparison with the frozen stage and the review's case sets were not run
+  again. Goals were not part of the last sign-off run.
+- Six struct operations end one cycle later than on the frozen stage
+  (Design review). The expand stage does not guarantee the frozen stage's
+  cycles for every walk, and the bench has no check against it.
+- The top-level runs never have a fill word wait for an early read alone or
+  a starved cycle while early reads wait for their pack. The ``early`` run
+  has end markers and cut issues while early reads wait. The gather unit
+  bench (110 fill word-cycles yielded to early reads) and the walker unit
+  bench (starved, stalled and cut issues) cover the rest.
 - The bench runs sit at sign-off's 40 s: 42 s in the first run, under 40 s in
   the second.
 - A held lane returns its word as read one issue early, so a fill write to

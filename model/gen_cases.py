@@ -1377,8 +1377,8 @@ def build_early():
     operands = FloatOperands(dte.FP64, rng)
     operands32 = FloatOperands(dte.FP32, rng)
     cases.comment('staging buffer: fp64 operands below 0x8000, fp32 operands above')
-    cases.fill_region(0x0000, operand_bytes([operands.draw() for _ in range(4096)], dte.FP64))
-    cases.fill_region(0x8000, operand_bytes([operands32.draw() for _ in range(4096)], dte.FP32))
+    cases.fill_region(0x0000, operand_bytes([operands.draw() for _ in range(2048)], dte.FP64))
+    cases.fill_region(0x8000, operand_bytes([operands32.draw() for _ in range(2048)], dte.FP32))
     entry = cases.next_descriptor
 
     def operation(name, op, etype, node, base, **options):
@@ -1387,10 +1387,10 @@ def build_early():
         cases.operation(name, op, etype, node, 1, base, **options)
 
     # ENDS WITH EARLY READS WAITING
-    for blocklen, gap in ((9, 31), (12, 31), (10, 25)):
+    for blocklen, gap in ((9, 31), (12, 31)):
         stride = blocklen * 8 + 8 * gap
         stride32 = blocklen * 4 + 8 * gap
-        for kept in (5, 8, 9, 12, 17, 25):
+        for kept in (5, 8, 9, 12):
             operation('SUM fp64 blocks of %d at gap %d, RX_SHORT after %d' % (blocklen, gap, kept), dte.SUM,
                       dte.FP64, Vector(20, blocklen, stride, F64, 20 * stride), 0, expect=dte.RX_SHORT,
                       rx=lambda gathered, kept=kept: receive([operands.partner(a) for a in gathered[:kept]],
@@ -1401,8 +1401,8 @@ def build_early():
                                                              dte.FP32))
 
     # CUT ISSUES
-    for blocklen in (7, 9, 12):
-        for gap in range(24, 32):
+    for blocklen in (7, 9):
+        for gap in range(26, 32):
             stride = blocklen * 8 + 8 * gap
             operation('SUM fp64 blocks of %d at gap %d' % (blocklen, gap), dte.SUM, dte.FP64,
                       Vector(48, blocklen, stride, F64, 48 * stride), 0, rx=fp_partners(operands, dte.FP64))

@@ -222,7 +222,7 @@ Findings
      - serious
      - A committed set ends colliding reduces by a short receive packet and
        follows each with another colliding reduce.
-     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 112 with the
+     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 138 with the
        clear removed)
    * - R2-3c
      - Early reads on an issue cut by the receive credit are caught only by
@@ -231,7 +231,7 @@ Findings
      - serious
      - The same set has colliding fp64 sums whose receive packets come 100
        cycles late, with stream gaps.
-     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 1094 with the
+     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 525 with the
        guard removed, and so does every seed from 1 to 5)
    * - R2-3d
      - The early read term of the stage buffer's fill blocking is caught only

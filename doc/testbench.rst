@@ -102,7 +102,7 @@ Runs
 Every run prints its options, a line for each operation and a closing summary
 of resets and accesses. The thirteen runs before the ``early`` run took
 about 16 s together on the RTL with early reads (``make test-top``), most of
-it in the rates set's 263 operations, and the ``early`` run takes about 1.6 s.
+it in the rates set's 263 operations, and the ``early`` run takes about 0.8 s.
 
 With ``+fill_rebase``, a fill packet of three beats or more that ends inside
 the buffer is sent as beat 0, then a write of ``FILL_BASE`` to the address of

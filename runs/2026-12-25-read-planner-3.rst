@@ -362,7 +362,7 @@ first to the last result beat, frozen stage built from the RTL of
      - 25
      - 26
 
-The other 60 operations of the set run plain: none slower, 18 faster. An
+The other 28 operations of the set run plain: none slower, 7 faster. An
 issue trace of the first struct (a copy of the bench that prints the expand
 stage's state each cycle, not committed) shows its last instance, cycles
 from ``start``, head units and the units taken from the head and the next
@@ -396,12 +396,12 @@ Planted faults on copies of the RTL, with the committed bench:
      - ``+set=early +late_rx=100 +gaps +seed=8``
      - other top-level runs
    * - early state cleared by reset only, not at ``start``
-     - ``result beat 0 of record at word 112 differs`` (3 failures); also
-       fails plain
+     - ``result beat 0 of record at word 138 differs`` (1 failure), at
+       seeds 1 to 5 as well; also fails plain
      - all 13 pass
    * - ``!issue_cut`` removed from the early read condition
-     - ``result beat 2 of record at word 1094 differs`` (10 failures); seeds
-       1 to 5 fail as well, plain passes
+     - ``result beat 3 of record at word 525 differs`` (10 failures), at
+       seeds 1 to 5 as well; plain passes
      - all 13 pass
    * - early read term removed from the stage buffer's fill blocking
      - passes, and so do the ``early`` set with fill traffic at seeds 6, 8
@@ -426,30 +426,52 @@ sign-off goal since the two R2-3 goals left the pending list, and the
 walker's worst end alone at -34.7 ps (``u_issue/g_queue[1].data[172]``).
 Both stay open.
 
-``make test THREADS=3`` passes on ``4704dec``: the model (1,023 checks,
+``make test THREADS=3`` passes on ``372e9ad``: the model (1,023 checks,
 1,014 before the ``early`` set), the unit benches and the fourteen top-level
 runs, with the same figures as before (gather latency 5, rates op0 to op3
 8.000, op4 to op6 1.018, 74.85 GB/s).
 
-``signoff run signoff/taniwha_dte.toml --only bench,coverage,mutants -j 3
---out build/so_review`` on ``e1c2276`` (the cases as now, 25 minutes):
+``signoff run signoff/taniwha_dte.toml --only bench,coverage,mutants -j 3``
+ran twice, on ``e1c2276`` with 66 operations in the ``early`` set and on
+``372e9ad`` with the 34 it holds now (out folders ``build/so_review`` and
+``build/so_review2``, 25 minutes each). The second gave:
 
 .. code-block:: text
 
-   PASS  bench        18 of 18 items passed, 208 s
-           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
-   PASS  coverage     3 of 3 items passed, 216 s
-   PASS  mutants      2 of 2 items passed, 1138 s
+   PASS  bench        18 of 18 items passed, 200 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 206 s
+   PASS  mutants      2 of 2 items passed, 1122 s
 
-Lines 99.7% and branches 99.0%, as before. Mutants 28 of 30 (2 proved
-equivalent, 2 set aside) and 19 of 20 (1 proved equivalent), with the same
-three survivors. Two of them were first caught by the ``early`` run, a held
-lane that also reads its bank and a stuck node in lane 2's leading-zero
-count. The bench runs took 42.3 s, over the 40 s note. The ``early`` run
-took 2.7 s of it, and the thirteen runs before it 39.6 s, with another
-sign-off on eight jobs running on the machine at the same time. We did not
-shorten the new set to get under the note, since the other runs alone sit
-at it.
+Both runs gave lines 99.7% and branches 99.0%, as before, and mutants 28 of
+30 (2 proved equivalent, 2 set aside) and 19 of 20 (1 proved equivalent),
+with the same three survivors. In the second run two mutants were first
+caught by the ``early`` run: a held lane that also reads its bank, and the
+check against the head block's banks after a pack turned off.
+
+The bench runs are over sign-off's 40 s note:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``early`` run
+     - the other thirteen
+     - all
+   * - ``e1c2276``, 66 operations
+     - 2.7 s
+     - 39.6 s
+     - 42.3 s
+   * - ``372e9ad``, 34 operations
+     - 2.3 s
+     - 38.3 s
+     - 40.6 s
+
+The ``early`` run takes 0.8 s in ``make test`` but 2.3 s in sign-off. The
+other thirteen runs moved by more than that between the two runs (``corners``
+6.2 and 7.3 s, ``rates`` 13.2 and 9.9 s), with another sign-off on eight jobs
+running on the machine at the same time, so the note depends on the load as
+much as on the new run.
 
 Not run, and open
 -----------------

@@ -206,7 +206,7 @@ standard-cell area after the stage.
      -
      - 180,140 final cells, 63.5%; not kept: latest clock pin 396.0 ps at SS
      - 2026-12-24-read-planner-2.rst
-   * - read planner, 2026-12-25 (third attempt at R2-3: early reads from the expand stage, branch rates3, commit 52316ea; design review answered in e1c2276 to 4704dec)
+   * - read planner, 2026-12-25 (third attempt at R2-3: early reads from the expand stage, branch rates3, commit 52316ea; design review answered from 2b86e02 on)
      - benches, sweeps, synthesis, sign-off of bench, coverage, mutants and goals, then of bench, coverage and mutants with the ``early`` set; no layout
      - 16 ps margin by the synthesis estimate
      -

@@ -1,6 +1,6 @@
 TOP := taniwha_dte
 # Runs repeat exactly only at the same thread count.
-THREADS ?= 6
+THREADS ?= 8
 
 RTL_FILES ?= $(wildcard rtl/*.v)
 SDC_FUNC := constraints/func.sdc
@@ -267,17 +267,23 @@ scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_TB) scripts/scan_chains.p
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-# The whole sign-off run, after the project's own checks on the final layout. Every step
-# runs, and the target fails if any of them failed.
+# The whole sign-off run, with the project's own checks on the final layout beside it
+# (the run's log is build/signoff_run.log). Every step runs, and the target fails if any
+# of them failed.
 SIGNOFF_JOBS ?= 4
+# For example --record, which writes runs/signoff.csv from a run of a new layout.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-final check-clock-final scan-shift four-state
 .PHONY: signoff check-clock-final
 signoff: $(FINAL_GDS)
 	@failed=""; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_run.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; \
+	cat build/signoff_run.log; \
+	grep -q "^SIGNOFF PASS" build/signoff_run.log || failed="$$failed signoff-verdict"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 check-clock-final: $(FINAL_DEF)

@@ -1403,7 +1403,68 @@ def build_corners():
     return cases
 
 
-BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners)
+# EARLY SET
+# Colliding reduces that end, by a short receive packet, while early reads wait for their pack, each
+# followed by a colliding reduce of the other type, and colliding sums for runs with late receive packets,
+# whose cut issues fall between an early read and its pack.
+
+def build_early():
+    cases = CaseSet('early', 8)
+    rng = cases.rng
+    operands = FloatOperands(dte.FP64, rng)
+    operands32 = FloatOperands(dte.FP32, rng)
+    cases.comment('staging buffer: fp64 operands below 0x8000, fp32 operands above')
+    cases.fill_region(0x0000, operand_bytes([operands.draw() for _ in range(2048)], dte.FP64))
+    cases.fill_region(0x8000, operand_bytes([operands32.draw() for _ in range(2048)], dte.FP32))
+    entry = cases.next_descriptor
+
+    def operation(name, op, etype, node, base, **options):
+        cases.next_descriptor = entry
+        cases.placed = {}
+        cases.operation(name, op, etype, node, 1, base, **options)
+
+    # ENDS WITH EARLY READS WAITING
+    for blocklen, gap in ((9, 31), (12, 31)):
+        stride = blocklen * 8 + 8 * gap
+        stride32 = blocklen * 4 + 8 * gap
+        for kept in (5, 8, 9, 12):
+            operation('SUM fp64 blocks of %d at gap %d, RX_SHORT after %d' % (blocklen, gap, kept), dte.SUM,
+                      dte.FP64, Vector(20, blocklen, stride, F64, 20 * stride), 0, expect=dte.RX_SHORT,
+                      rx=lambda gathered, kept=kept: receive([operands.partner(a) for a in gathered[:kept]],
+                                                             dte.FP64))
+            operation('MIN fp32 blocks of %d at gap %d, RX_SHORT after %d' % (blocklen, gap, kept), dte.MIN,
+                      dte.FP32, Vector(20, blocklen, stride32, F32, 20 * stride32), 0x8000, expect=dte.RX_SHORT,
+                      rx=lambda gathered, kept=kept: receive([operands32.partner(a) for a in gathered[:kept]],
+                                                             dte.FP32))
+
+    # CUT ISSUES
+    for blocklen in (7, 9):
+        for gap in range(26, 32):
+            stride = blocklen * 8 + 8 * gap
+            operation('SUM fp64 blocks of %d at gap %d' % (blocklen, gap), dte.SUM, dte.FP64,
+                      Vector(48, blocklen, stride, F64, 48 * stride), 0, rx=fp_partners(operands, dte.FP64))
+
+    # STRUCTS THAT END ONE CYCLE LATER
+    # Run plain, these end one cycle later than on the frozen expand stage (Walker, Rates).
+    four32 = Struct([Field(4, 92, F32), Field(6, 144, F32), Field(1, 56, F32), Field(9, 224, F32)], 412)
+    four64 = Struct([Field(4, 88, F64), Field(5, 256, F64), Field(1, 256, F64), Field(9, 328, F64)], 544)
+    cases.operation('COPY fp32 struct of 4, 6, 1 and 9 at 92, 144, 56 and 224', dte.COPY, dte.FP32, four32, 13,
+                    0x8004)
+    cases.operation('SUM fp32 struct of 4, 6, 1 and 9 at 92, 144, 56 and 224', dte.SUM, dte.FP32, four32, 13,
+                    0x8004, rx=fp_partners(operands32, dte.FP32))
+    cases.operation('COPY fp64 struct of 4, 5, 1 and 9 at 88, 256, 256 and 328', dte.COPY, dte.FP64, four64, 15, 0)
+    cases.operation('SUM fp64 struct of 4, 5, 1 and 9 at 88, 256, 256 and 328', dte.SUM, dte.FP64, four64, 15, 0,
+                    rx=fp_partners(operands, dte.FP64))
+    cases.operation('COPY fp32 struct of 3, 3, 1 and 11 at 68, 188, 64 and 120', dte.COPY, dte.FP32,
+                    Struct([Field(3, 68, F32), Field(3, 188, F32), Field(1, 64, F32), Field(11, 120, F32)], 328),
+                    15, 0x8004)
+    cases.operation('COPY fp64 struct of 1, 2, 1 and 9 at 400, 112, 304 and 16', dte.COPY, dte.FP64,
+                    Struct([Field(1, 400, F64), Field(2, 112, F64), Field(1, 304, F64), Field(9, 16, F64)], 704),
+                    7, 0)
+    return cases
+
+
+BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners, build_early)
 
 
 def main(argv):

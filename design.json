@@ -63,17 +63,15 @@
       "+set=ops",
       "+set=ops +gaps +seed=3",
       "+set=errors +late_rx=100 +gaps +seed=4",
-      "+set=fill +fill_rebase",
+      "+set=fill +fill_rebase +fill_traffic +seed=6",
       "+set=fill +fill_traffic +gaps +seed=5",
-      "+set=fill +fill_traffic +seed=6",
       "+set=workload",
       "+set=rates",
       "+set=resets +reset=core",
       "+set=resets +reset=mgmt",
       "+set=resets +reset=both +verilator+rand+reset+2 +verilator+seed+9",
       "+set=resets +reset=sweep",
-      "+set=corners +late_rx=40 +busy_access",
-      "+set=early +late_rx=100 +gaps +seed=8"
+      "+set=corners +late_rx=40 +busy_access"
     ]
   },
   "spec": "doc/specification.rst",

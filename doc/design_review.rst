@@ -211,7 +211,7 @@ Findings
        back in that state did not remove the cases with random block gaps.
        The specification states the exception, and the walker notes (Rates)
        list the six cases.
-     - ``set=early`` run plain (the six operations at its end give 50, 50,
+     - ``set=errors`` run plain (the six operations at its end give 50, 50,
        66, 66, 57 and 26 cycles, against 49, 49, 65, 65, 56 and 25 on the
        frozen stage); the bench has no check against the frozen stage
    * - R2-3b
@@ -222,8 +222,8 @@ Findings
      - serious
      - A committed set ends colliding reduces by a short receive packet and
        follows each with another colliding reduce.
-     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 138 with the
-       clear removed)
+     - ``set=errors +late_rx=100 +gaps +seed=4`` (fails at word 2831 with
+       the clear removed)
    * - R2-3c
      - Early reads on an issue cut by the receive credit are caught only by
        the walker unit bench. The committed runs had one pack cut after early
@@ -231,8 +231,8 @@ Findings
      - serious
      - The same set has colliding fp64 sums whose receive packets come 100
        cycles late, with stream gaps.
-     - ``set=early +late_rx=100 +gaps +seed=8`` (fails at word 525 with the
-       guard removed, and so does every seed from 1 to 5)
+     - ``set=errors +late_rx=100 +gaps +seed=4`` (fails at word 3218 with
+       the guard removed, and so does every seed from 1 to 5)
    * - R2-3d
      - The early read term of the stage buffer's fill blocking is caught only
        by the gather unit bench.

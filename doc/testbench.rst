@@ -65,17 +65,20 @@ Runs
        ``res_tready`` and random idle cycles between register accesses
    * - ``+set=errors +late_rx=100 +gaps +seed=4``
      - every error code, with the receive packet starting 100 cycles after
-       the ``START`` write completes
-   * - ``+set=fill +fill_rebase``
+       the ``START`` write completes, then colliding reduces that end
+       ``RX_SHORT`` while early reads wait for their pack, each followed by
+       another colliding reduce, and colliding sums whose late receive
+       packets cut issues after early reads
+   * - ``+set=fill +fill_rebase +fill_traffic +seed=6``
      - fill keep rules, ``FILL_BASE`` changes and dropped words, with
-       ``FILL_BASE`` written inside each fill packet of three beats or more
+       ``FILL_BASE`` written inside each fill packet of three beats or more,
+       and fill packets into an unrelated region during every gather. With
+       no stream gaps, fill words for the banks that blocks of 8 at a stride
+       of 32 words hold starve. Its colliding blocks send early reads, but no
+       fill word waits for one
    * - ``+set=fill +fill_traffic +gaps +seed=5``
-     - the same, with fill packets into an unrelated region during every
-       gather
-   * - ``+set=fill +fill_traffic +seed=6``
-     - the same without stream gaps, so that fill words for the banks that
-       blocks of 8 at a stride of 32 words hold starve. Its colliding blocks
-       send early reads, but no fill word waits for one
+     - the same fill records sent whole, with the fill traffic and random
+       gaps on the streams
    * - ``+set=workload``
      - the long fp64 ``SUM``, for the throughput figure
    * - ``+set=rates``
@@ -94,15 +97,13 @@ Runs
      - floating-point sums that normalize by every shift in every lane, blocks
        packed into one issue that meet in a bank, a full block queue, and
        register and window accesses during every operation
-   * - ``+set=early +late_rx=100 +gaps +seed=8``
-     - colliding reduces that end ``RX_SHORT`` while early reads wait for
-       their pack, each followed by another colliding reduce, and colliding
-       sums whose late receive packets cut issues after early reads
 
 Every run prints its options, a line for each operation and a closing summary
-of resets and accesses. The thirteen runs before the ``early`` run took
-about 16 s together on the RTL with early reads (``make test-top``), most of
-it in the rates set's 263 operations, and the ``early`` run takes about 0.8 s.
+of resets and accesses. The twelve runs took 24 s together on the RTL with
+early reads (``make test-top`` beside a sign-off run), most of it in the rates
+set's 263 operations. Sign-off's bench check takes at most twelve runs, so the
+early read cases close the errors set, and the fill set's base moves and its
+fill traffic without gaps share one run.
 
 With ``+fill_rebase``, a fill packet of three beats or more that ends inside
 the buffer is sent as beat 0, then a write of ``FILL_BASE`` to the address of

@@ -972,7 +972,7 @@ the blocks the walk gives, any change of the pack moves these points.
 The RTL shows the same. The design review ran about 3,300 struct walks on
 both RTLs and found four struct operations and two random struct copies that
 end one cycle later with early reads, with the first result beat at the same
-cycle. The ``early`` set ends with all six. Run plain (``+set=early``), they
+cycle. The ``errors`` set ends with all six. Run plain (``+set=errors``), they
 give these cycles from the first to the last result beat:
 
 .. list-table::

@@ -1071,6 +1071,7 @@ def build_errors():
                     expect=dte.RX_LONG, rx=full_beats(random_bytes(rng, 16)))
     status_after()
     clean_after()
+    add_early(cases)
     return cases
 
 
@@ -1403,14 +1404,14 @@ def build_corners():
     return cases
 
 
-# EARLY SET
+# EARLY READS
 # Colliding reduces that end, by a short receive packet, while early reads wait for their pack, each
 # followed by a colliding reduce of the other type, and colliding sums for runs with late receive packets,
-# whose cut issues fall between an early read and its pack.
+# whose cut issues fall between an early read and its pack. They close the errors set, whose run has late
+# receive packets, and draw from their own generator so that their operands stay as they were.
 
-def build_early():
-    cases = CaseSet('early', 8)
-    rng = cases.rng
+def add_early(cases):
+    rng = random.Random(8)
     operands = FloatOperands(dte.FP64, rng)
     operands32 = FloatOperands(dte.FP32, rng)
     cases.comment('staging buffer: fp64 operands below 0x8000, fp32 operands above')
@@ -1461,10 +1462,9 @@ def build_early():
     cases.operation('COPY fp64 struct of 1, 2, 1 and 9 at 400, 112, 304 and 16', dte.COPY, dte.FP64,
                     Struct([Field(1, 400, F64), Field(2, 112, F64), Field(1, 304, F64), Field(9, 16, F64)], 704),
                     7, 0)
-    return cases
 
 
-BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners, build_early)
+BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners)
 
 
 def main(argv):

@@ -123,7 +123,7 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   design review found six struct copies and reduces that end one cycle later,
   which the specification now lists as exceptions (walker notes, Rates), and
   three early read terms that no top-level run reached, two of which the
-  `early` set now reaches. It adds 4,616 synthesized cells and has had no
+  errors set now reaches. It adds 4,616 synthesized cells and has had no
   layout (run record Read planner, third attempt).
 - Vectors of structs with a block length above one, or a negative stride,
   still pay a push and a two-cycle struct load each block (doc/walker.rst).

@@ -1,6 +1,6 @@
 TOP := taniwha_dte
 # Runs repeat exactly only at the same thread count.
-THREADS ?= 6
+THREADS ?= 8
 
 RTL_FILES ?= $(wildcard rtl/*.v)
 SDC_FUNC := constraints/func.sdc
@@ -43,7 +43,7 @@ FINAL_DB := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 # Scripts of the stages after placement leave the floorplan and placement as they are.
-LATE_SCRIPTS := flow/cts.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/route_pre.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl flow/eco.tcl flow/route_eco.tcl
+LATE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/route_pre.tcl flow/shift_mode.tcl flow/route_post.tcl flow/final_pre.tcl flow/eco.tcl flow/route_eco.tcl
 FLOW_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl)) flow/config.mk
 
 # TESTS
@@ -70,7 +70,8 @@ BENCH_FILES_control := tb/unit/dte_control_tb.sv
 
 include tools/tools.mk
 
-.PHONY: all synth synth-walker floorplan place early check-floorplan check-floorplan-fails check-final place-report clean-layout
+.PHONY: all synth synth-walker walker-gate-ends floorplan place early check-floorplan check-floorplan-fails check-final place-report walker-ends \
+	clean-layout
 
 all: place
 
@@ -79,6 +80,12 @@ synth: $(SYNTH_NETLIST)
 
 synth-walker: $(WALKER_SYNTH_NETLIST)
 	grep -E "^(cells|registers|area|worst slack)" $(WALKER_SYNTH_DIR)/reports/results.txt
+
+# The walker's issue stage and unit ends on the synthesized netlist, by cell delays only.
+walker-gate-ends: $(WALKER_SYNTH_NETLIST)
+	CHECK_LIBS='$(SYNTH_LIBS)' CHECK_NETLIST=$(WALKER_SYNTH_NETLIST) CHECK_SDC=$(WALKER_SDC) \
+		$(PNR_BATCH) scripts/walker_gate_ends.tcl > $(WALKER_SYNTH_DIR)/gate_ends.txt
+	grep "^group" $(WALKER_SYNTH_DIR)/gate_ends.txt
 
 $(WALKER_SDC): constraints/walker.sdc Makefile
 	mkdir -p $(@D)
@@ -109,7 +116,7 @@ ORFS_LATE = $(ORFS) AFTER_PLACEMENT=1 $(LAYOUT_TOOL_SETTINGS)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl
+$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/hold_classes.tcl flow/scan_order.tcl flow/hold_repair.tcl
 	$(ORFS_LATE) do-cts
 
 # CLOCK CHECK
@@ -173,6 +180,12 @@ place-report: $(PLACED_DEF)
 	$(CHECK_ENV) PLATFORM_DIR=$(ASAP7) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) \
 		$(PNR_BATCH) flow/report_place.tcl > $(ORFS_WORK)/place_report.txt
 	grep -E "^(worst slack|tns|density|unit)" $(ORFS_WORK)/place_report.txt
+
+# The walker's worst ends by register group, with placement parasitics and ideal clocks.
+walker-ends: $(PLACED_DEF)
+	$(CHECK_ENV) PLATFORM_DIR=$(ASAP7) CHECK_DB=$(PLACED_DB) CHECK_SDC=$(SDC_FUNC) \
+		$(PNR_BATCH) scripts/walker_ends.tcl > $(ORFS_WORK)/walker_ends.txt
+	grep "^group" $(ORFS_WORK)/walker_ends.txt
 
 # The check must fail on a layout and constraints with planted faults.
 CHECK_SPOILED := build/check
@@ -254,17 +267,23 @@ scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_TB) scripts/scan_chains.p
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-# The whole sign-off run, after the project's own checks on the final layout. Every step
-# runs, and the target fails if any of them failed.
+# The whole sign-off run, with the project's own checks on the final layout beside it
+# (the run's log is build/signoff_run.log). Every step runs, and the target fails if any
+# of them failed.
 SIGNOFF_JOBS ?= 4
+# For example --record, which writes runs/signoff.csv from a run of a new layout.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-final check-clock-final scan-shift four-state
 .PHONY: signoff check-clock-final
 signoff: $(FINAL_GDS)
 	@failed=""; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_run.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; \
+	cat build/signoff_run.log; \
+	grep -q "^SIGNOFF PASS" build/signoff_run.log || failed="$$failed signoff-verdict"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 check-clock-final: $(FINAL_DEF)

@@ -63,7 +63,7 @@
       "+set=ops",
       "+set=ops +gaps +seed=3",
       "+set=errors +late_rx=100 +gaps +seed=4",
-      "+set=fill +fill_rebase",
+      "+set=fill +fill_rebase +fill_traffic +seed=6",
       "+set=fill +fill_traffic +gaps +seed=5",
       "+set=workload",
       "+set=rates",

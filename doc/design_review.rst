@@ -6,7 +6,10 @@ requirements and the plan. Each finding below was shown on a concrete case.
 The table keeps the case, its severity, the fix taken into the specification
 and the bench run or layout run that covers it. Bench runs are named by their
 plusargs (see Taniwha-DTE testbench). A second reading of the plan gave the
-findings R2-1 to R2-6.
+findings R2-1 to R2-6. R2-7 came from the walker's rate work after the RTL
+freeze, and R2-8 from the design review of the change that answered it.
+R2-3a to R2-3f came from the design review of the expand stage's early reads
+for R2-3.
 
 Findings
 --------
@@ -183,8 +186,80 @@ Findings
        from the two blocks before left 14 of those cases under 7.9 and none
        slower, but made struct copies and reduces slower, added two cycles
        of latency and did not land either (run record of the second
-       attempt).
-     - ``set=rates`` colliding-stride figure
+       attempt). The third attempt reads those words from the expand stage,
+       with the issue before the pack, and adds no register (Walker, Expand
+       stage). Blocks of 9 and 12 at a gap of 31 words give 8.0, and 14 of
+       the 1,056 cases stay under 7.9, where one bank holds three rows within
+       two issues. No vector case was slower than on the frozen stage, but
+       six struct operations end one cycle later (R2-3a). It has had no
+       layout yet (run record of the third attempt).
+     - ``set=rates`` colliding-stride figures and sweep; walker unit bench
+       colliding cases; sweep sets
+   * - R2-3a
+     - With early reads, struct {fp32 4 at 92, 6 at 144, 1 at 56, 9 at 224},
+       extent 412, ``COUNT`` 13, ``BASE`` 0x8004, takes 50 cycles from the
+       first to the last result beat against 49 on the frozen stage, and
+       {fp64 4 at 88, 5 at 256, 1 at 256, 9 at 328}, extent 544, ``COUNT``
+       15, takes 66 against 65, as ``COPY`` and ``SUM``. Two of 3,000 random
+       struct copies also end one cycle later. The documents said no case
+       was slower.
+     - serious
+     - Not fixed. A pack that takes the whole next block before the block
+       after it reaches the queue leaves the head register empty for a
+       cycle, and a walk that gives its blocks no faster than the stage
+       takes them does not win it back. A model rule that holds early reads
+       back in that state did not remove the cases with random block gaps.
+       The specification states the exception, and the walker notes (Rates)
+       list the six cases.
+     - ``set=errors`` run plain (the six operations at its end give 50, 50,
+       66, 66, 57 and 26 cycles, against 49, 49, 65, 65, 56 and 25 on the
+       frozen stage); the bench has no check against the frozen stage
+   * - R2-3b
+     - Clearing the early state at ``start`` is reached by no committed
+       test. With the clear removed, a reduce that ends ``RX_SHORT`` while
+       early reads wait leaves them for the next operation, whose first
+       result beat is wrong, and every committed run passes.
+     - serious
+     - A committed set ends colliding reduces by a short receive packet and
+       follows each with another colliding reduce.
+     - ``set=errors +late_rx=100 +gaps +seed=4`` (fails at word 2831 with
+       the clear removed)
+   * - R2-3c
+     - Early reads on an issue cut by the receive credit are caught only by
+       the walker unit bench. The committed runs had one pack cut after early
+       reads.
+     - serious
+     - The same set has colliding fp64 sums whose receive packets come 100
+       cycles late, with stream gaps.
+     - ``set=errors +late_rx=100 +gaps +seed=4`` (fails at word 3218 with
+       the guard removed, and so does every seed from 1 to 5)
+   * - R2-3d
+     - The early read term of the stage buffer's fill blocking is caught only
+       by the gather unit bench.
+     - minor
+     - Not reached at top level. The bench's fill traffic during an
+       operation writes only words that no operation reads, or their own
+       values, so a lost fill write can not show (Taniwha-DTE verification,
+       Test cases).
+     - gather unit bench (416 errors with the term removed)
+   * - R2-3e
+     - A fill write to a word that an early read has already read is not
+       stated as allowed.
+     - minor
+     - The interface's Host fill section allows it, since fill and gather
+       order is free and the reads of one word still follow element order.
+     - none (no bench writes new data over a word read early)
+   * - R2-3f
+     - The walker notes' Rates table gave 7.38 and 7.44 where the benches
+       give 7.481 (fp64 blocks of 9 at a gap of 25 words) and 7.529 (fp32
+       blocks of 10 at a gap of 29). The README described the 14 cases of
+       the second planner without its fp64 blocks of 9 at a gap of 27, and
+       called the third attempt's 14 the same.
+     - minor
+     - Corrected. A commit message of the change gives 5,025 early reads and
+       6,148 held lanes for the walker unit bench, which counts 5,313 and
+       6,479. It is left as it is, and the run record gives the right figures.
+     - ``set=rates`` operation 64, sweep sets
    * - R2-4
      - A core reset in mid-packet lets the next reduce join old and new
        packets on both streams.
@@ -207,3 +282,27 @@ Findings
      - The bridge's holding registers have no reset and load only on an
        enable that is low during reset.
      - ``set=resets`` register transfer sweep
+   * - R2-7
+     - A vector of structs with a block length above 1, or with a negative
+       stride, pays a push and a 2-cycle struct load for every block, about
+       0.585 elements a cycle for blocks of two structs of two fp64 fields.
+     - serious
+     - The vector hands every block left in its instance to the struct, which
+       runs one group of instances for each block (Walker, Working level and
+       stack).
+     - ``set=rates`` figures for 100 blocks of two such structs at a stride of
+       48 and of -48 bytes; the walker unit bench's struct block cases, blocks
+       of 3 and 7 structs, grouped indexed and vector children, ``RANGE`` and
+       core resets inside a group; ``set=ops`` groups that cross byte 0
+   * - R2-8
+     - With the groups, a root vector of 4 blocks of 2 structs whose leaf
+       field entry 122 and the single-block child 138 of a later field share
+       store slot 0xA fills both entries at every instance: 45 fills and
+       3,515 cycles, against 33 fills and 3,461 cycles before the groups.
+     - minor
+     - A struct field step that pushes nothing no longer waits for the next
+       field, so the child is used before the next field's fill evicts it
+       (Walker, Field prefetch). The case now takes 33 fills and 3,449
+       cycles.
+     - walker unit bench ``grouped struct, shared store slot`` (705 cycles,
+       1023 before the fix)

@@ -85,7 +85,8 @@ Edges count from the walker's element address register (edge 0).
      - register
      - unit
    * - 0
-     - element address registers, per lane: valid, word address, half, size
+     - element address registers, per lane: valid, read, held, word address,
+       half, size; four early read words
      - walker
    * - 1
      - bank request register, per bank: row, read, write, write data
@@ -115,6 +116,12 @@ Edges count from the walker's element address register (edge 0).
 Nothing after the walker stalls. A stalled result stream stops issue only,
 through the result credit.
 
+A held lane reads no bank. Its word was read by an early read that went out
+with an issue before, and the crossbar kept it in a hold slot. It reaches
+operand A at edge 5 like every other lane. Early reads add no register, so the
+edges above and the five cycles from edge 0 to operand A hold for every lane,
+held or not.
+
 Unit signals
 ------------
 
@@ -139,6 +146,19 @@ Issue bus (walker, edge 0)
    * - ``iss_lane_valid``
      - LANES
      - lanes 0 to k-1 carry an element (k from 0 to LANES)
+   * - ``iss_read``
+     - LANES
+     - the lane is valid and reads its bank
+   * - ``iss_held``
+     - LANES
+     - the lane is valid and takes its word from the hold slot of its bank
+       bits 1:0
+   * - ``iss_early_valid``
+     - 4
+     - slot s reads word ``iss_early_word[s]`` early; its bank bits 1:0 are s
+   * - ``iss_early_word``
+     - 13 x 4
+     - word addresses of the early reads
    * - ``iss_word``
      - 13 x LANES
      - word address (byte address bits 15:3); bank is bits 4:0, row bits 12:5
@@ -161,9 +181,12 @@ Issue bus (walker, edge 0)
      - 1
      - the operation is a reduce, held from start to end
 
-Within one issue cycle, all lanes that read one bank read the same row, and all
-elements of a reduce have the operation's size. Two 4-byte elements may share a
-word.
+Within one issue cycle, every read of one bank (reading lanes and early reads)
+is of the same row, and all elements of a reduce have the operation's size. Two
+4-byte elements may share a word. A held lane's slot holds the lane's word: it
+was filled by the last early read of that slot, which went out with an earlier
+issue, and no early read of that slot went out since. ``iss_read`` and
+``iss_held`` are never both high.
 
 Walker (``dte_walker``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,30 +214,58 @@ Outputs: ``busy``, ``done`` (pulse), ``status[3:0]``, ``elements[31:0]``;
 - After the end marker the walker waits for ``res_packet_done`` and, in a
   reduce, ``rx_packet_done``, then drops ``busy`` and pulses ``done``.
 
+The expand stage gives ``LANES`` units a cycle for blocks of ``LANES`` or
+more units of one size at any gap, with the exceptions that the walker notes
+list (Walker, Expand stage and Rates). When the head of a block reads a bank
+that the tail of the block before reads at another row, those head units are
+read early, with the issue before, and are held in the pack.
+
+No vector of leaves in the sweeps runs slower with early reads than on the
+frozen expand stage, but a walk of short struct fields can end one cycle
+later. When a pack takes the whole of the next block and the block after it
+is not yet in the queue, the head register is loaded from the queue a cycle
+later, in a cycle where the frozen stage, whose pack left part of that block,
+still issues. When the walk gives its blocks no faster than the stage takes
+them, nothing wins that cycle back. Six struct copies and reduces of the
+design review end one cycle later (Walker, Rates). They are exceptions to the
+aim that early reads slow no operation.
+
 The walk gives one block a cycle in the cases that the walker notes list
-(Walker, Rates). An indexed level waits 3 cycles for its first displacement
-each time it is loaded or returned to, because every displacement is
-registered before it is added to the level's base.
+(Walker, Rates). A vector with a derived child pushes the child once for each
+of its own instances and hands it every block of the instance. A vector of
+structs whose fields are leaves or single-block vectors of leaves therefore
+gives one block a cycle after its first instance, whatever its block length
+and stride. This does not hold for structs with other derived fields. A
+vector of leaves with more than one block is still pushed once for each block
+of its parent, and any other derived field costs a push and the child's load
+at every instance. The walker notes list such cases with their figures. An
+indexed level waits 3 cycles for its first displacement each time it is loaded
+or returned to, because every displacement is registered before it is added to
+the level's base.
 
 Stage buffer (``dte_stage_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs: the issue bus (``iss_valid``, ``iss_lane_valid``, ``iss_word``);
-``fill_wr_valid[7:0]``, ``fill_wr_word[8*13-1:0]``,
+Inputs: the issue bus (``iss_read``, ``iss_word``, ``iss_early_valid``,
+``iss_early_word``); ``fill_wr_valid[7:0]``, ``fill_wr_word[8*13-1:0]``,
 ``fill_wr_data[8*64-1:0]``. Outputs: ``fill_wr_done[7:0]`` (the word is taken
 into its bank request register this cycle), ``bank_rdata[32*64-1:0]`` (bank
 read registers, edge 3).
 
 Fill word ``w`` always targets a bank ``b`` with ``b mod 8 = w``. A bank that a
-lane reads in an issue cycle takes no fill write in that cycle.
+lane reads or an early read names in an issue cycle takes no fill write in
+that cycle. A held lane uses no bank.
 
 Crossbar (``dte_crossbar``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs: the issue bus (``iss_valid``, ``iss_lane_valid``, ``iss_word``,
-``iss_half``, ``iss_wide``), ``bank_rdata``. Outputs at edge 5:
+Inputs: the issue bus (``iss_valid``, ``iss_lane_valid``, ``iss_held``,
+``iss_word``, ``iss_half``, ``iss_wide``, ``iss_early_valid``,
+``iss_early_word``), ``bank_rdata``. Outputs at edge 5:
 ``opa_valid[LANES]``, ``opa_wide[LANES]``, ``opa_data[64*LANES]`` with a 4-byte
-element in bits 31:0 and bits 63:32 zero.
+element in bits 31:0 and bits 63:32 zero. Four hold slots of 64 bits load at
+edge 4 the bank read registers that the early reads of their issue named. A
+held lane takes its slot at edge 4 in place of a bank.
 
 Receive aligner (``dte_rx_aligner``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,6 +378,45 @@ report, a review or a failing test, and is recorded with it.
      - the block address from the displacement memories through its adder
        ended behind 35 gates or more, and routed setup depended on placement
        (sign-off run record of 2026-12-24, Setup after the tree)
+   * - walker: a vector with a derived child hands the rest of its instance
+       to the child, which runs it as groups of instances (four group fields
+       on every level)
+     - the pending goals ``bench_rate_op1`` and ``bench_rate_op3`` and design
+       review case R2-3, with the requirement that a vector of structs with a
+       block length above one, or a negative stride, also give one block a
+       cycle after its first instance (design review R2-7)
+   * - walker: the load sums add only their low half after the store lookup;
+       a push saves the lookup index of the level's next field
+     - with the groups, the walker's worst ends at placement ran through the
+       store lookup into the load adders and into the field lookup of the
+       stacked level (sign-off run record of 2026-12-24, Setup after the
+       tree; Walker, Timing)
+   * - walker: a struct field step that pushes nothing goes on without the
+       next field, and the level takes that field as a newly loaded struct
+       does
+     - with the groups, a field entry and a child that share a store slot
+       evicted each other at every instance of the grouped struct (design
+       review R2-8)
+   * - walker: the element count of an issue added in the next cycle; the
+       issue stage's head flags in registers; the entry after the issue head
+       and the displacement queue's head selected by one-hot pointers; block
+       sums for the displacement and the field offset apart; every
+       address-plus-offset sum adds its low half only; the blocks left of a
+       handing level taken from its last index; the select of the child's
+       store lookup and the block length tests set as the level loads; a push
+       saves the next displacement entry; the merged-count product added from
+       two halves in the write cycle. No cycle count changes.
+     - the walker's long paths of layout J (sign-off run record of
+       2026-12-24, Setup after the tree), which after the groups still ended
+       from -50.7 to -9.1 ps at placement in the issue stage's element
+       counter, the block address and the blocks-left subtract (Walker,
+       Timing)
+   * - walker expand stage, stage buffer, crossbar: head units of a pack that
+       meet its tail are read one issue early into four crossbar hold slots,
+       and the pack fills its lanes; the issue bus gains ``iss_read``,
+       ``iss_held`` and the early reads
+     - the pending goals ``bench_rate_op1`` and ``bench_rate_op3`` and design
+       review case R2-3
 
 The outline is fixed with the RTL. It was derived in the floorplan notes
 (Outline) from the first synthesis at a starting utilization of 62%.

@@ -65,17 +65,25 @@ Runs
        ``res_tready`` and random idle cycles between register accesses
    * - ``+set=errors +late_rx=100 +gaps +seed=4``
      - every error code, with the receive packet starting 100 cycles after
-       the ``START`` write completes
-   * - ``+set=fill +fill_rebase``
+       the ``START`` write completes, then colliding reduces that end
+       ``RX_SHORT`` while early reads wait for their pack, each followed by
+       another colliding reduce, and colliding sums whose late receive
+       packets cut issues after early reads
+   * - ``+set=fill +fill_rebase +fill_traffic +seed=6``
      - fill keep rules, ``FILL_BASE`` changes and dropped words, with
-       ``FILL_BASE`` written inside each fill packet of three beats or more
+       ``FILL_BASE`` written inside each fill packet of three beats or more,
+       and fill packets into an unrelated region during every gather. With
+       no stream gaps, fill words for the banks that blocks of 8 at a stride
+       of 32 words hold starve. Its colliding blocks send early reads, but no
+       fill word waits for one
    * - ``+set=fill +fill_traffic +gaps +seed=5``
-     - the same, with fill packets into an unrelated region during every
-       gather
+     - the same fill records sent whole, with the fill traffic and random
+       gaps on the streams
    * - ``+set=workload``
      - the long fp64 ``SUM``, for the throughput figure
    * - ``+set=rates``
-     - one elements-per-cycle figure for each operation
+     - one elements-per-cycle figure for each operation, and the floor of
+       each vector of leaves
    * - ``+set=resets +reset=core``
      - a core reset in each group of records, then core resets right after a
        dropped fill word
@@ -91,7 +99,11 @@ Runs
        register and window accesses during every operation
 
 Every run prints its options, a line for each operation and a closing summary
-of resets and accesses. The twelve runs took about 10 s together on the RTL.
+of resets and accesses. The twelve runs took 24 s together on the RTL with
+early reads (``make test-top`` beside a sign-off run), most of it in the rates
+set's 263 operations. Sign-off's bench check takes at most twelve runs, so the
+early read cases close the errors set, and the fill set's base moves and its
+fill traffic without gaps share one run.
 
 With ``+fill_rebase``, a fill packet of three beats or more that ends inside
 the buffer is sent as beat 0, then a write of ``FILL_BASE`` to the address of
@@ -152,6 +164,8 @@ The run stops after ten failures.
 - A beat offered in the first cycle after a core reset must be taken by the
   fifth rising edge after the release.
 - A watchdog fails a record that takes more than 200,000 core cycles.
+- An operation after a ``RATE`` record must reach the record's floor of
+  elements a cycle, first to last result beat.
 
 Accesses while busy
 ~~~~~~~~~~~~~~~~~~~
@@ -246,7 +260,8 @@ goal is 74.8.
 
 In the rates set, ``FIGURE rate_opN_elements_per_cycle`` gives the elements of
 operation N divided by the core cycles from its first to its last result beat,
-both counted. Eight lanes at full rate give 8.
+both counted. Eight lanes at full rate give 8. Operations 7 to 262 are the
+sweep of the rates set (Taniwha-DTE verification, Test cases).
 
 Every run ends with ``FIGURE cycles``, the core cycles of the run.
 
@@ -266,6 +281,11 @@ the eight fill write lanes, then checks three things:
   fill writes and reads meet in the banks without changing the data.
 - Every issue gives ``opa_valid`` for exactly its lanes, with ``opa_wide`` and
   ``opa_data`` as expected (a 4-byte element in bits 31:0, bits 63:32 zero).
+- In the 2000 issue cycles, random early reads go out into the four hold
+  slots (in banks and rows that keep to the bus rules), and random lanes of
+  later issues are held on the word of their slot. A held lane's operand A
+  must be the word of the last early read into its slot. The run prints the
+  early reads and held lanes (2,074 and 1,876 on the RTL).
 
 It prints ``FIGURE gather_latency_cycles`` (the largest latency seen) and fails
 above 5 cycles, on any data mismatch, or if no fill word is written while the

@@ -34,11 +34,15 @@ module dte_walker #(
     output reg                  rx_start,
     output wire                 iss_valid,
     output wire [LANES-1:0]     iss_lane_valid,
+    output wire [LANES-1:0]     iss_read,
+    output wire [LANES-1:0]     iss_held,
     output wire [13*LANES-1:0]  iss_word,
     output wire [LANES-1:0]     iss_half,
     output wire [LANES-1:0]     iss_wide,
     output wire                 iss_end,
     output wire [3:0]           iss_status,
+    output wire [3:0]           iss_early_valid,
+    output wire [4*13-1:0]      iss_early_word,
     output reg  [2:0]           cfg_op,
     output reg  [1:0]           cfg_etype,
     output reg                  cfg_reduce
@@ -62,10 +66,10 @@ module dte_walker #(
     localparam WALK = 2'd2;
     localparam STOP = 2'd3;
 
-    localparam LEVEL_BITS = 455;
+    localparam LEVEL_BITS = 599;
     localparam INDEX_LOW  = 130;
-    localparam OFFSET_LOW = 397;
-    localparam LAST_LOW   = 429;
+    localparam CHILD_LOW  = 306;
+    localparam BLOCKS_LOW = 317;
 
     // OPERATION
     reg  [1:0]  walk_state;
@@ -238,6 +242,7 @@ module dte_walker #(
         .fill_index     (fetch_index),
         .fill_raw       ({desc_rdata[1], desc_rdata[0][63:8], desc_rdata[0][5:0]}),
         .look_index     (look_index),
+        .look_select    (w_child_select),
         .look_hit       (look_hit),
         .look_kind      (look_kind),
         .look_leaf      (look_leaf),
@@ -264,9 +269,12 @@ module dte_walker #(
     reg  [31:0] w_offset;
     reg  [31:0] w_extent;
     reg  [47:0] w_blocklen;
+    reg         w_blocklen_one;
+    reg         w_blocklen_zero;
     reg         w_leaf;
     reg  [1:0]  w_ltype;
     reg  [7:0]  w_child;
+    reg  [15:0] w_child_select; // one-hot of w_child[3:0]
     reg  [23:0] w_reps;
     reg  [63:0] w_base;
     reg  [63:0] w_instance;
@@ -274,28 +282,73 @@ module dte_walker #(
     reg  [63:0] w_block;
     reg  [63:0] w_next;
     reg  [1:0]  w_phase;
+    reg  [23:0] w_groups;     // groups left after this one
+    reg  [23:0] w_group_reps; // instances of a group, less one
+    reg  [31:0] w_stride;     // from one group to the next
+    reg  [63:0] w_group;      // start of the next group
     reg  [3:0]  depth;
 
-    wire [63:0] w_offset_wide = {{32{w_offset[31]}}, w_offset};
-    wire [63:0] w_extent_wide = {32'd0, w_extent};
+    // HIGH HALVES
+    // Every sum of a 64-bit address and a 32-bit offset adds only its low half. The high half is the address's
+    // own, one more or one less, chosen by the carry and the offset's sign.
+    function [31:0] high_half;
+        input        sign;
+        input        carry;
+        input [31:0] top;
+        input [31:0] up;
+        input [31:0] down;
+        high_half = sign ? (carry ? top : down) : (carry ? up : top);
+    endfunction
+
+    wire [31:0]            next_top       = w_next[63:32];
+    (* keep *) wire [31:0] next_top_up    = next_top + 32'd1;
+    (* keep *) wire [31:0] next_top_down  = next_top - 32'd1;
+    wire [31:0]            base_top       = w_base[63:32];
+    (* keep *) wire [31:0] base_top_up    = base_top + 32'd1;
+    (* keep *) wire [31:0] base_top_down  = base_top - 32'd1;
+    wire [31:0]            inst_top       = w_instance[63:32];
+    (* keep *) wire [31:0] inst_top_up    = inst_top + 32'd1;
+    (* keep *) wire [31:0] inst_top_down  = inst_top - 32'd1;
+    wire [31:0]            group_top      = w_group[63:32];
+    (* keep *) wire [31:0] group_top_up   = group_top + 32'd1;
+    (* keep *) wire [31:0] group_top_down = group_top - 32'd1;
 
     // ADVANCE TO THE NEXT BLOCK OR INSTANCE
-    // A vector of block length 1 and non-negative stride hands every block left in its instance to the child it
-    // pushes, with the stride as the child's extent, and is saved at the end of the instance. A vector of structs
-    // then pushes once for each of its own instances rather than once a block.
+    // A vector with a derived child hands every block left in its instance to the child it pushes, and is saved at
+    // the end of the instance. With block length 1 and a non-negative stride the child takes the stride as its
+    // extent. Otherwise the child runs one group of instances for each block, unless it is a vector child that is
+    // entered past its first block.
     wire        block_last   = (w_index == w_last);
-    wire        fold         = (w_kind == VECTOR) && !w_leaf && (w_blocklen == 48'd1) && !w_offset[31];
-    wire        block_end    = block_last || fold;
+    wire        fold         = (w_kind == VECTOR) && !w_leaf && w_blocklen_one && !w_offset[31];
+    wire        group_level  = (w_kind == VECTOR) && !w_leaf && !fold && !w_blocklen_zero;
+    wire        group;
+    wire        block_end    = block_last || fold || group;
 
     // Each sum is kept as a net of its own and selected afterwards, so the walk step's decisions run beside the
     // adders. Left free, synthesis shares one adder under those selects and puts them in front of it.
-    (* keep *) wire [63:0] stride_next  = w_next + w_offset_wide;
-    (* keep *) wire [63:0] stride_first = w_instance + w_offset_wide;
-    (* keep *) wire [63:0] next_extent  = w_instance + w_extent_wide;
+    (* keep *) wire [32:0] stride_next_low  = {1'b0, w_next[31:0]} + {1'b0, w_offset};
+    (* keep *) wire [32:0] stride_first_low = {1'b0, w_instance[31:0]} + {1'b0, w_offset};
+    (* keep *) wire [32:0] extent_low       = {1'b0, w_instance[31:0]} + {1'b0, w_extent};
+    (* keep *) wire [32:0] group_low        = {1'b0, w_group[31:0]} + {1'b0, w_stride};
+
+    wire [63:0] stride_next  = {high_half(w_offset[31], stride_next_low[32], next_top, next_top_up, next_top_down),
+                                stride_next_low[31:0]};
+    wire [63:0] stride_first = {high_half(w_offset[31], stride_first_low[32], inst_top, inst_top_up, inst_top_down),
+                                stride_first_low[31:0]};
+    wire [63:0] next_extent  = {high_half(1'b0, extent_low[32], inst_top, inst_top_up, inst_top_down),
+                                extent_low[31:0]};
+    wire [63:0] group_next   = {high_half(w_stride[31], group_low[32], group_top, group_top_up, group_top_down),
+                                group_low[31:0]};
     wire [63:0] next_stride  = block_end ? stride_first : stride_next;
 
+    // The instance after this one opens the next group when the repeats of this group have run out.
+    wire        group_more   = (w_groups != 24'd0);
+    wire        group_turn   = (w_reps == 24'd0) && group_more;
+    wire        next_last    = group_turn ? (w_group_reps == 24'd0) : (w_reps == 24'd1);
+    wire        next_more    = group_turn ? (w_groups != 24'd1) : group_more;
+
     wire        indexed_leaf = (w_kind == INDEXED) && w_leaf;
-    wire        level_done   = block_last && (w_reps == 24'd0);
+    wire        level_done   = block_last && (w_reps == 24'd0) && !group_more;
     wire        disp_need    = indexed_leaf && !level_done;
     wire        disp_ready;
     wire [31:0] disp_head;
@@ -308,10 +361,24 @@ module dte_walker #(
     wire [23:0] field_blocklen;
     wire [31:0] field_offset;
     wire [1:0]  field_phase  = field_bad ? BAD : READY;
-    wire [31:0] jump         = (w_kind == INDEXED) ? disp_head : field_offset;
-    wire [63:0] jump_wide    = {{32{jump[31]}}, jump};
-    (* keep *) wire [63:0] block_addr = w_base + jump_wide;
-    (* keep *) wire [63:0] jump_first = w_instance + jump_wide;
+
+    // BLOCK SUMS
+    // The displacement and the field offset each have their own sums, so the level's kind selects after them.
+    (* keep *) wire [32:0] disp_low        = {1'b0, w_base[31:0]} + {1'b0, disp_head};
+    (* keep *) wire [32:0] field_low       = {1'b0, w_base[31:0]} + {1'b0, field_offset};
+    (* keep *) wire [32:0] disp_first_low  = {1'b0, w_instance[31:0]} + {1'b0, disp_head};
+    (* keep *) wire [32:0] field_first_low = {1'b0, w_instance[31:0]} + {1'b0, field_offset};
+
+    wire [31:0] disp_high        = high_half(disp_head[31], disp_low[32], base_top, base_top_up, base_top_down);
+    wire [31:0] field_high       = high_half(field_offset[31], field_low[32], base_top, base_top_up, base_top_down);
+    wire [31:0] disp_first_high  = high_half(disp_head[31], disp_first_low[32], inst_top, inst_top_up, inst_top_down);
+    wire [31:0] field_first_high = high_half(field_offset[31], field_first_low[32], inst_top, inst_top_up,
+                                             inst_top_down);
+
+    wire        kind_indexed = (w_kind == INDEXED);
+    wire [63:0] block_addr   = kind_indexed ? {disp_high, disp_low[31:0]} : {field_high, field_low[31:0]};
+    wire [63:0] jump_first   = kind_indexed ? {disp_first_high, disp_first_low[31:0]} :
+                                              {field_first_high, field_first_low[31:0]};
     wire [63:0] jump_next    = block_last ? jump_first : block_addr;
 
     reg  [47:0] a_blocklen;
@@ -325,6 +392,8 @@ module dte_walker #(
     reg  [63:0] a_block;
     reg  [63:0] a_next;
     reg  [1:0]  a_phase;
+    reg  [23:0] a_groups;
+    reg  [63:0] a_group;
 
     always @* begin
         a_blocklen = w_blocklen;
@@ -338,20 +407,29 @@ module dte_walker #(
         a_block    = w_next;
         a_next     = next_stride;
         a_phase    = (w_kind == VECTOR || indexed_leaf) ? READY : BLOCK;
+        a_groups   = w_groups;
+        a_group    = w_group;
         if (w_kind == STRUCT) begin
             a_blocklen = {24'd0, field_blocklen};
             a_leaf     = field_leaf;
             a_ltype    = field_ltype;
             a_child    = field_child;
-            a_phase    = field_phase;
+            a_phase    = field_ready ? field_phase : BLOCK;
         end
         if (block_end) begin
             a_index = 24'd0;
-            if (w_reps != 24'd0) begin
+            if (w_reps != 24'd0 || group_more) begin
                 a_reps     = w_reps - 24'd1;
                 a_base     = w_instance;
                 a_instance = next_extent;
                 a_block    = w_instance;
+                if (group_turn) begin
+                    a_reps   = w_group_reps;
+                    a_groups = w_groups - 24'd1;
+                    a_group  = group_next;
+                end
+                if (next_last && next_more)
+                    a_instance = group_turn ? group_next : w_group;
             end else begin
                 a_phase = ENDED;
             end
@@ -360,28 +438,57 @@ module dte_walker #(
             a_block = jump_next;
     end
 
-    wire [LEVEL_BITS-1:0] advanced = {w_kind, w_last, w_offset, w_extent, a_blocklen, a_leaf, a_ltype, a_child,
-                                      a_reps, a_base, a_instance, a_index, a_block, a_next, a_phase};
+    wire [LEVEL_BITS-1:0] advanced = {a_groups, w_group_reps, w_stride, a_group, w_kind, w_last, w_offset, w_extent,
+                                      a_blocklen, a_leaf, a_ltype, a_child, a_reps, a_base, a_instance, a_index,
+                                      a_block, a_next, a_phase};
 
     // LOAD A NEW LEVEL
     // At start the working level becomes a leaf vector whose one block of COUNT children is the root, so the root is
     // loaded through the same adders as a pushed child and no operation register sits in front of them.
-    wire [LEVEL_BITS-1:0] root_holder = {VECTOR, 24'd0, 32'd0, 32'd0, 24'd0, count, 1'b1, 2'd0, root, 24'd0, 64'd0,
-                                         64'd0, 24'd0, {{32{base[31]}}, base}, 64'd0, READY};
+    wire [LEVEL_BITS-1:0] root_holder = {24'd0, 24'd0, 32'd0, 64'd0, VECTOR, 24'd0, 32'd0, 32'd0, 24'd0, count, 1'b1,
+                                         2'd0, root, 24'd0, 64'd0, 64'd0, 24'd0, {{32{base[31]}}, base}, 64'd0, READY};
     wire [31:0] fold_extent = fold ? w_offset : look_extent;
-    wire [23:0] fold_left   = w_last - w_index;
+
+    // A level that hands its blocks to its child ends its instance at every step, so its index is always 0 and the
+    // blocks left after the current one are its last index.
+    wire [23:0] fold_left   = w_last;
     wire [63:0] load_base   = w_block;
+
+    // LOAD SUMS
+    // The offset and extent come late from the store lookup, so each sum adds only the low half after it. The high
+    // half is formed ahead from the block address for every carry and sign, and selected.
+    wire [31:0]            base_high      = w_block[63:32];
+    (* keep *) wire [31:0] base_high_up   = base_high + 32'd1;
+    (* keep *) wire [31:0] base_high_two  = base_high + 32'd2;
+    (* keep *) wire [31:0] base_high_down = base_high - 32'd1;
+    (* keep *) wire [32:0] next_low       = {1'b0, w_block[31:0]} + {1'b0, look_offset};
+    (* keep *) wire [32:0] next_low_two   = {1'b0, w_block[31:0]} + {1'b0, look_offset[30:0], 1'b0};
+    (* keep *) wire [32:0] inst_low       = {1'b0, w_block[31:0]} + {1'b0, fold_extent};
+    (* keep *) wire [32:0] inst_low_two   = {1'b0, w_block[31:0]} + {1'b0, fold_extent[30:0], 1'b0};
+
+    wire [31:0] next_high     = look_offset[31] ? (next_low[32] ? base_high : base_high_down) :
+                                                  (next_low[32] ? base_high_up : base_high);
+    wire [31:0] next_high_two = look_offset[31] ? (next_low_two[32] ? base_high : base_high_down) :
+                                                  (next_low_two[32] ? base_high_up : base_high);
+    wire [31:0] inst_high     = inst_low[32] ? base_high_up : base_high;
+    wire [31:0] inst_high_two = fold_extent[31] ? (inst_low_two[32] ? base_high_two : base_high_up) :
+                                                  (inst_low_two[32] ? base_high_up : base_high);
     wire [23:0] load_reps   = fold ? fold_left : w_blocklen[23:0] - 24'd1;
     wire [1:0]  load_kind   = (look_kind == 3'd2) ? INDEXED : ((look_kind == 3'd3) ? STRUCT : VECTOR);
     wire        load_empty  = (look_count == 24'd0);
     wire [23:0] load_last   = look_merged ? 24'd0 : look_count - 24'd1;
-    (* keep *) wire [63:0] load_next = load_base + {{32{look_offset[31]}}, look_offset};
-    (* keep *) wire [63:0] load_inst = load_base + {32'd0, fold_extent};
+    wire [63:0] load_next   = {next_high, next_low[31:0]};
+    wire [63:0] load_inst   = {inst_high, inst_low[31:0]};
+    wire [23:0] load_groups = group ? fold_left : 24'd0;
+    wire        load_single = group && w_blocklen_one && !block_last;
+    wire [63:0] load_second = load_single ? w_next : load_inst;
     wire [1:0]  load_phase  = load_empty ? ENDED : ((load_kind == VECTOR) ? READY : BLOCK);
     wire        kind_bad    = (look_kind == 3'd0) || (look_kind > 3'd3);
 
-    wire [LEVEL_BITS-1:0] loaded = {load_kind, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype,
-                                    look_child, load_reps, load_base, load_inst, 24'd0, load_base, load_next, load_phase};
+    // A grouped child of block length 1 has a negative stride, so its next instance opens the next group.
+    wire [LEVEL_BITS-1:0] loaded = {load_groups, load_reps, w_offset, w_next, load_kind, load_last, look_offset,
+                                    fold_extent, look_blocklen, look_leaf, look_ltype, look_child, load_reps, load_base,
+                                    load_second, 24'd0, load_base, load_next, load_phase};
 
     // ENTER A VECTOR CHILD PAST ITS FIRST BLOCK
     // A vector child with a leaf child gives its first block in the push cycle. A child of one block and one instance
@@ -390,15 +497,17 @@ module dte_walker #(
                                  !(cfg_reduce && look_ltype != cfg_etype);
     wire        child_last     = look_merged || (look_count == 24'd1);
     wire        child_more     = !child_last || (fold ? !block_last : (w_blocklen[23:0] != 24'd1));
-    (* keep *) wire [63:0] load_next_two = load_base + {{31{look_offset[31]}}, look_offset, 1'b0};
-    (* keep *) wire [63:0] load_inst_two = load_base + {31'd0, fold_extent, 1'b0};
+    wire [63:0] load_next_two  = {next_high_two, next_low_two[31:0]};
+    wire [63:0] load_inst_two  = {inst_high_two, inst_low_two[31:0]};
     wire [23:0] load_reps_less = fold ? fold_left - 24'd1 : w_blocklen[23:0] - 24'd2;
 
+    assign group = group_level && !fuse;
+
     wire [LEVEL_BITS-1:0] entered = child_last ?
-        {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
-         load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
-        {VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf, look_ltype, look_child,
-         load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
+        {24'd0, load_reps, w_offset, w_next, VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf,
+         look_ltype, look_child, load_reps_less, load_inst, load_inst_two, 24'd0, load_inst, load_next_two, READY} :
+        {24'd0, load_reps, w_offset, w_next, VECTOR, load_last, look_offset, fold_extent, look_blocklen, look_leaf,
+         look_ltype, look_child, load_reps, load_base, load_inst, 24'd1, load_next, load_next_two, READY};
 
     // STACK
     // Each saved level keeps the stack position of the next level below it that has not ended, so a pop skips every
@@ -408,12 +517,38 @@ module dte_walker #(
     wire [LEVEL_BITS-1:0] stack_level [0:7];
     wire [2:0]            stack_target [0:7];
     wire                  stack_live [0:7];
+    wire [55:0]           stack_field [0:7];
+    wire [9:0]            stack_entry [0:7];
     wire [LEVEL_BITS-1:0] stack_top = stack_level[top_index];
 
     // The stack top never reaches position 7, which repeats position 6 so that every index reads a defined level.
     assign stack_level[7]  = stack_level[6];
     assign stack_target[7] = stack_target[6];
     assign stack_live[7]   = stack_live[6];
+    assign stack_field[7]  = stack_field[6];
+    assign stack_entry[7]  = stack_entry[6];
+
+    // NEXT FIELD OF A SAVED LEVEL
+    // A push also saves the lookup index of the level's next field and the two field indexes after the one it
+    // holds, formed beside the advance, so that the field prefetch of a pop starts at the stack select.
+    wire [23:0] index_two   = w_index + 24'd2;
+    wire [23:0] index_three = w_index + 24'd3;
+    wire        last_zero   = (w_last == 24'd0);
+    wire        last_one    = (w_last == 24'd1);
+    wire        up_last     = (w_index + 24'd1 == w_last);
+    wire        two_last    = (index_two == w_last);
+    wire [23:0] end_next    = last_zero ? 24'd0 : 24'd1;
+    wire [23:0] end_after   = (last_zero || last_one) ? 24'd0 : 24'd2;
+    wire [23:0] mid_next    = up_last ? 24'd0 : index_two;
+    wire [23:0] mid_after   = up_last ? end_next : (two_last ? 24'd0 : index_three);
+    wire [7:0]  end_look    = w_offset[7:0] + end_next[7:0];
+    wire [7:0]  mid_look    = w_offset[7:0] + mid_next[7:0];
+    wire [55:0] field_ahead = block_end ? {end_look, end_next, end_after} : {mid_look, mid_next, mid_after};
+
+    // NEXT DISPLACEMENT OF A SAVED LEVEL
+    // A push also saves the displacement entry of the level's next block, so that the displacement prefetch of a
+    // pop starts at the stack select.
+    wire [9:0]  entry_ahead = block_end ? w_offset[9:0] : w_offset[9:0] + w_index[9:0] + 10'd1;
 
     // WALK STEP
     reg                   w_load;
@@ -436,7 +571,12 @@ module dte_walker #(
     wire blk_kill;
     wire step       = !fetching && blk_space;
     wire head_ready = (w_kind == INDEXED) ? disp_ready : field_ready;
-    wire head_wait  = !head_ready && ((w_phase == BLOCK) || (w_phase == READY && (disp_need || field_need)));
+    wire head_wait  = !head_ready && ((w_phase == BLOCK) || (w_phase == READY && disp_need));
+
+    // A struct field that pushes its child needs the next field, which the saved level holds. Any other field step
+    // goes on without it, and the level then takes the next field as a newly loaded struct does. A single-block
+    // child that hits is so written before the next field's fill can evict it from a shared store slot.
+    wire field_wait = field_need && !field_ready && !(look_hit && fuse && !child_more);
 
     always @* begin
         w_load      = 1'b0;
@@ -486,12 +626,14 @@ module dte_walker #(
                     w_load = 1'b1;
                     if (w_kind == INDEXED) begin
                         disp_take = 1'b1;
-                        w_value   = {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
-                                     w_reps, w_base, w_instance, w_index, block_addr, w_next, READY};
+                        w_value   = {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent,
+                                     w_blocklen, w_leaf, w_ltype, w_child, w_reps, w_base, w_instance, w_index,
+                                     block_addr, w_next, READY};
                     end else begin
                         field_take = 1'b1;
-                        w_value    = {w_kind, w_last, w_offset, w_extent, 24'd0, field_blocklen, field_leaf, field_ltype,
-                                      field_child, w_reps, w_base, w_instance, w_index, block_addr, w_next, field_phase};
+                        w_value    = {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent,
+                                      24'd0, field_blocklen, field_leaf, field_ltype, field_child, w_reps, w_base,
+                                      w_instance, w_index, block_addr, w_next, field_phase};
                     end
                 end
                 BAD: begin
@@ -501,7 +643,7 @@ module dte_walker #(
                     walk_stop   = 1'b1;
                 end
                 default: begin
-                    if (w_blocklen == 48'd0) begin
+                    if (w_blocklen_zero) begin
                         disp_take  = disp_need;
                         field_take = field_need;
                         w_load     = 1'b1;
@@ -519,6 +661,8 @@ module dte_walker #(
                             w_load     = 1'b1;
                             pop        = (a_phase == ENDED) && top_live;
                         end
+                    end else if (field_wait) begin
+                        // hold for the next field
                     end else if (depth == 4'd8) begin
                         emit        = 1'b1;
                         emit_last   = 1'b1;
@@ -628,9 +772,9 @@ module dte_walker #(
         .restart_load  (pop),
         .first         (w_offset[7:0]),
         .last          (w_last),
-        .top_first     (stack_top[OFFSET_LOW +: 8]),
-        .top_index     (stack_top[INDEX_LOW +: 24]),
-        .top_last      (stack_top[LAST_LOW +: 24]),
+        .top_look      (stack_field[top_index][55:48]),
+        .top_next      (stack_field[top_index][47:24]),
+        .top_after     (stack_field[top_index][23:0]),
         .look_index    (field_index),
         .look_hit      (field_hit),
         .look_ok       (field_ok),
@@ -654,7 +798,7 @@ module dte_walker #(
     // DISPLACEMENT PREFETCH
     // An indexed working level reads its displacements ahead, up to two a cycle, one from each memory, and restarts
     // whenever another level is loaded.
-    wire [9:0]  restart_entry = pop ? stack_top[OFFSET_LOW +: 10] + stack_top[INDEX_LOW +: 10] : look_offset[9:0];
+    wire [9:0]  restart_entry = pop ? stack_entry[top_index] : look_offset[9:0];
     wire [23:0] restart_index = pop ? stack_top[INDEX_LOW +: 24] : 24'd0;
 
     dte_walker_prefetch u_prefetch (
@@ -686,9 +830,15 @@ module dte_walker #(
         .gated_clk   (w_clk)
     );
 
-    always @(posedge w_clk)
-        {w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype, w_child,
-         w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
+    // The store lookup of the child is selected by a one-hot copy of its low index bits, and the block length is
+    // compared with 0 and 1, as the level loads, so the decode and the compares stay off the walk step.
+    always @(posedge w_clk) begin
+        {w_groups, w_group_reps, w_stride, w_group, w_kind, w_last, w_offset, w_extent, w_blocklen, w_leaf, w_ltype,
+         w_child, w_reps, w_base, w_instance, w_index, w_block, w_next, w_phase} <= w_value;
+        w_child_select  <= 16'd1 << w_value[CHILD_LOW +: 4];
+        w_blocklen_one  <= (w_value[BLOCKS_LOW +: 48] == 48'd1);
+        w_blocklen_zero <= (w_value[BLOCKS_LOW +: 48] == 48'd0);
+    end
 
     genvar level;
     generate
@@ -698,6 +848,8 @@ module dte_walker #(
             reg  [LEVEL_BITS-1:0] saved;
             reg  [2:0]            saved_target;
             reg                   saved_live;
+            reg  [55:0]           saved_field;
+            reg  [9:0]            saved_entry;
 
             dte_clock_gate u_gate (
                 .clk         (clk),
@@ -710,11 +862,15 @@ module dte_walker #(
                 saved        <= advanced;
                 saved_target <= top_index;
                 saved_live   <= top_live;
+                saved_field  <= field_ahead;
+                saved_entry  <= entry_ahead;
             end
 
             assign stack_level[level]  = saved;
             assign stack_target[level] = saved_target;
             assign stack_live[level]   = saved_live;
+            assign stack_field[level]  = saved_field;
+            assign stack_entry[level]  = saved_entry;
         end
     endgenerate
 
@@ -775,11 +931,15 @@ module dte_walker #(
         .elements          (issued),
         .iss_valid         (iss_valid),
         .iss_lane_valid    (iss_lane_valid),
+        .iss_read          (iss_read),
+        .iss_held          (iss_held),
         .iss_word          (iss_word),
         .iss_half          (iss_half),
         .iss_wide          (iss_wide),
         .iss_end           (iss_end),
-        .iss_status        (iss_status)
+        .iss_status        (iss_status),
+        .iss_early_valid   (iss_early_valid),
+        .iss_early_word    (iss_early_word)
     );
 
 endmodule

@@ -40,11 +40,15 @@ module dte_walker_tb;
     wire                 rx_start;
     wire                 iss_valid;
     wire [LANES-1:0]     iss_lane_valid;
+    wire [LANES-1:0]     iss_read;
+    wire [LANES-1:0]     iss_held;
     wire [13*LANES-1:0]  iss_word;
     wire [LANES-1:0]     iss_half;
     wire [LANES-1:0]     iss_wide;
     wire                 iss_end;
     wire [3:0]           iss_status;
+    wire [3:0]           iss_early_valid;
+    wire [4*13-1:0]      iss_early_word;
     wire [2:0]           cfg_op;
     wire [1:0]           cfg_etype;
     wire                 cfg_reduce;
@@ -81,11 +85,15 @@ module dte_walker_tb;
         .rx_start          (rx_start),
         .iss_valid         (iss_valid),
         .iss_lane_valid    (iss_lane_valid),
+        .iss_read          (iss_read),
+        .iss_held          (iss_held),
         .iss_word          (iss_word),
         .iss_half          (iss_half),
         .iss_wide          (iss_wide),
         .iss_end           (iss_end),
         .iss_status        (iss_status),
+        .iss_early_valid   (iss_early_valid),
+        .iss_early_word    (iss_early_word),
         .cfg_op            (cfg_op),
         .cfg_etype         (cfg_etype),
         .cfg_reduce        (cfg_reduce)
@@ -256,6 +264,15 @@ module dte_walker_tb;
     int     mark_lanes;
     int     mark_cycle;
 
+    // hold slots as the crossbar keeps them: the word of the last early read into each
+    bit [12:0] slot_word [4];
+    bit        slot_filled [4];
+    int        early_reads;
+    int        held_lanes;
+    int        shared_holds;
+    int        op_early_reads;
+    int        op_held_lanes;
+
     function automatic void take_credit();
         outstanding++;
         returns.push_back(cycle + return_delay);
@@ -269,6 +286,10 @@ module dte_walker_tb;
                 fail("iss_valid does not match the lanes and the end marker");
             if (iss_end && (|iss_lane_valid))
                 fail("end marker shares a cycle with elements");
+            if ((|iss_early_valid) && !(iss_valid && !iss_end))
+                fail("early reads without an issue");
+            if ((iss_read | iss_held) != (iss_valid ? iss_lane_valid : {LANES{1'b0}}))
+                fail("read and held lanes do not match the valid lanes");
             if (iss_end) begin
                 end_count++;
                 end_status = iss_status;
@@ -292,13 +313,43 @@ module dte_walker_tb;
                         bytes += iss_wide[i] ? 8 : 4;
                         if (cfg_reduce && iss_wide[i] != expect_reduce_size8)
                             fail("reduce lane of the wrong size");
+                        if (iss_read[i] == iss_held[i])
+                            fail($sformatf("lane %0d read %b held %b", i, iss_read[i], iss_held[i]));
                         for (int k = 0; k < i; k++)
-                            if (iss_lane_valid[k] && iss_word[13*k + 0 +: 5] == iss_word[13*i + 0 +: 5] && iss_word[13*k + 5 +: 8] != iss_word[13*i + 5 +: 8])
+                            if (iss_read[k] && iss_read[i] && iss_word[13*k + 0 +: 5] == iss_word[13*i + 0 +: 5] && iss_word[13*k + 5 +: 8] != iss_word[13*i + 5 +: 8])
                                 fail($sformatf("lanes %0d and %0d read two rows of bank %0d", k, i, iss_word[13*i +: 5]));
+                        for (int s = 0; s < 4; s++)
+                            if (iss_read[i] && iss_early_valid[s] && iss_early_word[13*s +: 5] == iss_word[13*i +: 5] &&
+                                iss_early_word[13*s + 5 +: 8] != iss_word[13*i + 5 +: 8])
+                                fail($sformatf("lane %0d and early read %0d read two rows of bank %0d", i, s, iss_word[13*i +: 5]));
+                        if (iss_held[i]) begin
+                            held_lanes++;
+                            op_held_lanes++;
+                            if (i == 0)
+                                shared_holds++;
+                            if (!slot_filled[iss_word[13*i +: 2]] || slot_word[iss_word[13*i +: 2]] != iss_word[13*i +: 13])
+                                fail($sformatf("held lane %0d word %h, slot %0d has %h", i, iss_word[13*i +: 13],
+                                               iss_word[13*i +: 2], slot_word[iss_word[13*i +: 2]]));
+                        end
                         got_addr.push_back(addr);
                         got_size.push_back(iss_wide[i] ? 8 : 4);
                     end
                 end
+                for (int s = 0; s < 4; s++) begin
+                    if (iss_early_valid[s] && iss_early_word[13*s +: 2] != s)
+                        fail($sformatf("early read %0d of bank %0d", s, iss_early_word[13*s +: 5]));
+                    for (int k = 0; k < s; k++)
+                        if (iss_early_valid[s] && iss_early_valid[k] && iss_early_word[13*k +: 5] == iss_early_word[13*s +: 5] &&
+                            iss_early_word[13*k + 5 +: 8] != iss_early_word[13*s + 5 +: 8])
+                            fail($sformatf("early reads %0d and %0d read two rows", k, s));
+                end
+                for (int s = 0; s < 4; s++)
+                    if (iss_early_valid[s]) begin
+                        slot_word[s]   = iss_early_word[13*s +: 13];
+                        slot_filled[s] = 1'b1;
+                        early_reads++;
+                        op_early_reads++;
+                    end
                 if (mark_lanes > 0 && mark_cycle < 0 && got_addr.size() >= mark_lanes)
                     mark_cycle = cycle;
                 if ((issued_bytes % 64) + bytes >= 64)
@@ -325,6 +376,7 @@ module dte_walker_tb;
     int next_entry;
     int random_ltype;
     int random_step;
+    bit random_long;   // leaf blocks of 5 to 16 at gaps that meet in a bank
 
     function automatic int random_multiple(int low, int high, int step);
         return low + step * $urandom_range((high - low) / step);
@@ -338,20 +390,30 @@ module dte_walker_tb;
             random_type(level + 1, ltype_or_child);
     endtask
 
+    function automatic int random_blocklen();
+        return random_long ? 5 + $urandom_range(11) : 1 + $urandom_range(2);
+    endfunction
+
+    // A gap of 25 to 31 words modulo 32 after a block of leaves, so that heads meet tails.
+    function automatic int meeting_stride(int blocklen, int ltype);
+        return blocklen * leaf_size(ltype) + 8 * (25 + $urandom_range(6) + 32 * $urandom_range(1));
+    endfunction
+
     task automatic random_type(int level, output int entry);
         int kind;
         int cnt;
         int leaf;
         int child;
+        int blocklen;
         entry = next_entry++;
         kind  = 1 + $urandom_range(2);
-        cnt   = 1 + $urandom_range(2);
+        cnt   = random_long ? 2 + $urandom_range(6) : 1 + $urandom_range(2);
         if (kind == 3) begin
             int first = next_entry;
             next_entry += cnt;
             for (int f = 0; f < cnt; f++) begin
                 random_children(level, leaf, child);
-                set_desc(first + f, 4, leaf, leaf ? child : 0, leaf ? 0 : child, 0, 1 + $urandom_range(2),
+                set_desc(first + f, 4, leaf, leaf ? child : 0, leaf ? 0 : child, 0, leaf ? random_blocklen() : 1 + $urandom_range(2),
                          random_multiple(0, 256, random_step), 0);
             end
             set_desc(entry, 3, 0, 0, 0, cnt, 0, first, random_multiple(64, 512, 8));
@@ -362,6 +424,10 @@ module dte_walker_tb;
                 for (int j = 0; j < cnt; j++)
                     set_disp((first + j) % 1024, random_multiple(-64, 512, random_step));
                 set_desc(entry, 2, leaf, leaf ? child : 0, leaf ? 0 : child, cnt, 1 + $urandom_range(2), first,
+                         random_multiple(64, 512, 8));
+            end else if (random_long && leaf) begin
+                blocklen = random_blocklen();
+                set_desc(entry, 1, 1, child, 0, cnt, blocklen, meeting_stride(blocklen, child),
                          random_multiple(64, 512, 8));
             end else begin
                 set_desc(entry, 1, leaf, leaf ? child : 0, leaf ? 0 : child, cnt, 1 + $urandom_range(2),
@@ -376,6 +442,7 @@ module dte_walker_tb;
     int starve_percent;
     int idle_delay;
     int rx_gap;
+    int rx_chunk;
 
     task automatic run_op(string name, int op_code, int etype_code, int root_index, int root_count, int root_base,
                           int rx_bytes, int expect_units_per_cycle);
@@ -434,6 +501,10 @@ module dte_walker_tb;
 
         got_addr.delete();
         got_size.delete();
+        for (int s = 0; s < 4; s++)
+            slot_filled[s] = 1'b0;
+        op_early_reads      = 0;
+        op_held_lanes       = 0;
         mark_cycle          = -1;
         issue_cycles        = 0;
         issued_bytes        = 0;
@@ -474,10 +545,10 @@ module dte_walker_tb;
             rx_report_valid = 1'b0;
             rx_report_last  = 1'b0;
             if (next_report >= 0 && cycle >= next_report) begin
-                int bytes = (rx_left > 64) ? 64 : rx_left;
+                int bytes = (rx_left > rx_chunk) ? rx_chunk : rx_left;
                 rx_report_valid = 1'b1;
                 rx_report_bytes = bytes[6:0];
-                rx_report_last  = (rx_left <= 64);
+                rx_report_last  = (rx_left <= rx_chunk);
                 reported_bytes += bytes;
                 rx_left        -= bytes;
                 next_report     = rx_report_last ? -1 : cycle + rx_gap;
@@ -543,10 +614,39 @@ module dte_walker_tb;
         end
         mark_lanes      = 0;
         max_tail_cycles = 0;
-        $display("RESULT %-28s status %0d elements %5d lanes %5d issue_cycles %4d walk_cycles %4d first_issue %0d lanes_per_cycle %0.2f",
+        $display("RESULT %-28s status %0d elements %5d lanes %5d issue_cycles %4d walk_cycles %4d first_issue %0d lanes_per_cycle %0.2f early %0d held %0d",
                  name, status, elements, got_addr.size(), issue_cycles, end_cycle - first_issue, first_issue - start_cycle,
-                 issue_cycles == 0 ? 0.0 : real'(got_addr.size()) / real'(issue_cycles));
+                 issue_cycles == 0 ? 0.0 : real'(got_addr.size()) / real'(issue_cycles), op_early_reads, op_held_lanes);
         repeat (3) @(negedge clk);
+    endtask
+
+    // CORE RESET DURING A WALK
+    int group_resets = 0;
+
+    task automatic reset_during(string name, int root_index, int root_count, int root_base, int after);
+        @(negedge clk);
+        start = 1'b1;
+        op    = 3'd0;
+        etype = 2'd0;
+        root  = root_index[7:0];
+        count = root_count[23:0];
+        base  = root_base;
+        @(negedge clk);
+        start = 1'b0;
+        repeat (after) @(negedge clk);
+        if (dut.w_groups != 24'd0)
+            group_resets++;
+        rst = 1'b1;
+        repeat (8) @(negedge clk);
+        rst = 1'b0;
+        returns.delete();
+        outstanding       = 0;
+        res_credit_return = 1'b0;
+        @(negedge clk);
+        if (busy || iss_valid)
+            fail({name, ": busy or issuing after the reset"});
+        repeat (2) @(negedge clk);
+        run_op(name, 0, 0, root_index, root_count, root_base, 0, 0);
     endtask
 
     // TESTS
@@ -559,6 +659,7 @@ module dte_walker_tb;
         starve_percent  = 0;
         idle_delay      = 0;
         rx_gap         = 1;
+        rx_chunk       = 64;
         return_delay   = 14;
         for (int i = 0; i < 256; i++)
             d_kind[i] = 0;
@@ -609,6 +710,39 @@ module dte_walker_tb;
         run_op("merged int64 cut", 0, 0, 109, 1, 0, 0, 8);
         vector(110, 5000, 0, 0, 64, 1, 0);
         run_op("merged empty blocks", 0, 0, 110, 2, 0, 0, 0);
+
+        // colliding gaps with blocks of 8 or more: held lanes fill every issue but where one bank
+        // holds three rows within two issues
+        vector(8, 32, 9, 320, 32 * 320, 1, 1);
+        run_op("blocks of 9 int64 gap 31", 0, 0, 8, 1, 0, 0, 8);
+        vector(8, 32, 12, 344, 32 * 344, 1, 1);
+        run_op("blocks of 12 int64 gap 31", 0, 0, 8, 1, 0, 0, 8);
+        vector(8, 32, 9, 272, 32 * 272, 1, 1);
+        run_op("blocks of 9 int64 gap 25", 0, 0, 8, 1, 0, 0, 7);
+        vector(8, 32, 10, 272, 32 * 272, 1, 0);
+        run_op("blocks of 10 int32 gap 29", 0, 0, 8, 1, 0, 0, 7);
+        vector(8, 32, 9, 284, 32 * 284, 1, 0);
+        run_op("blocks of 9 int32 gap 31 words", 0, 0, 8, 1, 4, 0, 8);
+        vector(8, 24, 9, 328, 24 * 328, 1, 1);
+        run_op("blocks of 9 int64 pieces gap 31", 0, 0, 8, 1, 4, 0, 8);
+        vector(8, 32, 9, 320, 32 * 320, 1, 1);
+        rx_gap = 3;
+        run_op("sum blocks of 9 int64 slow receive", 1, 1, 8, 1, 0, 32 * 72, 0);
+        rx_chunk = 40;
+        run_op("sum blocks of 9 int64 cut issues", 1, 1, 8, 1, 0, 32 * 72, 0);
+        vector(8, 32, 9, 284, 32 * 284, 1, 0);
+        rx_chunk = 20;
+        rx_gap = 2;
+        run_op("sum blocks of 9 int32 cut issues", 1, 0, 8, 1, 4, 32 * 36, 0);
+        rx_chunk = 64;
+        rx_gap = 1;
+        vector(8, 32, 9, 320, 32 * 320, 1, 1);
+        starve_percent = 20;
+        run_op("blocks of 9 int64 fill starved", 0, 0, 8, 1, 0, 0, 0);
+        starve_percent = 0;
+        return_delay = 60;
+        run_op("blocks of 9 int64 credit stall", 0, 0, 8, 2, 0, 0, 0);
+        return_delay = 14;
 
         // colliding gaps between short blocks
         for (int gap = 24; gap <= 32; gap++) begin
@@ -731,6 +865,93 @@ module dte_walker_tb;
         max_tail_cycles = 1206;
         run_op("derived-field structs repeat", 0, 0, 29, 3, 256, 0, 0);
 
+        // blocks of two such structs at a gap, and at negative strides, one block a cycle after the first struct
+        vector(31, 100, 2, 48, 4800, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 402;
+        run_op("blocks of 2 structs at a gap", 0, 0, 31, 1, 256, 0, 0);
+        vector(32, 100, 1, -16, 1600, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 202;
+        run_op("structs at a negative stride", 0, 0, 32, 1, 4096, 0, 0);
+        vector(33, 100, 2, -48, 4800, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 402;
+        run_op("blocks of 2 structs downward", 0, 0, 33, 1, 8192, 0, 0);
+        mark_lanes      = 2;
+        max_tail_cycles = 1206;
+        run_op("blocks of 2 structs repeat", 0, 0, 31, 3, 256, 0, 0);
+
+        // groups of three and seven structs, up and down
+        vector(34, 40, 3, -112, 4480, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 240;
+        run_op("blocks of 3 structs downward", 0, 0, 34, 1, 8192, 0, 0);
+        vector(35, 16, 7, 128, 2048, 0, 28);
+        mark_lanes      = 2;
+        max_tail_cycles = 224;
+        run_op("blocks of 7 structs", 0, 0, 35, 1, 1024, 0, 0);
+
+        // grouped indexed and vector children
+        set_disp(600, 16);
+        set_disp(601, 0);
+        set_desc(36, 2, 1, 3, 0, 2, 1, 600, 32);
+        vector(37, 10, 2, 96, 960, 0, 36);
+        max_walk_cycles = 41;
+        run_op("blocks of 2 indexed children", 0, 0, 37, 1, 2048, 0, 0);
+        vector(38, 2, 1, 32, 64, 0, 28);
+        vector(39, 6, 2, -160, 960, 0, 38);
+        max_walk_cycles = 82;
+        run_op("blocks of 2 vectors of structs", 0, 0, 39, 1, 4096, 0, 0);
+
+        // Grouped structs whose fields push. The vector of pairs and the outer struct's first two fields share
+        // store slots 2 to 4 with the pair's fields and struct, as in the design review's case.
+        vector(161, 1, 1, 0, 8, 1, 3);
+        set_desc(162, 4, 0, 0, 161, 0, 1, 0, 0);
+        set_desc(163, 4, 0, 0, 161, 0, 1, 8, 0);
+        set_desc(164, 3, 0, 0, 0, 2, 0, 162, 16);
+        vector(172, 3, 2, 24, 64, 1, 3);
+        vector(178, 2, 3, -40, 120, 0, 164);
+        set_desc(179, 4, 0, 0, 178, 0, 1, 0, 0);
+        set_desc(180, 4, 0, 0, 172, 0, 2, 200, 0);
+        set_desc(181, 4, 1, 3, 0, 0, 1, 400, 0);
+        set_desc(182, 3, 0, 0, 0, 3, 0, 179, 512);
+        vector(183, 4, 3, -1100, 6000, 0, 182);
+        max_walk_cycles = 629;
+        run_op("blocks of 3 structs with vector fields", 0, 0, 183, 1, 32768, 0, 0);
+        set_disp(602, 96);
+        set_disp(603, -64);
+        set_disp(604, 288);
+        set_desc(159, 2, 0, 0, 28, 3, 2, 602, 200);
+        vector(160, 4, 2, -200, 1000, 0, 159);
+        max_walk_cycles = 476;
+        run_op("blocks of 2 indexed types of structs", 0, 0, 160, 2, 32768, 0, 0);
+
+        // A leaf field entry and the single-block child of a later field share store slot 0xD. The walk took 1023
+        // cycles when the last field waited for the next instance's first field, whose fill evicted the child.
+        vector(157, 1, 2, 0, 16, 1, 3);
+        set_desc(150, 3, 0, 0, 0, 1, 0, 151, 8);
+        set_desc(151, 4, 1, 3, 0, 0, 1, 0, 0);
+        set_desc(141, 4, 1, 3, 0, 0, 1, 0, 0);
+        set_desc(142, 4, 0, 0, 150, 0, 1, 8, 0);
+        set_desc(143, 4, 0, 0, 157, 0, 1, 16, 0);
+        set_desc(140, 3, 0, 0, 0, 3, 0, 141, 32);
+        vector(144, 30, 2, 96, 2880, 0, 140);
+        max_walk_cycles = 705;
+        run_op("grouped struct, shared store slot", 0, 0, 144, 1, 1024, 0, 0);
+
+        // range errors inside a group
+        run_op("range in a group", 0, 0, 31, 1, 65536 - 200, 0, 0);
+        run_op("range in a downward group", 0, 0, 33, 1, 200, 0, 0);
+        run_op("range in a group of 3", 0, 0, 34, 1, 1000, 0, 0);
+
+        // core resets inside a group, each followed by the whole operation
+        for (int after = 6; after < 60; after += 4)
+            reset_during($sformatf("core reset %0d cycles in", after), 34, 1, 8192, after);
+        $display("core resets inside a group: %0d", group_resets);
+        if (group_resets == 0)
+            fail("no core reset landed inside a group");
+
         // vectors of vectors without a cycle for each push or ended level
         vector(111, 3, 2, 16, 64, 1, 0);
         vector(112, 8, 2, 256, 2048, 0, 111);
@@ -802,6 +1023,11 @@ module dte_walker_tb;
         starve_percent = 0;
         idle_delay = 30;
         run_op("fill not idle", 0, 0, 1, 1, 0, 0, 0);
+
+        // Two blocks of 3 go in one issue, so the block after them, cut at byte 65535 and last, becomes the head
+        // two entries on.
+        vector(119, 3, 3, 64, 192, 1, 0);
+        run_op("pair before a cut last block", 0, 0, 119, 1, 65404, 0, 0);
         idle_delay = 0;
 
         // random type trees against the reference walk
@@ -820,6 +1046,28 @@ module dte_walker_tb;
             else
                 run_op($sformatf("random %0d", trial), 0, 0, root_entry, 1 + $urandom_range(2), root_base, 0, 0);
         end
+
+        // random types of long leaf blocks whose heads meet the tails before them
+        random_long = 1'b1;
+        for (int trial = 0; trial < 120; trial++) begin
+            int root_entry;
+            int root_base;
+            next_entry   = 120;
+            random_ltype = (trial % 3 == 2) ? 3 : -1;
+            random_step  = (trial % 3 == 2) ? 8 : 4;
+            random_type(1, root_entry);
+            root_base = random_multiple(1024, 8192, random_step);
+            if (trial % 3 == 2)
+                run_op($sformatf("random meeting %0d sum", trial), 1, 3, root_entry, 1 + $urandom_range(2), root_base,
+                       8 * $urandom_range(400), 0);
+            else
+                run_op($sformatf("random meeting %0d", trial), 0, 0, root_entry, 1 + $urandom_range(2), root_base, 0, 0);
+        end
+        random_long = 1'b0;
+
+        $display("early reads %0d, held lanes %0d, of them lane 0 of a shared word %0d", early_reads, held_lanes, shared_holds);
+        if (early_reads == 0 || held_lanes == 0 || shared_holds == 0)
+            fail("early reads, held lanes or shared words never seen");
 
         if (failures == 0)
             $display("BENCH PASS");

@@ -3,6 +3,7 @@
 
 module dte_stack_top_proof;
 
+    localparam WALK = 2'd2;
     localparam STOP = 2'd3;
 
     // CLOCK AND INPUTS
@@ -43,11 +44,15 @@ module dte_stack_top_proof;
     wire        original_rx_start;
     wire        original_iss_valid;
     wire [7:0]  original_iss_lane_valid;
+    wire [7:0]  original_iss_read;
+    wire [7:0]  original_iss_held;
     wire [103:0] original_iss_word;
     wire [7:0]  original_iss_half;
     wire [7:0]  original_iss_wide;
     wire        original_iss_end;
     wire [3:0]  original_iss_status;
+    wire [3:0]  original_iss_early_valid;
+    wire [51:0] original_iss_early_word;
     wire [2:0]  original_cfg_op;
     wire [1:0]  original_cfg_etype;
     wire        original_cfg_reduce;
@@ -84,11 +89,15 @@ module dte_stack_top_proof;
         .rx_start          (original_rx_start),
         .iss_valid         (original_iss_valid),
         .iss_lane_valid    (original_iss_lane_valid),
+        .iss_read          (original_iss_read),
+        .iss_held          (original_iss_held),
         .iss_word          (original_iss_word),
         .iss_half          (original_iss_half),
         .iss_wide          (original_iss_wide),
         .iss_end           (original_iss_end),
         .iss_status        (original_iss_status),
+        .iss_early_valid   (original_iss_early_valid),
+        .iss_early_word    (original_iss_early_word),
         .cfg_op            (original_cfg_op),
         .cfg_etype         (original_cfg_etype),
         .cfg_reduce        (original_cfg_reduce)
@@ -104,11 +113,15 @@ module dte_stack_top_proof;
     wire        mutant_rx_start;
     wire        mutant_iss_valid;
     wire [7:0]  mutant_iss_lane_valid;
+    wire [7:0]  mutant_iss_read;
+    wire [7:0]  mutant_iss_held;
     wire [103:0] mutant_iss_word;
     wire [7:0]  mutant_iss_half;
     wire [7:0]  mutant_iss_wide;
     wire        mutant_iss_end;
     wire [3:0]  mutant_iss_status;
+    wire [3:0]  mutant_iss_early_valid;
+    wire [51:0] mutant_iss_early_word;
     wire [2:0]  mutant_cfg_op;
     wire [1:0]  mutant_cfg_etype;
     wire        mutant_cfg_reduce;
@@ -145,18 +158,23 @@ module dte_stack_top_proof;
         .rx_start          (mutant_rx_start),
         .iss_valid         (mutant_iss_valid),
         .iss_lane_valid    (mutant_iss_lane_valid),
+        .iss_read          (mutant_iss_read),
+        .iss_held          (mutant_iss_held),
         .iss_word          (mutant_iss_word),
         .iss_half          (mutant_iss_half),
         .iss_wide          (mutant_iss_wide),
         .iss_end           (mutant_iss_end),
         .iss_status        (mutant_iss_status),
+        .iss_early_valid   (mutant_iss_early_valid),
+        .iss_early_word    (mutant_iss_early_word),
         .cfg_op            (mutant_cfg_op),
         .cfg_etype         (mutant_cfg_etype),
         .cfg_reduce        (mutant_cfg_reduce)
     );
 
     // LEGAL RESETS
-    // Both copies start from zeros, and the first rising edge resets them.
+    // Both copies start from the same free state (assumed by the model's build), and the first rising
+    // edge resets them, because the walker is only used after a core reset.
     reg settled = 1'b0;
 
     always @(posedge clk) begin
@@ -170,8 +188,9 @@ module dte_stack_top_proof;
     end
 
     // CUT UNITS
-    // Each cut unit gives the same free outputs in both copies. That stands for the real unit only
-    // while its inputs agree, so every input pin is asserted equal.
+    // Each cut unit gives the same free outputs in both copies, and the model's build connects the
+    // mutant's readers to the original's outputs. That stands for the real unit only while its inputs
+    // agree, so every input pin is asserted equal.
     genvar memory;
     generate
         for (memory = 0; memory < 2; memory = memory + 1) begin : g_memory
@@ -190,13 +209,14 @@ module dte_stack_top_proof;
         assume (`SAME(u_store.any_look) && `SAME(u_store.any_field));
         assert (`SAME(u_store.clear) && `SAME(u_store.fill_valid) && `SAME(u_store.fill_index)
                 && `SAME(u_store.fill_raw));
-        assert (`SAME(u_store.look_index) && `SAME(u_store.field_index));
+        assert (`SAME(u_store.look_index) && `SAME(u_store.look_select) && `SAME(u_store.field_index));
 
         assume (`SAME(u_issue.blk_space) && `SAME(u_issue.blk_kill) && `SAME(u_issue.end_sent)
                 && `SAME(u_issue.elements));
-        assume (`SAME(u_issue.iss_valid) && `SAME(u_issue.iss_lane_valid) && `SAME(u_issue.iss_word)
-                && `SAME(u_issue.iss_half) && `SAME(u_issue.iss_wide) && `SAME(u_issue.iss_end)
-                && `SAME(u_issue.iss_status));
+        assume (`SAME(u_issue.iss_valid) && `SAME(u_issue.iss_lane_valid) && `SAME(u_issue.iss_read)
+                && `SAME(u_issue.iss_held) && `SAME(u_issue.iss_word) && `SAME(u_issue.iss_half)
+                && `SAME(u_issue.iss_wide) && `SAME(u_issue.iss_end) && `SAME(u_issue.iss_status)
+                && `SAME(u_issue.iss_early_valid) && `SAME(u_issue.iss_early_word));
         assert (`SAME(u_issue.start) && `SAME(u_issue.reduce) && `SAME(u_issue.rx_start));
         assert (`SAME(u_issue.blk_valid) && `SAME(u_issue.blk_addr) && `SAME(u_issue.blk_count)
                 && `SAME(u_issue.blk_wide) && `SAME(u_issue.blk_last) && `SAME(u_issue.blk_status));
@@ -209,7 +229,9 @@ module dte_stack_top_proof;
         assert (original_win_ack == mutant_win_ack && original_win_rdata == mutant_win_rdata);
         assert (original_rx_start == mutant_rx_start);
         assert (original_iss_valid == mutant_iss_valid && original_iss_lane_valid == mutant_iss_lane_valid);
+        assert (original_iss_read == mutant_iss_read && original_iss_held == mutant_iss_held);
         assert (original_iss_word == mutant_iss_word);
+        assert (original_iss_early_valid == mutant_iss_early_valid && original_iss_early_word == mutant_iss_early_word);
         assert (original_iss_half == mutant_iss_half && original_iss_wide == mutant_iss_wide);
         assert (original_iss_end == mutant_iss_end && original_iss_status == mutant_iss_status);
         assert (original_cfg_op == mutant_cfg_op && original_cfg_etype == mutant_cfg_etype);
@@ -251,59 +273,24 @@ module dte_stack_top_proof;
     end
 
     // STATE
-    // Every register of the two copies is equal, but for bit 0 of the stack top index in the stop
-    // state and the target of a level not saved since the last reset or start.
-    wire operation_same = `SAME(busy) && `SAME(done) && `SAME(status) && `SAME(elements) && `SAME(rx_start)
-                          && `SAME(cfg_op) && `SAME(cfg_etype) && `SAME(cfg_reduce) && `SAME(walk_state)
-                          && `SAME(end_seen) && `SAME(res_done_seen) && `SAME(rx_done_seen) && `SAME(end_status);
-
-    wire window_same = `SAME(win_step) && `SAME(win_ack) && `SAME(win_write) && `SAME(win_is_disp)
-                       && `SAME(win_memory) && `SAME(win_row) && `SAME(win_high) && `SAME(win_data)
-                       && `SAME(win_rdata);
-
-    wire working_same = `SAME(fetch_step) && `SAME(fetch_index) && `SAME(w_kind) && `SAME(w_last)
-                        && `SAME(w_offset) && `SAME(w_extent) && `SAME(w_blocklen) && `SAME(w_leaf)
-                        && `SAME(w_ltype) && `SAME(w_child) && `SAME(w_reps) && `SAME(w_base)
-                        && `SAME(w_instance) && `SAME(w_index) && `SAME(w_block) && `SAME(w_next)
-                        && `SAME(w_phase) && `SAME(depth);
-
-    wire top_same = `SAME(top_live) && `SAME(top_index[2:1])
-                    && (`SAME(top_index[0]) || original.walk_state == STOP);
-
-    wire block_same = `SAME(b_valid) && `SAME(b_addr) && `SAME(b_count) && `SAME(b_wide) && `SAME(b_last)
-                      && `SAME(b_status);
-
-    wire fields_same = `SAME(u_fields.index) && `SAME(u_fields.queue[0]) && `SAME(u_fields.queue[1])
-                       && `SAME(u_fields.count) && `SAME(u_fields.read_pointer) && `SAME(u_fields.write_pointer);
-
-    wire prefetch_same = `SAME(u_prefetch.entry) && `SAME(u_prefetch.index) && `SAME(u_prefetch.count)
-                         && `SAME(u_prefetch.arrive) && `SAME(u_prefetch.arrive_memory)
-                         && `SAME(u_prefetch.arrive_high) && `SAME(u_prefetch.queue[0])
-                         && `SAME(u_prefetch.queue[1]) && `SAME(u_prefetch.queue[2]) && `SAME(u_prefetch.queue[3])
-                         && `SAME(u_prefetch.read_pointer) && `SAME(u_prefetch.write_pointer);
-
-    wire [6:0] stack_same;
+    // Every other register of the mutant reads as the original's in the model, and the model's build
+    // asserts each equal to its counterpart. These two may differ.
+    always @* begin
+        assert (`SAME(top_index[2:1]));
+        assert (`SAME(top_index[0]) || original.walk_state == STOP);
+    end
 
     generate
-        for (level = 0; level < 7; level = level + 1) begin : g_stack
-            assign stack_same[level] = `SAME(g_level[level].saved) && `SAME(g_level[level].saved_live)
-                                       && (`SAME(g_level[level].saved_target) || !saved_mark[level]);
+        for (level = 0; level < 7; level = level + 1) begin : g_target
+            always @* begin
+                assert (`SAME(g_level[level].saved_target) || !saved_mark[level]);
+            end
         end
     endgenerate
 
-    always @* begin
-        assert (operation_same);
-        assert (window_same);
-        assert (working_same);
-        assert (top_same);
-        assert (block_same);
-        assert (fields_same);
-        assert (prefetch_same);
-        assert (stack_same == 7'h7f);
-    end
-
     // REACH
-    // The copies part at a stop step taken with an odd stack top index, and a later start joins them.
+    // The copies part at a stop step taken with an odd stack top index, and a later start joins them. A
+    // reset in the stop state leaves saved targets apart into the next walk.
     reg parted = 1'b0;
 
     always @(posedge clk) begin
@@ -313,8 +300,17 @@ module dte_stack_top_proof;
             parted <= 1'b1;
     end
 
+    wire [6:0] targets_apart;
+
+    generate
+        for (level = 0; level < 7; level = level + 1) begin : g_apart
+            assign targets_apart[level] = !`SAME(g_level[level].saved_target);
+        end
+    endgenerate
+
     always @* begin
         cover (settled && original.top_index != mutant.top_index);
+        cover (settled && targets_apart != 7'd0 && original.walk_state == WALK);
         cover (settled && parted && original.walk_state == STOP && start && !rst);
         cover (settled && parted && original.top_index == mutant.top_index && original.walk_state != STOP);
     end

@@ -10,7 +10,7 @@ module dte_sram_256x64 (
 
     (* anyseq *) wire [63:0] any_rdata;
 
-    assign rdata = any_rdata;
+    assign rdata           = any_rdata;
 
 endmodule
 
@@ -82,11 +82,15 @@ module dte_walker_issue #(
     output wire [31:0]          elements,
     output wire                 iss_valid,
     output wire [LANES-1:0]     iss_lane_valid,
+    output wire [LANES-1:0]     iss_read,
+    output wire [LANES-1:0]     iss_held,
     output wire [13*LANES-1:0]  iss_word,
     output wire [LANES-1:0]     iss_half,
     output wire [LANES-1:0]     iss_wide,
     output wire                 iss_end,
-    output wire [3:0]           iss_status
+    output wire [3:0]           iss_status,
+    output wire [3:0]           iss_early_valid,
+    output wire [4*13-1:0]      iss_early_word
 );
 
     (* anyseq *) wire                any_blk_space;
@@ -95,22 +99,30 @@ module dte_walker_issue #(
     (* anyseq *) wire [31:0]         any_elements;
     (* anyseq *) wire                any_iss_valid;
     (* anyseq *) wire [LANES-1:0]    any_iss_lane_valid;
+    (* anyseq *) wire [LANES-1:0]    any_iss_read;
+    (* anyseq *) wire [LANES-1:0]    any_iss_held;
     (* anyseq *) wire [13*LANES-1:0] any_iss_word;
     (* anyseq *) wire [LANES-1:0]    any_iss_half;
     (* anyseq *) wire [LANES-1:0]    any_iss_wide;
     (* anyseq *) wire                any_iss_end;
     (* anyseq *) wire [3:0]          any_iss_status;
+    (* anyseq *) wire [3:0]          any_iss_early_valid;
+    (* anyseq *) wire [4*13-1:0]     any_iss_early_word;
 
-    assign blk_space      = any_blk_space;
-    assign blk_kill       = any_blk_kill;
-    assign end_sent       = any_end_sent;
-    assign elements       = any_elements;
-    assign iss_valid      = any_iss_valid;
-    assign iss_lane_valid = any_iss_lane_valid;
-    assign iss_word       = any_iss_word;
-    assign iss_half       = any_iss_half;
-    assign iss_wide       = any_iss_wide;
-    assign iss_end        = any_iss_end;
-    assign iss_status     = any_iss_status;
+    assign blk_space       = any_blk_space;
+    assign blk_kill        = any_blk_kill;
+    assign end_sent        = any_end_sent;
+    assign elements        = any_elements;
+    assign iss_valid       = any_iss_valid;
+    assign iss_lane_valid  = any_iss_lane_valid;
+    assign iss_read        = any_iss_read;
+    assign iss_held        = any_iss_held;
+    assign iss_word        = any_iss_word;
+    assign iss_half        = any_iss_half;
+    assign iss_wide        = any_iss_wide;
+    assign iss_end         = any_iss_end;
+    assign iss_status      = any_iss_status;
+    assign iss_early_valid = any_iss_early_valid;
+    assign iss_early_word  = any_iss_early_word;
 
 endmodule

@@ -434,33 +434,38 @@ prove-mutants-fails: $(PROOF_FILES)
 
 # The walker against the stop-step copy side by side, by k-induction on a model in which the copy reads
 # the walker's registers and asserts its own equal to them. The cover run must reach the stop step with
-# the index apart, the proof must pass, and the copy that clears the bit at a push must fail both the
-# harness's stack top check and a tied register. Each run fails after PROOF_TOP_SECONDS.
+# the index apart, and the proof must pass. Each run fails after PROOF_TOP_SECONDS.
 PROOF_TOP_SECONDS ?= 900
 PROOF_TOP_RUN = timeout $(PROOF_TOP_SECONDS) $(call PROOF_RUN,stack_top,$(1)) \
 	|| { grep -E "summary|DONE|ERROR" $(PROOF_DIR)/stack_top/$(1).log | tail -5; \
 	     echo "FAIL stack_top:$(1) (no DONE line means no verdict in $(PROOF_TOP_SECONDS) s)"; exit 1; }
-.PHONY: prove-stack-top prove-stack-top-pdr
+.PHONY: prove-stack-top prove-stack-top-fails prove-stack-top-pdr
 
 prove-stack-top: $(PROOF_FILES)
-	rm -rf $(PROOF_DIR)/stack_top
+	rm -rf $(PROOF_DIR)/stack_top/reach* $(PROOF_DIR)/stack_top/mutant $(PROOF_DIR)/stack_top/mutant.*
 	mkdir -p $(PROOF_DIR)/stack_top
 	$(call PROOF_TOP_COPY,mutant)
-	$(call PROOF_TOP_COPY,fault)
 	$(call PROOF_TOP_RUN,reach)
 	grep -q "DONE (PASS" $(PROOF_DIR)/stack_top/reach.log
 	test "$$(grep -c 'reached cover statement' $(PROOF_DIR)/stack_top/reach.log)" = 4
 	$(call PROOF_TOP_RUN,mutant)
 	grep -E "summary: (engine|successful)|DONE" $(PROOF_DIR)/stack_top/mutant.log
 	grep -q "DONE (PASS" $(PROOF_DIR)/stack_top/mutant.log
+	$(MAKE) --no-print-directory prove-stack-top-fails
+
+# Planted fault: a copy that clears the bit at a push must fail both the harness's stack top check and
+# a tied register.
+prove-stack-top-fails: $(PROOF_FILES)
+	rm -rf $(PROOF_DIR)/stack_top/fault*
+	mkdir -p $(PROOF_DIR)/stack_top
+	$(call PROOF_TOP_COPY,fault)
 	$(call PROOF_TOP_RUN,fault)
 	grep -q "DONE (FAIL, rc=0)" $(PROOF_DIR)/stack_top/fault.log
 	grep "summary: *failed assertion" $(PROOF_DIR)/stack_top/fault.log
 	grep -q "failed assertion .*dte_stack_top_proof.sv" $(PROOF_DIR)/stack_top/fault.log
 	grep -q "failed assertion .*shared_assert_mutant" $(PROOF_DIR)/stack_top/fault.log
-	@echo "pass stack_top, the fault fails"
 
-# The same proof by ABC's PDR, as a second engine.
+# The same proof by ABC's PDR, as a second engine, from the zero start.
 prove-stack-top-pdr: $(PROOF_FILES)
 	rm -rf $(PROOF_DIR)/stack_top/mutant_pdr*
 	mkdir -p $(PROOF_DIR)/stack_top

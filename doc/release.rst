@@ -168,7 +168,8 @@ Open items
 - The drop at the power plan's default-activity bound (448 mW) was not run,
   and scaled from the workload it would exceed 21 mV on VDD.
 - CI takes about 80 minutes against its 30-minute aim.
-- One walker mutant survivor has a bench comparison and no proof.
+- One walker mutant survivor had a bench comparison and no proof. It has been
+  proved since the release (Taniwha-DTE verification, Stack top proof).
 - The views have not been read into the NIC.
 
 The README lists each with its cause.

@@ -81,6 +81,12 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   RTL freeze).
 - Hand-off views of the final layout, their comparison with flat timing and a
   trial parent (runs/2026-12-24-views-layout-n.rst).
+- After the release, the walker's stop-step survivor, bit 0 of the stack top
+  index cleared at the stop step, was proved to change no walker port. The
+  proof ties the mutant's other registers to the walker's and asserts them
+  equal, so k-induction closes at two cycles, and a copy that clears the bit
+  at a push fails it (`make prove-stack-top`, verification notes, Stack top
+  proof). The proof is not part of CI.
 
 ## Open items
 
@@ -178,14 +184,6 @@ block is **not signed off**. The release run ended SIGNOFF FAIL: the constraint 
   beside the end of the release run's sign-off on the same machine, against
   its 30-minute aim (92 minutes on `bcbc2f8`). Sign-off's routing and slack
   checks of the full layout took 50 minutes of it.
-- One walker survivor has no proof: bit 0 of the stack top index cleared at
-  the stop step. It has a written argument and a bench comparison, in which
-  the walker unit bench gives the same walker ports in all 55,911 cycles on
-  the RTL and on the mutant while their indexes differ in 382 stop-state
-  cycles (`make prove-mutants`). Its formal harness (`make prove-stack-top`)
-  reaches the stop step and the next start, but k-induction gave no verdict
-  in 25 minutes. The fill-drop pulse and the result-buffer entry gate have
-  formal proofs (doc/verification.rst).
 - The views were read by OpenROAD and OpenSTA in a trial parent only, not
   into the NIC, and shift mode has no timing model (doc/integration.rst, Not
   checked).
@@ -232,7 +230,7 @@ platform, Python 3 and gcc.
 | `make four-state` | four-state simulation: no control output unknown after reset |
 | `make equiv-final` | proves the final netlist equal to the RTL |
 | `make prove-mutants` | formal proofs that two surviving mutants change no port, and a bench comparison for a third |
-| `make prove-stack-top` | the formal harness for the walker's stop-step mutant, which has given no verdict yet |
+| `make prove-stack-top` | formal proof that the walker's stop-step mutant changes no walker port, then its planted fault (`make prove-stack-top-fails`) |
 | `make views` | the hand-off views of the final layout into build/views (doc/integration.rst) |
 | `make views-compare` | each corner's timing model beside flat timing of the routed netlist |
 | `make views-parent` | a trial parent that routes ports on M4 to M7 to the abstract's pins |

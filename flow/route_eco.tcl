@@ -16,3 +16,24 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
     read_spef $::env(RESULTS_DIR)/5_2_eco.spef
     eco_setup_vt $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_FLOOR) 4
 }
+
+# SCAN CONTROL BRANCHES
+# The timer holds scan_en and scan_mode constant, so it reads no slew on their trees, while
+# sign-off judges every pin. A branch drives about 99 leaves across its region, and sign-off
+# read up to 321 ps at the leaves' inputs at SS against the 320 ps limit. The branches take
+# their SLVT twin, which keeps the footprint and the wires, and the leaves' input slew is
+# reported with the constants lifted.
+foreach cell [get_cells {scan_en_branch_* scan_mode_branch_*}] {
+    set name [get_full_name $cell]
+    unset_dont_touch $name
+    replace_cell $cell [string map {_ASAP7_75t_L _ASAP7_75t_SL} [get_property $cell ref_name]]
+    set_dont_touch $name
+}
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+set worst_slew 0.0
+foreach pin [get_pins {scan_en_leaf_*/A scan_mode_leaf_*/A}] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+puts [format "eco: scan control branches to SLVT, leaves' input slew at most %.1f ps with the constants lifted" $worst_slew]
+set_case_analysis 0 $scan_controls

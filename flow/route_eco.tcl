@@ -18,11 +18,11 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
 }
 
 # SCAN CONTROL BRANCHES
-# The timer holds scan_en and scan_mode constant, so it reads no slew on their trees, while
-# sign-off judges every pin. A branch drives about 99 leaves across its region, and sign-off
-# read up to 321 ps at the leaves' inputs at SS against the 320 ps limit. The branches take
-# their SLVT twin, which keeps the footprint and the wires, and the leaves' input slew is
-# reported with the constants lifted.
+# The timer holds scan_en and scan_mode constant, so it reads too little slew on their
+# trees, while sign-off judges every pin. A branch drives about 99 leaves across its region,
+# and sign-off read up to 321 ps at the leaves' inputs at SS against the 320 ps limit. The
+# branches take their SLVT twin, which keeps the footprint and the wires, and the leaves'
+# input slew is reported with the constants lifted.
 foreach cell [get_cells {scan_en_branch_* scan_mode_branch_*}] {
     set name [get_full_name $cell]
     unset_dont_touch $name

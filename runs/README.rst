@@ -341,3 +341,21 @@ standard-cell area after the stage.
      - 0 (sign-off routing)
      - layout N, 80 minutes in all
      - .ci/run
+   * - layout P from an empty build folder, whole sign-off, 2026-12-25, commit 0ad2dce
+     - flow to GDS (15.5 min at eight threads), own checks, whole ``signoff run -j 8 --record``
+     - +16.8 (sign-off slack, SS)
+     - 0
+     - +4.3 ps at FF (sign-off slack); 11,557 hold cells
+     -
+     - 0 (sign-off drc)
+     - 57,804 with SRAMs, 64.4% of the core; electrical failed on the scan branch slew; the constraint audits had not ended at 5 h 15 min
+     - 2026-12-25-layout-p.rst
+   * - layout P1, scan control branches to SLVT by the routed-layout ECO, 2026-12-25, commit d675984
+     - route step and final layout again, own checks, sign-off electrical, slack, corners, parasitics, drc, lvs and equiv (82 min on three jobs)
+     - +16.8 (sign-off slack, SS)
+     - 0
+     - +4.3 ps at FF (sign-off slack)
+     -
+     - 0 (sign-off drc)
+     - same cells and wires as layout P; worst slew 298.0 ps at SS
+     - 2026-12-25-layout-p.rst

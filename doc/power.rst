@@ -316,9 +316,17 @@ Open points
 
 - The grid does not cover the default-activity bound that it was sized for.
   On layout P1 the bound's 457.5 mW drops 24.5 mV on VDD and 26.8 mV on VSS,
-  over the 21 mV limit. Sign-off's drop check takes the power of the workload
-  run instead, and on layout N its 6.0 mV left on VDD covers a block power up
-  to 40% above the workload's.
+  over the 21 mV limit. Sign-off's drop check takes the power of the sustained
+  workload run instead, and on layout P1 it leaves 6.5 mV on VDD and 6.0 mV
+  on VSS.
+- The excess over the plan lies in the rails. Taking the grid's layers as
+  ideal in turn (run record Cause of the drop at the default-activity bound),
+  the mesh and M7 drop 9.7 mV at the worst VDD pin, close to the plan's
+  8.8 mV, while the rails drop 9.4 mV against the plan's 0.4 mV. The worst
+  pins sit on one row of packer cells between two via stacks, which the
+  default activity gives 12.6 uW/um2 and the workload 0.96 uW/um2.
+- Via stacks from M2 to M5 at half the pitch, or cells spread along that row,
+  would reach the cause. Either changes the routing and the timing, and
+  neither was tried.
 - The estimate treats the rails as uniformly loaded. Dense clusters drop more
-  locally, which only the drop check shows. At the bound the worst pins sit
-  where the cells draw two to three times the logic's mean power density.
+  locally, which only the drop check shows.

@@ -386,3 +386,12 @@ standard-cell area after the stage.
      - 0 (sign-off drc, routing)
      - 32,128 cells, 64.4% of the core
      - 2026-12-25-signoff-layout-p1.rst
+   * - drop at the default-activity bound by grid stage, 2026-12-26, layout P1 of commit cfed3e8
+     - ``make ir-bound``'s script with grid layers set near zero resistance in turn: the rails carry 9.4 mV (VDD) and 9.2 mV (VSS) of the 24.5 and 26.8 mV, on one row of packer cells that draw 12.6 uW/um2 at the bound and 0.96 uW/um2 at the workload
+     -
+     -
+     -
+     -
+     -
+     - layout P1's cells and wires
+     - 2026-12-26-ir-bound-cause.rst

@@ -395,3 +395,12 @@ standard-cell area after the stage.
      -
      - layout P1's cells and wires
      - 2026-12-26-ir-bound-cause.rst
+   * - CI rehearsals, 2026-12-26, clean clones of commits 354c360 and ea8c097, empty HOME
+     - ``.ci/run``: 4,983 s with the old step order, 3,468 s with the early sign-off beside the flow and the routing and slack checks as two runs; both pass, same final DEF as layout P1
+     - +16.8 (slack check passes, 36 of 36)
+     -
+     -
+     -
+     - 0 (routing 5 of 5)
+     - layout P1
+     - 2026-12-26-ci.rst

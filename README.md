@@ -30,6 +30,13 @@ SLVT twin. The commits after `cfed3e8` add bench checks, scripts, run records
 and documents, and change neither the RTL, the constraints nor the flow, so
 `make` builds the same layout from this commit.
 
+Five aims of the closure work are missed and stand in signoff/pending as the
+project's own rows (key `aim:`), which sign-off reads but does not judge: the
+walker's 40 ps at placement, fewer than 10,000 hold cells, final utilization
+at most 63%, the drop at the power plan's default-activity bound, and a CI of
+30 minutes. Against
+those aims the block is not signed off (Open items).
+
 | target | limit | measured | check |
 |---|---|---|---|
 | whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS on layout P1: 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), 4 h 44 min | `make signoff` |
@@ -154,20 +161,33 @@ and the integration notes now describe them, but no release names it yet.
 - The drop at the power plan's default-activity bound is over the budget.
   With the timer's default activity the block draws 457.5 mW at TT, and the
   drop reaches 24.5 mV on VDD (3.50%) and 26.8 mV on VSS (3.82%) against
-  21 mV, at one cluster of cells that draw two to three times the logic's
-  mean density, west of the first SRAM column (`make ir-bound` on layout P1,
-  runs/2026-12-25-ir-bound.rst). Sign-off's drop at the full-rate workload
-  passes (row above). The grid and the placement there are unchanged.
-- CI takes 95 minutes against the 30-minute aim: the CI run of commit
-  `cfed3e8` (layout P1) passed in 5,716 s. Its log was not kept, so the
-  share of each step is not known. The flow alone takes 15.5 minutes at eight
-  threads, and sign-off's routing and slack checks follow it.
+  21 mV (`make ir-bound` on layout P1, runs/2026-12-25-ir-bound.rst).
+  Taking the grid's layers as ideal in turn puts 9.4 mV of it in the M1 and
+  M2 rails of one row of packer cells between two via stacks, against the
+  plan's 0.4 mV, while the mesh and M7 drop close to the plan. The default
+  activity gives those cells 12.6 uW/um2, and the workload 0.96 uW/um2
+  (runs/2026-12-26-ir-bound-cause.rst). Via stacks at half the pitch or a
+  spread of that row would reach the cause, but either changes the routing
+  and needs a new whole run, so neither was tried. Sign-off's drop at the
+  full-rate workload passes (targets above).
+- CI takes about 58 minutes against the 30-minute aim. Two rehearsals of
+  `.ci/run` on clean clones with an empty HOME, on this machine beside a
+  three-job gate-level simulation, took 4,983 s with the steps in their old
+  order (commit `354c360`, whose CI run passed in 4,862 s) and 3,468 s with
+  the early sign-off beside the routing flow and the routing and slack checks
+  as two runs side by side (commit `ea8c097`), with the same final DEF. The
+  rehearsal's steps: placement and its floorplan checks 201 s, the flow to the
+  final layout 580 s, then sign-off's slack check 2,098 s and its routing
+  check 2,684 s. The routing check runs 14 DRC passes over strips of the die
+  one after another (about 3 minutes each), so it sets the length of CI, and
+  the 30-minute aim cannot be met while CI keeps it.
 - The hand-off views are built from layout P1
   (runs/2026-12-25-views-layout-p1.rst). They were read by OpenROAD and
   OpenSTA in a trial parent only, not into the NIC, and shift mode has no
   timing model (doc/integration.rst, Not checked).
 
-Every open item that sign-off judges stands in signoff/pending.
+No locked limit is pending. signoff/pending holds the five missed aims above
+as the project's own rows, with their best figures and the attempts made.
 
 ## Layout of the repository
 
@@ -221,8 +241,9 @@ platform, Python 3 and gcc.
 Each own check has a `-fails` target that plants a fault and requires the
 check to fail on it. CI (`.ci/run`) runs the tests, the mutant proofs and the sign-off
 of the sources with coverage and mutants beside the flow to the final layout with its
-floorplan checks, sign-off's routing and slack checks, and the equivalence of
-the final netlist.
+floorplan checks. The early sign-off of the placement runs beside the flow after
+placement, and sign-off's routing check, its slack check and the equivalence of the
+final netlist run side by side on the final layout.
 
 `build/` is meant to be a link to a cache folder; every result is rebuilt from
 the committed files.

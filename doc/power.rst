@@ -325,8 +325,10 @@ Open points
   8.8 mV, while the rails drop 9.4 mV against the plan's 0.4 mV. The worst
   pins sit on one row of packer cells between two via stacks, which the
   default activity gives 12.6 uW/um2 and the workload 0.96 uW/um2.
-- Via stacks from M2 to M5 at half the pitch, or cells spread along that row,
-  would reach the cause. Either changes the routing and the timing, and
-  neither was tried.
+- Layout Q, on a branch, puts the M5 straps every 2.7 um, which halves the
+  pitch of the via stacks. Its drop at the bound is 16.0 mV on VDD and
+  15.0 mV on VSS, and 10.5 and 11.1 mV at the workload (run record Layout Q:
+  M5 straps at half the pitch). It has had no whole sign-off run, so this
+  plan still describes the grid of layout P1.
 - The estimate treats the rails as uniformly loaded. Dense clusters drop more
   locally, which only the drop check shows.

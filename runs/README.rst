@@ -404,3 +404,12 @@ standard-cell area after the stage.
      - 0 (routing 5 of 5)
      - layout P1
      - 2026-12-26-ci.rst
+   * - layout Q, M5 straps every 2.7 um, 2026-12-26, branch layout-q of commit 6a1a579, outside this release
+     - final layout (flow 7 min 24 s); ``make ir-bound`` 16.0 and 15.0 mV (pass); sign-off slack 36 of 36, electrical 13 of 13, grid, routing, ir (10.5 and 11.1 mV at the workload), DRC 3 of 3 and LVS 7 of 7 pass; scan shift, four-state and equivalence pass; no whole run
+     - +19.1 (sign-off slack, SS)
+     - 0
+     - +6.8 ps at FF (sign-off slack)
+     -
+     - 0 (sign-off drc, routing)
+     - 32,441 cells, 64.3% of the core
+     - 2026-12-26-layout-q.rst

@@ -166,10 +166,14 @@ and the integration notes now describe them, but no release names it yet.
   M2 rails of one row of packer cells between two via stacks, against the
   plan's 0.4 mV, while the mesh and M7 drop close to the plan. The default
   activity gives those cells 12.6 uW/um2, and the workload 0.96 uW/um2
-  (runs/2026-12-26-ir-bound-cause.rst). Via stacks at half the pitch or a
-  spread of that row would reach the cause, but either changes the routing
-  and needs a new whole run, so neither was tried. Sign-off's drop at the
-  full-rate workload passes (targets above).
+  (runs/2026-12-26-ir-bound-cause.rst). Layout Q, on branch `layout-q`,
+  puts the M5 straps every 2.7 um in place of 5.4 um, so every rail reaches a
+  via stack within 1.35 um. It drops 16.0 mV (VDD) and 15.0 mV (VSS) at the
+  bound, and its `--only` runs of slack, electrical, grid, routing, drop, DRC
+  and LVS pass, as do its own checks (runs/2026-12-26-layout-q.rst). It has
+  had no whole sign-off run, so it is not merged, and layout P1 stays the
+  signed-off layout. Sign-off's drop at the full-rate workload passes on both
+  (targets above).
 - CI takes about 58 minutes against the 30-minute aim. Two rehearsals of
   `.ci/run` on clean clones with an empty HOME, on this machine beside a
   three-job gate-level simulation, took 4,983 s with the steps in their old

@@ -26,9 +26,10 @@ passing (runs/2026-12-25-signoff-layout-p1.rst). Every figure below comes
 from that run unless the row names another. Layout P1 is layout P (the walker
 long paths, the expand stage's early reads and the clock gate copies) with
 the routed-layout ECO that gives the 32 scan control branch buffers their
-SLVT twin. The commits after `cfed3e8` add bench checks, scripts, run records
-and documents, and change neither the RTL, the constraints nor the flow, so
-`make` builds the same layout from this commit.
+SLVT twin. The commits after `cfed3e8` add bench checks, scripts, the CI
+order, the pending list, run records and documents, and change neither the
+RTL, the constraints nor the flow, so `make` builds the same layout from this
+commit.
 
 Five aims of the closure work are missed and stand in signoff/pending as the
 project's own rows (key `aim:`), which sign-off reads but does not judge: the

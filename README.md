@@ -144,6 +144,7 @@ and the integration notes now describe them, but no release names it yet.
   +8.6 ps and, with the repair aimed 10 ps above zero, at +1.2 ps), so it
   stays open. The repair's aim above zero gave the walker +54.7 ps on the
   long path RTL alone but did not carry over once the early reads joined.
+  Layout Q's placement of the same RTL gave +22.8 ps.
 - 11,557 hold cells, against an aim of 10,000, and 64.4% final utilization
   against an aim of 63%. The SRAM inputs (50 ps of hold in their timing view)
   and the input ports, whose capture flops take their clock up to 34 ps after

@@ -413,3 +413,12 @@ standard-cell area after the stage.
      - 0 (sign-off drc, routing)
      - 32,441 cells, 64.3% of the core
      - 2026-12-26-layout-q.rst
+   * - gate-level bench with the span check, 2026-12-26, bench of commit 354c360 on layout P1's synthesized and final netlists
+     - ``signoff run --only gatesim -j 3``: 24 of 24 pass in 19,036 s beside other runs; the rates run's span pair passes on both netlists
+     -
+     -
+     -
+     -
+     -
+     - layout P1
+     - 2026-12-25-signoff-layout-p1.rst

@@ -54,7 +54,7 @@ those aims the block is not signed off (Open items).
 | DRC by the kit's deck | no error beyond a stock block's | 0 errors, 3 of 3 (190 of the die's 950 windows, as the check draws them) | sign-off `drc` |
 | LVS, antennas | clean | LVS pass, 7 of 7 (metal traced to the cells' pins; the kit has no LVS deck), antennas N/A (no kit rules) | sign-off `lvs` |
 | crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings` |
-| gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 (the bench of `cfed3e8`; not run with the later span check) | sign-off `gatesim` |
+| gate-level bench, synthesized and final netlists | pass | pass, 24 of 24; with the later span check also 24 of 24 (`signoff run --only gatesim` of commit `354c360` on layout P1's netlists, 2026-12-26, 5 h 17 min at three jobs) | sign-off `gatesim` |
 | equivalence, RTL to the synthesized and final netlists | proved | pass, equiv 6 of 6 and rtl 6 of 6; the own proof of the final netlist with its 1,569 clock gate cells, through the synthesized netlist and with no unknown RTL value taken as don't-care, gave EQUIVALENT in the CI rehearsal of `a18378a` (layout P) | sign-off `equiv`, `make equiv-final` |
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s (estimate, doc/performance.rst) | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |

@@ -183,9 +183,18 @@ Not checked
 - The commits merged after this run change the bench, scripts and documents,
   not the RTL, the constraints or the flow. The rates set gained the block
   queue span check. Its ``bench``, ``coverage`` and ``mutants`` checks passed
-  on ``06d4deb`` (27 of 30 and 19 of 20), but ``gatesim`` was not run with
-  it, and its two new operations will not match this run's recorded rates
-  by number in the next whole run.
+  on ``06d4deb`` (27 of 30 and 19 of 20). Its two new operations will not
+  match this run's recorded rates by number in the next whole run.
+
+Gate-level bench with the span check
+------------------------------------
+
+On 2026-12-26, ``signoff run --only gatesim -j 3`` ran the bench of commit
+``354c360``, with the span check, on this run's synthesized and final
+netlists, in a worktree whose build folder was this run's. It passed 24 of 24
+in 19,036 s beside the CI rehearsals and layout Q's checks. Each netlist's
+rates run printed 265 operations with no failure, so the span pair passes on
+both.
 - The drc check ran on 190 of the die's 950 windows, as it draws them.
 - The flow's time without other runs beside it (10 min 17 s) is not the CI's,
   where the tests run beside the flow.

@@ -185,6 +185,9 @@ Not checked
   queue span check. Its ``bench``, ``coverage`` and ``mutants`` checks passed
   on ``06d4deb`` (27 of 30 and 19 of 20). Its two new operations will not
   match this run's recorded rates by number in the next whole run.
+- The drc check ran on 190 of the die's 950 windows, as it draws them.
+- The flow's time without other runs beside it (10 min 17 s) is not the CI's,
+  where the tests run beside the flow.
 
 Gate-level bench with the span check
 ------------------------------------
@@ -195,6 +198,3 @@ netlists, in a worktree whose build folder was this run's. It passed 24 of 24
 in 19,036 s beside the CI rehearsals and layout Q's checks. Each netlist's
 rates run printed 265 operations with no failure, so the span pair passes on
 both.
-- The drc check ran on 190 of the die's 950 windows, as it draws them.
-- The flow's time without other runs beside it (10 min 17 s) is not the CI's,
-  where the tests run beside the flow.

@@ -4,6 +4,7 @@ module dte_fill (
     input  wire              rst,
     input  wire              test_enable,
     input  wire              port_close,
+    input  wire              start,
 
     input  wire [511:0]      fill_tdata,
     input  wire [63:0]       fill_tkeep,
@@ -20,6 +21,7 @@ module dte_fill (
     output wire [8*64-1:0]   fill_wr_data,
 
     output wire              fill_idle,
+    output wire              fill_drained,
     output wire              fill_starved,
     output reg               fill_dropped
 );
@@ -121,6 +123,7 @@ module dte_fill (
     end
 
     wire skid_valid_next = skid_load | (skid_valid & ~head_moves);
+    wire port_valid_next = transfer | (port_valid & ~(head_moves & ~skid_valid));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -128,7 +131,7 @@ module dte_fill (
             skid_valid <= 1'b0;
             ready      <= 1'b0;
         end else begin
-            port_valid <= transfer | (port_valid & ~(head_moves & ~skid_valid));
+            port_valid <= port_valid_next;
             skid_valid <= skid_valid_next;
             ready      <= ~skid_valid_next;
         end
@@ -149,15 +152,40 @@ module dte_fill (
 
     assign head_moves = head_valid & (&(~head_write | slot_free));
 
+    wire [7:0] slot_valid_next = slot_load | (slot_valid & ~fill_wr_done);
+
     always @(posedge clk) begin
         if (rst) begin
             slot_valid   <= 8'd0;
             fill_dropped <= 1'b0;
         end else begin
-            slot_valid   <= slot_load | (slot_valid & ~fill_wr_done);
+            slot_valid   <= slot_valid_next;
             fill_dropped <= head_moves & head_drop;
         end
     end
+
+    // WORDS PENDING AT THE START
+    // The operation waits only for the beats and words held when it starts, a beat taken in the
+    // start cycle included. Beats leave in order, so while old beats remain the head is one of
+    // them, and the words it loads are old too. Beats taken later are written beside the gather.
+    reg [1:0] old_beats;
+    reg [7:0] old_slots;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            old_beats <= 2'd0;
+            old_slots <= 8'd0;
+        end else if (start) begin
+            old_beats <= {1'b0, port_valid_next} + {1'b0, skid_valid_next};
+            old_slots <= slot_valid_next;
+        end else begin
+            if (head_moves && old_beats != 2'd0)
+                old_beats <= old_beats - 2'd1;
+            old_slots <= (old_slots & ~fill_wr_done) | (slot_load & {8{old_beats != 2'd0}});
+        end
+    end
+
+    assign fill_drained = (old_beats == 2'd0) & (old_slots == 8'd0);
 
     wire [7:0] slot_starved;
 

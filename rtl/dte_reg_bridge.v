@@ -121,9 +121,13 @@ module dte_reg_bridge (
 
     // CORE SIDE
 
+    // The request synchronizer and ack have no core reset, so that a core reset cannot take back
+    // an acknowledge once raised: the management side may already have taken it, and the core
+    // side must not answer the same request again. ack falls only when req is seen low, in reset
+    // too, which also clears it after power-on once the management reset has cleared req.
     dte_sync u_req_sync (
         .clk (clk),
-        .rst (rst),
+        .rst (1'b0),
         .d   (req),
         .q   (req_seen)
     );
@@ -138,7 +142,6 @@ module dte_reg_bridge (
         if (rst) begin
             core_busy <= 1'b0;
             core_abort <= 1'b0;
-            ack <= 1'b0;
             acc_req <= 1'b0;
         end else begin
             acc_req <= core_capture;
@@ -151,11 +154,14 @@ module dte_reg_bridge (
                 if (acc_done)
                     core_busy <= 1'b0;
             end
-            if (core_respond)
-                ack <= 1'b1;
-            else if (!req_seen)
-                ack <= 1'b0;
         end
+    end
+
+    always @(posedge clk) begin
+        if (core_respond)
+            ack <= 1'b1;
+        else if (!req_seen)
+            ack <= 1'b0;
     end
 
     // Capture and read-data registers, clocked only when they load

@@ -17,7 +17,7 @@ module dte_walker_issue #(
     input  wire [3:0]           blk_status,
     output wire                 blk_space,
     output wire                 blk_kill,
-    input  wire                 fill_idle,
+    input  wire                 fill_drained,
     input  wire                 fill_starved,
     input  wire                 rx_start,
     input  wire                 rx_report_valid,
@@ -433,7 +433,7 @@ module dte_walker_issue #(
                 next_select <= {next_select[QUEUE_DEPTH-2:0], next_select[QUEUE_DEPTH-1]};
             queue_count  <= queue_count + {3'd0, c2_valid} - {2'd0, pops};
 
-            if (fill_idle)
+            if (fill_drained)
                 running <= 1'b1;
             if (do_end)
                 ended <= 1'b1;

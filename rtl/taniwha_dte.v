@@ -147,6 +147,7 @@ module taniwha_dte #(
     wire [3:0]  status;
     wire [31:0] elements;
     wire        fill_idle;
+    wire        fill_drained;
     wire        fill_starved;
     wire        fill_dropped;
     wire [15:6] fill_base;
@@ -227,7 +228,7 @@ module taniwha_dte #(
         .win_disp          (win_disp),
         .win_index         (win_index),
         .win_wdata         (win_wdata),
-        .fill_idle         (fill_idle),
+        .fill_drained      (fill_drained),
         .fill_starved      (fill_starved),
         .rx_report_valid   (rx_report_valid),
         .rx_report_bytes   (rx_report_bytes),
@@ -434,6 +435,7 @@ module taniwha_dte #(
         .fill_tvalid     (fill_tvalid),
         .fill_tready     (fill_tready),
         .port_close      (core_port_close),
+        .start           (start),
         .fill_base       (fill_base),
         .fill_base_write (fill_base_write),
         .fill_wr_done    (fill_wr_done),
@@ -441,6 +443,7 @@ module taniwha_dte #(
         .fill_wr_word    (fill_wr_word),
         .fill_wr_data    (fill_wr_data),
         .fill_idle       (fill_idle),
+        .fill_drained    (fill_drained),
         .fill_starved    (fill_starved),
         .fill_dropped    (fill_dropped)
     );

@@ -75,6 +75,7 @@ module dte_fill_drop_proof;
     wire [103:0] original_wr_word;
     wire [511:0] original_wr_data;
     wire         original_idle;
+    wire         original_drained;
     wire         original_starved;
     wire         original_dropped;
     wire         original_acc_done;
@@ -99,6 +100,7 @@ module dte_fill_drop_proof;
         .rst             (rst),
         .test_enable     (test_enable),
         .port_close      (port_close),
+        .start           (original_start),
         .fill_tdata      (fill_tdata),
         .fill_tkeep      (fill_tkeep),
         .fill_tlast      (fill_tlast),
@@ -111,6 +113,7 @@ module dte_fill_drop_proof;
         .fill_wr_word    (original_wr_word),
         .fill_wr_data    (original_wr_data),
         .fill_idle       (original_idle),
+        .fill_drained    (original_drained),
         .fill_starved    (original_starved),
         .fill_dropped    (original_dropped)
     );
@@ -155,6 +158,7 @@ module dte_fill_drop_proof;
     wire [103:0] mutant_wr_word;
     wire [511:0] mutant_wr_data;
     wire         mutant_idle;
+    wire         mutant_drained;
     wire         mutant_starved;
     wire         mutant_dropped;
     wire         mutant_acc_done;
@@ -179,6 +183,7 @@ module dte_fill_drop_proof;
         .rst             (rst),
         .test_enable     (test_enable),
         .port_close      (port_close),
+        .start           (mutant_start),
         .fill_tdata      (fill_tdata),
         .fill_tkeep      (fill_tkeep),
         .fill_tlast      (fill_tlast),
@@ -191,6 +196,7 @@ module dte_fill_drop_proof;
         .fill_wr_word    (mutant_wr_word),
         .fill_wr_data    (mutant_wr_data),
         .fill_idle       (mutant_idle),
+        .fill_drained    (mutant_drained),
         .fill_starved    (mutant_starved),
         .fill_dropped    (mutant_dropped)
     );
@@ -267,6 +273,7 @@ module dte_fill_drop_proof;
             assert (original_acc_rdata == mutant_acc_rdata);
             assert (original_irq_level == mutant_irq_level);
             assert (original_start == mutant_start);
+            assert (original_drained == mutant_drained);
             assert (original_op == mutant_op && original_etype == mutant_etype);
             assert (original_root == mutant_root && original_count == mutant_count);
             assert (original_base == mutant_base);
@@ -316,6 +323,8 @@ module dte_fill_drop_proof;
             assert (mutant_fill.port_valid == original_fill.port_valid);
             assert (mutant_fill.skid_valid == original_fill.skid_valid);
             assert (mutant_fill.slot_valid == original_fill.slot_valid);
+            assert (mutant_fill.old_beats == original_fill.old_beats);
+            assert (mutant_fill.old_slots == original_fill.old_slots);
             if (original_fill.port_valid)
                 assert (mutant_fill.port_write == original_fill.port_write
                         && mutant_fill.port_drop == original_fill.port_drop

@@ -24,7 +24,7 @@ module dte_stack_top_proof;
     (* anyseq *) wire        win_disp;
     (* anyseq *) wire [9:0]  win_index;
     (* anyseq *) wire [31:0] win_wdata;
-    (* anyseq *) wire        fill_idle;
+    (* anyseq *) wire        fill_drained;
     (* anyseq *) wire        fill_starved;
     (* anyseq *) wire        rx_report_valid;
     (* anyseq *) wire [6:0]  rx_report_bytes;
@@ -72,7 +72,7 @@ module dte_stack_top_proof;
         .win_disp          (win_disp),
         .win_index         (win_index),
         .win_wdata         (win_wdata),
-        .fill_idle         (fill_idle),
+        .fill_drained      (fill_drained),
         .fill_starved      (fill_starved),
         .rx_report_valid   (rx_report_valid),
         .rx_report_bytes   (rx_report_bytes),
@@ -141,7 +141,7 @@ module dte_stack_top_proof;
         .win_disp          (win_disp),
         .win_index         (win_index),
         .win_wdata         (win_wdata),
-        .fill_idle         (fill_idle),
+        .fill_drained      (fill_drained),
         .fill_starved      (fill_starved),
         .rx_report_valid   (rx_report_valid),
         .rx_report_bytes   (rx_report_bytes),

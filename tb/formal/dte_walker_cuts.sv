@@ -71,7 +71,7 @@ module dte_walker_issue #(
     input  wire [3:0]           blk_status,
     output wire                 blk_space,
     output wire                 blk_kill,
-    input  wire                 fill_idle,
+    input  wire                 fill_drained,
     input  wire                 fill_starved,
     input  wire                 rx_start,
     input  wire                 rx_report_valid,

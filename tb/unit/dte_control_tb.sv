@@ -384,9 +384,13 @@ module dte_control_tb;
     logic ack_before_reset = 1'b0;
     logic core_reset_happened = 1'b0;
 
+    // An acknowledge raised by the edge at which the core side enters reset is
+    // kept through the reset, so it counts as given before the reset.
     always @(posedge core_clk) begin
         bridge_core_rst_last <= bridge_core_rst;
         core_abort_last <= u_bridge.core_abort;
+        if (u_bridge.ack && !core_reset_happened)
+            ack_before_reset = 1'b1;
         if (bridge_core_rst && !bridge_core_rst_last) begin
             core_reset_happened = 1'b1;
             if (!u_bridge.req)
@@ -402,8 +406,6 @@ module dte_control_tb;
             aborts++;
         if (acc_req && core_reset_happened && !bridge_core_rst)
             acc_after_reset++;
-        if (u_bridge.ack && !core_reset_happened)
-            ack_before_reset = 1'b1;
     end
 
     always @(posedge mgmt_clk) begin

@@ -48,6 +48,7 @@ module dte_gather_unit_tb;
         .rst             (rst),
         .test_enable     (1'b0),
         .port_close      (port_close),
+        .start           (1'b0),
         .fill_tdata      (fill_tdata),
         .fill_tkeep      (fill_tkeep),
         .fill_tlast      (fill_tlast),
@@ -60,6 +61,7 @@ module dte_gather_unit_tb;
         .fill_wr_word    (fill_wr_word),
         .fill_wr_data    (fill_wr_data),
         .fill_idle       (fill_idle),
+        .fill_drained    (),
         .fill_starved    (fill_starved),
         .fill_dropped    (fill_dropped)
     );

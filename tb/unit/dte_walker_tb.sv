@@ -22,7 +22,7 @@ module dte_walker_tb;
     logic                win_disp = 1'b0;
     logic [9:0]          win_index = 10'd0;
     logic [31:0]         win_wdata = 32'd0;
-    logic                fill_idle = 1'b1;
+    logic                fill_drained = 1'b1;
     logic                fill_starved = 1'b0;
     logic                rx_report_valid = 1'b0;
     logic [6:0]          rx_report_bytes = 7'd0;
@@ -68,7 +68,7 @@ module dte_walker_tb;
         .win_disp          (win_disp),
         .win_index         (win_index),
         .win_wdata         (win_wdata),
-        .fill_idle         (fill_idle),
+        .fill_drained      (fill_drained),
         .fill_starved      (fill_starved),
         .rx_report_valid   (rx_report_valid),
         .rx_report_bytes   (rx_report_bytes),
@@ -283,7 +283,7 @@ module dte_walker_tb;
     always @(negedge clk) begin
         if (!rst) begin
             if (iss_valid && !idle_seen)
-                fail("issue before fill_idle");
+                fail("issue before fill_drained");
             if (iss_valid != ((|iss_lane_valid) || iss_end))
                 fail("iss_valid does not match the lanes and the end marker");
             if (iss_end && (|iss_lane_valid))
@@ -522,7 +522,7 @@ module dte_walker_tb;
         claimed_bytes       = 0;
         expect_reduce_size8 = etype_code[0];
         idle_seen           = (idle_delay == 0);
-        fill_idle           = (idle_delay == 0);
+        fill_drained           = (idle_delay == 0);
 
         @(negedge clk);
         start_cycle = cycle;
@@ -567,13 +567,13 @@ module dte_walker_tb;
                 res_pulsed = 1'b1;
             rx_packet_done  = reduce && (end_count == 1 && cycle == end_cycle + 8);
             if (idle_delay != 0 && cycle > first_issue && watchdog == idle_delay) begin
-                fill_idle = 1'b1;
+                fill_drained = 1'b1;
             end
             fill_starved = ($urandom_range(99) < starve_percent);
             @(negedge clk);
             if (fill_starved && iss_valid)
                 fail("issue in the cycle after fill_starved");
-            if (fill_idle)
+            if (fill_drained)
                 idle_seen = 1'b1;
             if (done) begin
                 saw_done = 1'b1;
@@ -590,7 +590,7 @@ module dte_walker_tb;
         rx_report_valid = 1'b0;
         res_packet_done = 1'b0;
         rx_packet_done  = 1'b0;
-        fill_idle       = 1'b1;
+        fill_drained       = 1'b1;
 
         if (end_count != 1)
             fail($sformatf("%s: %0d end markers", name, end_count));

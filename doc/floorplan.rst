@@ -206,7 +206,7 @@ Power grid
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 2.7
      - core and over the SRAMs
    * - M6
      - horizontal
@@ -229,8 +229,9 @@ Power grid
      - 21.6
      - the whole block, and the block's supply pins
 
-The M5 and M6 straps come every 20 rows, so no rail runs more than 5.4 um
-from a via. M8 and M9 come every fourth M6 strap. M6 and M8 both run
+The M5 straps of each net come every 2.7 um, so no point of a rail lies more
+than 1.35 um from a via stack. The M6 straps come every 20 rows, and M8 and M9
+every fourth M6 strap. M6 and M8 both run
 horizontally, so the vertical M7 straps carry the vias between them, and
 two of them for each net carry a whole 21.6 um column of current (power
 plan, drop by stage). They take 10% of the M7 tracks from signals. The kit

@@ -115,23 +115,23 @@ by side. The band that a strap serves is the pitch of that net's straps.
    * - M1 and M2 rails, in parallel
      - 0.018
      - 0.54
-     - 5.4 (M5)
-     - 0.4
+     - 2.7 (M5)
+     - 0.1
    * - vias M2 to M5, one cut each
      -
      -
      -
-     - 1.0
+     - 0.5
    * - M5 straps
      - 0.12
-     - 5.4
+     - 2.7
      - 5.4 (M6)
-     - 0.6
+     - 0.3
    * - vias M5 to M6, two cuts
      -
      -
      -
-     - 1.3
+     - 0.7
    * - M6 straps
      - 0.288
      - 5.4
@@ -161,7 +161,7 @@ by side. The band that a strap serves is the pitch of that net's straps.
      -
      -
      -
-     - 13.5 (1.9%)
+     - 11.8 (1.7%)
 
 The M7 straps carry the current of a whole 21.6 um cell down the length of
 that cell, so they set the largest share after the mesh. One strap of 0.544 um

@@ -27,9 +27,11 @@ idle, and waiting for the acknowledge. A normal access runs as follows:
 - The core side drops ``ack`` once it sees ``req`` low. The management side
   goes back to idle once it sees ``ack`` low.
 
-With the clocks as built, ``reg_ack`` comes two to three ``mgmt_clk`` cycles
-after the access starts, and back-to-back accesses take about seven cycles
-each. The management side never samples ``reg_req`` on the edge that ends the
+With the clocks as built, ``reg_ack`` is high in the fourth ``mgmt_clk``
+cycle after an idle bridge takes the request. An access that follows another
+directly starts while the bridge still waits for the acknowledge to fall, so
+its ``reg_ack`` is high in the sixth cycle after it starts, and back-to-back
+accesses take seven cycles each. The management side never samples ``reg_req`` on the edge that ends the
 ``reg_ack`` cycle, because it always spends a cycle in the wait state first,
 so a requester that keeps ``reg_req`` high can change the fields after that
 edge.
@@ -54,7 +56,7 @@ loaded under a synchronized qualifier.
    * - ``req``
      - management
      - core, ``u_req_sync``
-     - synchronizer, resets to 0
+     - synchronizer, no reset
    * - ``ack``
      - core
      - management, ``u_ack_sync``
@@ -92,15 +94,21 @@ are open during reset and in scan mode.
 Resets during an access
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the core side's state and ``ack``, but not the holding
-registers. After it, a request that is still seen high with ``ack`` low is
-taken as a new access and performed again on the reset register values. If
-the acknowledge had already reached the management side, that side completes
-with the read data from before the reset, which the read-data holding register
-kept. In the short window where the management side has taken the acknowledge
-but the core side still sees the old request after its reset, a write is
-performed twice. This matches the interface, because the second write lands
-on reset values, as a repeated write would.
+A core reset clears the core side's state, but not ``ack``, the request
+synchronizer or the holding registers. ``ack`` falls only when ``req`` is seen
+low, in reset too, so an acknowledge once raised stays high until the
+management side has taken it and dropped ``req``. That side then completes
+with the read data from before the reset, and the core side takes no access
+while ``ack`` is high. The access is therefore not performed again, and
+``hold_rdata`` keeps its value until it has been sampled. An access that the
+core side had taken but not yet acknowledged is seen after the reset as a
+request with ``ack`` low, and is performed again on the reset register values.
+A write that reached ``dte_regs`` in the last cycle before the reset is
+cleared with the registers, so only its repeat remains.
+
+After power-on, ``ack`` and the request synchronizer are unknown until the
+management reset has cleared ``req``, as ``req`` itself is. They clear two and
+three core cycles later, whichever reset ends first.
 
 A management reset drops ``req``. The acknowledge synchronizer resets to 1,
 so after the reset the management side waits until the core side has
@@ -155,8 +163,9 @@ The ports close two edges before the units reset, so a beat accepted on the
 last open edge reaches logic that is not yet in reset. On release, ``rst_q``
 falls one edge early (it is ``sync_second & port_close_q``), so the tree and
 ``port_close`` fall on the same edge and no port is open while the logic
-behind it is still in reset. The ports reopen at edge 4, within the four
-cycles that the interface allows. A plain chain from ``port_close`` to
+behind it is still in reset. ``port_close`` falls at edge 4, and
+``rx_tready`` and ``fill_tready`` rise at edge 5, within the eight cycles that
+the interface allows. A plain chain from ``port_close`` to
 ``rst`` would reopen the ports two edges before the units leave reset.
 
 With ``scan_mode`` high, ``port_close`` and ``rst`` follow the inverted pin
@@ -174,8 +183,8 @@ units.
 
 - Core, 8 ``core_clk`` cycles: the units get at least six cycles of ``rst``,
   where each clears its state in one. The core side of the bridge needs
-  nothing more, since it takes a still-high request after the reset as a new
-  access.
+  nothing more. It keeps a raised acknowledge through the reset and takes a
+  still-high request with ``ack`` low as a new access.
 - Management, 8 ``mgmt_clk`` cycles: the bridge's management side and the
   interrupt synchronizer get at least six cycles of ``rst``. ``req`` then
   stays low for the reset plus at least two cycles while the acknowledge

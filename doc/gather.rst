@@ -147,7 +147,14 @@ banks free the port takes one beat a cycle.
 Every slot counts the cycles it has waited. ``fill_starved`` is high while any
 slot has waited 16 cycles or more, and the walker then leaves one issue cycle
 empty, in which every pending word is taken. ``fill_idle`` is high when the port
-register and all slots are empty.
+register and all slots are empty, and drives ``STATUS.FILL_PENDING``.
+
+At the ``start`` pulse the unit counts the beats held in the port and skid
+registers (one taken in that cycle included) and marks the slots then
+pending. Beats leave in order, so the words that the counted beats load are
+marked as well. ``fill_drained`` is high once every marked word is written,
+and the walker runs from then on. Beats taken after the start are written
+beside the gather and do not hold the operation back.
 
 Gate depth
 ----------

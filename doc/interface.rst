@@ -10,7 +10,10 @@ registers. Everything a testbench needs to check the block is here.
 Ports
 -----
 
-All stream ports are AXI4-Stream. A beat is transferred on a rising edge of
+All stream ports are AXI4-Stream. The receive port drops the kept bytes that
+follow a null byte in a beat (Operations), so the receive path must send each
+beat's data bytes from byte 0 with no null byte between them. A beat is
+transferred on a rising edge of
 ``core_clk`` at which ``tvalid`` and ``tready`` are both high. Byte ``j`` of a
 beat is ``tdata[8*j+7:8*j]`` and is qualified by ``tkeep[j]``.
 
@@ -151,7 +154,10 @@ beat is ``tdata[8*j+7:8*j]`` and is qualified by ``tkeep[j]``.
      - out
      - 1
      - mgmt
-     - interrupt, high while ``STATUS.DONE`` and ``IRQ_ENABLE.DONE`` are set
+     - interrupt, high while ``STATUS.DONE`` and ``IRQ_ENABLE.DONE`` are set.
+       It follows a change of ``DONE`` or ``IRQ_ENABLE.DONE`` within four
+       ``mgmt_clk`` cycles, and again within eight ``mgmt_clk`` cycles after
+       ``mgmt_rst_n`` is released
    * - ``scan_en``
      - in
      - 1
@@ -184,15 +190,17 @@ The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable until the cycle in which ``reg_ack`` is high. That cycle completes the
 access, and ``reg_rdata`` is valid in it. After a management reset,
 ``reg_rdata`` is 0 until the first read completes. If ``reg_req`` is still high
-in the next cycle, a new access starts. An access takes about eight ``mgmt_clk``
-cycles, because the request and the acknowledge each cross between the clocks.
+in the next cycle, a new access starts. An access completes within eight
+``mgmt_clk`` cycles of the edge at which it starts, unless it meets a core
+reset.
 ``reg_ack`` is never held back by an operation.
 
 Registers
 ---------
 
 Addresses are 32-bit word addresses on ``reg_addr``. Reads of addresses that
-are not listed return 0, and writes to them are ignored.
+are not listed return 0, and writes to them are ignored. Bits that no field
+names read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +225,8 @@ are not listed return 0, and writes to them are ignored.
      - R, W1C
      - 0
      - bit 0 ``BUSY``, bit 1 ``DONE`` (W1C), bit 2 ``REJECTED`` (W1C),
-       bit 3 ``FILL_DROPPED`` (W1C), bit 4 ``FILL_PENDING``,
+       bit 3 ``FILL_DROPPED`` (W1C), bit 4 ``FILL_PENDING``, 1 while a fill
+       beat that the port has taken still has a word to write,
        bits 11:8 ``ERROR`` of the last operation
    * - 0x003
      - ``IRQ_ENABLE``
@@ -296,8 +305,10 @@ Outcomes of accesses that meet
    * - ``START`` while ``BUSY``
      - ignored, ``STATUS.REJECTED`` is set
    * - ``START`` while fill words are pending
-     - the operation starts once the pending words are written, so it gathers
-       every fill beat accepted before the ``START`` write completed
+     - the operation starts once the words pending at the ``START`` are
+       written, so it gathers every fill beat accepted before the ``START``
+       access started. A beat accepted during the access is gathered old or
+       new
    * - write to ``ROOT``, ``COUNT``, ``BASE`` or ``MODE`` while ``BUSY``
      - accepted, used by the next operation
    * - write to ``FILL_BASE`` during a fill packet
@@ -307,9 +318,10 @@ Outcomes of accesses that meet
    * - access in progress when ``mgmt_rst_n`` is asserted
      - gets no ``reg_ack``. A write may or may not have taken effect
    * - access in progress when ``core_rst_n`` is asserted
-     - completes after the core reset ends. If its acknowledge had already
-       crossed, it completes with the data read before the reset. Otherwise
-       it is performed again after the reset, on the reset register values
+     - completes after the core reset ends. If the core side had already
+       acknowledged it, it completes with the data read before the reset,
+       since a core reset does not take back an acknowledge. Otherwise it is
+       performed again after the reset, on the reset register values
 
 Descriptors
 -----------
@@ -350,7 +362,10 @@ A descriptor entry is 128 bits, two 64-bit words. There are 256 entries.
      - bytes between consecutive instances of this type (unsigned). Not read
        for a field entry
 
-Bits not named are ignored. The extent of a leaf is its element size: 4 bytes
+Bits not named are ignored, and so are the fields that an entry's kind does
+not use (a field entry's count and extent, a struct's block length, the child
+of a leaf, the ltype of a derived child, and the offset bits above the first
+entry of an indexed type or struct). The extent of a leaf is its element size: 4 bytes
 for int32 and fp32, 8 for int64 and fp64.
 
 A type ``T`` placed at byte address ``A`` gives its elements in this order:
@@ -480,9 +495,12 @@ receive packet is then discarded through its ``rx_tlast``.
        leaf type other than ``MODE[5:4]`` in a reduce
 
 A ``DEPTH`` or ``KIND`` error counts where the walk reaches the faulty
-descriptor, even if it would give no element. A leaf ``TYPE`` error counts at
-the first element of that leaf. An element that is both misaligned and outside
-the buffer gives ``ALIGN``. A rejected start is an operation that
+descriptor, even if it would give no element. The root when ``COUNT`` is 0,
+the child of a level with a count or block length of 0, and the field entries
+of a struct with no fields are not reached and give no error. A leaf ``TYPE``
+error counts at the first element of that leaf. An element with several
+errors gives the first of ``TYPE``, ``ALIGN``, ``RANGE`` and ``RX_SHORT``. A
+rejected start is an operation that
 sends one null beat with ``res_tlast`` and, in a reduce, discards one receive
 packet. A 64-bit element at an address that is 4 but not 8 modulo 8 is
 allowed in a ``COPY`` and is moved as two 32-bit pieces.
@@ -508,8 +526,8 @@ cycle, which bounds the wait. The order of a fill write and a gather read of
 the same word during an operation is free: the gather sees the old or the new
 word. A fill write to a word that an early read of the expand stage has
 already read is allowed, since the order of fill and gather is free and the
-reads of one word still follow element order. An operation does not start
-while fill words are pending (see above). The fill port accepts one beat a
+reads of one word still follow element order. An operation starts once the
+fill words pending at its ``START`` are written (see above). The fill port accepts one beat a
 cycle while no gather uses its banks.
 
 Resets
@@ -533,7 +551,7 @@ goes to logic that is not yet in reset.
      - 8 ``core_clk`` cycles
      - every core register: the operation, the receive and result buffers,
        the pending fill words, the registers at their reset values, the core
-       side of the register bridge. The staging buffer and both windows keep
+       side of the register bridge but for an acknowledge already given. The staging buffer and both windows keep
        their contents
    * - ``mgmt_rst_n``
      - 8 ``mgmt_clk`` cycles

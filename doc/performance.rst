@@ -114,19 +114,19 @@ cycles, with the default parameters.
      - 15,000
      - 1,875
      - 8.00
-   * - int64 blocks of 4 at a gap of 24 or 32 words
+   * - int64 blocks of 4 at a gap of 24 or 32 words, expand stage alone
      - 256
      - 32
      - 8.00
-   * - int64 blocks of 4 at a gap of 25 or 26 words
+   * - int64 blocks of 4 at a gap of 25 or 26 words, expand stage alone
      - 256
      - 43
      - 5.95
-   * - int64 blocks of 4 at a gap of 27 words
+   * - int64 blocks of 4 at a gap of 27 words, expand stage alone
      - 256
      - 52
      - 4.92
-   * - int64 blocks of 4 at a gap of 28 to 31 words
+   * - int64 blocks of 4 at a gap of 28 to 31 words, expand stage alone
      - 256
      - 64
      - 4.00
@@ -148,9 +148,11 @@ cycles, with the default parameters.
      - 6.00
 
 Blocks shorter than eight elements give as many elements a cycle as they
-hold, since one block goes to one issue. At a gap of 25 to 31 words the tail
-of one block and the head of the next share banks at different rows, so the
-issue carries fewer elements.
+hold, since the walk gives one block a cycle (4.00 for int64 blocks of 4 at
+every gap). The rows marked expand stage alone count the issue cycles of that
+stage with its queue kept full. At a gap of 25 to 31 words the tail of one
+block and the head of the next share banks at different rows, so the issue
+carries fewer elements.
 
 Open
 ----

@@ -194,7 +194,7 @@ Walker (``dte_walker``)
 Inputs: ``start`` (pulse), ``op[2:0]``, ``etype[1:0]``, ``root[7:0]``,
 ``count[23:0]``, ``base[31:0]``; ``win_req`` (pulse), ``win_we``,
 ``win_disp`` (0 descriptor window, 1 displacement window), ``win_index[9:0]``,
-``win_wdata[31:0]``; ``fill_idle``, ``fill_starved``; ``rx_report_valid``,
+``win_wdata[31:0]``; ``fill_drained``, ``fill_starved``; ``rx_report_valid``,
 ``rx_report_bytes[6:0]``, ``rx_report_last``; ``res_credit_return`` (pulse a
 beat), ``res_packet_done`` (pulse), ``rx_packet_done`` (pulse).
 
@@ -202,7 +202,7 @@ Outputs: ``busy``, ``done`` (pulse), ``status[3:0]``, ``elements[31:0]``;
 ``win_ack`` (pulse), ``win_rdata[31:0]``; ``rx_start`` (pulse); the issue bus.
 
 - ``start`` is given only while ``busy`` is low; window requests only while
-  ``busy`` is low. The walker waits for ``fill_idle`` before its first issue.
+  ``busy`` is low. The walker waits for ``fill_drained`` before its first issue.
 - A reduce starts with ``rx_start``, and its issue of ``k`` elements of size
   ``s`` needs ``k*s`` unclaimed bytes of credit. The credit is cleared at
   ``rx_start`` and rises by ``rx_report_bytes`` for each report.
@@ -313,10 +313,10 @@ beats, its port register included.
 Fill (``dte_fill``)
 ~~~~~~~~~~~~~~~~~~~
 
-Inputs: the fill port, ``port_close``, ``fill_base[15:6]``,
+Inputs: the fill port, ``port_close``, ``start`` (pulse), ``fill_base[15:6]``,
 ``fill_base_write`` (pulse), ``fill_wr_done[7:0]``. Outputs:
 ``fill_wr_valid``, ``fill_wr_word``, ``fill_wr_data``, ``fill_idle``,
-``fill_starved``, ``fill_dropped`` (pulse).
+``fill_drained``, ``fill_starved``, ``fill_dropped`` (pulse).
 
 Registers and bridge
 ~~~~~~~~~~~~~~~~~~~~
@@ -417,6 +417,20 @@ report, a review or a failing test, and is recorded with it.
        ``iss_held`` and the early reads
      - the pending goals ``bench_rate_op1`` and ``bench_rate_op3`` and design
        review case R2-3
+   * - fill unit: the beats and words pending at the start pulse are
+       counted, and the walker starts once they are written
+       (``fill_drained``) instead of when the fill port is idle
+     - a host that fills one beat a cycle, or one every other cycle, held an
+       operation back until the stream paused, against the interface's
+       outcome of a ``START`` while fill words are pending (top-level bench,
+       fill under a start)
+   * - register bridge: the core side's request synchronizer and ``ack``
+       have no core reset, and ``ack`` falls only when the request is seen
+       low
+     - a core reset that began after the acknowledge had crossed replayed
+       the access, so a write or ``START`` was performed twice and the read
+       data could change while the management side sampled it (control unit
+       bench, core reset after the acknowledge)
 
 The outline is fixed with the RTL. It was derived in the floorplan notes
 (Outline) from the first synthesis at a starting utilization of 62%.

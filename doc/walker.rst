@@ -218,7 +218,7 @@ with ``COUNT`` 0 write that last block at once.
 The block queue holds eight blocks. The walk step gives a block only while
 the queue, the three check stages and the block register in front of them
 hold fewer than eight, so no block is written over a queued one. A hold of
-the expand stage (no result credit, or ``fill_idle`` not yet seen) therefore
+the expand stage (no result credit, or ``fill_drained`` not yet seen) therefore
 leaves eight blocks queued. The queue entry of the head block is no longer
 read once the head register has loaded, so the count keeps one entry more
 free than the expand stage needs.
@@ -303,7 +303,7 @@ credit. Once the receive packet's last report has come and the next element
 lacks bytes, the end marker carries ``RX_SHORT``. At the end of the walk of a
 reduce the end marker waits for the last report and carries ``RX_LONG`` if
 bytes are left over. ``fill_starved`` holds issue for the cycle, and nothing
-is issued before ``fill_idle`` has been seen after ``start``.
+is issued before ``fill_drained`` has been seen after ``start``.
 
 Timing
 ------
@@ -762,7 +762,8 @@ Rates
 -----
 
 These are the rules that the walker meets. The figures come from the unit
-testbench with the default parameters and are in cycles of ``core_clk``.
+testbench with the default parameters and are in cycles of ``core_clk``. A
+block of length 0 takes a cycle, as a block with elements does.
 
 .. list-table::
    :header-rows: 1
@@ -786,11 +787,14 @@ testbench with the default parameters and are in cycles of ``core_clk``.
        split 64-bit blocks of 9: 8.00; blocks of 9, gap 25: 7.48 (``rates``
        operation 64); 4-byte blocks of 10, gap 29: 7.53 (sweep sets)
    * - blocks shorter than ``LANES`` at a collision-free gap
-     - ``LANES`` units a cycle while the walker keeps up
-     - blocks of 4, gap 24 or 32 words: 8.00
+     - as many units a cycle as a block holds, since the walk gives one block
+       a cycle (4.00 for 64-bit blocks of 4)
+     - expand stage alone, queue kept full: blocks of 4, gap 24 or 32 words:
+       8.00
    * - 64-bit blocks of 4 with a gap of 25 to 31 words modulo 32
-     - 4 to 6 units a cycle
-     - 25 and 26: 5.95, 27: 4.92, 28 to 31: 4.00
+     - 4 units a cycle, as at every gap
+     - expand stage alone, queue kept full: 25 and 26: 5.95, 27: 4.92, 28 to
+       31: 4.00
    * - indexed level with a leaf child, including a change of instance or root
        repeat
      - one block a cycle

@@ -420,6 +420,64 @@ module dte_control_tb;
         end
     end
 
+    // Accesses and start pulses at dte_regs
+    int acc_requests = 0;
+    int start_pulses = 0;
+    int starts_after_reset = 0;
+
+    always @(posedge core_clk) begin
+        if (acc_req)
+            acc_requests++;
+        if (start) begin
+            start_pulses++;
+            if (core_reset_happened && !bridge_core_rst)
+                starts_after_reset++;
+        end
+    end
+
+    // Read data held from the rise of ack until the management side loads it
+    logic        hold_watch = 1'b0;
+    logic        hold_ack_last = 1'b0;
+    logic [31:0] hold_at_ack;
+    longint      ack_rise_ps = -1;
+    longint      sample_ps = -1;
+    longint      core_reset_ps = -1;
+
+    always @(posedge core_clk) begin
+        hold_ack_last <= u_bridge.ack;
+        if (u_bridge.ack && !hold_ack_last && !hold_watch) begin
+            hold_watch = 1'b1;
+            hold_at_ack = u_bridge.hold_rdata;
+        end else if (hold_watch && u_bridge.hold_rdata !== hold_at_ack) begin
+            fail($sformatf("hold_rdata changed from 0x%08h to 0x%08h before the management side took it",
+                           hold_at_ack, u_bridge.hold_rdata));
+            hold_at_ack = u_bridge.hold_rdata;
+        end
+    end
+
+    // A request dropped without a load belongs to a management reset.
+    always @(posedge mgmt_clk) begin
+        if (!bridge_mgmt_rst && u_bridge.mgmt_state == 2'd2 && u_bridge.ack_seen) begin
+            if (sample_ps < 0)
+                sample_ps = longint'($time);
+            if (hold_watch && u_bridge.hold_rdata !== hold_at_ack)
+                fail("hold_rdata at the management load differs from its value at the rise of ack");
+            hold_watch = 1'b0;
+        end else if (!u_bridge.req) begin
+            hold_watch = 1'b0;
+        end
+    end
+
+    always @(posedge u_bridge.ack) begin
+        if (ack_rise_ps < 0)
+            ack_rise_ps = longint'($time);
+    end
+
+    always @(posedge bridge_core_rst) begin
+        if (core_reset_ps < 0)
+            core_reset_ps = longint'($time);
+    end
+
     int fill_base_writes = 0;
     logic [15:6] fill_base_seen;
 
@@ -816,6 +874,149 @@ module dte_control_tb;
         check_reg(IRQ_ENABLE, 32'h0);
     endtask
 
+    // Core reset pulse stepped in core cycles from the rise of ack
+    // kind 0 reads BASE, kind 1 writes BASE, kind 2 writes START.
+    int ack_reset_hits [0:2][0:2];
+
+    task automatic core_reset_ack_trial(input int kind, input int delay, input int length);
+        logic [31:0] value;
+        logic [11:0] addr;
+        logic [31:0] wdata;
+        longint request_ps;
+        longint edge_ps;
+        longint expected_ack_ps;
+        longint fall_ps;
+        int acks;
+        int requests;
+        int starts;
+        int lead;
+        int phase;
+        string trial;
+
+        case (kind)
+            0: trial = "read";
+            1: trial = "write";
+            default: trial = "START";
+        endcase
+        trial = $sformatf("%s with a core reset %0d cycles from ack, %0d cycles long", trial, delay, length);
+        addr = kind == 2 ? CONTROL : BASE;
+        wdata = kind == 2 ? 32'h1 : 32'h5A5A5A5A;
+        write_reg(BASE, 32'hA5A5A5A5);
+        wait (!u_bridge.ack);
+        mgmt_cycles(1);
+        acks = ack_count;
+        requests = acc_requests;
+        starts = start_pulses;
+        acc_after_reset = 0;
+        starts_after_reset = 0;
+        ack_before_reset = 1'b0;
+        core_reset_happened = 1'b0;
+        ack_rise_ps = -1;
+        sample_ps = -1;
+        core_reset_ps = -1;
+
+        // req rises lead + 1 management edges from here, the next core edge samples it and ack
+        // rises four core edges later. The pin is timed from that edge, and the lead lets it
+        // fall before req rises.
+        lead = 1 + 13 * core_ps / MGMT_PS;
+        fork
+            begin
+                mgmt_cycles(lead);
+                issue(kind != 0, addr, wdata);
+                wait_ack(value, limit + 20 + 2 * length * core_ps / MGMT_PS);
+                @(posedge mgmt_clk);
+                #1;
+                reg_req = 1'b0;
+            end
+            begin
+                @(posedge mgmt_clk);
+                request_ps = longint'($time) + lead * MGMT_PS;
+                @(posedge core_clk);
+                edge_ps = longint'($time);
+                expected_ack_ps = edge_ps + ((request_ps - edge_ps) / core_ps + 5) * core_ps;
+                fall_ps = expected_ack_ps + delay * core_ps + core_ps / 2;
+                if (fall_ps < edge_ps) begin
+                    fail($sformatf("%s: the pin would fall %0d ps in the past", trial, edge_ps - fall_ps));
+                    fall_ps = edge_ps;
+                end
+                #(fall_ps - edge_ps);
+                core_rst_n = 1'b0;
+                #(length * core_ps);
+                core_rst_n = 1'b1;
+            end
+        join
+        wait (!core_port_close);
+        core_cycles(12);
+        mgmt_cycles(2);
+
+        // Outcome by whether ack rose before the reset reached the bridge
+        if (!core_reset_happened) begin
+            fail($sformatf("%s: the core reset never reached the bridge", trial));
+            return;
+        end
+        expect_equal({trial, ": reg_ack count"}, ack_count, acks + 1);
+        if (ack_before_reset && ack_rise_ps != expected_ack_ps)
+            fail($sformatf("%s: ack rose at %0d ps, the sweep expected %0d ps", trial, ack_rise_ps, expected_ack_ps));
+        if (!ack_before_reset)
+            phase = 0;
+        else if (sample_ps < 0 || sample_ps > core_reset_ps)
+            phase = 1;
+        else
+            phase = 2;
+        ack_reset_hits[kind][phase]++;
+
+        if (ack_before_reset) begin
+            expect_equal({trial, ": accesses performed"}, acc_requests - requests, 1);
+            expect_equal({trial, ": accesses performed after the reset"}, acc_after_reset, 0);
+        end else begin
+            expect_equal({trial, ": accesses performed after the reset"}, acc_after_reset, 1);
+        end
+
+        case (kind)
+            0: expect_equal({trial, ": read data"}, value, ack_before_reset ? 32'hA5A5A5A5 : 32'h0);
+            1: begin
+                expect_equal({trial, ": base output"}, base, ack_before_reset ? 32'h0 : 32'h5A5A5A5A);
+                read_reg(BASE, value);
+                expect_equal({trial, ": BASE after the reset"}, value, ack_before_reset ? 32'h0 : 32'h5A5A5A5A);
+            end
+            default: begin
+                expect_equal({trial, ": start pulses after the reset"}, starts_after_reset, ack_before_reset ? 0 : 1);
+                if (ack_before_reset) begin
+                    expect_equal({trial, ": start pulses"}, start_pulses - starts, 1);
+                    read_reg(STATUS, value);
+                    expect_equal({trial, ": STATUS after the reset"}, value, 32'h0);
+                end
+                wait_idle();
+            end
+        endcase
+    endtask
+
+    task automatic test_core_reset_at_ack();
+        int last_delay;
+        string kinds [0:2];
+        kinds[0] = "read";
+        kinds[1] = "write";
+        kinds[2] = "START";
+
+        // From before the request to past the management load
+        last_delay = 3 * MGMT_PS / core_ps + 4;
+        for (int length = 8; length <= 24; length++) begin
+            for (int delay = -12; delay <= last_delay; delay++) begin
+                for (int kind = 0; kind < 3; kind++)
+                    core_reset_ack_trial(kind, delay, length);
+            end
+        end
+
+        for (int kind = 0; kind < 3; kind++) begin
+            $display("core reset around ack, %s: before ack %0d, ack raised and not loaded %0d, after the load %0d",
+                     kinds[kind], ack_reset_hits[kind][0], ack_reset_hits[kind][1], ack_reset_hits[kind][2]);
+            for (int phase = 0; phase < 3; phase++) begin
+                if (ack_reset_hits[kind][phase] == 0)
+                    fail($sformatf("no core reset of a %s met ack phase %0d", kinds[kind], phase));
+            end
+        end
+    endtask
+
     // Management reset pulse of the minimum length, anywhere in an access
     task automatic mgmt_reset_trial(input int offset_ps, input logic we, input int latency);
         logic [31:0] value;
@@ -973,6 +1174,7 @@ module dte_control_tb;
         test_windows();
         test_operation();
         test_fill_status();
+        test_core_reset_at_ack();
         test_resets();
 
         $display("core reset phases: request unseen %0d, busy %0d, ack not taken %0d, ack taken %0d, no access %0d",

@@ -559,6 +559,46 @@ top-queue-fails: $(TOP_QUEUE_SIM)/bench
 	grep -v "^- " $(TOP_QUEUE_SIM)/run.log | tail -1 | grep -q "^BENCH FAIL 1 failures"
 	grep -q "BENCH FAIL .* cycles first to last result beat, the operation before took" $(TOP_QUEUE_SIM)/run.log
 
+# START DURING A FILL STREAM
+# The fill_start set alone, on a copy of the top-level bench that sets the top's LANES to 4. The
+# bench itself names no parameter, so that it also takes the flat gate netlists.
+TOP_LANES4_SIM := build/test/top_lanes4
+.PHONY: top-fill-start-lanes4 top-fill-start-fails
+
+$(TOP_LANES4_SIM)/taniwha_dte_tb.sv: tb/taniwha_dte_tb.sv Makefile
+	mkdir -p $(@D)
+	sed 's/^    taniwha_dte dut ($$/    taniwha_dte #(.LANES(4)) dut (/' $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" = 2
+
+$(TOP_LANES4_SIM)/bench: $(TOP_LANES4_SIM)/taniwha_dte_tb.sv $(RTL_FILES) $(SIM_MODELS) tb/dte_tb_axis_check.sv
+	$(SIM_BUILD) --top-module $(BENCH_TOP_top) -Mdir $(@D)/obj -o ../bench tb/dte_tb_axis_check.sv $< $(RTL_FILES) \
+		$(SIM_MODELS) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+top-fill-start-lanes4: $(TOP_LANES4_SIM)/bench
+	$(TOP_LANES4_SIM)/bench +set=fill_start +period_ns=0.855 > $(TOP_LANES4_SIM)/run.log 2>&1; $(call PASSED,$(TOP_LANES4_SIM)/run.log)
+	test "$$(grep -c 'first result beat [0-9]* cycles after the START' $(TOP_LANES4_SIM)/run.log)" = 3
+	grep "first result beat" $(TOP_LANES4_SIM)/run.log
+
+# The same set on a copy of the fill unit whose drained flag waits for the port to go idle, as the
+# unit did before the words pending at the START were tracked. Both streams must fail the bound alone.
+START_SIM := build/test/fill_start_idle
+START_SIM_FILES := $(BENCH_FILES_top) $(filter-out rtl/dte_fill.v,$(RTL_FILES)) $(SIM_MODELS)
+
+$(START_SIM)/dte_fill.v: rtl/dte_fill.v Makefile
+	mkdir -p $(@D)
+	sed 's/^\( *assign fill_drained = \).*;$$/\1~port_valid \& ~(|slot_valid);/' $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" = 2
+
+$(START_SIM)/bench: $(START_SIM)/dte_fill.v $(START_SIM_FILES)
+	$(SIM_BUILD) --top-module $(BENCH_TOP_top) -Mdir $(@D)/obj -o ../bench $(START_SIM_FILES) $< \
+		> $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+top-fill-start-fails: $(START_SIM)/bench
+	$(START_SIM)/bench +set=fill_start +period_ns=0.855 > $(START_SIM)/run.log 2>&1 || true
+	grep "BENCH FAIL [0-9.]* ns" $(START_SIM)/run.log
+	test "$$(grep -c 'BENCH FAIL [0-9.]* ns: .*: first result beat [0-9]* cycles after the START access began, over the bound' $(START_SIM)/run.log)" = 2
+	grep -v "^- " $(START_SIM)/run.log | tail -1 | grep -q "^BENCH FAIL 2 failures"
+
 # LAYOUT PICTURES
 runs/routed.png: $(FINAL_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1 \

@@ -40,6 +40,9 @@ order. The bench runs the records one by one:
    * - ``SPAN``
      - requires the next operation to take exactly the cycles of the one
        before it from its first to its last result beat
+   * - ``STREAM`` (packets, beats, interval, lead, bound)
+     - sends fill packets during the next operation and bounds its first
+       result beat (START during a fill stream, below)
    * - ``END``
      - ends the run
 
@@ -84,7 +87,8 @@ Runs
        fill word waits for one
    * - ``+set=fill +fill_traffic +gaps +seed=5``
      - the same fill records sent whole, with the fill traffic and random
-       gaps on the streams
+       gaps on the streams. Both fill runs end with a ``START`` during a fill
+       stream, whose beats have no gaps
    * - ``+set=workload``
      - the long fp64 ``SUM``, for the throughput figure
    * - ``+set=rates``
@@ -177,6 +181,9 @@ The run stops after ten failures.
 - An operation after a ``SPAN`` record must take exactly as many cycles from
   its first to its last result beat as the operation before it (Block queue
   after a hold, below).
+- An operation after a ``STREAM`` record must raise ``res_tvalid`` within the
+  record's bound, counted in core cycles from the management edge that starts
+  the ``START`` access (START during a fill stream, below).
 
 Block queue after a hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,6 +220,64 @@ only if the span check fails alone (57 cycles against 56).
 The check needs both operations at full rate, so it stands only in the plain
 rates run. Stream gaps, a late receive packet for every operation or result
 backpressure at ``START`` would move the beats for other reasons.
+
+START during a fill stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation starts once the fill words pending at its ``START`` are
+written, so a host that keeps filling must not hold it back (Taniwha-DTE
+interface, Outcomes of accesses that meet). For the operation after a
+``STREAM`` record, the bench sends the record's beats from ``fill.hex`` as
+one run of packets, without the random gaps of ``+gaps`` and without the
+traffic of ``+fill_traffic``. After a beat is taken, the next is offered
+``interval`` - 1 cycles later, so at an interval of 1 ``fill_tvalid`` stays
+high throughout. The ``START`` write is queued ``lead`` core cycles after the
+first beat is offered. The bench counts the core cycles from the management
+edge that starts the ``START`` access to the first edge with ``res_tvalid``
+high, so backpressure on the result stream does not count. It waits for the
+last beat before it goes on to the next record.
+
+The ``fill_start`` set, which also closes the fill set, runs a ``COPY`` of 16
+int64 words at 0x100 with no stream, then 50 cycles into 2,000 beats at
+0xA000 at one beat a cycle and at one every other cycle. The bound of 40
+cycles is the latency with no stream plus 8 cycles. The words pending at the
+``START`` (at most the port and skid beats and eight pending words) take up
+to 3 cycles to write while no gather runs, the phase of the two clocks can
+add 1, and 4 are kept for changes of the start-up latency that do not
+concern fill. A ``COPY`` of the stream's region after each stream checks that
+the fill port wrote the last packet in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - no stream
+     - one beat a cycle
+     - one beat every other cycle
+   * - RTL, eight lanes
+     - 31
+     - 31
+     - 31
+   * - RTL, four lanes (``make top-fill-start-lanes4``)
+     - 32
+     - 32
+     - 32
+   * - fill unit that waits for the port to go idle
+     - 31
+     - 1,960
+     - 3,959
+
+The figures are the same for every management clock phase that the seeds
+give, with and without ``+gaps``. ``make top-fill-start-lanes4`` builds a copy
+of the bench that sets the top's ``LANES`` to 4 and runs the ``fill_start``
+set. The bench itself sets no parameter, so that it also takes the flat gate
+netlists. ``make top-fill-start-fails`` runs the set on a copy
+of the fill unit whose drained flag waits for the port to go idle, and passes
+only if both streams fail the bound and nothing else fails.
+
+Only the last of the eight packets can be read back, because every packet
+writes the same 16,000 bytes. The earlier packets are checked by the stream
+check and the count of beats taken.
 
 Accesses while busy
 ~~~~~~~~~~~~~~~~~~~

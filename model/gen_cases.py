@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -19,6 +20,7 @@ OPERATION = 0x04
 RATE = 0x05
 LATE = 0x06
 SPAN = 0x07
+STREAM = 0x08
 
 # Descriptor entries 0, 254 and 255 are kept for the wrap-around struct, and
 # displacement entries 0, 1, 1022 and 1023 for the wrap-around indexed type.
@@ -332,6 +334,7 @@ class CaseSet:
         self.next_displacement = FIRST_DISPLACEMENT
         self.register_writes = 0
         self.operations = 0
+        self.streamed = []
 
     # records
 
@@ -359,6 +362,14 @@ class CaseSet:
         for number, (data, keep) in enumerate(beats):
             self.fill_entries.append(hex_entry(data, keep, number == len(beats) - 1))
         self.engine.fill(beats)
+
+    def stream(self, packets, interval, lead, bound):
+        self.record(STREAM, [len(packets), len(packets[0]) if packets else 0, interval, lead, bound])
+        for packet in packets:
+            assert len(packet) == len(packets[0])
+            for number, (data, keep) in enumerate(packet):
+                self.fill_entries.append(hex_entry(data, keep, number == len(packet) - 1))
+        self.streamed = packets
 
     def fill_region(self, address, data):
         assert address % 64 == 0
@@ -520,7 +531,20 @@ class CaseSet:
             self.engine.receive(rx)
             for number, (data, keep) in enumerate(rx):
                 self.rx_entries.append(hex_entry(data, keep, number == len(rx) - 1))
+        # The stream runs beside the operation, so the operation must give the same results whether
+        # the stream's words are written before it or after it.
+        if self.streamed:
+            ahead = copy.deepcopy(self.engine)
+            for packet in self.streamed:
+                ahead.fill(packet)
+            outcome_ahead = ahead.reg_write(dte.REG_CONTROL, 1)
         result, error, elements = self.engine.reg_write(dte.REG_CONTROL, 1)
+        if self.streamed:
+            if outcome_ahead != (result, error, elements):
+                raise RuntimeError('%s: reads words that the fill stream writes' % name)
+            for packet in self.streamed:
+                self.engine.fill(packet)
+            self.streamed = []
         if error != expect:
             raise RuntimeError('%s: error %d, expected %d' % (name, error, expect))
         beats = dte.result_beats(result)
@@ -1164,6 +1188,67 @@ def build_fill():
     cases.fill(full_beats(random_bytes(rng, 64)))
     cases.operation('COPY of 0x1000 after the second refill', dte.COPY, dte.INT64,
                     Vector(1, 32, 0, I64, 256), 1, 0x1000)
+    add_fill_start(cases)
+    return cases
+
+
+# START DURING A FILL STREAM
+# A COPY of one block of 16 int64 words at 0x100 is started 50 cycles into a stream of eight packets of
+# 250 beats at 0xA000, which it does not read: first with no stream, then at one beat a cycle and at one
+# every other cycle. A COPY of the stream's region follows each stream. Each word of a stream carries
+# its stream and packet in the top byte and its address in the low 16 bits, so a misplaced or stale
+# word shows in the result beat. The stream data come from their own generator, so that the fill set
+# and the set of this case alone hold the same beats.
+#
+# The bound is the no-stream latency from the START access to the first result beat, 31 cycles at
+# eight lanes and 32 at four, plus 8: up to 3 to write the words pending at the START (the port and
+# skid beats behind the eight pending words, one beat a cycle while no gather runs), 1 for the phase
+# of the two clocks, and 4 for changes of the start-up latency that have nothing to do with fill.
+# Waiting for the whole stream instead takes some 2,000 cycles at one beat a cycle.
+
+START_BOUND = 40
+STREAM_BASE = 0xA000
+STREAM_PACKETS = 8
+STREAM_BEATS = 250
+
+
+def add_fill_start(cases):
+    rng = random.Random(12)
+    cases.comment('START during a fill stream: 16 int64 words at 0x100 for the operation')
+    cases.fill_region(0x100, random_bytes(rng, 128))
+    block = Vector(1, 16, 0, I64, 128)
+    region = Vector(1, 8 * STREAM_BEATS, 0, I64, 64 * STREAM_BEATS)
+
+    def packet(stream, number):
+        beats = []
+        for beat in range(STREAM_BEATS):
+            words = []
+            for word in range(8):
+                address = STREAM_BASE + 64 * beat + 8 * word
+                words.append((stream << 60) | (number << 56) | (rng.getrandbits(40) << 16) | address)
+            beats.append((operand_bytes(words, dte.INT64), (1 << 64) - 1))
+        return beats
+
+    for interval in (0, 1, 2):
+        if interval:
+            cases.comment('%d fill packets of %d beats at 0x%04X, one beat every %d cycles' % (
+                STREAM_PACKETS, STREAM_BEATS, STREAM_BASE, interval))
+            packets = [packet(interval, number) for number in range(STREAM_PACKETS)]
+        else:
+            cases.comment('the same operation with no fill stream')
+            packets = []
+        cases.write(dte.REG_FILL_BASE, STREAM_BASE)
+        cases.stream(packets, max(interval, 1), 50, START_BOUND)
+        cases.operation('COPY int64 of 0x100, START 50 cycles into the stream', dte.COPY, dte.INT64, block, 1,
+                        0x100)
+        if interval:
+            cases.operation('COPY int64 of the stream region', dte.COPY, dte.INT64, region, 1, STREAM_BASE)
+            cases.read(dte.REG_STATUS, dte.STATUS_FILL_DROPPED | dte.STATUS_FILL_PENDING)
+
+
+def build_fill_start():
+    cases = CaseSet('fill_start', 13)
+    add_fill_start(cases)
     return cases
 
 
@@ -1478,7 +1563,8 @@ def add_early(cases):
                     7, 0)
 
 
-BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners)
+BUILDERS = (build_ops, build_workload, build_errors, build_fill, build_rates, build_resets, build_corners,
+            build_fill_start)
 
 
 def main(argv):

@@ -367,6 +367,7 @@ def replay(folder, self_contained, problems):
     engine.descriptor_words = [junk.getrandbits(32) for _ in engine.descriptor_words]
     engine.displacements = [junk.getrandbits(32) for _ in engine.displacements]
     position = {'fill': 0, 'rx': 0, 'res': 0}
+    streamed = 0
     writes = 0
     operations = 0
     written = set()
@@ -401,6 +402,16 @@ def replay(folder, self_contained, problems):
         elif kind == gen_cases.LATE and len(payload) == 1:
             if not 0 < payload[0] <= 200000:
                 problems.append('%s: receive delay %d at word %d' % (name, payload[0], index))
+        elif kind == gen_cases.STREAM and len(payload) == 5:
+            packets, length, interval, lead, bound = payload
+            for _ in range(packets):
+                beats = take_packet(fills, position['fill'], length, name + ' fill', problems)
+                position['fill'] += length
+                streamed += length
+                engine.fill([(data, keep) for data, keep, _ in beats])
+            if not (1 <= interval <= 16 and lead <= 10000 and 0 < bound <= 10000):
+                problems.append('%s: stream interval %d, lead %d, bound %d at word %d' % (name, interval, lead, bound,
+                                                                                          index))
         elif kind == gen_cases.SPAN and not payload:
             if not operations:
                 problems.append('%s: SPAN before any operation at word %d' % (name, index))
@@ -459,8 +470,10 @@ def replay(folder, self_contained, problems):
             break
     if writes > 1700:
         problems.append('%s: %d register writes' % (name, writes))
-    if position['fill'] > 1100:
-        problems.append('%s: %d fill beats' % (name, position['fill']))
+    if position['fill'] - streamed > 1100:
+        problems.append('%s: %d fill beats' % (name, position['fill'] - streamed))
+    if streamed > 4000:
+        problems.append('%s: %d streamed fill beats' % (name, streamed))
     print('%-9s %3d operations, %3d register writes, fill %4d, receive %4d, result %4d beats' % (
         name, operations, writes, position['fill'], position['rx'], position['res']))
 

@@ -14,6 +14,7 @@ module taniwha_dte_tb;
     localparam KIND_RATE      = 8'h05;
     localparam KIND_LATE      = 8'h06;
     localparam KIND_SPAN      = 8'h07;
+    localparam KIND_STREAM    = 8'h08;
 
     // REGISTERS
     localparam ADDR_ID         = 12'h000;
@@ -194,6 +195,9 @@ module taniwha_dte_tb;
     integer fill_reopen_cycle;
     reg     fill_force_last;    // tlast on the last beat sent, for a packet split by FILL_BASE writes
     reg     fill_drop_beat;     // the next beat keeps half of word 0 only, so it is dropped
+    integer fill_interval;      // core cycles from one beat taken to the next offered
+    integer fill_wait;
+    reg     fill_paced;         // no random gaps
 
     // RESULT MODEL
     reg     res_expecting;
@@ -206,6 +210,8 @@ module taniwha_dte_tb;
     real    res_last_time;
     integer res_first_cycle;
     integer res_last_cycle;
+    integer res_offer_cycle;    // first edge with res_tvalid high in the operation, -1 before
+    integer res_offer_taken;    // fill beats taken by then
 
     // INJECTION
     integer inject_point;   // 0 none, 1 mid receive packet, 2 mid result packet, 3 mid fill, 4 mid register access
@@ -238,6 +244,7 @@ module taniwha_dte_tb;
     integer     access_length;
     reg         ack_before;
     integer     queue_length  [0:REG_QUEUE-1];
+    integer     queue_begin   [0:REG_QUEUE-1];  // core edges counted at the access's first management edge
     reg         queue_irq     [0:REG_QUEUE-1];  // may change the interrupt level
     integer     access_gap;
     reg         reg_inject_armed;
@@ -261,6 +268,13 @@ module taniwha_dte_tb;
     reg         early_valid [0:3];
     reg  [31:0] early_value [0:3];
     integer     drop_reset_delay;  // core cycles from a dropped beat to the core reset, -1 when none is due
+    reg         stream_armed;      // the next operation starts inside a fill stream
+    integer     stream_first;
+    integer     stream_packets;
+    integer     stream_beats;      // beats in each packet
+    integer     stream_interval;
+    integer     stream_lead;       // core cycles from the stream's start to the START write
+    integer     stream_bound;      // core cycles from the START access to the first result beat
 
     // INTERRUPT AND READ DATA MONITORS
     reg         rdata_cleared;     // a management reset has cleared reg_rdata and no read has completed since
@@ -448,6 +462,8 @@ module taniwha_dte_tb;
     task automatic run_mgmt_edges();
         forever begin
             @(posedge mgmt_clk);
+            if (access_active && access_cycle == 0)
+                queue_begin[queue_head % REG_QUEUE] = core_cycle;
             if (!mgmt_rst_n) begin
                 mgmt_low_run = mgmt_low_run + 1;
                 mgmt_high_run = 0;
@@ -526,6 +542,7 @@ module taniwha_dte_tb;
         fill_fire = 1'b0;
         fill_background = 1'b0;
         fill_beat = 0;
+        fill_wait = 0;
         res_expecting = 1'b0;
         rx_tvalid = 1'b0;
         fill_tvalid = 1'b0;
@@ -619,7 +636,9 @@ module taniwha_dte_tb;
         end
 
         // fill
-        if (!fill_tvalid && fill_active && fill_taken < fill_stop && (!gaps || random_word() % 4 != 0)) begin
+        if (fill_wait > 0)
+            fill_wait = fill_wait - 1;
+        else if (!fill_tvalid && fill_active && fill_taken < fill_stop && (fill_paced || !gaps || random_word() % 4 != 0)) begin
             if (fill_drop_beat) begin
                 fill_tdata = {16{random_word()}};
                 fill_tkeep = 64'h000000000000000F;
@@ -673,6 +692,11 @@ module taniwha_dte_tb;
                 fail("result beat without res_tlast is not full");
         end
 
+        if (res_tvalid && res_expecting && res_offer_cycle < 0) begin
+            res_offer_cycle = core_cycle;
+            res_offer_taken = fill_taken;
+        end
+
         // result transfer
         if (res_tvalid && res_tready && !core_in_reset && checks_on) begin
             if (!res_expecting || res_next >= res_stop) begin
@@ -722,6 +746,7 @@ module taniwha_dte_tb;
         if (fill_fire) begin
             image_fill_beat((live_reg[ADDR_FILL_BASE] & 32'hFFC0) + 64 * fill_beat, fill_tkeep, fill_tdata);
             fill_taken = fill_taken + 1;
+            fill_wait = fill_interval - 1;
             fill_reopen_check = 1'b0;
             if (fill_from_case)
                 fill_next = fill_next + 1;
@@ -1110,6 +1135,21 @@ module taniwha_dte_tb;
                     end
                 fill_cursor = fill_cursor + ops_mem[record + 1][31:0];
             end
+            if (header[31:24] == KIND_STREAM && (words != 5 || ops_mem[record + 3][31:0] < 1)) begin
+                fail($sformatf("case files: STREAM record at word %0d needs five words and an interval of 1 or more", record));
+                finish_run();
+            end
+            if (header[31:24] == KIND_STREAM)
+                for (count = 0; count < ops_mem[record + 1][31:0]; count = count + 1) begin
+                    check_packet("fill", fill_cursor, ops_mem[record + 2][31:0], record);
+                    for (beat = 0; beat < ops_mem[record + 2][31:0]; beat = beat + 1)
+                        for (w = 0; w < 8; w = w + 1) begin
+                            address = fill_base + 64 * beat + 8 * w;
+                            if (fill_mem[fill_cursor + beat][512 + 8*w +: 8] == 8'hFF && address + 7 <= 65535)
+                                case_word[address / 8] = 1'b1;
+                        end
+                    fill_cursor = fill_cursor + ops_mem[record + 2][31:0];
+                end
             if (header[31:24] == KIND_OPERATION) begin
                 check_packet("rx", rx_cursor, ops_mem[record + 1][31:0], record);
                 check_packet("res", res_cursor, ops_mem[record + 2][31:0], record);
@@ -1208,6 +1248,9 @@ module taniwha_dte_tb;
         integer ticket;
         integer late;
         integer span;
+        integer start_cycle;
+        integer latency;
+        integer stream_start;
         reg [31:0] status;
         reg [31:0] value;
         reg acked;
@@ -1246,7 +1289,7 @@ module taniwha_dte_tb;
             rx_wait = 0;
             rx_active = 1'b1;
         end
-        if (fill_traffic)
+        if (fill_traffic && !stream_armed)
             reg_write(ADDR_FILL_BASE, background_base);
 
         // window words that the accesses during the operation aim at, read while idle
@@ -1258,14 +1301,31 @@ module taniwha_dte_tb;
             reg_read(displacement_addr, old_displacement, acked);
         end
 
+        // fill stream, with the START a set number of cycles into it
+        if (stream_armed) begin
+            fill_from_case = 1'b1;
+            fill_next = stream_first;
+            fill_stop = stream_packets * stream_beats;
+            fill_taken = 0;
+            fill_packet_base = live_reg[ADDR_FILL_BASE] & 32'hFFC0;
+            fill_packet_beats = stream_beats;
+            fill_interval = stream_interval;
+            fill_paced = 1'b1;
+            fill_active = (fill_stop > 0);
+            stream_start = core_cycle;
+            wait_core_cycles(stream_lead);
+        end
+
         // start
         op_running = 1'b1;
+        res_offer_cycle = -1;
         ticket = queue_tail;
         reg_write(ADDR_CONTROL, 32'd1);
         while (queue_head <= ticket && !core_reset_hit)
             @(posedge mgmt_clk);
         if (core_reset_hit)
             return;
+        start_cycle = queue_begin[ticket % REG_QUEUE];
         op_started = 1'b1;
         res_hold = busy_access;
         if (!rx_posted) begin
@@ -1275,7 +1335,7 @@ module taniwha_dte_tb;
             rx_wait = late;
             rx_active = 1'b1;
         end
-        if (fill_traffic)
+        if (fill_traffic && !stream_armed)
             start_background_fill();
         if (busy_access) begin
             busy_sequence(record, descriptor_addr, displacement_addr, old_descriptor, old_displacement);
@@ -1296,7 +1356,14 @@ module taniwha_dte_tb;
         irq_done_live = status[1];
         irq_known = 1'b1;
         irq_wait(4);
-        if (fill_traffic) begin
+        if (stream_armed) begin
+            while (fill_active && !core_reset_hit)
+                @(posedge core_clk);
+            if (fill_stop > 0)
+                $display("record at word %0d: %0d fill beats taken in %0d cycles", record, fill_taken, core_cycle - stream_start);
+            fill_interval = 1;
+            fill_paced = 1'b0;
+        end else if (fill_traffic) begin
             stop_background_fill();
             reg_write(ADDR_FILL_BASE, case_reg[ADDR_FILL_BASE]);
         end
@@ -1317,6 +1384,19 @@ module taniwha_dte_tb;
             return;
         assert (value == elements) else
             fail($sformatf("record at word %0d: ELEMENTS %0d, expected %0d", record, value, elements));
+
+        // first result beat after a START inside a fill stream
+        if (stream_armed) begin
+            latency = res_offer_cycle - start_cycle;
+            $display("record at word %0d: START %0d cycles into %0d fill beats, one every %0d cycles, first result beat %0d cycles after the START access began, %0d beats taken by then",
+                     record, stream_lead, stream_packets * stream_beats, stream_interval, latency, res_offer_taken);
+            if (res_offer_cycle < 0)
+                fail($sformatf("record at word %0d: no result beat after a START inside a fill stream", record));
+            else if (latency > stream_bound)
+                fail($sformatf("record at word %0d: first result beat %0d cycles after the START access began, over the bound of %0d, with %0d of %0d fill beats taken",
+                               record, latency, stream_bound, res_offer_taken, stream_packets * stream_beats));
+            stream_armed = 1'b0;
+        end
 
         // nothing rejected since the last clear, and the rejected window writes left no trace
         if (busy_access) begin
@@ -1702,6 +1782,16 @@ module taniwha_dte_tb;
                     next_late = ops_mem[record + 1][31:0];
                 KIND_SPAN:
                     span_check = 1'b1;
+                KIND_STREAM: begin
+                    stream_armed = 1'b1;
+                    stream_first = fill_cursor;
+                    stream_packets = ops_mem[record + 1][31:0];
+                    stream_beats = ops_mem[record + 2][31:0];
+                    stream_interval = ops_mem[record + 3][31:0];
+                    stream_lead = ops_mem[record + 4][31:0];
+                    stream_bound = ops_mem[record + 5][31:0];
+                    fill_cursor = fill_cursor + stream_packets * stream_beats;
+                end
                 KIND_OPERATION: begin
                     do_operation(record, rx_cursor, res_cursor);
                     rx_cursor = rx_cursor + ops_mem[record + 1][31:0];
@@ -1722,6 +1812,9 @@ module taniwha_dte_tb;
                     @(posedge core_clk);
                 core_reset_hit = 1'b0;
                 status_sticky_unknown = 1'b1;
+                stream_armed = 1'b0;
+                fill_interval = 1;
+                fill_paced = 1'b0;
                 for (i = 3; i <= 8; i = i + 1)
                     reg_write(i, snap_reg[i]);
                 for (i = 0; i < 16; i = i + 1)
@@ -1861,6 +1954,18 @@ module taniwha_dte_tb;
         drop_reset_delay = -1;
         fill_force_last = 1'b0;
         fill_drop_beat = 1'b0;
+        fill_interval = 1;
+        fill_wait = 0;
+        fill_paced = 1'b0;
+        stream_armed = 1'b0;
+        stream_first = 0;
+        stream_packets = 0;
+        stream_beats = 0;
+        stream_interval = 1;
+        stream_lead = 0;
+        stream_bound = 0;
+        res_offer_cycle = -1;
+        res_offer_taken = 0;
         rdata_cleared = 1'b0;
         irq_done_live = 1'b0;
         irq_known = 1'b1;
@@ -1886,6 +1991,7 @@ module taniwha_dte_tb;
             queue_rdata[i] = 32'd0;
             queue_acked[i] = 1'b0;
             queue_length[i] = 0;
+            queue_begin[i] = 0;
             queue_irq[i] = 1'b0;
         end
         for (i = 0; i < 8192; i = i + 1) begin

@@ -238,6 +238,8 @@ platform, Python 3 and gcc.
 | `make prove-stack-top` | formal proof that the walker's stop-step mutant changes no walker port, then its planted fault (`make prove-stack-top-fails`) |
 | `make walker-queue-fails` | the walker unit bench on a copy of the issue stage whose count in flight leaves out `c1_valid`, which must fail the full block queue case |
 | `make top-queue-fails` | the top-level bench's rates run on the same copy, which must fail the span check alone |
+| `make top-fill-start-lanes4` | the `fill_start` set, a START during a fill stream, on the top-level bench built at four lanes |
+| `make top-fill-start-fails` | the `fill_start` set on a copy of the fill unit that waits for the port to go idle, which must fail the first-beat bound alone |
 | `make views` | the hand-off views of the final layout into build/views (doc/integration.rst) |
 | `make views-compare` | each corner's timing model beside flat timing of the routed netlist |
 | `make views-parent` | a trial parent that routes ports on M4 to M7 to the abstract's pins |

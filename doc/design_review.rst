@@ -280,8 +280,11 @@ Findings
        it.
      - serious
      - The bridge's holding registers have no reset and load only on an
-       enable that is low during reset.
-     - ``set=resets`` register transfer sweep
+       enable that is low during reset. A raised acknowledge is kept through
+       a core reset, so the core side does not take the same request again
+       and reload the read data.
+     - ``set=resets`` register transfer sweep; control unit bench, core reset
+       stepped in core cycles from the rise of the acknowledge
    * - R2-7
      - A vector of structs with a block length above 1, or with a negative
        stride, pays a push and a 2-cycle struct load for every block, about

@@ -318,10 +318,11 @@ Outcomes of accesses that meet
    * - access in progress when ``mgmt_rst_n`` is asserted
      - gets no ``reg_ack``. A write may or may not have taken effect
    * - access in progress when ``core_rst_n`` is asserted
-     - completes after the core reset ends. If the core side had already
-       acknowledged it, it completes with the data read before the reset,
-       since a core reset does not take back an acknowledge. Otherwise it is
-       performed again after the reset, on the reset register values
+     - completes once. If the core side had already acknowledged it, it
+       completes with the data read before the reset, possibly while the core
+       reset is still asserted, since a core reset does not take back an
+       acknowledge. Otherwise it is performed again after the core reset ends,
+       on the reset register values
 
 Descriptors
 -----------

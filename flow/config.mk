@@ -46,6 +46,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Setup repair at placement aims 10 ps above zero, because the walker must keep 40 ps of setup slack there.
 export PLACE_SETUP_MARGIN = 10
+# The outline holds the placed design at 62% (Taniwha-DTE floorplan, Outline).
+export PLACE_MAX_UTILIZATION = 62
 
 # UNIT PLACEMENT
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl

@@ -9,7 +9,9 @@ detailed_placement
 # SETUP REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
+# The repair may not take the placement past the utilization that the outline was sized for.
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION) -verbose
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -299,6 +299,14 @@ loads where needed, since three clock-gate test enables 160 um apart on one
 ``scan_mode`` leaf also broke the limit. ``scan_en`` then has 1,523 leaves and
 ``scan_mode`` 60, and no group spans more than 30 um.
 
+Setup repair at placement
+-------------------------
+
+After detailed placement the setup repair aims 10 ps above zero at the slow
+corner. It may not take the placement past the 62% that the outline was sized
+for (``PLACE_MAX_UTILIZATION``), because its last step sizes every cell
+together and can otherwise spend area on paths far above its aim.
+
 Ports
 -----
 

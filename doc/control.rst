@@ -250,3 +250,14 @@ rejected window accesses and starts, back-to-back accesses, and minimum-length
 resets of each domain swept across every phase of the handshake. It also
 checks an access in the first cycle after each reset and the port and reset
 order on every edge. Ten deliberately broken copies of the RTL each fail it.
+
+A read of ``BASE``, a write of ``BASE`` and a ``START`` write each meet a core
+reset of 8 to 24 core cycles whose pin falls from 12 cycles before the rise of
+``ack`` to past the management side's load of the read data, 2,652 trials in
+all. An acknowledged access must complete with the data read before the reset
+and be performed exactly once (``acc_req`` and ``start`` pulses, ``BASE`` and
+``STATUS`` after the reset). An access not yet acknowledged must be performed
+once more after the reset. Every trial must give one ``reg_ack``, and
+``hold_rdata`` must keep its value from the rise of ``ack`` to the load of
+``reg_rdata`` throughout the bench. The bridge from before the acknowledge was
+kept through a core reset fails the first acknowledged case.

@@ -6,18 +6,18 @@ holds four copies, one for each host port group. These notes give the parent
 what it needs to place, clock, power and time the copies from the hand-off
 views.
 
-Unless a row says otherwise, every figure below comes from the views run of
-2026-12-25 on layout P1 (run record Hand-off views of layout P1). The run was
-made on a fresh clone of commit ``cfed3e8``, with its scripts, from the final
-database that ``make signoff`` in the clone had rebuilt from synthesis in an
-empty build folder. Its final DEF has the same md5 sum as that of the earlier
-layout P1 build, the routed ECO of commit ``d675984``, so the database is that
-of layout P1. Its standard-cell area is 32,523 um2 (``make check-final`` in
-the same clone). A figure that this run did not produce again comes from the
-views run of layout N (run record Hand-off views of layout N) or of layout J
-(run record Hand-off views, 2026-12-24) and says so. Figures that rest on the
-SRAM macro's abstract views (its simulation model and its typical-only timing
-view) are marked as estimates.
+Layout R, commit ``c169ea5``, replaced layout P1 as the final layout. Unless
+a row says otherwise, every figure below comes from the views run of
+2026-12-26 on layout R (run record Hand-off views of layout R). The run was
+made on a fresh clone of commit ``c169ea5``, with its scripts, from the final
+database that ``make signoff`` in the clone had built from synthesis in an
+empty build folder. Its standard-cell area is 32,792 um2, and with the SRAMs
+it fills 64.7% of the core (``make check-final`` in the same clone). A figure
+that this run did not produce names its own run, such as the views runs of
+layout N (run record Hand-off views of layout N) and layout J (run record
+Hand-off views, 2026-12-24). Figures that rest on the SRAM macro's abstract
+views (its simulation model and its typical-only timing view) are marked as
+estimates.
 
 Outline and pins
 ----------------
@@ -96,7 +96,7 @@ pitch of the M4 to M7 tracks, or the pins fall between the parent's tracks and
 the router finds no way in. With R0 at (25.920, 24.192) a trial parent routed
 15 ports on M4, M5, M6 and M7 to the block's pins with no router marker
 (``make views-parent``). At (25.920, 24.300) the router found no access point
-on layout P1's abstract (``make views-fails``, run after the views). Mirrored
+on layout R's abstract (``make views-fails``, run after the views). Mirrored
 copies need origins of their own, which were not tried.
 
 Clocks
@@ -121,60 +121,56 @@ instead takes the whole insertion out of the hold margin of every input port
      - corner
      - mean insertion (ps)
      - earliest to latest register (ps)
-     - mean insertion on layout N (ps)
+     - mean insertion on layout P1 (ps)
    * - ``core_clk``
      - SS
+     - 307.0
+     - 272.8 to 352.6
      - 292.8
-     - 251.0 to 341.3
-     - 305.9
    * - ``core_clk``
      - TT
+     - 246.3
+     - 219.0 to 281.0
      - 231.5
-     - 199.8 to 270.1
-     - 239.5
    * - ``core_clk``
      - FF
+     - 215.2
+     - 189.9 to 245.4
      - 199.5
-     - 172.6 to 233.6
-     - 204.5
    * - ``mgmt_clk``
      - SS
+     - 74.6
+     - 63.3 to 82.5
      - 71.5
-     - 61.0 to 79.0
-     - 105.8
    * - ``mgmt_clk``
      - TT
+     - 61.5
+     - 52.3 to 68.0
      - 58.7
-     - 50.1 to 64.7
-     - 85.3
    * - ``mgmt_clk``
      - FF
+     - 54.9
+     - 46.7 to 60.4
      - 52.1
-     - 44.6 to 57.5
-     - 74.6
 
 The insertion is measured from an ideal edge at the pin, with the 5% derate
 early for the earliest register and late for the latest, on the routed
 netlist and its SPEF (``make views-compare``). The block's own clock check
 drives the pin from a BUFx8 and takes the late arrival at every flop and
-SRAM. On layout P1 it read 306.9 to 354.5 ps at SS for ``core_clk`` and 85.3
-to 92.9 ps for ``mgmt_clk`` (``make check-clock-final`` in the same clone),
-and its latest figures lie 13.2 and 13.9 ps, the driver's delay, after those
-above. The figures above are those of the rising edge. The timing models also
-carry the insertion as clock tree path arcs on each clock pin (``core_clk``
-264.3 to 325.1 ps at SS with a sharp edge), which a tree builder that reads
-them can balance against.
+SRAM. On layout R it read 324.8 to 358.9 ps at SS for ``core_clk`` and 88.6
+to 96.9 ps for ``mgmt_clk`` (``make check-clock-final`` in the same clone).
+Its latest figures lie 6.3 and 14.4 ps after those above, and why the two
+clocks differ there was not traced. The figures above are those of the
+rising edge. The timing models also carry the insertion as clock tree path
+arcs on each clock pin (``core_clk`` 287.2 to 335.8 ps at SS with a sharp
+edge), which a tree builder that reads them can balance against.
 
-Against layout N, the latest ``core_clk`` register is 11.5 ps earlier at SS,
-and the block's own check 12.2 ps earlier (366.7 ps on layout N), with the
-wide clock gates copied for each group of their registers (run record Clock
-tree behind the clock gates). ``mgmt_clk`` arrives 34.3 ps earlier at SS and
-22.5 ps earlier at FF, about where it was on layout J. In the netlist view its
-tree has 18 buffers (BUFx12f and BUFx16f) on three levels, against 40 on five
-on layout N, whose own check read 117.6 to 129.0 ps at SS. Why the tree
-builder used fewer levels was not traced. The ``reg_`` budgets count from the
-earlier arrival, so the management side's registers must be clocked that much
-earlier as well.
+Against layout P1, the mean ``core_clk`` insertion is 14.2 to 15.7 ps later,
+the latest register 11.3 ps later at SS, and the block's own check reads
+4.4 ps later. ``mgmt_clk`` arrives 2.8 to 3.1 ps later. In the netlist view
+its tree has 20 buffers (BUFx12f and BUFx16f) on three levels, against 18 on
+layout P1. Why the ``core_clk`` insertion grew was not traced. The parent
+must clock the neighbours' port registers at the new mean insertion above.
 
 ``mgmt_clk`` (10 ns) is asynchronous to ``core_clk`` (855 ps). In shift mode
 both clocks run at 100 MHz from the tester, in phase.
@@ -251,7 +247,7 @@ not cleared by either reset.
 Scan and test controls
 ----------------------
 
-The block has 16 scan chains of 2,955 or 2,956 flops (47,291 in all, with two
+The block has 16 scan chains of 2,956 or 2,957 flops (47,301 in all, with two
 lockup latches where a chain passes from ``mgmt_clk`` to ``core_clk``, on
 chains 0 and 4), by ``make scan-shift`` in the same clone. Chain ``i`` runs
 from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an
@@ -346,11 +342,12 @@ the block's own drop from the feed points is 14.5 mV on VDD (2.07%) and
 2026-12-25 (layout N: 15.0 mV and 13.5 mV). The block thus uses 69% of the
 VDD budget and 71% of the VSS budget, and leaves the chip grid 6.5 mV and
 6.0 mV up to the feed points. At the power plan's default-activity bound
-(457.5 mW at TT) the block's own drop is 24.5 mV on VDD and 26.8 mV on VSS
-(``make ir-bound`` on layout P1, run record Drop at the default-activity
-bound), over the whole budget, at a cluster of cells that draw two to three
-times the logic's mean density. A parent that expects activity above the
-workload's must check the drop again (see Not checked).
+(450.7 mW at TT, 342.7 mW of it in the logic) the block's own drop on layout
+R is 17.0 mV on VDD and 17.0 mV on VSS (``make ir-bound`` in the same clone),
+within the budget. The worst pin there lies in a cluster of cells that draw
+about three times the logic's mean density. At the bound the block leaves the
+chip grid 4.0 mV on each net, so a parent that expects activity above the
+workload's must check its own share of the drop (see Not checked).
 
 Keep-out
 --------
@@ -394,7 +391,7 @@ lie beside it. The views are generated and never committed.
    * - GDS, merged with the kit's cells, pins on datatype 251, labels on 2
      - ``taniwha_dte.gds``
      -
-     - 334.6
+     - 354.6
    * - LEF abstract
      - ``taniwha_dte.lef``
      -
@@ -402,23 +399,23 @@ lie beside it. The views are generated and never committed.
    * - Liberty timing model, functional mode
      - ``taniwha_dte_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS, TT, FF
-     - 5.00, 4.97, 4.84
+     - 4.97, 4.95, 4.94
    * - netlist without supplies, physical cells left out
      - ``taniwha_dte.v``
      -
-     - 37.6
+     - 37.7
    * - netlist with supplies, every instance
      - ``taniwha_dte.pg.v``
      -
-     - 59.7
+     - 59.8
    * - parasitics
      - ``taniwha_dte.spef``
      - every corner
-     - 361.3
+     - 370.0
    * - constraints, functional and shift mode
      - ``taniwha_dte.func.sdc``, ``taniwha_dte.shift.sdc``
      - every corner
-     - 0.88, 0.86
+     - 0.84, 0.81
 
 The GDS is the flow's own, taken once a check has found one top cell spanning
 the outline, every cell below it holding shapes (but the SRAMs), and every port
@@ -438,14 +435,14 @@ driving cell into each arc. The models carry no clock uncertainty, so the
 parent adds its own. Their clock-to-output arcs are nominal and take the
 parent's 5% derates, as they did in the comparison below. Without the
 derates layout J's model gave 631.9 ps from ``core_clk`` to ``res_tdata[469]``
-at SS, and with them 663.5 ps, where flat timing read 662.8 ps. The models of
-layouts N and P1 were not timed without the derates. With them layout P1's
-gives 634.8 ps from ``core_clk`` to ``res_tvalid`` at SS, where flat timing
-reads 634.4 ps. The parent must therefore keep its derates on the block's
+at SS, and with them 663.5 ps, where flat timing read 662.8 ps. Layout R's
+models were not timed without the derates. With them the SS model gives
+657.2 ps from ``core_clk`` to ``res_tkeep[11]``, where flat timing reads
+657.0 ps. The parent must therefore keep its derates on the block's
 cell. Early clock-to-output times stand in a second timing group of each arc
 with an ``sdf_cond``, so a timer takes them for hold. The model's minimum period of
-``core_clk`` is 828.4 ps at SS, 683.4 ps at TT and 654.9 ps at FF (844.2,
-680.2 and 639.8 ps on layout N), with the block's 26 ps setup uncertainty
+``core_clk`` is 843.5 ps at SS, 674.0 ps at TT and 635.3 ps at FF (828.4,
+683.4 and 654.9 ps on layout P1), with the block's 26 ps setup uncertainty
 included.
 
 The kit has one set of extraction rules, so one SPEF serves every corner. The
@@ -455,10 +452,12 @@ nearest the mean clock arrival (``-reference_pin``), and written out so that
 they source no file. OpenSTA passes no clock edge through a clock gate whose
 test enable is held high, so in shift mode the reference register must lie
 outside the gates; a register chosen by the layout tool did not, and OpenSTA
-then left the ports' paths unconstrained. On layout P1 the pin nearest the
-mean arrival of ``core_clk`` in shift mode is an SRAM's clock pin. The
-reference pins are the block's own, so a parent that times the block flat
-must prefix them with the instance's path.
+then left the ports' paths unconstrained. On layout R the reference of
+``core_clk`` is the clock pin of ``u_walker.g_level[1].saved[170]`` in
+functional mode and of ``u_walker.b_addr[32]`` in shift mode, and that of
+``mgmt_clk`` is ``u_bridge.mgmt_state[0]`` in both. The reference pins are
+the block's own, so a parent that times the block flat must prefix them with
+the instance's path.
 
 Timing models
 -------------
@@ -483,223 +482,232 @@ latest and earliest clock-to-output time. Times are in ps.
      - FF model
    * - ``rx_``
      - input setup
-     - -30.8
-     - -30.7
-     - -54.7
-     - -54.7
-     - -66.1
-     - -66.1
+     - 36.2
+     - 36.2
+     - -14.6
+     - -14.4
+     - -40.8
+     - -40.4
    * - ``rx_``
      - input hold
-     - 200.9
-     - 200.8
-     - 170.4
-     - 170.2
-     - 157.3
-     - 157.2
+     - 199.0
+     - 198.9
+     - 172.4
+     - 172.3
+     - 164.7
+     - 164.6
    * - ``rx_``
      - clock to output, max
-     - 738.9
-     - 738.3
-     - 563.3
-     - 563.1
-     - 467.1
-     - 467.2
+     - 642.8
+     - 643.8
+     - 490.4
+     - 490.9
+     - 409.5
+     - 409.7
    * - ``rx_``
      - clock to output, min
-     - 488.5
-     - 488.4
-     - 371.9
-     - 371.8
-     - 307.0
-     - 307.0
+     - 446.3
+     - 446.0
+     - 341.9
+     - 341.9
+     - 285.0
+     - 285.0
    * - ``res_``
      - input setup
-     - 146.4
-     - 147.2
-     - 108.1
-     - 108.9
-     - 83.5
-     - 84.2
+     - 134.6
+     - 135.4
+     - 70.9
+     - 71.8
+     - 44.2
+     - 45.0
    * - ``res_``
      - input hold
-     - 182.6
-     - 187.1
-     - 156.8
-     - 159.5
-     - 143.9
-     - 145.8
-   * - ``res_``
-     - clock to output, max
-     - 634.4
-     - 634.8
-     - 479.4
-     - 479.6
-     - 394.1
-     - 394.3
-   * - ``res_``
-     - clock to output, min
-     - 373.1
-     - 372.9
-     - 288.2
-     - 288.0
-     - 242.0
-     - 241.9
-   * - ``fill_``
-     - input setup
-     - 40.8
-     - 40.8
-     - 22.6
-     - 22.6
-     - 12.6
-     - 12.6
-   * - ``fill_``
-     - input hold
-     - 219.2
-     - 219.0
-     - 176.9
-     - 176.6
-     - 157.2
-     - 157.0
-   * - ``fill_``
-     - clock to output, max
-     - 629.0
-     - 629.1
-     - 485.2
-     - 485.4
-     - 408.2
-     - 408.5
-   * - ``fill_``
-     - clock to output, min
-     - 461.2
-     - 461.2
-     - 357.1
-     - 357.2
-     - 301.5
-     - 301.6
-   * - ``reg_``
-     - input setup
-     - 260.4
-     - 261.1
-     - 173.8
-     - 174.4
-     - 128.6
-     - 129.3
-   * - ``reg_``
-     - input hold
-     - 29.5
-     - 29.3
-     - 32.5
-     - 32.2
-     - 34.6
-     - 34.3
-   * - ``reg_``
-     - clock to output, max
-     - 295.5
-     - 295.7
-     - 216.0
-     - 216.0
-     - 171.0
-     - 171.0
-   * - ``reg_``
-     - clock to output, min
-     - 176.6
-     - 176.5
-     - 132.3
-     - 132.2
-     - 107.0
-     - 107.0
-   * - ``scan_``
-     - input setup
-     - 57.0
-     - 57.2
-     - 37.9
-     - 19.1
-     - 30.4
-     - -5.6
-   * - ``scan_``
-     - input hold
-     - 201.8
-     - 201.3
-     - 166.2
+     - 204.4
+     - 203.7
+     - 177.5
+     - 177.0
      - 165.9
-     - 152.7
-     - 152.7
+     - 165.3
+   * - ``res_``
+     - clock to output, max
+     - 657.0
+     - 657.2
+     - 493.2
+     - 493.1
+     - 410.4
+     - 410.6
+   * - ``res_``
+     - clock to output, min
+     - 385.9
+     - 385.8
+     - 299.5
+     - 299.5
+     - 252.8
+     - 252.7
+   * - ``fill_``
+     - input setup
+     - 34.3
+     - 34.4
+     - 18.4
+     - 18.8
+     - 11.7
+     - 12.0
+   * - ``fill_``
+     - input hold
+     - 220.3
+     - 220.3
+     - 186.0
+     - 185.8
+     - 173.9
+     - 173.8
+   * - ``fill_``
+     - clock to output, max
+     - 574.1
+     - 573.7
+     - 445.0
+     - 444.9
+     - 375.2
+     - 375.3
+   * - ``fill_``
+     - clock to output, min
+     - 469.1
+     - 469.0
+     - 365.6
+     - 365.3
+     - 309.0
+     - 308.9
+   * - ``reg_``
+     - input setup
+     - 283.2
+     - 284.0
+     - 193.0
+     - 193.7
+     - 144.3
+     - 144.9
+   * - ``reg_``
+     - input hold
+     - 26.4
+     - 26.2
+     - 28.3
+     - 27.9
+     - 33.2
+     - 32.9
+   * - ``reg_``
+     - clock to output, max
+     - 292.4
+     - 292.4
+     - 214.0
+     - 214.0
+     - 170.0
+     - 170.2
+   * - ``reg_``
+     - clock to output, min
+     - 178.9
+     - 178.8
+     - 134.8
+     - 134.7
+     - 109.8
+     - 109.7
+   * - ``scan_``
+     - input setup
+     - 57.5
+     - 10.6
+     - 39.8
+     - -3.2
+     - 31.3
+     - -11.4
+   * - ``scan_``
+     - input hold
+     - 193.0
+     - 191.5
+     - 167.5
+     - 166.7
+     - 160.9
+     - 160.8
    * - ``scan_``
      - clock to output, max
-     - 699.7
-     - 700.2
-     - 533.7
-     - 534.1
-     - 441.1
-     - 441.5
+     - 747.0
+     - 747.6
+     - 566.7
+     - 567.2
+     - 468.9
+     - 469.3
    * - ``scan_``
      - clock to output, min
-     - 413.2
-     - 413.1
-     - 315.1
-     - 314.8
-     - 261.6
-     - 261.4
+     - 409.8
+     - 409.7
+     - 320.3
+     - 320.0
+     - 272.4
+     - 272.2
 
-Every figure of the models lies within 0.8 ps of flat timing but two. The
-models' input hold of the ``res_`` group reads 1.9 to 4.5 ps long, which is on
-the safe side, and its cause was not traced. The other groups' input hold
-reads up to 0.5 ps short (``scan_`` at SS), which the parent's hold margin
-must cover.
+Every figure of the models lies within 0.9 ps of flat timing but three. The
+SS model's latest ``rx_`` output, ``rx_tready``, reads 1.0 ps late, which is
+on the safe side. The ``scan_`` input hold at SS reads 1.5 ps short
+(``scan_in[11]``), and the other input holds up to 0.8 ps short, which the
+parent's hold margin must cover.
 
-The other exception is the setup of ``scan_in`` in functional mode at TT and
-FF, where the models read 18.8 and 36.0 ps short of flat timing. Flat timing's
-worst path there runs from ``scan_in[4]`` to the SI pin of
-``u_bridge.hold_wdata[28]``, a ``mgmt_clk`` flop at the head of its chain, so
-it crosses from the port's ``core_clk`` to ``mgmt_clk``. The crossing is
-bounded by ``set_max_delay -ignore_clock_latency``, which takes the capturing
-flop's clock latency out of flat timing. A model arc holds that latency folded
-in, and the model writer leaves out exceptions with ``-to``, so in the model
-the path reads shorter by the flop's ``mgmt_clk`` insertion, 45 to 65 ps at TT
-and FF. At SS the crossing is not flat timing's worst. That is ``scan_in[7]``
-into a ``core_clk`` flop of the stage buffer, at 57.0 ps, which the model reads
-at 57.2 ps. The models' worst at TT and FF is ``scan_in[7]`` as well, which
-flat timing was not asked for. The crossing has no function while ``scan_en``
-is low. Its 300 ps budget counts from the reference register's clock arrival.
+The third exception is the setup of ``scan_in`` in functional mode, where the
+models read 46.9, 43.0 and 42.7 ps short of flat timing at SS, TT and FF.
+Flat timing's worst path at every corner runs from ``scan_in[4]`` to the SI
+pin of ``u_bridge.hold_wdata[4]``, a ``mgmt_clk`` flop at the head of its
+chain, so it crosses from the port's ``core_clk`` to ``mgmt_clk``. The
+crossing is bounded by ``set_max_delay -ignore_clock_latency``, which takes
+the capturing flop's clock latency out of flat timing. A model arc holds that
+latency folded in, and the model writer leaves out exceptions with ``-to``, so
+in the model the crossing reads shorter by the flop's ``mgmt_clk`` insertion
+and is no longer the worst. The models' worst is ``scan_in[15]`` at SS and
+``scan_in[7]`` at TT and FF, which flat timing was not asked for, so each
+difference above sets two different paths side by side. What the models give
+for ``scan_in[4]`` was not reported. The crossing has no function while
+``scan_en`` is low. Its 300 ps budget counts from the reference register's
+clock arrival.
 On layout N flat timing with the written functional constraints left it
 161.0 ps of slack at SS (343.0 ps of arrival, with the driving cell on the
 clock pin). That was not timed again on layout P1, but sign-off's slack check,
 which times the crossing flat, passed, so the difference cannot hide a miss.
+On layout R the crossing was not timed with the written constraints, and the
+sign-off slack check had not finished when the views were made.
 
 The input setup figures stay far below the period, and the receive stream's
-is negative at every corner, because the block's registers are clocked 170 to
-340 ps after the clock pin. For the same reason the ``core_clk`` inputs need
-140 to 220 ps of hold at the pin. With the neighbours clocked at the mean
+is negative at TT and FF, because the block's registers are clocked about 190
+to 350 ps after the clock pin. For the same reason the ``core_clk`` inputs
+need 160 to 220 ps of hold at the pin. With the neighbours clocked at the mean
 insertion above, their data leaves them that much later, and these figures
 turn into the budgets of the constraints.
 
-The following figures moved by more than 10 ps from layout N's models. No
-path report was run on layout P1, so the causes below come from the
+The following figures moved by more than 10 ps from layout P1's models. No
+path report was run on layout R, so the causes below come from the
 comparison's endpoints and from the connections in the netlist view.
 
-- The ``rx_`` input setup fell by 132 ps at SS and 60 ps at FF, and the input
-  hold rose by 58 and 27 ps. The worst bit, ``rx_tdata[14]``, reaches its port
-  register through its input buffer and three HB3xp67 hold buffers, where
-  layout N's worst bit passed five. The block has 11,557 hold cells against
-  13,932 on layout N.
-- The ``reg_`` figures follow ``mgmt_clk``, which arrives 34 ps earlier at SS.
-  The input setup rose by 16 to 20 ps, and the input hold and both
-  clock-to-output times fell by 17 to 47 ps.
-- The latest ``rx_`` output, ``rx_tready``, is 34 to 41 ps later, and the
-  latest ``res_`` output, ``res_tvalid``, 39 to 84 ps earlier. Both still start
-  at the core reset's port-close register, whose path is common up to an
-  AND2x2 of each port, and the ``rx_tready`` branch holds two more inverters
-  and a BUFx3. Their delays were not traced.
-- The ``res_`` input hold fell by 14 to 45 ps, with its worst end now
-  ``u_result_buffer.write_ptr[2]``. The ``res_`` input setup at SS fell by
-  12 ps, with its worst end now the enable of a clock gate copy in the result
-  buffer.
-- The latest ``scan_`` output is 18 to 40 ps earlier, now ``scan_out[7]``, the
-  ``scan_`` input hold 13 to 25 ps shorter, the ``rx_`` earliest output 17 to
-  28 ps later, the ``fill_`` earliest output 9 to 41 ps earlier (from the
-  core reset's port-close register), and the ``fill_`` latest output 7 to
-  40 ps later, most at FF. These were not traced.
+- The ``rx_`` input setup rose by 67 ps at SS, 40 ps at TT and 26 ps at FF,
+  and is now positive at SS. The worst bit at SS, ``rx_tdata[11]``, reaches
+  its port register through its input buffer and four hold buffers (three
+  HB3xp67 and one HB4xp67), where layout P1's worst bit, ``rx_tdata[14]``,
+  passed three. The worst bits at TT and FF, ``rx_tdata[427]`` and
+  ``rx_tkeep[57]``, pass four and three. The block has 12,719 hold cells
+  against 11,557 on layout P1. The delays of these paths were not reported,
+  and the input hold moved by less than 8 ps.
+- The latest ``rx_`` and ``fill_`` outputs, ``rx_tready`` and
+  ``fill_tready``, are 58 to 95 ps and 33 to 55 ps earlier. Both start at
+  the core reset's port-close register. The earliest ``rx_`` output,
+  ``rx_tready`` from ``u_rx_aligner.port_ready``, is 22 to 42 ps earlier.
+  These were not traced.
+- The ``res_`` input setup fell by 12 ps at SS and 37 to 39 ps at TT and FF.
+  Its worst end is ``u_result_buffer.stored[4]`` at SS and the enable of a
+  clock gate copy in the result buffer at TT and FF. The ``res_`` input hold
+  rose by 17 to 20 ps, with its worst end now ``u_result_buffer.stored[0]``.
+  The latest ``res_`` output is 14 to 22 ps later, now ``res_tkeep[11]`` at SS
+  and ``res_tdata[215]`` at TT and FF, each from its output register, where
+  layout P1's latest at SS was ``res_tvalid``. The earliest ``res_`` output is
+  11 to 13 ps later. These were not traced.
+- The ``reg_`` input setup rose by 16 to 23 ps (``reg_req`` into
+  ``u_bridge.hold_wdata``), while ``mgmt_clk`` arrives only 3 ps later. The
+  ``fill_`` input hold rose by 9 ps at TT and 17 ps at FF. These were not
+  traced.
+- The latest ``scan_`` output, ``scan_out[7]``, is 28 to 47 ps later, and the
+  earliest 11 ps later at FF. The models' ``scan_in`` setup fell by 6 to
+  47 ps, for the reason given above. The outputs were not traced.
 
 Not checked
 -----------
@@ -714,28 +722,28 @@ Not checked
   their abstract views, so every timing figure inside a memory path and every
   power figure is an estimate.
 - The drop was checked at the workload's activity on layout N. At the power
-  plan's default-activity bound it was run once, on layout P1, and read
-  24.5 mV on VDD and 26.8 mV on VSS at 457.5 mW, over the 21 mV budget (run
-  record Drop at the default-activity bound). The chip grid's share has not
-  been checked.
+  plan's default-activity bound it reads 17.0 mV on each net at 450.7 mW on
+  layout R, within the 21 mV budget (``make ir-bound`` in the same clone).
+  The chip grid's share has not been checked.
 - The models are of functional mode alone; shift mode has no model, and the
   shift constraints were only resolved and written.
 - Read in OpenSTA, the shift constraints leave 68,816 endpoints unconstrained
-  on layout P1 (67,619 on layout N). On layout N they were the SI pins of
-  42,315 scan flops, D pins of scan flops, SRAM pins and every ``scan_out``
-  port, because OpenSTA carries no clock edge through a clock gate whose test
-  enable is held high. On layout P1 they were not listed by kind, and the
-  written shift file was not read back. A parent that times shift mode in
-  OpenSTA thus times only the chain links outside the gates.
+  on layout R, as on layout P1 (67,619 on layout N). On layout N they were
+  the SI pins of 42,315 scan flops, D pins of scan flops, SRAM pins and every
+  ``scan_out`` port, because OpenSTA carries no clock edge through a clock
+  gate whose test enable is held high. On layout R they were not listed by
+  kind, and the written shift file was not read back. A parent that times
+  shift mode in OpenSTA thus times only the chain links outside the gates.
 - The timing models' ``scan_in`` setup differs from flat timing as explained
-  above, and flat timing was not asked for the models' worst ``scan_in`` setup
-  at TT and FF. The cause of the ``res_`` input hold's 1.9 to 4.5 ps was not
-  traced. No other figure was compared inside the block, such as the models'
-  minimum period or pulse widths.
+  above. Flat timing was not asked for the models' worst ``scan_in`` setup
+  (``scan_in[15]`` at SS, ``scan_in[7]`` at TT and FF), nor the models for
+  ``scan_in[4]``, and the crossing was not timed with the written functional
+  constraints on layout R. No other figure was compared inside the block,
+  such as the models' minimum period or pulse widths.
 - No timing of the parent with the block flat has been run, so the block's
   hold margin of 4.3 ps at FF (sign-off slack check, layouts P and P1) has
   not been seen under the parent's clock tree.
-- The models of layouts N and P1 were not timed without the derates, so that
-  example stands from layout J.
+- Layout R's models were not timed without the derates, so that example
+  stands from layout J.
 - The M8 supply pins exist in the abstract only; the GDS labels the supplies
   on M9.

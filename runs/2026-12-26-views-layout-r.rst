@@ -25,9 +25,11 @@ check passed, the parent trial routed all its nets, and every planted fault
 failed its check.
 
 The console log of ``make signoff`` ends at 12:59:48 with ``Killed`` after its
-own checks had passed, and the target failed for want of a sign-off verdict.
-The whole sign-off run was started again on the same build at 13:28, after
-the views were done. None of its figures is in this record.
+own checks had passed: the kernel ran out of memory with the views, an
+equivalence proof and a drop analysis beside the sign-off run, and stopped
+the sign-off process. The target failed for want of a verdict. The whole
+sign-off run was started again on the same build at 13:59, with nothing else
+running. None of its figures is in this record.
 
 Times
 -----

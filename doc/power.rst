@@ -271,19 +271,19 @@ layout N.
      - 1.93
      - 2.2
    * - VDD
-     - P1
+     - R
      - default
-     - 457.5
-     - 24.5
-     - 3.50
-     - 7.7
+     - 450.7
+     - 17.0
+     - 2.43
+     - 6.2
    * - VSS
-     - P1
+     - R
      - default
-     - 457.5
-     - 26.8
-     - 3.82
-     - 7.7
+     - 450.7
+     - 17.0
+     - 2.43
+     - 6.1
 
 The workload rows lie within the 21 mV limit. On layout J, VDD's 14.2 mV is 0.7 mV over the plan's
 13.5 mV, which treats the rails as uniformly loaded, while the worst points
@@ -291,44 +291,31 @@ sit among dense clusters of flops and clock buffers. An earlier layout with one 
 each net and column, which broke the kit's maximum M7 width of 0.64 um (rule
 M7.W.2), read 13.4 mV and 13.9 mV in an earlier run that day.
 
-The default-activity rows come from ``make ir-bound`` at commit ``6d71bfc`` on
-layout P1, the final layout of commit ``d675984`` (run record Drop at the
-default-activity bound). They check the bound that the plan sizes for. No
-activity is set, so the timer toggles each input 0.1 times a clock period at
-a duty of 0.5, and the logic draws 349.5 mW at TT on the final parasitics,
-3% above the plan's 340 mW. The 36 SRAMs are given 3 mW each in place of
-their Liberty's 3.3 mW. Each net is fed at its 108 points above.
+The default-activity rows come from ``make ir-bound`` on layout R, the final
+layout of commit ``c169ea5`` (run record Whole sign-off of layout R). They
+check the bound that the plan sizes for. No activity is set, so the timer
+toggles each input 0.1 times a clock period at a duty of 0.5, and the logic
+draws 342.7 mW at TT on the final parasitics. The 36 SRAMs are given 3 mW
+each in place of their Liberty's 3.3 mW. Each net is fed at its 108 points
+above.
 
-Both nets are over the limit, VDD at 24.5 mV and VSS at 26.8 mV. The worst
-pins lie in the middle band between the SRAM rows, at y = 151 um and x = 64
-to 71 um by the west edge of the first SRAM column, 16 um from the nearest
-feed point. The cells within 5 um of them draw 12 to 16 uW/um2, two to three
-times the logic's mean of 5.4 uW/um2, and the worst VSS pin is a gate of the
-packer. The mean drop is the analysis's own average, which need not be taken
-over the same points as sign-off's. The analysis takes 0.336 and 0.356 ohm
-per square for M8 and M9, the flow's values, where the resistance table above
-gives 0.401. With 0.401 on both layers the same script read 25.1 and 27.3 mV.
-The open OpenROAD, run on the final DEF with the same inputs, found the same
-worst pins at 21.8 mV (VDD) and 23.8 mV (VSS), also over the limit.
+Both nets are within the limit, at 17.0 mV each. The worst pins lie in the
+middle band between the SRAM rows, at x = 70.9 um and y = 153 um by the west
+edge of the first SRAM column, on a repair buffer 15.8 um (VDD) and 18.1 um
+(VSS) from the nearest feed point. The cells within a 10 um square there draw
+16.5 uW/um2, three times the logic's mean of 5.3 uW/um2. The mean drop is the
+analysis's own average, which need not be taken over the same points as
+sign-off's. The analysis takes 0.336 and 0.356 ohm per square for M8 and M9,
+the flow's values, where the resistance table above gives 0.401. With the M5
+straps every 5.4 um (layout P1) the same check read 24.5 mV on VDD and
+26.8 mV on VSS, 9.4 mV of it in the M1 and M2 rails of one row of packer cells
+between two via stacks (run record Cause of the drop at the default-activity
+bound), which is why the straps now come every 2.7 um.
 
 Open points
 -----------
 
-- The grid does not cover the default-activity bound that it was sized for.
-  On layout P1 the bound's 457.5 mW drops 24.5 mV on VDD and 26.8 mV on VSS,
-  over the 21 mV limit. Sign-off's drop check takes the power of the sustained
-  workload run instead, and on layout P1 it leaves 6.5 mV on VDD and 6.0 mV
-  on VSS.
-- The excess over the plan lies in the rails. Taking the grid's layers as
-  ideal in turn (run record Cause of the drop at the default-activity bound),
-  the mesh and M7 drop 9.7 mV at the worst VDD pin, close to the plan's
-  8.8 mV, while the rails drop 9.4 mV against the plan's 0.4 mV. The worst
-  pins sit on one row of packer cells between two via stacks, which the
-  default activity gives 12.6 uW/um2 and the workload 0.96 uW/um2.
-- Layout Q, on a branch, puts the M5 straps every 2.7 um, which halves the
-  pitch of the via stacks. Its drop at the bound is 16.0 mV on VDD and
-  15.0 mV on VSS, and 10.5 and 11.1 mV at the workload (run record Layout Q:
-  M5 straps at half the pitch). It has had no whole sign-off run, so this
-  plan still describes the grid of layout P1.
+- The open OpenROAD cross-check of the drop at the bound was run on layout
+  P1 only, not on layout R.
 - The estimate treats the rails as uniformly loaded. Dense clusters drop more
   locally, which only the drop check shows.

@@ -314,12 +314,12 @@ should reach the M9 straps at that pitch or closer.
      - four blocks
      - source
    * - power at the workload, TT (estimate)
-     - 266 mW
-     - 1.06 W
-     - whole sign-off run on layout N
+     - 275 mW
+     - 1.10 W
+     - whole sign-off run on layout R
    * - current of each rail at the workload (estimate)
-     - 380 mA
-     - 1.52 A
+     - 393 mA
+     - 1.57 A
      - the same, at 0.70 V
    * - power with the timer's default activity, TT (estimate)
      - 448 mW
@@ -337,11 +337,10 @@ activity drives the sign-off power and drop checks. The default-activity row
 is the power plan's sizing bound, not a measured case.
 
 The IR-drop budget is 3% of the supply, 21 mV, on each net. At the workload
-the block's own drop from the feed points is 14.5 mV on VDD (2.07%) and
-15.0 mV on VSS (2.15%) at 271 mW, by the whole sign-off run on layout P1 of
-2026-12-25 (layout N: 15.0 mV and 13.5 mV). The block thus uses 69% of the
-VDD budget and 71% of the VSS budget, and leaves the chip grid 6.5 mV and
-6.0 mV up to the feed points. At the power plan's default-activity bound
+the block's own drop from the feed points is 11.0 mV on VDD (1.57%) and
+10.5 mV on VSS (1.51%) at 275 mW, by the whole sign-off run on layout R of
+2026-12-26. The block thus uses 52% of the VDD budget and 50% of the VSS
+budget, and leaves the chip grid 10.0 mV and 10.5 mV up to the feed points. At the power plan's default-activity bound
 (450.7 mW at TT, 342.7 mW of it in the logic) the block's own drop on layout
 R is 17.0 mV on VDD and 17.0 mV on VSS (``make ir-bound`` in the same clone),
 within the budget. The worst pin there lies in a cluster of cells that draw
@@ -664,10 +663,9 @@ for ``scan_in[4]`` was not reported. The crossing has no function while
 clock arrival.
 On layout N flat timing with the written functional constraints left it
 161.0 ps of slack at SS (343.0 ps of arrival, with the driving cell on the
-clock pin). That was not timed again on layout P1, but sign-off's slack check,
-which times the crossing flat, passed, so the difference cannot hide a miss.
-On layout R the crossing was not timed with the written constraints, and the
-sign-off slack check had not finished when the views were made.
+clock pin). It was not timed again with the written constraints on layout R,
+but sign-off's slack check of layout R, which times the crossing flat, passed
+(36 of 36), so the difference cannot hide a miss.
 
 The input setup figures stay far below the period, and the receive stream's
 is negative at TT and FF, because the block's registers are clocked about 190
@@ -721,7 +719,7 @@ Not checked
 - The SRAM cells are empty in the GDS, and the SRAMs' timing and power rest on
   their abstract views, so every timing figure inside a memory path and every
   power figure is an estimate.
-- The drop was checked at the workload's activity on layout N. At the power
+- The drop was checked at the workload's activity on layout R. At the power
   plan's default-activity bound it reads 17.0 mV on each net at 450.7 mW on
   layout R, within the 21 mV budget (``make ir-bound`` in the same clone).
   The chip grid's share has not been checked.
@@ -741,7 +739,7 @@ Not checked
   constraints on layout R. No other figure was compared inside the block,
   such as the models' minimum period or pulse widths.
 - No timing of the parent with the block flat has been run, so the block's
-  hold margin of 4.3 ps at FF (sign-off slack check, layouts P and P1) has
+  hold margin of 4.3 ps at FF (sign-off slack check, layout R) has
   not been seen under the parent's clock tree.
 - Layout R's models were not timed without the derates, so that example
   stands from layout J.

@@ -230,7 +230,8 @@ and column) and on layout N (the final layout, from a clean clone of commit
 ``ead2083``) took the power of the workload run on the final netlist at the
 typical corner and fed each net at the points above. The workload is the
 sustained full-rate run. Block power was 265 mW on layout J and 266 mW on
-layout N.
+layout N. The whole sign-off run of 2026-12-26 on layout R (commit
+``c169ea5``, M5 straps every 2.7 um) read 275 mW.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +271,20 @@ layout N.
      - 13.5
      - 1.93
      - 2.2
+   * - VDD
+     - R
+     - workload
+     - 275
+     - 11.0
+     - 1.57
+     - 2.5
+   * - VSS
+     - R
+     - workload
+     - 275
+     - 10.5
+     - 1.51
+     - 2.1
    * - VDD
      - R
      - default

@@ -422,3 +422,30 @@ standard-cell area after the stage.
      -
      - layout P1
      - 2026-12-25-signoff-layout-p1.rst
+   * - fill start and bridge reset mends with M5 straps every 2.7 um, 2026-12-26, placement of commit 6d3b4a6 and with layout P1's grid
+     - placement: ``make check-floorplan`` fails, 62.1% and 62.0% of the core against 62%; the setup repair ended at +47.3 ps against its 10 ps aim at +0.4% of area
+     - +30.1 (placement)
+     -
+     - not run
+     -
+     -
+     - 30,392 with P1's grid (P1 30,174)
+     - 2026-12-26-signoff-layout-r.rst
+   * - layout R, setup repair at placement held to 62% utilization, 2026-12-26, fresh clone of commit c169ea5, empty build folder
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``: flow 8 min 19 s, own checks pass; first sign-off process stopped by the out-of-memory killer beside other runs, run again on the same build: SIGNOFF PASS in 3 h 10 min (27 passed), runs/signoff.csv renewed
+     - +15.6 (sign-off slack, SS)
+     - 0
+     - +4.3 ps at FF (sign-off slack)
+     -
+     - 0 (sign-off drc, routing)
+     - 32,792 cells, 64.7% of the core
+     - 2026-12-26-signoff-layout-r.rst
+   * - hand-off views, 2026-12-26, of layout R (fresh clone of commit c169ea5)
+     - ``make views views-compare views-parent views-fails``: every view written and checked, every planted fault caught
+     -
+     -
+     -
+     -
+     - 0 router markers in the parent trial
+     - 32,792 (``make check-final`` in the clone)
+     - 2026-12-26-views-layout-r.rst

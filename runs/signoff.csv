@@ -181,6 +181,8 @@ taniwha_dte,bench_rate_op25_elements_per_cycle,8
 taniwha_dte,bench_rate_op260_elements_per_cycle,8.063
 taniwha_dte,bench_rate_op261_elements_per_cycle,8.063
 taniwha_dte,bench_rate_op262_elements_per_cycle,8.063
+taniwha_dte,bench_rate_op263_elements_per_cycle,1.123
+taniwha_dte,bench_rate_op264_elements_per_cycle,1.123
 taniwha_dte,bench_rate_op26_elements_per_cycle,8
 taniwha_dte,bench_rate_op27_elements_per_cycle,8
 taniwha_dte,bench_rate_op28_elements_per_cycle,8
@@ -264,16 +266,16 @@ taniwha_dte,bench_rate_op98_elements_per_cycle,8
 taniwha_dte,bench_rate_op99_elements_per_cycle,8
 taniwha_dte,bench_rate_op9_elements_per_cycle,8
 taniwha_dte,bench_throughput_gbps,74.85
-taniwha_dte,cell_area_um2,32128.1
+taniwha_dte,cell_area_um2,32396.4
 taniwha_dte,core_area_um2,89784.8
 taniwha_dte,die_area_um2,92446.1
 taniwha_dte,excepted_endpoints,178
 taniwha_dte,exceptions,10
-taniwha_dte,hold_slack_ns,0.004277
+taniwha_dte,hold_slack_ns,0.004278
 taniwha_dte,max_delays_ns,0.855
 taniwha_dte,period_ns,0.855
-taniwha_dte,power_mw,271.19
-taniwha_dte,setup_slack_ns,0.016811
-taniwha_dte,synth_cells,145751
-taniwha_dte,timed_endpoints,197685
-taniwha_dte,wire_length_um,2.2268e+06
+taniwha_dte,power_mw,275.267
+taniwha_dte,setup_slack_ns,0.015629
+taniwha_dte,synth_cells,146617
+taniwha_dte,timed_endpoints,197937
+taniwha_dte,wire_length_um,2.32169e+06

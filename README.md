@@ -12,61 +12,69 @@ result on a 512-bit stream. It is one flat ASAP7 block, `taniwha_dte`, with a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout, layout P1: the receive and result paths in
+The picture is the final layout, layout R: the receive and result paths in
 the west band, the 36 SRAMs in three facing column pairs with the crossbar,
 lanes and walker in the corridor between them, and the bridge's fence at the
 south-west corner.
 
 ## Targets
 
-Layout P1 is signed off. `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`
-on a fresh clone of commit `cfed3e8` with an empty build folder rebuilt it
-from synthesis and ended SIGNOFF PASS on 2026-12-25, with every own check
-passing (runs/2026-12-25-signoff-layout-p1.rst). Every figure below comes
-from that run unless the row names another. Layout P1 is layout P (the walker
-long paths, the expand stage's early reads and the clock gate copies) with
-the routed-layout ECO that gives the 32 scan control branch buffers their
-SLVT twin. The commits after `cfed3e8` add bench checks, scripts, the CI
-order, the pending list, run records and documents, and change neither the
-RTL, the constraints nor the flow, so `make` builds the same layout from this
-commit.
+Layout R is signed off. `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`
+on a fresh clone of commit `c169ea5` with an empty build folder built it from
+synthesis, every own check passed, and the whole sign-off run ended SIGNOFF
+PASS on 2026-12-26 (runs/2026-12-26-signoff-layout-r.rst). The first sign-off
+process of that target was stopped by the kernel's out-of-memory killer while
+other runs shared the machine, so the same target was run again in the same
+clone on the same build with nothing beside it. Every figure below comes from
+that run unless the row names another.
 
-Five aims of the closure work are missed and stand in signoff/pending as the
+Layout R is layout P1's RTL and flow with the two mends of the fill start and
+of the bridge's acknowledge across a core reset (doc/specification.rst, RTL
+freeze), the M5 straps every 2.7 um in place of 5.4 um, and the setup repair
+at placement held to the 62% utilization that the outline was sized for. The
+routed-layout ECO stage that gives the scan control branch buffers their SLVT
+twin is part of the flow and ran on layout R too. The commits after `c169ea5`
+change documents, run records and the pending list only, so `make` builds the
+same layout from this commit.
+
+Four aims of the closure work are missed and stand in signoff/pending as the
 project's own rows (key `aim:`), which sign-off reads but does not judge: the
 walker's 40 ps at placement, fewer than 10,000 hold cells, final utilization
-at most 63%, the drop at the power plan's default-activity bound, and a CI of
-30 minutes. Against
-those aims the block is not signed off (Open items).
+at most 63%, and a CI of 30 minutes. Against those aims the block is not
+signed off (Open items).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS on layout P1: 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), 4 h 44 min | `make signoff` |
-| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +16.8 ps (func), +4.87 ns (shift); +124.2 ps at TT, +168.8 ps at FF | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +4.3 ps at FF, +11.8 ps at TT, +24.1 ps at SS (both modes) | sign-off `slack` |
-| slew, capacitance, clock checks | within the limits | pass: electrical 13 of 13 (worst slew 298.0 ps at SS, in the layout P1 `--only` run), corners 11 of 11, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23, exceptions 3 of 3 | sign-off `electrical`, `clocks` |
-| clock insertion, every flop and SRAM clock pin | 380 ps | 354.5 ps at SS, 238.8 ps at FF | `make check-clock-final` |
-| clock skew, SRAM pins included | 60 ps | 47.6 ps at SS, 33.7 ps at FF | `make check-clock-final` |
-| utilization | 62% starting | 61.8% placed, 64.4% final | `make check-floorplan`, `make check-final` |
-| SLVT share | at most 32% of cells | 10.8% of 182,383 final cells (layout P1) | `make check-final` |
-| hold cells | as few as the design needs | 11,557 (layout P's count; layout P1 changes no hold cell) | final netlist |
+| whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS on layout R: 27 checks passed, 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults, record), 3 h 10 min; lock N/A because the clone had no lock beside it, and `signoff run --only lock` on the same commit beside the lock passed | `make signoff` |
+| setup at SS, 5% OCV, 26 ps uncertainty, 855 ps | 0 ps or more | +15.6 ps (func), +4.87 ns (shift); +111.3 ps at TT, +152.3 ps at FF | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +4.3 ps at FF, +8.7 ps at TT, +17.1 ps at SS (both modes) | sign-off `slack` |
+| slew, capacitance, clock checks | within the limits | pass: electrical 13 of 13 (worst slew 312.7 ps at SS against 320 ps), corners 11 of 11, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23, exceptions 3 of 3 | sign-off `electrical`, `clocks` |
+| clock insertion, every flop and SRAM clock pin | 380 ps | 358.9 ps at SS, 248.5 ps at FF | `make check-clock-final` |
+| clock skew, SRAM pins included | 60 ps | 34.1 ps at SS, 25.6 ps at FF | `make check-clock-final` |
+| utilization | 62% starting | 61.9% placed, 64.7% final | `make check-floorplan`, `make check-final` |
+| SLVT share | at most 32% of cells | 10.2% of 184,747 final cells | `make check-final` |
+| hold cells | as few as the design needs | 12,719 | final netlist |
 | router markers | none | 0, routing 5 of 5 | flow, sign-off `routing` |
-| static IR drop at the full-rate workload | 3% a rail | VDD 2.07% (14.5 mV), VSS 2.15% (15.0 mV) at 271.2 mW at TT (cells 163.2 mW, 36 SRAMs at 3 mW), power 4 of 4, ir 2 of 2 | sign-off `ir`, `power` |
-| DRC by the kit's deck | no error beyond a stock block's | 0 errors, 3 of 3 (190 of the die's 950 windows, as the check draws them) | sign-off `drc` |
+| static IR drop at the full-rate workload | 3% a rail | VDD 1.57% (11.0 mV), VSS 1.51% (10.5 mV) at 275 mW at TT, power 4 of 4, ir 2 of 2 | sign-off `ir`, `power` |
+| static IR drop at the power plan's default-activity bound | 21 mV a rail | VDD 17.0 mV, VSS 17.0 mV at 450.7 mW at TT | `make ir-bound` |
+| DRC by the kit's deck | no error beyond a stock block's | pass, 3 of 3 (190 of the die's 950 windows, as the check draws them) | sign-off `drc` |
 | LVS, antennas | clean | LVS pass, 7 of 7 (metal traced to the cells' pins; the kit has no LVS deck), antennas N/A (no kit rules) | sign-off `lvs` |
 | crossings | every one listed and of its scheme | pass, 8 of 8 | sign-off `crossings` |
-| gate-level bench, synthesized and final netlists | pass | pass, 24 of 24; with the later span check also 24 of 24 (`signoff run --only gatesim` of commit `354c360` on layout P1's netlists, 2026-12-26, 5 h 17 min at three jobs) | sign-off `gatesim` |
-| equivalence, RTL to the synthesized and final netlists | proved | pass, equiv 6 of 6 and rtl 6 of 6; the own proof of the final netlist with its 1,569 clock gate cells, through the synthesized netlist and with no unknown RTL value taken as don't-care, gave EQUIVALENT in the CI rehearsal of `a18378a` (layout P) | sign-off `equiv`, `make equiv-final` |
+| gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 | sign-off `gatesim` |
+| equivalence, RTL to the synthesized and final netlists | proved | pass, equiv 6 of 6 and rtl 6 of 6; the own proof of the final netlist, through the synthesized netlist and with no unknown RTL value taken as don't-care, gave EQUIVALENT on layout R | sign-off `equiv`, `make equiv-final` |
 | throughput, long contiguous fp64 SUM | at least 74.8 GB/s | 74.85 GB/s (estimate, doc/performance.rst) | bench run `set=workload` |
 | gather latency, any bank | at most 5 cycles | 5 cycles | gather bench |
 | bench coverage, lines and branches | 90% | 99.7% of lines, 99.1% of branches, 3 of 3 | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | pass: 26 of 30 (2 more equivalent), 18 of 20 in control; 27 of 30 and 19 of 20 with the later span check (`--only bench,coverage,mutants` on `06d4deb`) | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | pass: 27 of 30 (2 more equivalent, 2 set aside by rule), 19 of 20 in control (1 more equivalent) | sign-off `mutants` |
 | rate of 9- and 12-element fp64 blocks at a colliding gap | 7.9 elements a cycle | 8.000 and 8.000, goals 9 of 9 | bench run `set=rates`, sign-off `goals` |
 | rate of a vector of structs with derived fields | one block a cycle | 1.018 elements a cycle for single structs, blocks of 2 at a gapped stride and blocks of 2 at a negative stride | bench run `set=rates`, sign-off `goals` |
+| first result beat after a START during a fill stream | as with no fill traffic | 31 cycles from the START access with no stream, at one beat a cycle and at one every other cycle (bound 40) | bench sets `fill`, `fill_start` |
+| access met by a core reset after its acknowledge | performed once, read data from before the reset | pass, 2,652 trials of a read, a write and a START | control unit bench |
 | outline, frozen with the RTL | 1.5:1 at 62%, die at most 92,447 um2 | core 244.512 x 367.200 um, die 248.832 x 371.520 um (92,446 um2) | doc/floorplan.rst |
-| scan shift, all 16 chains of the routed netlist | pass | pass, 47,291 flops in 16 chains of 2,955 or 2,956, 2 lockup latches | `make scan-shift` |
+| scan shift, all 16 chains of the routed netlist | pass | pass, 47,301 flops in 16 chains of 2,956 or 2,957, 2 lockup latches | `make scan-shift` |
 | no control output unknown after reset | pass | pass | `make four-state` |
-| hand-off views | built from the final layout | built from layout P1 (runs/2026-12-25-views-layout-p1.rst), every view checked and the parent trial routed; the models read within 0.8 ps of flat timing but the `res_` input hold (up to 4.5 ps long) and the `scan_in` crossing at TT and FF; not read into the NIC, and shift mode has no timing model | `make views`, `make views-compare` |
-| planned size | about 82,000 cells | 145,787 synthesized cells at eight lanes (sign-off counts 145,751) | synthesis |
+| hand-off views | built from the final layout | built from layout R (runs/2026-12-26-views-layout-r.rst), every view checked, every planted fault caught and the parent trial routed (15 of 15 nets); the models read within 1.0 ps of flat timing but `scan_in` setup (42.7 to 46.9 ps short) and `scan_` hold at SS (1.5 ps short); not read into the NIC, and shift mode has no timing model | `make views`, `make views-compare` |
+| planned size | about 82,000 cells | 146,653 synthesized cells at eight lanes | synthesis |
 
 The design is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -75,16 +83,38 @@ The design is flat, so flat timing across a hierarchy has nothing to judge.
 Release 1.0 (doc/release.rst) handed layout N to chip integration with its
 views and performance notes (doc/performance.rst). It is not signed off. Its
 last whole sign-off run ended SIGNOFF OPEN on the two colliding-gap rate goals
-(runs/2026-12-25-signoff.rst). Layout P1 meets those goals, is signed off and
-supersedes layout N. Its views are built (runs/2026-12-25-views-layout-p1.rst)
-and the integration notes now describe them, but no release names it yet.
+(runs/2026-12-25-signoff.rst). Layouts P1 and then R meet those goals and
+supersede layout N. Layout R's views are built
+(runs/2026-12-26-views-layout-r.rst) and the integration notes describe them,
+but no release names it yet.
 
 ## Closed
 
-- SIGNOFF PASS on layout P1 from a clean clone of `cfed3e8` with an empty
-  build folder, every own check passing (runs/2026-12-25-signoff-layout-p1.rst).
-  The whole run takes 4 h 44 min, most of it in the single-threaded
-  constraint audits (3 h 13 min and 3 h 19 min), so it does not fit the CI.
+- SIGNOFF PASS on layout R from a clean clone of `c169ea5` with an empty
+  build folder, every own check passing (runs/2026-12-26-signoff-layout-r.rst).
+  The whole run takes 3 h 10 min on a quiet machine, most of it in the
+  single-threaded constraint audits, so it does not fit the CI.
+- A START during a fill stream no longer waits for the stream to pause. The
+  fill unit counts the beats and words it holds at the start pulse, and the
+  walker runs once those are written, while later beats are written beside
+  the gather. The first result beat comes 31 cycles after the START access
+  with the host filling one beat a cycle or one every other cycle, as with no
+  fill traffic, where the earlier RTL took 1,960 and 3,959 cycles
+  (`fill_start` set, `make top-fill-start-fails`, `make
+  top-fill-start-lanes4`).
+- A core reset no longer replays a register access whose acknowledge has
+  been raised. The bridge's request synchronizer and `ack` have no core
+  reset, so a raised acknowledge stays until the management side has taken
+  it, the read returns the data from before the reset, `hold_rdata` stays
+  stable until it is sampled, and no write or START is performed twice. An
+  access not yet acknowledged is still performed again after the reset. The
+  control unit bench steps resets of 8 to 24 core cycles across the
+  acknowledge (2,652 trials), which the earlier bridge fails.
+- The drop at the power plan's default-activity bound is within the 21 mV
+  limit: 17.0 mV on each net on layout R, from 24.5 and 26.8 mV on layout P1.
+  The rails had carried 9.4 mV between via stacks 5.4 um apart
+  (runs/2026-12-26-ir-bound-cause.rst), and the M5 straps now come every
+  2.7 um (runs/2026-12-26-layout-q.rst for the trial).
 - The two rate goals of design review R2-3. The expand stage reads the words
   of a colliding bank a cycle early, from the issue before the pack, into
   four crossbar hold slots, so fp64 blocks of 9 and 12 at a gap of 31 words
@@ -107,7 +137,7 @@ and the integration notes now describe them, but no release names it yet.
   control trees while their ports are held constant, and layout P's whole
   run found two leaf inputs 0.9 and 0.2 ps over the limit. The routed-layout
   ECO gives the branch buffers their SLVT twin and reports the leaves' slew
-  with the constants lifted (298.0 ps in sign-off's timing of layout P1).
+  with the constants lifted (at most 267.3 ps on layout R).
 - Hold repair at its cause: scan chains reordered by clock leaf after the
   tree and hold cells chosen for delay per area took the hold cells from
   57,507 (layout J) to 13,932 on layout N and 11,557 on layout P
@@ -136,18 +166,15 @@ and the integration notes now describe them, but no release names it yet.
 ## Open items
 
 - The walker's 40 ps margin at placement is not met. Its worst end at
-  placement is +1.2 ps on layout P (+34.4 ps with the long paths alone), and
-  the block's worst placement end is -27.3 ps in a lane, from the walker's
-  configuration registers. The routed layout closes setup at +16.8 ps, with
-  the walker at +26.6 ps (runs/2026-12-25-next2-layout.rst). Three placements
-  missed it (the long paths alone at +34.4 ps, then with the early reads at
-  +8.6 ps and, with the repair aimed 10 ps above zero, at +1.2 ps), so it
-  stays open. The repair's aim above zero gave the walker +54.7 ps on the
-  long path RTL alone but did not carry over once the early reads joined.
-  Layout Q's placement of the same RTL gave +22.8 ps.
-- 11,557 hold cells, against an aim of 10,000, and 64.4% final utilization
-  against an aim of 63%. The SRAM inputs (50 ps of hold in their timing view)
-  and the input ports, whose capture flops take their clock up to 34 ps after
+  placement is +31.4 ps on layout R (`make walker-ends`), and the routed
+  layout closes setup at +15.6 ps without added clock delay. Three placements
+  of the earlier RTL missed it (the long paths alone at +34.4 ps, then with
+  the early reads at +8.6 ps and, with the repair aimed 10 ps above zero, at
+  +1.2 ps), and layout Q's placement gave +22.8 ps, so it stays open
+  (runs/2026-12-25-next2-layout.rst).
+- 12,719 hold cells on layout R (11,557 on layout P1), against an aim of
+  10,000, and 64.7% final utilization (64.4%) against an aim of 63%. The
+  SRAM inputs (50 ps of hold in their timing view) and the input ports, whose capture flops take their clock up to 34 ps after
   the mean arrival that the port budgets count from, need about 40 ps each
   (runs/2026-12-24-hold-repair.rst). The early reads and the clock gate
   copies added 11,500 cells against layout N. Three attempts at the cause
@@ -155,27 +182,11 @@ and the integration notes now describe them, but no release names it yet.
   largest hold buffers alone) gave 21,331, 15,254 and 11,207 hold cells, so
   the aim stays open. Only a different clock arrival at the SRAM and port
   capture pins would remove the rest, and the skew limit leaves little room.
-- Eight lanes give 145,787 synthesized cells, 1.8 times the planned 82,000.
+- Eight lanes give 146,653 synthesized cells, 1.8 times the planned 82,000.
   Four lanes would still leave about 115,000 cells and halve the throughput
   below the locked 74.8 GB/s goal, so the lane count stays at eight. Most of
   the excess is storage: the 24-beat result buffer and the 12-beat receive
   buffer hold 21,800 flops.
-- The drop at the power plan's default-activity bound is over the budget.
-  With the timer's default activity the block draws 457.5 mW at TT, and the
-  drop reaches 24.5 mV on VDD (3.50%) and 26.8 mV on VSS (3.82%) against
-  21 mV (`make ir-bound` on layout P1, runs/2026-12-25-ir-bound.rst).
-  Taking the grid's layers as ideal in turn puts 9.4 mV of it in the M1 and
-  M2 rails of one row of packer cells between two via stacks, against the
-  plan's 0.4 mV, while the mesh and M7 drop close to the plan. The default
-  activity gives those cells 12.6 uW/um2, and the workload 0.96 uW/um2
-  (runs/2026-12-26-ir-bound-cause.rst). Layout Q, on branch `layout-q`,
-  puts the M5 straps every 2.7 um in place of 5.4 um, so every rail reaches a
-  via stack within 1.35 um. It drops 16.0 mV (VDD) and 15.0 mV (VSS) at the
-  bound, and its `--only` runs of slack, electrical, grid, routing, drop, DRC
-  and LVS pass, as do its own checks (runs/2026-12-26-layout-q.rst). It has
-  had no whole sign-off run, so it is not merged, and layout P1 stays the
-  signed-off layout. Sign-off's drop at the full-rate workload passes on both
-  (targets above).
 - CI takes about 58 minutes against the 30-minute aim. Two rehearsals of
   `.ci/run` on clean clones with an empty HOME, on this machine beside a
   three-job gate-level simulation, took 4,983 s with the steps in their old
@@ -187,12 +198,15 @@ and the integration notes now describe them, but no release names it yet.
   check 2,684 s. The routing check runs 14 DRC passes over strips of the die
   one after another (about 3 minutes each), so it sets the length of CI, and
   the 30-minute aim cannot be met while CI keeps it.
-- The hand-off views are built from layout P1
-  (runs/2026-12-25-views-layout-p1.rst). They were read by OpenROAD and
+- The hand-off views are built from layout R
+  (runs/2026-12-26-views-layout-r.rst). They were read by OpenROAD and
   OpenSTA in a trial parent only, not into the NIC, and shift mode has no
   timing model (doc/integration.rst, Not checked).
+- The fill start case reads no stream bytes, so no test shows that an
+  operation gathers a beat taken just before its START while later beats
+  arrive (doc/verification.rst, the `fill_start` set).
 
-No locked limit is pending. signoff/pending holds the five missed aims above
+No locked limit is pending. signoff/pending holds the four missed aims above
 as the project's own rows, with their best figures and the attempts made.
 
 ## Layout of the repository

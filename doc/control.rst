@@ -113,7 +113,10 @@ three core cycles later, whichever reset ends first.
 A management reset drops ``req``. The acknowledge synchronizer resets to 1,
 so after the reset the management side waits until the core side has
 actually dropped ``ack`` before it takes an access, and a stale acknowledge is
-never taken. An access that the core side is still performing when it sees
+never taken. The release through the reset sequence and this wait are why
+an access that starts just after the release of ``mgmt_rst_n`` can complete
+more than eight cycles after its start (Taniwha-DTE interface, Register port,
+gives the bound). An access that the core side is still performing when it sees
 ``req`` fall is marked aborted. It completes in ``dte_regs`` but raises no
 ``ack``, so its data cannot be taken as the answer to the next access. A
 write in flight may or may not take effect, as the interface allows.
@@ -259,5 +262,4 @@ and be performed exactly once (``acc_req`` and ``start`` pulses, ``BASE`` and
 ``STATUS`` after the reset). An access not yet acknowledged must be performed
 once more after the reset. Every trial must give one ``reg_ack``, and
 ``hold_rdata`` must keep its value from the rise of ``ack`` to the load of
-``reg_rdata`` throughout the bench. The bridge from before the acknowledge was
-kept through a core reset fails the first acknowledged case.
+``reg_rdata`` throughout the bench.

@@ -190,9 +190,10 @@ The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable until the cycle in which ``reg_ack`` is high. That cycle completes the
 access, and ``reg_rdata`` is valid in it. After a management reset,
 ``reg_rdata`` is 0 until the first read completes. If ``reg_req`` is still high
-in the next cycle, a new access starts. An access completes within eight
-``mgmt_clk`` cycles of the edge at which it starts, unless it meets a core
-reset.
+in the next cycle, a new access starts. An access that meets no reset
+completes within eight ``mgmt_clk`` cycles of the edge at which it starts, or
+within eleven cycles of the first edge after the release of ``mgmt_rst_n`` if
+that is later.
 ``reg_ack`` is never held back by an operation.
 
 Registers

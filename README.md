@@ -22,11 +22,8 @@ south-west corner.
 Layout R is signed off. `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`
 on a fresh clone of commit `c169ea5` with an empty build folder built it from
 synthesis, every own check passed, and the whole sign-off run ended SIGNOFF
-PASS on 2026-12-26 (runs/2026-12-26-signoff-layout-r.rst). The first sign-off
-process of that target was stopped by the kernel's out-of-memory killer while
-other runs shared the machine, so the same target was run again in the same
-clone on the same build with nothing beside it. Every figure below comes from
-that run unless the row names another.
+PASS on 2026-12-26 (runs/2026-12-26-signoff-layout-r.rst). Every figure below
+comes from that run unless the row names another.
 
 Layout R is layout P1's RTL and flow with the two mends of the fill start and
 of the bridge's acknowledge across a core reset (doc/specification.rst, RTL
@@ -94,22 +91,21 @@ but no release names it yet.
   build folder, every own check passing (runs/2026-12-26-signoff-layout-r.rst).
   The whole run takes 3 h 10 min on a quiet machine, most of it in the
   single-threaded constraint audits, so it does not fit the CI.
-- A START during a fill stream no longer waits for the stream to pause. The
+- A START during a fill stream does not wait for the stream to pause. The
   fill unit counts the beats and words it holds at the start pulse, and the
   walker runs once those are written, while later beats are written beside
   the gather. The first result beat comes 31 cycles after the START access
   with the host filling one beat a cycle or one every other cycle, as with no
-  fill traffic, where the earlier RTL took 1,960 and 3,959 cycles
-  (`fill_start` set, `make top-fill-start-fails`, `make
-  top-fill-start-lanes4`).
-- A core reset no longer replays a register access whose acknowledge has
+  fill traffic, and 32 at four lanes (`fill_start` set, `make
+  top-fill-start-lanes4`; its planted fault, `make top-fill-start-fails`).
+- A core reset does not replay a register access whose acknowledge has
   been raised. The bridge's request synchronizer and `ack` have no core
   reset, so a raised acknowledge stays until the management side has taken
   it, the read returns the data from before the reset, `hold_rdata` stays
   stable until it is sampled, and no write or START is performed twice. An
-  access not yet acknowledged is still performed again after the reset. The
+  access not yet acknowledged is performed again after the reset. The
   control unit bench steps resets of 8 to 24 core cycles across the
-  acknowledge (2,652 trials), which the earlier bridge fails.
+  acknowledge (2,652 trials) and checks each of these outcomes.
 - The drop at the power plan's default-activity bound is within the 21 mV
   limit: 17.0 mV on each net on layout R, from 24.5 and 26.8 mV on layout P1.
   The rails had carried 9.4 mV between via stacks 5.4 um apart

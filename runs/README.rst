@@ -449,3 +449,12 @@ standard-cell area after the stage.
      - 0 router markers in the parent trial
      - 32,792 (``make check-final`` in the clone)
      - 2026-12-26-views-layout-r.rst
+   * - CI on a clean checkout of commit 90cc4d8, 2026-12-26
+     - ``.ci/run``: tests, sign-off of the sources, flow to the final layout, early sign-off, routing and slack checks, equivalence; passed in 2,991 s (its log is not kept)
+     -
+     -
+     -
+     -
+     -
+     - layout R
+     - README, Open items (2,991 s)

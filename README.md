@@ -183,7 +183,9 @@ but no release names it yet.
   below the locked 74.8 GB/s goal, so the lane count stays at eight. Most of
   the excess is storage: the 24-beat result buffer and the 12-beat receive
   buffer hold 21,800 flops.
-- CI takes about 58 minutes against the 30-minute aim. Two rehearsals of
+- CI takes about 50 minutes against the 30-minute aim: the CI run of commit
+  `90cc4d8`, whose flow builds layout R, passed in 2,991 s. Its log is not
+  kept, so its steps are not timed. Two rehearsals of
   `.ci/run` on clean clones with an empty HOME, on this machine beside a
   three-job gate-level simulation, took 4,983 s with the steps in their old
   order (commit `354c360`, whose CI run passed in 4,862 s) and 3,468 s with
